@@ -7,7 +7,7 @@
   "bench": {"top": "noc_router_tb", "files": ["tb/noc_router_tb.sv"], "inc": [], "data": [], "seconds": 40,
             "plusargs": ["+test=latency"]},
   "spec": "doc/plan.rst",
-  "model": "tb/noc_ref_model.sv",
+  "model": "tb/noc_ref_pkg.sv",
   "macros": ["RM_IHPSG13_2P_256x16_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/noc_router/config.mk", "sdc": ["flow/noc_router/func.sdc"]},

@@ -1,0 +1,35 @@
+# PEWAUKEE-NOC build and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+JOBS ?= 8
+export THREADS ?= 4
+
+-include flow/noc_router/flow.mk
+-include flow/noc_top/flow.mk
+
+.PHONY: help ci bench model signoff signoff-router signoff-top early-router early-top
+
+help:
+	@echo "make ci          checks run on every landing (about 20 minutes)"
+	@echo "make bench       both testbenches on the RTL through signoff"
+	@echo "make model       protocol models in Murphi (outside CI)"
+	@echo "make signoff     every level from a clean checkout to GDS, then signoff"
+
+ci:
+	bash scripts/ci.sh
+
+bench:
+	signoff run signoff/noc_router.toml --only design,bench -j $(JOBS) --out build/signoff/bench_router
+	signoff run signoff/noc_top.toml --only design,bench -j $(JOBS) --out build/signoff/bench_top
+
+model:
+	$(MAKE) -C model model
+
+signoff-router:
+	signoff run signoff/noc_router.toml -j $(JOBS)
+
+signoff-top:
+	signoff run signoff/noc_top.toml -j $(JOBS)
+
+signoff: signoff-router signoff-top

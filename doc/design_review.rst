@@ -1,0 +1,221 @@
+==========================
+PEWAUKEE-NOC design review
+==========================
+
+The plan was reviewed against the requirements alone, before any design work,
+by reviewers who had no part in it. Each finding is a concrete case worked
+through the plan step by step, and the plan was then fixed as the table shows.
+The changed plan was reviewed again in the same way, and the cases of that
+second review are R2-1 to R2-5.
+
+A run named in the column covered by is a run of the router testbench (router) or
+of the system testbench (system). The status is open until every test or run
+that covers the finding exists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 35 8 26 17 7
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+     - status
+   * - DR-01
+     - A head keeps its buffer entry through E3 and E4, so the credit loop of
+       a mesh link is ten cycles, not eight. With four entries per VC and
+       single-flit packets on both VCs a port carried 8 flits in 10 cycles
+       (80%).
+     - serious
+     - ``DEPTH`` = 5, so that two VCs hold the ten credits. The loop is
+       counted stage by stage in *PEWAUKEE-NOC plan*, section Credit loop and
+       buffer depth, and no stage may be added to it.
+     - router ``throughput``, system ``throughput``, protocol models
+     - open
+   * - DR-02
+     - With the ``meshx`` pins below the north-east SRAM, 2 x 92 wires had to
+       climb each 40 um channel to the band. Metal2 and Metal4 give 166 tracks
+       there at full use, and about 99 after routing adjustments.
+     - serious
+     - The ``meshx`` pins sit at the east end of the north edge. The channels
+       carry only power, and the east edge of the router has no signal pin.
+     - floorplan check
+     - open
+   * - DR-03
+     - The top's registers were balanced to the router clock pins (2.6 ns)
+       while the router sinks sit at 4.8 ns. A mesh stage feeding an E1
+       register then saw 2.2 ns of skew and about -1.7 ns of hold at the slow
+       corner, on some 370 mesh bits and the service pins, and the scan joins
+       saw the same.
+     - serious
+     - The top's registers hang on a branch balanced to the router sinks. The
+       budgets are 2.0 ns inside the partition and about 2.5 ns to its pins. A
+       lockup latch sits at every join between top and router chains.
+     - flat timing and clock scripts
+     - open
+   * - DR-04
+     - About 116 configuration, test and heartbeat wires run 1.1 mm from the
+       south-west corner to the band. A 20 um margin gives them 82 vertical
+       tracks at full use, shared with port buffers and trunk vias.
+     - serious
+     - The west margin is 60 um, and the band grows to 220 um so that the die
+       stays square.
+     - floorplan check
+     - open
+   * - DR-05
+     - Credits were announced only after the receiver's own reset. A network
+       reset alone left the 12 outputs to cores and link controllers at zero
+       credits for good, credits sent to a core still in reset were lost, and
+       a revived port never resynchronized.
+     - serious
+     - A port is up while ``P_ready`` and ``P_peer_ready`` are both high. Each
+       rise of up announces the free entries, and each fall zeroes the
+       sender's credits and closes open packets with a poisoned tail. Revival
+       runs the same sequence.
+     - router ``updown`` and ``reset``, system ``resets`` and ``revive``,
+       protocol models
+     - open
+   * - DR-06
+     - A parity error on the head or tail mark of B2 in a packet H B1 B2 T was
+       handled like an uncorrectable header. The rest was discarded, no tail
+       went downstream and core2's VC0 stayed owned for good. An error on T
+       also swallowed the next packet.
+     - serious
+     - Head, tail and poison marks in the buffers are triplicated and
+       corrected.
+     - upset-injection run
+     - open
+   * - DR-07
+     - A poisoned tail, or a double error that arose upstream, was counted by
+       every mesh checker on its path. Two healthy links reached the threshold
+       and were marked dead, which cut off router (0,1).
+     - serious
+     - A poison bit travels with the flit and no checker counts a poisoned
+       flit. A router forwards an uncorrectable flit poisoned, so the error is
+       charged only to the link where it arose.
+     - router ``errors``, system ``faults``
+     - open
+   * - DR-08
+     - Only the credit counters were triplicated. One upset in E1 or E6
+       control, in the grant that drives ``P_rx_credit`` or in a FIFO pointer
+       lost a credit for good (VC0 down to 3 credits, 87.5% of the link at the
+       old depth) or made a phantom credit that overflowed a buffer.
+     - serious
+     - Every flow-control bit is triplicated and voted, in the routers and in
+       the mesh stages.
+     - upset-injection run, credit assertions of the router testbench
+     - open
+   * - DR-09
+     - Link H0 died after H and B1 had crossed, and only router (0,0) was told.
+       Router (1,0) never closed the packet, and a stuck-high ``valid`` with
+       all-zero data, which is a valid codeword, filled its buffers without
+       credits. A babbling core that timed out did the same.
+     - serious
+     - A dead port is dead in both directions, and a mesh link is marked dead
+       at both routers. A dead input closes its open packet with a poisoned
+       tail, drops ready and ignores ``valid``.
+     - router ``updown``, system ``faults``
+     - open
+   * - DR-10
+     - A VC1 packet from core4 at (0,1) to core2 at (1,0), with both minimal
+       outputs at preference 3, could leave toward (0,0), where VC1 may not
+       pass, and was discarded in a fault-free mesh.
+     - serious
+     - Preference 1 marks a path through (0,0) and serves VC0 only. A VC1
+       packet that enters without a VC1 candidate leaves on VC0. The reference
+       model checks every table that a test loads.
+     - router ``routes``, system ``reach``, protocol models
+     - open
+   * - DR-11
+     - With uniform random destinations 12 injecting ports share 8 mesh links,
+       so only about 13 of the 20 ports can stream and the grid would be sized
+       below peak. An unstated permutation could put two flows on one link.
+     - serious
+     - The peak pattern is fixed. At each router one port streams to each mesh
+       neighbour and one stays local, and mesh arrivals leave at core ports.
+       The workload adds random payloads and a full scrub.
+     - router ``workload``, system ``workload``
+     - open
+   * - DR-12
+     - A port B write to the entry that port A read repeated the lookup a
+       cycle later, when the next head needed port A, and the input cannot
+       stall, so a lookup was lost. Several short packets queued in one VC
+       overwrote the single registered route mask.
+     - serious
+     - A lookup that meets a port B write to its entry takes the written data.
+       Every head stores its route result with its own buffer entry.
+     - router ``collide``, protocol models
+     - open
+   * - DR-13
+     - A head waiting at E5 for an output that then died was discarded,
+       although an output at a lower preference was still alive.
+     - minor
+     - A waiting head is evaluated again from its stored preferences in every
+       cycle.
+     - router ``updown``, protocol models
+     - open
+   * - DR-14
+     - The SRAM allows no access a cycle either side of a BIST enable change,
+       but traffic from other chips keeps arriving during BIST. After March C-
+       every entry is zero, a valid codeword with all preferences 0.
+     - minor
+     - During BIST every router behaves as in reset, with ready low and both
+       SRAM ports idle around each change. Entries carry a valid bit, so the
+       tables are invalid until written again.
+     - router ``bist``, system ``bist``
+     - open
+   * - R2-1
+     - With the link between (1,1) and (0,1) dead, core2 at (1,0) sent to
+       core4 at (0,1) went to (1,1) at preference 2, where the output to (0,1)
+       was dead and a U-turn illegal. The diagonal router was cut off although
+       the path through (0,0) was good.
+     - serious
+     - Each router receives the onward-link state ``fault_far``. Preference 3
+       is kept for a mesh output whose neighbour is the destination's router,
+       and a mesh output at preference 1 or 2 is masked when that neighbour's
+       onward link is dead.
+     - system ``reach`` (diagonal case), router ``routes``, protocol models
+     - open
+   * - R2-2
+     - Synthesis could merge the three copies of a triplicated flop and reduce
+       the voter to a wire, and every planned check would still pass.
+     - serious
+     - Each copy and each voter is a module preserved through synthesis. The
+       upset-injection run on the final netlist flips one copy of each
+       triplicated bit.
+     - upset-injection run
+     - open
+   * - R2-3
+     - One upset in the single reset synchronizer cleared all three copies of
+       the protected state, and one upset in the BIST start could overwrite
+       every table.
+     - serious
+     - Each reset has three synchronizers whose outputs are voted, and the
+       BIST start and run state is triplicated.
+     - upset-injection run, system ``resets``
+     - open
+   * - R2-4
+     - The stored route result had no protection, so one upset could send a
+       packet to the wrong core unnoticed.
+     - serious
+     - The stored entry keeps its check bits and is decoded again at every
+       evaluation.
+     - upset-injection run
+     - open
+   * - R2-5
+     - The VC rule for entering packets put all fault-free traffic on VC1. One
+       VC then carried every packet, which halved the throughput of a link.
+     - serious
+     - A packet keeps its VC. Only a VC1 packet that enters at a core or link
+       port without a VC1 candidate moves to VC0.
+     - router ``throughput`` and ``routes``, system ``throughput``
+     - open
+
+The review also recomputed the following and found them sound: the six-cycle
+head path and four-cycle body path, the SRAM read stage at the slow corner, the
+sizes of both codes, the acyclic channel graphs of both VCs with and without a
+single dead link, the port sides in all four orientations, pin counts against
+edge lengths, the partition area at 46% and the square die, the port budgets of
+2.96 ns, 3.7 ns and 18 ns, and the split of the 2% drop into 0.7% and 0.9% at
+the workload's own power.

@@ -1,0 +1,62 @@
+# noc_top: synthesis with ORFS, then the team's own stages in openroad
+
+TOP_BUILD := build/noc_top
+TOP_FLOW := flow/noc_top
+TOP_ORFS := $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(TOP_FLOW)/config.mk
+TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/noc_top/base
+ROUTER_ODB ?= build/noc_router/8_placed.odb
+TOP_OPENROAD = BUILD=$(TOP_BUILD) openroad -exit -no_init -threads 4
+
+.PHONY: top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad
+
+top-synth: $(TOP_BUILD)/synth.v
+top-abstract: $(TOP_BUILD)/router/noc_router_slow.lib
+top-floorplan: $(TOP_BUILD)/4_pins.odb
+top-place: $(TOP_BUILD)/8_placed.odb top-tm2-check
+
+# Synthesis
+$(TOP_BUILD)/synth.v: $(wildcard rtl/*.v) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc
+	mkdir -p $(TOP_BUILD)
+	$(MAKE) -f $(TOP_ORFS) $(CURDIR)/$(TOP_RESULTS)/1_2_yosys.v > $(TOP_BUILD)/1_synth.log 2>&1
+	cp $(TOP_RESULTS)/1_2_yosys.v $@
+
+# Router views, one corner per session
+$(TOP_BUILD)/router/noc_router_slow.lib: $(ROUTER_ODB) $(TOP_FLOW)/router_views.tcl flow/noc_router/func.sdc
+	mkdir -p $(TOP_BUILD)
+	for corner in slow fast typ; do \
+	  CORNER=$$corner ROUTER_ODB=$(ROUTER_ODB) $(TOP_OPENROAD) $(TOP_FLOW)/router_views.tcl \
+	    > $(TOP_BUILD)/router_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+# Stages
+TOP_VIEWS := $(TOP_BUILD)/router/noc_router_slow.lib $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl \
+  $(TOP_FLOW)/func.sdc flow/common/views.tcl flow/common/kit.tcl
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_VIEWS)
+	$(TOP_OPENROAD) $(TOP_FLOW)/floorplan.tcl > $(TOP_BUILD)/2_floorplan.log 2>&1
+
+$(TOP_BUILD)/3_macros.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_FLOW)/macros.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/macros.tcl > $(TOP_BUILD)/3_macros.log 2>&1
+
+$(TOP_BUILD)/4_pins.odb: $(TOP_BUILD)/3_macros.odb $(TOP_FLOW)/pins.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/pins.tcl > $(TOP_BUILD)/4_pins.log 2>&1
+
+$(TOP_BUILD)/5_scan.odb: $(TOP_BUILD)/4_pins.odb $(TOP_FLOW)/scan.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/scan.tcl > $(TOP_BUILD)/5_scan.log 2>&1
+
+$(TOP_BUILD)/6_pdn.odb: $(TOP_BUILD)/5_scan.odb $(TOP_FLOW)/pdn.tcl flow/common/grid.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/pdn.tcl > $(TOP_BUILD)/6_pdn.log 2>&1
+
+$(TOP_BUILD)/7_gpl.odb: $(TOP_BUILD)/6_pdn.odb $(TOP_FLOW)/place.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/place.tcl > $(TOP_BUILD)/7_gpl.log 2>&1
+
+$(TOP_BUILD)/8_placed.odb: $(TOP_BUILD)/7_gpl.odb $(TOP_FLOW)/repair.tcl
+	$(TOP_OPENROAD) $(TOP_FLOW)/repair.tcl > $(TOP_BUILD)/8_placed.log 2>&1
+
+# TopMetal2 wide-metal spacing
+top-tm2-check: $(TOP_BUILD)/6_pdn.odb
+	LAYOUT=$< openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl
+
+# The check must fail on a bus pair that is 2 um apart.
+top-tm2-check-bad:
+	! LAYOUT=tests/cases/tm2_spacing_bad/bus_too_close.def openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl

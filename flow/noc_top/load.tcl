@@ -1,0 +1,29 @@
+# Views of the kit and of the routers, for every top stage
+
+set build $::env(BUILD)
+set views $build/router
+
+source flow/common/views.tcl
+if {[[ord::get_db] findMaster noc_router] eq "NULL"} {
+  read_lef $views/noc_router.lef
+}
+read_liberty -corner slow $views/noc_router_slow.lib
+read_liberty -corner fast $views/noc_router_fast.lib
+
+# Stage outputs: database, slow-corner timing and a picture
+proc finish_stage {name} {
+  global build views
+  write_db $build/$name.odb
+  set reports $build/reports
+  file mkdir $reports
+  if {[llength [[ord::get_db_block] getRows]] && [sta::network_is_linked]} {
+    estimate_parasitics -placement
+  }
+  report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
+    -fields {fanout capacitance slew} -digits 3 > $reports/${name}_setup_slow.rpt
+  write_def $build/$name.def
+  set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+  set lefs [join [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef $views/noc_router.lef] ,]
+  exec klayout -zz -r flow/noc_top/picture.py -rd def_file=$build/$name.def -rd lefs=$lefs \
+    -rd out=$build/$name.png >@ stdout 2>@ stderr
+}

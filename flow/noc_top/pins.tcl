@@ -1,0 +1,70 @@
+# noc_top pins in front of the router pins they feed
+
+source flow/noc_top/load.tcl
+source flow/noc_top/settings.tcl
+read_db $build/3_macros.odb
+source flow/common/kit.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+
+# Core and link ports
+# A port wired straight to a router pin goes on the die edge that the router
+# pin faces, at the same x or y, so that the wire between them is a straight
+# run across the margin.
+set router_facing {}
+set elsewhere {}
+foreach port [get_ports [concat $corner_pins $band_pins]] { lappend elsewhere [get_name $port] }
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] in $elsewhere} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$iterm getBBox]
+    set x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin yMin] + [$pin yMax]) / 2.0 / $dbu}]
+    set box [$inst getBBox]
+    set gaps [list \
+      west [expr {$x - [$box xMin] / double($dbu)}] east [expr {[$box xMax] / double($dbu) - $x}] \
+      south [expr {$y - [$box yMin] / double($dbu)}] north [expr {[$box yMax] / double($dbu) - $y}]]
+    set side [lindex [lsort -real -stride 2 -index 1 $gaps] 0]
+    switch $side {
+      west  { set location [list 0 $y]; set layer Metal3 }
+      east  { set location [list $die_width $y]; set layer Metal3 }
+      south { set location [list $x 0]; set layer Metal2 }
+      north { set location [list $x $die_height]; set layer Metal2 }
+    }
+    place_pin -pin_name [$bterm getName] -layer $layer -location $location -pin_size {0.3 0.6} -force_to_die_boundary
+    lappend router_facing [$bterm getName]
+    break
+  }
+}
+puts "pins in front of router pins: [llength $router_facing]"
+
+# Configuration, test and heartbeat pins
+# They share the south edge west of the first core pin, from the corner on.
+set first_core_x $die_width
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $router_facing} continue
+  set box [$bterm getBBox]
+  if {[$box yMin] <= 0} {
+    set first_core_x [expr {min($first_core_x, [$box xMin] / double($dbu))}]
+  }
+}
+puts [format "corner pins from 0 to %.2f um" [expr {$first_core_x - 10.0}]]
+set_io_pin_constraint -pin_names [get_ports $corner_pins] -region bottom:0-[expr {$first_core_x - 10.0}]
+
+# Clock and reset on the west edge of the band
+set router [[ord::get_db] findMaster noc_router]
+set band_low [expr {$edge_margin + [$router getHeight] / double($dbu)}]
+set band_high [expr {$die_height - $band_low}]
+set_io_pin_constraint -pin_names [get_ports $band_pins] -region left:$band_low-$band_high
+
+place_pins -hor_layers {Metal3} -ver_layers {Metal2} -min_distance 0.96
+
+write_db $build/4_pins.odb

@@ -1,0 +1,72 @@
+# noc_top repair and detailed placement
+
+source flow/noc_top/load.tcl
+source flow/noc_top/settings.tcl
+read_db $build/7_gpl.odb
+source flow/common/kit.tcl
+read_sdc flow/noc_top/func.sdc
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+
+# Test inputs left free
+# The flow times scan_en and test_mode at both values, so that the shift paths
+# get the same repair as the functional ones. Sign-off holds each mode by its
+# own case analysis.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+
+# Port buffers
+buffer_ports -inputs -outputs
+
+# Electrical repair
+estimate_parasitics -placement
+repair_design
+
+# Setup repair
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+
+# Legal placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+
+# Band utilization
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set router [[ord::get_db] findMaster noc_router]
+set band_low [expr {[$router getHeight] / double($dbu) + 3.78 * round($edge_margin / 3.78)}]
+set band_high [expr {[[$block getDieArea] yMax] / double($dbu) - $band_low}]
+set band_area [expr {[[$block getDieArea] xMax] / double($dbu) * ($band_high - $band_low)}]
+set band_cells 0.0
+set own_cells 0
+set own_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr own_cells
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set own_area [expr {$own_area + $area}]
+  set y [expr {[lindex [$inst getLocation] 1] / double($dbu)}]
+  if {$y >= $band_low && $y < $band_high} { set band_cells [expr {$band_cells + $area}] }
+}
+
+write_db $build/8_placed.odb
+
+# Reports at the slow corner
+set reports $build/reports
+file mkdir $reports
+set summary [open $reports/8_summary.rpt w]
+puts $summary [format "own cells: %d, %.0f um2" $own_cells $own_area]
+puts $summary [format "band: %.2f to %.2f um, utilization %.1f%%" $band_low $band_high [expr {100.0 * $band_cells / $band_area}]]
+close $summary
+report_worst_slack -max -digits 3 > $reports/8_wns.rpt
+report_tns -max -digits 3 >> $reports/8_wns.rpt
+report_design_area >> $reports/8_wns.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -fields {fanout capacitance slew} -digits 3 > $reports/8_setup_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.rpt
+
+# Picture
+save_image -resolution 2.0 $build/8_placed.png

@@ -1,0 +1,42 @@
+# noc_top floorplan and grid settings
+
+# Outline
+# The band between the two router rows takes what is left of the height once
+# the die is square.
+set west_margin 60.0
+set edge_margin 20.0
+set channel_width 40.0
+set partition_halo 4.0
+set band_utilization_window {40.0 60.0}
+
+# Partitions by position, each with its router pins' edge toward the band
+set partitions {
+  u_router_00 {column 0 row 0 orient R0}
+  u_router_10 {column 1 row 0 orient MY}
+  u_router_01 {column 0 row 1 orient MX}
+  u_router_11 {column 1 row 1 orient R180}
+}
+
+# Pins away from the routers
+set corner_pins {cfg_* clk_cfg rst_cfg_n scan_en test_mode scan_in* scan_out* *_heartbeat}
+set band_pins {clk_noc rst_noc_n}
+
+# Signal layers
+set signal_layers {Metal2 Metal5}
+
+# Power grid
+# Trunks are pairs on TopMetal1, in every lane of the partitions, in the
+# channels and in the side margins. TopMetal2 straps stay at 5 um wide or less,
+# so that the kit's wide-metal spacing rule (TM2.bR) only concerns the edge
+# buses.
+set trunk_width 10.0
+set trunk_gap 6.0
+set margin_trunk_width 6.0
+set margin_trunk_gap 3.0
+set tm2_strap_width 4.0
+set tm2_strap_gap 4.0
+set tm2_pair_pitch 60.0
+set edge_bus_width 8.0
+set edge_bus_gap 5.0
+set tm2_wide_spacing 5.0
+set taps_per_edge 3

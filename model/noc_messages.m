@@ -1,0 +1,840 @@
+-- Message-level model of the 2x2 mesh: wormhole, credits, dateline and dead links
+
+const
+  DEPTH: 2;
+  PACKETS: 2;
+  LENGTH: 2;
+  FAULTS: true;
+  HOPS: 4;
+
+type
+  Router: 0..3;
+  Port: 0..2;
+  MeshPort: 1..2;
+  PortOrNone: 0..3;
+  Link: 0..3;
+  VC: 0..1;
+  PacketId: 1..PACKETS;
+  PacketCount: 0..PACKETS;
+  Index: 0..LENGTH-1;
+  Length: 1..LENGTH;
+  Sent: 0..LENGTH;
+  Preference: 0..3;
+  Slot: 0..DEPTH-1;
+  Fill: 0..DEPTH;
+  ChannelSlot: 0..2*DEPTH-1;
+  ChannelFill: 0..2*DEPTH;
+  Hop: 0..HOPS-1;
+  HopCount: 0..HOPS;
+  Step: 0..5;
+
+  -- A head is the flit with index 0.
+  Flit: record
+    packet: PacketId;
+    index: Index;
+    tail: boolean;
+    poison: boolean;
+  end;
+
+  Mode: enum { Idle, Forward, Drop };
+
+  -- Port 0 stands for a core or link port, 1 for meshx and 2 for meshy. The
+  -- output is defined while the VC owns it, and the open packet while the
+  -- receiver has seen its head and not its tail.
+  InputVC: record
+    fill: Fill;
+    entry: array [Slot] of Flit;
+    mode: Mode;
+    output: Port;
+    outvc: VC;
+    openpacket: PacketId;
+    lastindex: Index;
+  end;
+
+  Owner: record
+    port: Port;
+    vc: VC;
+  end;
+
+  ChannelEntry: record
+    flit: Flit;
+    vc: VC;
+  end;
+
+  Channel: record
+    fill: ChannelFill;
+    entry: array [ChannelSlot] of ChannelEntry;
+  end;
+
+  Status: enum { Fresh, Live, Arrived, Done, Lost };
+
+  -- The path lists the output port and VC taken at each router, as 2*port+vc.
+  Packet: record
+    status: Status;
+    source: Router;
+    vc: VC;
+    destination: Router;
+    length: Length;
+    sent: Sent;
+    early: boolean;
+    hops: HopCount;
+    path: array [Hop] of Step;
+  end;
+
+  Sink: record
+    packet: PacketId;
+    next: Index;
+  end;
+
+var
+  input: array [Router] of array [Port] of array [VC] of InputVC;
+  owner: array [Router] of array [Port] of array [VC] of Owner;
+  credit: array [Router] of array [MeshPort] of array [VC] of Fill;
+  returning: array [Router] of array [MeshPort] of array [VC] of Fill;
+  channel: array [Router] of array [MeshPort] of Channel;
+  packet: array [PacketId] of Packet;
+  injected: PacketCount;
+  sending: array [Router] of array [VC] of PacketId;
+  sink: array [Router] of array [VC] of Sink;
+  deadlink: Link;
+  died: boolean;
+  revived: boolean;
+
+-- Mesh geometry
+
+function neighbour(r: Router; m: MeshPort): Router;
+begin
+  if m = 1 then
+    return (1 - r % 2) + 2 * (r / 2);
+  endif;
+  return r % 2 + 2 * (1 - r / 2);
+end;
+
+function link_of(r: Router; m: MeshPort): Link;
+begin
+  if m = 1 then
+    return r / 2;
+  endif;
+  return 2 + r % 2;
+end;
+
+function link_alive(r: Router; m: MeshPort): boolean;
+begin
+  return isundefined(deadlink) | link_of(r, m) != deadlink;
+end;
+
+function port_dead(r: Router; o: Port): boolean;
+begin
+  if o = 0 then
+    return false;
+  endif;
+  return !link_alive(r, o);
+end;
+
+-- The x neighbour's onward link is its meshy link, and the y neighbour's is its meshx link.
+function onward_dead(r: Router; m: MeshPort): boolean;
+begin
+  return !link_alive(neighbour(r, m), 3 - m);
+end;
+
+-- Reference route table
+
+function preference(r: Router; t: Router; o: Port): Preference;
+var
+  near: Router;
+  far: Router;
+begin
+  if o = 0 then
+    if t = r then
+      return 3;
+    endif;
+    return 0;
+  endif;
+
+  if t = r then
+    return 0;
+  endif;
+
+  near := neighbour(r, o);
+  if near = t then
+    return 3;
+  endif;
+
+  -- Paths that cross router 0 between its mesh ports serve VC0 only.
+  far := neighbour(near, 3 - o);
+  if near = 0 | (far != t & far = 0) then
+    return 1;
+  endif;
+  return 2;
+end;
+
+-- Candidate outputs
+
+function usable(r: Router; p: Port; v: VC; t: Router; o: Port): boolean;
+var
+  level: Preference;
+begin
+  level := preference(r, t, o);
+  if level = 0 | o = p | port_dead(r, o) then
+    return false;
+  endif;
+
+  if v = 1 & level = 1 then
+    return false;
+  endif;
+
+  if r = 0 & p != 0 & o != 0 & v = 1 then
+    return false;
+  endif;
+
+  if o != 0 & level <= 2 then
+    if onward_dead(r, o) then
+      return false;
+    endif;
+  endif;
+  return true;
+end;
+
+function best(r: Router; p: Port; v: VC; t: Router): Preference;
+var
+  top: Preference;
+  level: Preference;
+begin
+  top := 0;
+  for o: Port do
+    if usable(r, p, v, t, o) then
+      level := preference(r, t, o);
+      if level > top then
+        top := level;
+      endif;
+    endif;
+  endfor;
+  return top;
+end;
+
+-- A VC1 packet from a core or link port with no VC1 candidate is routed as VC0.
+function route_vc(r: Router; p: Port; v: VC; t: Router): VC;
+begin
+  if v = 1 & p = 0 then
+    if best(r, p, 1, t) = 0 then
+      return 0;
+    endif;
+  endif;
+  return v;
+end;
+
+function output_vc(r: Router; p: Port; e: VC; o: Port): VC;
+begin
+  if r = 0 & p != 0 & o != 0 then
+    return 1;
+  endif;
+  return e;
+end;
+
+function output_free(r: Router; o: Port; w: VC): boolean;
+begin
+  if !isundefined(owner[r][o][w].port) then
+    return false;
+  endif;
+  if o = 0 then
+    return true;
+  endif;
+  return credit[r][o][w] > 0;
+end;
+
+function front_destination(r: Router; p: Port; v: VC): Router;
+begin
+  return packet[input[r][p][v].entry[0].packet].destination;
+end;
+
+-- First free candidate in port order, or 3 when the head has to wait
+function chosen(r: Router; p: Port; v: VC): PortOrNone;
+var
+  t: Router;
+  e: VC;
+  top: Preference;
+begin
+  t := front_destination(r, p, v);
+  e := route_vc(r, p, v, t);
+  top := best(r, p, e, t);
+  if top > 0 then
+    for o: Port do
+      if usable(r, p, e, t, o) then
+        if preference(r, t, o) = top & output_free(r, o, output_vc(r, p, e, o)) then
+          return o;
+        endif;
+      endif;
+    endfor;
+  endif;
+  return 3;
+end;
+
+-- Guards shared by the rules and the drain check
+
+function waiting_head(r: Router; p: Port; v: VC): boolean;
+begin
+  return input[r][p][v].fill > 0 & input[r][p][v].mode = Idle;
+end;
+
+function can_discard(r: Router; p: Port; v: VC): boolean;
+var
+  t: Router;
+begin
+  if !waiting_head(r, p, v) then
+    return false;
+  endif;
+  t := front_destination(r, p, v);
+  return best(r, p, route_vc(r, p, v, t), t) = 0;
+end;
+
+function can_grant(r: Router; p: Port; v: VC): boolean;
+begin
+  if !waiting_head(r, p, v) then
+    return false;
+  endif;
+  return chosen(r, p, v) != 3;
+end;
+
+function can_forward(r: Router; p: Port; v: VC): boolean;
+begin
+  if input[r][p][v].fill = 0 | input[r][p][v].mode != Forward then
+    return false;
+  endif;
+  if input[r][p][v].output = 0 then
+    return true;
+  endif;
+  return credit[r][input[r][p][v].output][input[r][p][v].outvc] > 0;
+end;
+
+function can_drop(r: Router; p: Port; v: VC): boolean;
+begin
+  return input[r][p][v].fill > 0 & input[r][p][v].mode = Drop;
+end;
+
+function can_continue(r: Router; v: VC): boolean;
+begin
+  return !isundefined(sending[r][v]) & input[r][0][v].fill < DEPTH;
+end;
+
+function progress(): boolean;
+begin
+  for r: Router do
+    for m: MeshPort do
+      if channel[r][m].fill > 0 | returning[r][m][0] > 0 | returning[r][m][1] > 0 then
+        return true;
+      endif;
+    endfor;
+    for v: VC do
+      if can_continue(r, v) then
+        return true;
+      endif;
+      for p: Port do
+        if can_forward(r, p, v) | can_drop(r, p, v) then
+          return true;
+        endif;
+        if waiting_head(r, p, v) then
+          if can_discard(r, p, v) | can_grant(r, p, v) then
+            return true;
+          endif;
+        endif;
+      endfor;
+    endfor;
+  endfor;
+  return false;
+end;
+
+function drained(): boolean;
+begin
+  for r: Router do
+    for v: VC do
+      if !isundefined(sink[r][v].packet) | !isundefined(sending[r][v]) then
+        return false;
+      endif;
+      for p: Port do
+        if input[r][p][v].fill > 0 | input[r][p][v].mode != Idle
+           | !isundefined(input[r][p][v].openpacket) | !isundefined(owner[r][p][v].port) then
+          return false;
+        endif;
+      endfor;
+    endfor;
+    for m: MeshPort do
+      if link_alive(r, m) & (credit[r][m][0] != DEPTH | credit[r][m][1] != DEPTH) then
+        return false;
+      endif;
+    endfor;
+  endfor;
+
+  for id: PacketId do
+    if packet[id].status = Live | packet[id].status = Arrived then
+      return false;
+    endif;
+  endfor;
+  return true;
+end;
+
+function channel_count(r: Router; m: MeshPort; v: VC): ChannelFill;
+var
+  n: ChannelFill;
+begin
+  n := 0;
+  for i: ChannelSlot do
+    if i < channel[r][m].fill then
+      if channel[r][m].entry[i].vc = v then
+        n := n + 1;
+      endif;
+    endif;
+  endfor;
+  return n;
+end;
+
+-- True when packet a is still on the route that packet b has taken so far
+function behind(a: PacketId; b: PacketId): boolean;
+begin
+  if packet[a].hops > packet[b].hops then
+    return false;
+  endif;
+  for i: Hop do
+    if i < packet[a].hops then
+      if packet[a].path[i] != packet[b].path[i] then
+        return false;
+      endif;
+    endif;
+  endfor;
+  return true;
+end;
+
+-- Buffer and channel operations
+
+procedure push(var b: InputVC; f: Flit);
+begin
+  assert b.fill < DEPTH "buffer overflow";
+  b.entry[b.fill] := f;
+  b.fill := b.fill + 1;
+end;
+
+procedure pop(r: Router; p: Port; v: VC);
+begin
+  alias b: input[r][p][v] do
+    for i: Slot do
+      if i + 1 < b.fill then
+        b.entry[i] := b.entry[i + 1];
+      endif;
+    endfor;
+    b.fill := b.fill - 1;
+    undefine b.entry[b.fill];
+  endalias;
+
+  -- One credit per freed entry, and none while the link is down
+  if p != 0 then
+    if link_alive(r, p) then
+      assert returning[neighbour(r, p)][p][v] < DEPTH "credit above DEPTH";
+      returning[neighbour(r, p)][p][v] := returning[neighbour(r, p)][p][v] + 1;
+    endif;
+  endif;
+end;
+
+procedure release(r: Router; p: Port; v: VC);
+begin
+  alias b: input[r][p][v] do
+    if !isundefined(b.output) then
+      undefine owner[r][b.output][b.outvc];
+    endif;
+    b.mode := Idle;
+    undefine b.output;
+    undefine b.outvc;
+  endalias;
+end;
+
+procedure lose(id: PacketId);
+begin
+  assert died & packet[id].early "packet lost without a dead link in its way";
+  packet[id].status := Lost;
+end;
+
+procedure deliver_local(r: Router; w: VC; f: Flit);
+begin
+  alias s: sink[r][w] do
+    if f.index = 0 then
+      assert isundefined(s.packet) "head inside an open packet at the core";
+      assert packet[f.packet].destination = r "packet at the wrong core";
+      for q: PacketId do
+        if q < f.packet & packet[q].status = Live then
+          if packet[q].source = packet[f.packet].source & packet[q].vc = packet[f.packet].vc then
+            assert !behind(q, f.packet) "packet overtaken on its own path";
+          endif;
+        endif;
+      endfor;
+      packet[f.packet].status := Arrived;
+    else
+      assert !isundefined(s.packet) "body flit without an open packet at the core";
+      assert s.packet = f.packet & s.next = f.index "flit out of order at the core";
+    endif;
+
+    if f.tail then
+      assert f.poison | f.index = packet[f.packet].length - 1 "packet cut short without poison";
+      packet[f.packet].status := Done;
+      undefine s.packet;
+      undefine s.next;
+    else
+      s.packet := f.packet;
+      s.next := f.index + 1;
+    endif;
+  endalias;
+end;
+
+procedure send(r: Router; o: Port; w: VC; f: Flit);
+begin
+  if o = 0 then
+    deliver_local(r, w, f);
+  else
+    assert credit[r][o][w] > 0 "flit sent without a credit";
+    credit[r][o][w] := credit[r][o][w] - 1;
+    alias c: channel[r][o] do
+      c.entry[c.fill].flit := f;
+      c.entry[c.fill].vc := w;
+      c.fill := c.fill + 1;
+    endalias;
+  endif;
+end;
+
+-- Receiver close on a dead input. The poisoned tail takes a free entry, or is
+-- merged into the newest entry when the buffer is full, so that no entry has
+-- to be held back from the credits announced on revival.
+procedure close_input(r: Router; m: MeshPort; v: VC);
+var
+  f: Flit;
+begin
+  alias b: input[r][m][v] do
+    if !isundefined(b.openpacket) then
+      if b.fill < DEPTH then
+        f.packet := b.openpacket;
+        f.index := b.lastindex + 1;
+        f.tail := true;
+        f.poison := true;
+        push(b, f);
+      else
+        b.entry[DEPTH - 1].tail := true;
+        b.entry[DEPTH - 1].poison := true;
+      endif;
+      undefine b.openpacket;
+      undefine b.lastindex;
+    endif;
+  endalias;
+end;
+
+-- Sender side of a link that goes down
+procedure stop_output(r: Router; m: MeshPort);
+begin
+  for i: ChannelSlot do
+    if i < channel[r][m].fill then
+      if channel[r][m].entry[i].flit.index = 0 then
+        lose(channel[r][m].entry[i].flit.packet);
+      endif;
+    endif;
+  endfor;
+  channel[r][m].fill := 0;
+  undefine channel[r][m].entry;
+
+  for v: VC do
+    credit[r][m][v] := 0;
+    returning[r][m][v] := 0;
+    if !isundefined(owner[r][m][v].port) then
+      input[r][owner[r][m][v].port][owner[r][m][v].vc].mode := Drop;
+    endif;
+  endfor;
+end;
+
+-- Start
+
+startstate "reset"
+begin
+  for r: Router do
+    for p: Port do
+      for v: VC do
+        input[r][p][v].fill := 0;
+        undefine input[r][p][v].entry;
+        input[r][p][v].mode := Idle;
+        undefine input[r][p][v].output;
+        undefine input[r][p][v].outvc;
+        undefine input[r][p][v].openpacket;
+        undefine input[r][p][v].lastindex;
+        undefine owner[r][p][v];
+      endfor;
+    endfor;
+
+    -- Credits already announced after reset
+    for m: MeshPort do
+      for v: VC do
+        credit[r][m][v] := DEPTH;
+        returning[r][m][v] := 0;
+      endfor;
+      channel[r][m].fill := 0;
+      undefine channel[r][m].entry;
+    endfor;
+
+    for v: VC do
+      undefine sending[r][v];
+      undefine sink[r][v];
+    endfor;
+  endfor;
+
+  for id: PacketId do
+    undefine packet[id];
+    packet[id].status := Fresh;
+  endfor;
+
+  injected := 0;
+  undefine deadlink;
+  died := false;
+  revived := false;
+end;
+
+-- Sources
+
+ruleset r: Router; v: VC; t: Router; n: Length do
+  rule "core starts a packet"
+    isundefined(sending[r][v]) & injected < PACKETS & t != r & input[r][0][v].fill < DEPTH
+  ==>
+  var
+    f: Flit;
+  begin
+    injected := injected + 1;
+    alias q: packet[injected] do
+      q.status := Live;
+      q.source := r;
+      q.vc := v;
+      q.destination := t;
+      q.length := n;
+      q.sent := 1;
+      q.early := !died;
+      q.hops := 0;
+    endalias;
+
+    f.packet := injected;
+    f.index := 0;
+    f.tail := n = 1;
+    f.poison := false;
+    push(input[r][0][v], f);
+
+    if n > 1 then
+      sending[r][v] := injected;
+    endif;
+  end;
+end;
+
+ruleset r: Router; v: VC do
+  rule "core continues its packet"
+    can_continue(r, v)
+  ==>
+  var
+    f: Flit;
+  begin
+    alias q: packet[sending[r][v]] do
+      f.packet := sending[r][v];
+      f.index := q.sent;
+      f.tail := q.sent = q.length - 1;
+      f.poison := false;
+      q.sent := q.sent + 1;
+    endalias;
+    push(input[r][0][v], f);
+    if f.tail then
+      undefine sending[r][v];
+    endif;
+  end;
+end;
+
+-- Routers
+
+ruleset r: Router; p: Port; v: VC do
+  rule "head discarded"
+    can_discard(r, p, v)
+  ==>
+  var
+    f: Flit;
+  begin
+    f := input[r][p][v].entry[0];
+    assert f.index = 0 "body flit at an idle input";
+    lose(f.packet);
+    pop(r, p, v);
+    if !f.tail then
+      input[r][p][v].mode := Drop;
+    endif;
+  end;
+
+  rule "head granted"
+    can_grant(r, p, v)
+  ==>
+  var
+    f: Flit;
+    o: Port;
+    w: VC;
+  begin
+    f := input[r][p][v].entry[0];
+    assert f.index = 0 "body flit at an idle input";
+    o := chosen(r, p, v);
+    w := output_vc(r, p, route_vc(r, p, v, packet[f.packet].destination), o);
+    assert isundefined(owner[r][o][w].port) "output VC granted twice";
+
+    alias q: packet[f.packet] do
+      q.path[q.hops] := 2 * o + w;
+      q.hops := q.hops + 1;
+    endalias;
+
+    pop(r, p, v);
+    send(r, o, w, f);
+    if !f.tail then
+      owner[r][o][w].port := p;
+      owner[r][o][w].vc := v;
+      input[r][p][v].mode := Forward;
+      input[r][p][v].output := o;
+      input[r][p][v].outvc := w;
+    endif;
+  end;
+
+  rule "body forwarded"
+    can_forward(r, p, v)
+  ==>
+  var
+    f: Flit;
+  begin
+    f := input[r][p][v].entry[0];
+    assert f.index != 0 "head inside an open packet";
+    pop(r, p, v);
+    send(r, input[r][p][v].output, input[r][p][v].outvc, f);
+    if f.tail then
+      release(r, p, v);
+    endif;
+  end;
+
+  rule "flit dropped"
+    can_drop(r, p, v)
+  ==>
+  var
+    f: Flit;
+  begin
+    f := input[r][p][v].entry[0];
+    assert f.index != 0 "head inside a dropped packet";
+    pop(r, p, v);
+    if f.tail then
+      release(r, p, v);
+    endif;
+  end;
+end;
+
+-- Links
+
+ruleset r: Router; m: MeshPort do
+  rule "flit arrives"
+    channel[r][m].fill > 0
+  ==>
+  var
+    e: ChannelEntry;
+    b: Router;
+  begin
+    e := channel[r][m].entry[0];
+    alias c: channel[r][m] do
+      for i: ChannelSlot do
+        if i + 1 < c.fill then
+          c.entry[i] := c.entry[i + 1];
+        endif;
+      endfor;
+      c.fill := c.fill - 1;
+      undefine c.entry[c.fill];
+    endalias;
+
+    b := neighbour(r, m);
+    alias x: input[b][m][e.vc] do
+      if e.flit.index = 0 then
+        assert isundefined(x.openpacket) "head inside an open packet";
+      else
+        assert !isundefined(x.openpacket) "body flit without an open packet";
+        assert x.openpacket = e.flit.packet "flits of two packets interleaved";
+        assert x.lastindex + 1 = e.flit.index "flit out of order";
+      endif;
+      push(x, e.flit);
+      if e.flit.tail then
+        undefine x.openpacket;
+        undefine x.lastindex;
+      else
+        x.openpacket := e.flit.packet;
+        x.lastindex := e.flit.index;
+      endif;
+    endalias;
+  end;
+end;
+
+ruleset r: Router; m: MeshPort; v: VC do
+  rule "credit arrives"
+    returning[r][m][v] > 0
+  ==>
+  begin
+    returning[r][m][v] := returning[r][m][v] - 1;
+    assert credit[r][m][v] < DEPTH "credit above DEPTH";
+    credit[r][m][v] := credit[r][m][v] + 1;
+  end;
+end;
+
+-- Faults
+
+ruleset k: Link do
+  rule "mesh link dies"
+    FAULTS & !died
+  ==>
+  var
+    a: Router;
+    m: MeshPort;
+  begin
+    died := true;
+    deadlink := k;
+    if k < 2 then
+      a := 2 * k;
+      m := 1;
+    else
+      a := k - 2;
+      m := 2;
+    endif;
+
+    stop_output(a, m);
+    stop_output(neighbour(a, m), m);
+    for v: VC do
+      close_input(a, m, v);
+      close_input(neighbour(a, m), m, v);
+    endfor;
+  end;
+end;
+
+-- The channels are empty here, because a configuration write takes far longer
+-- than a mesh stage.
+rule "mesh link revived"
+  died & !revived
+==>
+var
+  a: Router;
+  m: MeshPort;
+begin
+  revived := true;
+  if deadlink < 2 then
+    a := 2 * deadlink;
+    m := 1;
+  else
+    a := deadlink - 2;
+    m := 2;
+  endif;
+  undefine deadlink;
+
+  for v: VC do
+    returning[a][m][v] := DEPTH - input[neighbour(a, m)][m][v].fill;
+    returning[neighbour(a, m)][m][v] := DEPTH - input[a][m][v].fill;
+  endfor;
+end;
+
+-- Properties
+
+invariant "credits and free entries agree"
+  forall r: Router do forall m: MeshPort do forall v: VC do
+    link_alive(r, m)
+      -> credit[r][m][v] + returning[r][m][v] + channel_count(r, m, v) + input[neighbour(r, m)][m][v].fill = DEPTH
+  endforall endforall endforall;
+
+invariant "network drains"
+  progress() | drained();

@@ -1,0 +1,299 @@
+// Allocation and switch arbitration at E5.
+// Every cycle the front of each input VC forms at most one request: a head for
+// the first free output VC among its candidates, a body or tail flit for the
+// output VC its packet owns, or a discard that needs no output. Three arbiter
+// copies, each with its own pointers, decide the grants, and the voted grant
+// updates ownership, packet state and pointers and is registered for E6.
+module noc_allocator (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         hold,
+    input  wire         pos_x,
+    input  wire         pos_y,
+    input  wire [4:0]   dead,
+    input  wire [1:0]   far_dead,
+    input  wire [4:0]   up,
+
+    input  wire [9:0]   front_valid,
+    input  wire [9:0]   front_head,
+    input  wire [9:0]   front_tail,
+    input  wire [9:0]   front_poison,
+    input  wire [9:0]   front_ready,
+    input  wire [9:0]   front_unusable,
+    input  wire [9:0]   front_damaged,
+    input  wire [109:0] front_route,
+    input  wire [9:0]   available,
+
+    output wire [9:0]   pop,
+    output wire [4:0]   route_discard,
+
+    output wire [4:0]   out_valid,
+    output wire [24:0]  out_source,
+    output wire [4:0]   out_vc,
+    output wire [4:0]   out_head,
+    output wire [4:0]   out_tail,
+    output wire [4:0]   out_poison
+);
+
+    wire [9:0] busy;
+    wire [9:0] grant;
+
+    // Requests
+    wire [9:0]  request;
+    wire [49:0] target;
+    wire [9:0]  request_vc;
+    wire [9:0]  head_bad;
+    wire [9:0]  head_request;
+    wire [9:0]  body_request;
+    wire [9:0]  drain_pop;
+    wire [9:0]  drain_end;
+    wire [9:0]  lost;
+    wire [9:0]  blocked;
+    wire [9:0]  in_packet;
+    wire [9:0]  draining;
+    wire [29:0] owned_port;
+    wire [9:0]  owned_vc;
+
+    genvar r;
+    genvar i;
+    genvar o;
+    genvar k;
+    generate
+        for (r = 0; r < 10; r = r + 1) begin : g_request
+            wire       bad;
+            wire       any_candidate;
+            wire [4:0] want;
+            wire       want_vc;
+            wire [2:0] port = owned_port[3*r +: 3];
+            wire [4:0] port_select = 5'd1 << port;
+
+            noc_route_compute #(
+                .PORT(r / 2),
+                .VC(r % 2)
+            ) u_route (
+                .entry(front_route[11*r +: 11]),
+                .pos_x(pos_x),
+                .pos_y(pos_y),
+                .dead(dead),
+                .far_dead(far_dead),
+                .busy(busy),
+                .available(available),
+                .bad(bad),
+                .any_candidate(any_candidate),
+                .want(want),
+                .want_vc(want_vc)
+            );
+
+            wire head_front = front_valid[r] && front_head[r];
+            wire body_front = front_valid[r] && !front_head[r];
+            wire routed     = !draining[r] && head_front && front_ready[r];
+            wire discard    = front_unusable[r] || bad || !any_candidate;
+            wire orphan     = !draining[r] && body_front && !in_packet[r];
+            wire owner_up   = |(port_select & up);
+
+            assign drain_pop[r]    = draining[r] && body_front;
+            assign drain_end[r]    = draining[r] && head_front;
+            assign head_bad[r]     = routed && discard;
+            assign head_request[r] = routed && !discard && (want != 5'd0);
+            assign body_request[r] = !draining[r] && body_front && in_packet[r]
+                                  && available[2*port + {2'b00, owned_vc[r]}];
+            assign lost[r]         = in_packet[r] && !owner_up;
+            assign blocked[r]      = routed && front_damaged[r] && !front_unusable[r];
+
+            assign request[r]       = drain_pop[r] || head_bad[r] || orphan
+                                   || head_request[r] || body_request[r];
+            assign target[5*r +: 5] = head_request[r] ? want
+                                    : body_request[r] ? port_select
+                                    : 5'd0;
+            assign request_vc[r]    = head_request[r] ? want_vc : owned_vc[r];
+        end
+    endgenerate
+
+    // Arbiter copies and their pointers
+    wire [29:0] pointer_copy [0:2];
+    wire [29:0] pointer_voted;
+    wire [29:0] pointer_next;
+    wire [9:0]  grant_copy [0:2];
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_copy
+            noc_tmr_copy #(
+                .WIDTH(30)
+            ) u_pointers (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(pointer_next),
+                .voted(pointer_voted),
+                .q(pointer_copy[k])
+            );
+
+            noc_arbiter u_arbiter (
+                .request(request),
+                .target(target),
+                .input_last(pointer_copy[k][4:0]),
+                .output_last(pointer_copy[k][29:5]),
+                .grant(grant_copy[k])
+            );
+        end
+    endgenerate
+
+    noc_vote #(
+        .WIDTH(30)
+    ) u_pointer_vote (
+        .a(pointer_copy[0]),
+        .b(pointer_copy[1]),
+        .c(pointer_copy[2]),
+        .y(pointer_voted)
+    );
+
+    // A head whose stored entry failed its check loses its grant here, late,
+    // because the check runs beside the candidate logic. The entry is
+    // rewritten meanwhile, and the output slot stays unused for one cycle.
+    wire [9:0] grant_voted;
+
+    noc_vote #(
+        .WIDTH(10)
+    ) u_grant_vote (
+        .a(grant_copy[0]),
+        .b(grant_copy[1]),
+        .c(grant_copy[2]),
+        .y(grant_voted)
+    );
+
+    assign grant = grant_voted & ~blocked;
+
+    assign pop = grant;
+
+    // Switch settings from the voted grant
+    wire [4:0]  next_valid;
+    wire [24:0] next_source;
+    wire [4:0]  next_vc;
+    wire [4:0]  next_head;
+    wire [4:0]  next_tail;
+    wire [4:0]  next_poison;
+
+    generate
+        for (o = 0; o < 5; o = o + 1) begin : g_switch
+            wire [9:0] takes;
+
+            for (r = 0; r < 10; r = r + 1) begin : g_take
+                assign takes[r] = grant[r] && target[5*r + o];
+            end
+
+            for (i = 0; i < 5; i = i + 1) begin : g_source
+                assign next_source[5*o + i] = takes[2*i] || takes[2*i+1];
+            end
+
+            assign next_valid[o]  = |takes;
+            assign next_vc[o]     = |(takes & request_vc);
+            assign next_head[o]   = |(takes & front_head);
+            assign next_tail[o]   = |(takes & front_tail);
+            assign next_poison[o] = |(takes & front_poison);
+        end
+
+        for (i = 0; i < 5; i = i + 1) begin : g_input
+            assign route_discard[i] = (grant[2*i] && head_bad[2*i])
+                                   || (grant[2*i+1] && head_bad[2*i+1])
+                                   || lost[2*i] || lost[2*i+1];
+
+            // Round-robin pointers move on every grant
+            assign pointer_next[i] = (grant[2*i] || grant[2*i+1]) ? grant[2*i+1] : pointer_voted[i];
+        end
+
+        for (o = 0; o < 5; o = o + 1) begin : g_output_pointer
+            assign pointer_next[5 + 5*o +: 5] = next_valid[o] ? next_source[5*o +: 5]
+                                                             : pointer_voted[5 + 5*o +: 5];
+        end
+    endgenerate
+
+    noc_tmr_reg #(
+        .WIDTH(50)
+    ) u_grant (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(1'b1),
+        .d(hold ? 50'd0 : {next_valid, next_source, next_vc, next_head, next_tail, next_poison}),
+        .q({out_valid, out_source, out_vc, out_head, out_tail, out_poison})
+    );
+
+    // Output VC ownership, updated from the grant register so that the
+    // allocator sees the last grant without waiting for the flags
+    wire [9:0] owned;
+    reg  [9:0] busy_next;
+    integer c;
+
+    always @(*) begin
+        for (c = 0; c < 10; c = c + 1) begin
+            busy_next[c] = owned[c];
+            if (out_valid[c/2] && (out_vc[c/2] == c[0])) begin
+                if (out_tail[c/2])
+                    busy_next[c] = 1'b0;
+                else if (out_head[c/2])
+                    busy_next[c] = 1'b1;
+            end
+        end
+    end
+
+    assign busy = busy_next;
+
+    noc_tmr_reg #(
+        .WIDTH(10)
+    ) u_busy (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(1'b1),
+        .d(hold ? 10'd0 : busy_next & {up[4], up[4], up[3], up[3], up[2], up[2], up[1], up[1], up[0], up[0]}),
+        .q(owned)
+    );
+
+    // Packet state of each input VC
+    generate
+        for (r = 0; r < 10; r = r + 1) begin : g_packet
+            reg       in_packet_next;
+            reg       draining_next;
+            reg [2:0] port_next;
+            reg       vc_next;
+
+            always @(*) begin
+                in_packet_next = in_packet[r];
+                draining_next  = draining[r];
+                port_next      = owned_port[3*r +: 3];
+                vc_next        = owned_vc[r];
+
+                if (lost[r]) begin
+                    in_packet_next = 1'b0;
+                    draining_next  = 1'b1;
+                end else if (grant[r] && head_request[r]) begin
+                    in_packet_next = !front_tail[r];
+                    port_next      = {target[5*r+4], target[5*r+3] || target[5*r+2], target[5*r+3] || target[5*r+1]};
+                    vc_next        = request_vc[r];
+                end else if (grant[r] && body_request[r] && front_tail[r]) begin
+                    in_packet_next = 1'b0;
+                end else if (grant[r] && head_bad[r]) begin
+                    draining_next = !front_tail[r];
+                end else if (grant[r] && drain_pop[r] && front_tail[r]) begin
+                    draining_next = 1'b0;
+                end else if (drain_end[r]) begin
+                    draining_next = 1'b0;
+                end
+
+                if (hold) begin
+                    in_packet_next = 1'b0;
+                    draining_next  = 1'b0;
+                end
+            end
+
+            noc_tmr_reg #(
+                .WIDTH(6)
+            ) u_packet (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d({in_packet_next, draining_next, port_next, vc_next}),
+                .q({in_packet[r], draining[r], owned_port[3*r +: 3], owned_vc[r]})
+            );
+        end
+    endgenerate
+
+endmodule
