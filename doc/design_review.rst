@@ -9,8 +9,9 @@ The changed plan was reviewed again in the same way, and the cases of that
 second review are R2-1 to R2-5.
 
 A run named in the column covered by is a run of the router testbench (router) or
-of the system testbench (system). The status is open until every test or run
-that covers the finding exists.
+of the system testbench (system). The status is open while a test or run that
+covers the finding is still to be written, and written once they all exist,
+whether or not they pass yet.
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ that covers the finding exists.
        counted stage by stage in *PEWAUKEE-NOC plan*, section Credit loop and
        buffer depth, and no stage may be added to it.
      - router ``throughput``, system ``throughput``, protocol models
-     - open
+     - written
    * - DR-02
      - With the ``meshx`` pins below the north-east SRAM, 2 x 92 wires had to
        climb each 40 um channel to the band. Metal2 and Metal4 give 166 tracks
@@ -40,7 +41,7 @@ that covers the finding exists.
      - serious
      - The ``meshx`` pins sit at the east end of the north edge. The channels
        carry only power, and the east edge of the router has no signal pin.
-     - floorplan check
+     - floorplan checks of both levels
      - open
    * - DR-03
      - The top's registers were balanced to the router clock pins (2.6 ns)
@@ -61,7 +62,7 @@ that covers the finding exists.
      - serious
      - The west margin is 60 um, and the band grows to 220 um so that the die
        stays square.
-     - floorplan check
+     - floorplan checks of both levels
      - open
    * - DR-05
      - Credits were announced only after the receiver's own reset. A network
@@ -75,7 +76,7 @@ that covers the finding exists.
        runs the same sequence.
      - router ``updown`` and ``reset``, system ``resets`` and ``revive``,
        protocol models
-     - open
+     - written
    * - DR-06
      - A parity error on the head or tail mark of B2 in a packet H B1 B2 T was
        handled like an uncorrectable header. The rest was discarded, no tail
@@ -95,7 +96,7 @@ that covers the finding exists.
        flit. A router forwards an uncorrectable flit poisoned, so the error is
        charged only to the link where it arose.
      - router ``errors``, system ``faults``
-     - open
+     - written
    * - DR-08
      - Only the credit counters were triplicated. One upset in E1 or E6
        control, in the grant that drives ``P_rx_credit`` or in a FIFO pointer
@@ -116,7 +117,7 @@ that covers the finding exists.
        at both routers. A dead input closes its open packet with a poisoned
        tail, drops ready and ignores ``valid``.
      - router ``updown``, system ``faults``
-     - open
+     - written
    * - DR-10
      - A VC1 packet from core4 at (0,1) to core2 at (1,0), with both minimal
        outputs at preference 3, could leave toward (0,0), where VC1 may not
@@ -126,7 +127,7 @@ that covers the finding exists.
        packet that enters without a VC1 candidate leaves on VC0. The reference
        model checks every table that a test loads.
      - router ``routes``, system ``reach``, protocol models
-     - open
+     - written
    * - DR-11
      - With uniform random destinations 12 injecting ports share 8 mesh links,
        so only about 13 of the 20 ports can stream and the grid would be sized
@@ -136,7 +137,7 @@ that covers the finding exists.
        neighbour and one stays local, and mesh arrivals leave at core ports.
        The workload adds random payloads and a full scrub.
      - router ``workload``, system ``workload``
-     - open
+     - written
    * - DR-12
      - A port B write to the entry that port A read repeated the lookup a
        cycle later, when the next head needed port A, and the input cannot
@@ -164,7 +165,7 @@ that covers the finding exists.
        SRAM ports idle around each change. Entries carry a valid bit, so the
        tables are invalid until written again.
      - router ``bist``, system ``bist``
-     - open
+     - written
    * - R2-1
      - With the link between (1,1) and (0,1) dead, core2 at (1,0) sent to
        core4 at (0,1) went to (1,1) at preference 2, where the output to (0,1)
@@ -174,9 +175,10 @@ that covers the finding exists.
      - Each router receives the onward-link state ``fault_far``. Preference 3
        is kept for a mesh output whose neighbour is the destination's router,
        and a mesh output at preference 1 or 2 is masked when that neighbour's
-       onward link is dead.
+       onward link is dead, except for the turn between the mesh ports of
+       (0,0).
      - system ``reach`` (diagonal case), router ``routes``, protocol models
-     - open
+     - written
    * - R2-2
      - Synthesis could merge the three copies of a triplicated flop and reduce
        the voter to a wire, and every planned check would still pass.
@@ -210,7 +212,7 @@ that covers the finding exists.
      - A packet keeps its VC. Only a VC1 packet that enters at a core or link
        port without a VC1 candidate moves to VC0.
      - router ``throughput`` and ``routes``, system ``throughput``
-     - open
+     - written
 
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the

@@ -146,6 +146,13 @@ and counted only while the port is up.
 * A revived port, and a port whose peer leaves reset, run the same sequence.
 
 A head flit waits while its output is down (no credits). It is not discarded.
+Flits presented while the port is down are ignored: they are not stored, not
+credited and not counted. A packet whose rest is dropped because its output went
+down or died is counted once as a discard (``event_discard``) at its input port.
+
+A dead mark reaches the output two cycles after it changes at the pins (see
+``fault_dead``). A flit granted before then still leaves, at most one cycle after
+``P_ready`` falls, and every later flit of its packet is dropped.
 
 Receiver errors
 ~~~~~~~~~~~~~~~
@@ -217,7 +224,8 @@ accessed through SRAM port B, and ``mnt_ack`` is high in the cycle after edge
 request may be issued in every cycle, and acknowledges come in order. ``mnt_sel``
 values 5 to 7 access nothing and are acknowledged with zero data. Requests while
 ``bist_en`` is high, or in the two cycles after it falls, are acknowledged and do
-nothing. Requests during reset are not acknowledged.
+nothing. Requests during reset are not acknowledged, and a request sampled at the
+first edge with ``rst_n`` high is carried out and acknowledged.
 
 A write sampled at edge ``t`` is applied to the SRAM at edge ``t+1``. A lookup
 that reaches port A at that same edge, for the same entry, takes the written
@@ -231,8 +239,11 @@ While ``rst_n`` is low, every output is low, buffers are empty, counters are zer
 and every output VC is free. ``P_ready`` rises in the cycle after the first edge
 with ``rst_n`` high, for each port that is not dead.
 
-``bist_en`` high holds the traffic logic exactly as ``rst_n`` low does (``P_ready``
-low, buffers emptied), while the BIST collar works. The SRAMs switch to their BIST
+``bist_en`` is registered at the pin like every input. From the edge after the one
+that samples it high, it holds the traffic logic exactly as ``rst_n`` low does
+(``P_ready`` low, every output low, buffers emptied), while the BIST collar works.
+The traffic logic leaves this state at the edge after the one that samples
+``bist_en`` low, as it leaves reset. The SRAMs switch to their BIST
 pins two cycles after ``bist_en`` rises and back one cycle after it falls, and no
 functional access reaches the SRAMs from the edge that samples ``bist_en`` high
 until two edges after it is sampled low. A BIST command sampled at edge ``t`` is
@@ -250,7 +261,12 @@ every cycle that it waits, from its stored entry, as follows.
 
 1. An output is usable if its preference is not 0, it is not dead, the turn from
    the input port and VC to it is legal, and, for a mesh output with preference
-   1 or 2, the onward link of that neighbour (``fault_far``) is not dead.
+   1 or 2, the onward link of that neighbour (``fault_far``) is not dead. The
+   onward mask is not applied at router (0,0) to a packet that turns from one
+   mesh port to the other, because there the turn is preference 1 whether or not
+   the neighbour is the destination's router. Under a single dead link such a
+   packet never needs the onward link: had the onward link been the dead one, its
+   source would have used the direct link at preference 3.
 2. VC0 packets may use preferences 1 to 3. VC1 packets may use only 2 and 3.
 3. The candidates are the usable outputs at the highest preference present.
 
@@ -371,7 +387,12 @@ address         name     access fields
 =============== ======== ====== ===============================================
 
 Writing DEAD_SET and DEAD_CLR clears LINKERR and the heartbeat counter of each
-port that they name. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
+port that they name. Because both ends of a mesh link are always marked together,
+DEAD_CLR of either end revives the whole link. A heartbeat timeout or an error
+count that reaches THRESH is ignored in the cycle in which a DEAD_SET or DEAD_CLR
+write names that port. THRESH = 0, or HB_LIMIT = 0 with heartbeats enabled, marks
+the ports dead at once, because a count reaches the limit when it is equal or
+greater. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
 H1, V0, V1 as 0 to 3, and ``d`` = 0 for the direction from the lower router index
 to the higher one.
 
@@ -398,8 +419,9 @@ Table engine and scrub
 Table accesses from the configuration port and the scrubber share the routers'
 ``mnt_`` ports. With scrub enabled, the scrubber reads every entry of every table
 in turn, issuing one read per router per cycle on all four routers at once. An
-entry with a single error is written back corrected, and one with an
-uncorrectable error is left as it is, counted and flagged in IRQ_STAT. When a
+entry with a single error is written back corrected and counted in SCRUB, and one
+with an uncorrectable error is left as it is and flagged in IRQ_STAT bit 2. A pass
+is counted when the result of the last entry returns. When a
 configuration table access arrives, the scrubber stops issuing, its reads and
 write-backs in flight complete, and only then is the configuration access made.
 A configuration write to an entry that the scrubber is correcting therefore lands
@@ -414,7 +436,8 @@ it runs, every router is held as in reset (``P_ready`` low), and the scrubber is
 paused. When it ends, BIST shows done, the fail bit and BISTFAIL are updated, and
 IRQ_STAT bit 1 is set. Every table is then all zeros, so each entry is invalid
 until it is written again and every head is discarded and counted. A write to BIST
-while it runs is ignored. A reset of the clk_noc domain stops BIST.
+while it runs is ignored, and a configuration table access made while it runs
+waits until it ends. A reset of the clk_noc domain stops BIST.
 
 Resets
 ~~~~~~

@@ -233,18 +233,24 @@ entry.
 
 1. An output is usable if its preference is not 0, the port is not dead, the
    turn from the input port and VC to it is legal, and, for a mesh output at
-   preference 1 or 2, the onward link of that neighbour is not dead.
+   preference 1 or 2, the onward link of that neighbour is not dead. The last
+   condition does not apply at router (0,0) to a packet that turns from one
+   mesh port to the other.
 2. VC0 packets may use preferences 1 to 3, VC1 packets only 2 and 3.
 3. The candidates are the usable outputs at the highest preference present,
    and the first free one in port order wins.
 
-The onward mask is the router's input ``fault_far``. A mesh output at
-preference 1 or 2 sends the packet to a neighbour that is not its destination,
+The onward mask is the router's input ``fault_far``. Outside router (0,0), a
+mesh output at preference 1 or 2 sends the packet to a neighbour that is not its
+destination's router,
 and in a 2x2 mesh that neighbour has exactly one onward mesh link, because a
 U-turn is illegal. If that link is dead the packet would be stranded one hop
 later, so the output is masked here while another path is still open. A mesh
 output at preference 3 ends at the destination's router and needs no onward
-mask.
+mask. At (0,0) the turn between the mesh ports is preference 1 even when the
+neighbour is the destination's router, so the mask is not applied there. Under a single dead link such a packet never needs the onward link,
+because if the onward link were the dead one, its source would have used the
+direct link at preference 3.
 
 Virtual channels and the dateline
 ---------------------------------
@@ -415,9 +421,10 @@ the copies survived (see Verification).
 The payload of a buffer entry is not triplicated, because SEC-DED covers it at a
 fraction of the cost. Configuration registers and the error, event and
 heartbeat counters are not protected. An upset in one of them can change a
-setting or a count, and in a link error count, the threshold or a heartbeat
-counter it can mark a healthy port dead. Software recovers by rewriting the
-setting and clearing the port with DEAD_CLR.
+setting or a count, and in a link error count or a heartbeat counter it can
+mark a healthy port dead. The worst case is THRESH, where one upset that turns
+the reset value 4 into 0 marks every mesh port dead at once. Software recovers
+by rewriting the setting and clearing the ports with DEAD_CLR.
 
 Resets
 ======
@@ -447,7 +454,7 @@ in reset, because ``P_ready`` is low.
      - Holds ``cfg_ack`` and ``cfg_irq`` low and ignores requests. Traffic and
        every clk_noc register are untouched.
    * - router ``rst_n``
-     - 2 clk_noc cycles
+     - 4 clk_noc cycles
      - As ``rst_noc_n`` for one router, with every output low.
 
 The minimum lengths come from what must still happen on clock edges, because
@@ -457,18 +464,21 @@ Router ``rst_n``. Registers without reset (the SRAM command, address and data
 registers, the held fields of a table access, flit payloads) and the enable
 latches of the clock gates take the values that the logic in reset gives them
 at the first edge. If BIST was running, the SRAMs' BIST enable falls at the
-assertion, and the SRAM datasheet asks for an idle cycle after that change, so a
-second edge must pass before the first access after the reset. The router's
-reset is already synchronous to clk_noc, so 2 cycles are enough. A port that is
-dead at the pins never shows ``P_ready`` after the reset, not even in its first
-cycle.
+assertion. The first functional access after the reset reaches an SRAM one edge
+after the first edge with ``rst_n`` high, which gives the idle cycle that the
+SRAM datasheet asks for after that change. One edge in reset is therefore
+enough. We specify 4 cycles, the same as for ``rst_noc_n``, which leaves three
+edges of margin and is never more than the top provides. A port that is dead at
+the pins never shows ``P_ready`` after the reset, not even in its first cycle.
 
-``rst_noc_n``. The same two edges are needed, and the assertion is asynchronous
-to clk_noc, so a pulse can lose up to one cycle before its first clean edge. A
-pulse of 4 cycles holds at least three clean edges whatever its phase, which
-leaves one edge of margin. The synchronizers then hold the domain in reset for
-two more edges after the release, and in those edges ``P_ready`` is still low,
-so every peer sees its port go down.
+``rst_noc_n``. The top's own registers without reset (the held fields of a
+configuration access, the BIST command registers) need the same single edge.
+The assertion is asynchronous to clk_noc, so a pulse can lose up to one cycle
+before its first clean edge. A pulse of 4 cycles holds at least three clean
+edges whatever its phase, two more than needed. The synchronizers then hold the
+domain in reset for two more edges after the release, so every router sees at
+least five edges with ``rst_n`` low. In those last two edges ``P_ready`` is
+still low, so every peer sees its port go down.
 
 ``rst_cfg_n``. The clk_noc side of the configuration handshake is not reset by
 it. That side sees the request fall after two clk_noc edges and lowers its

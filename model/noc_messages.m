@@ -5,6 +5,7 @@ const
   PACKETS: 2;
   LENGTH: 2;
   FAULTS: true;
+  REVIVAL: true;
   HOPS: 4;
 
 type
@@ -445,10 +446,28 @@ begin
   endalias;
 end;
 
+-- Finished packets keep only their status, so that their history does not split states.
+procedure retire(id: PacketId);
+begin
+  alias q: packet[id] do
+    undefine q.source;
+    undefine q.vc;
+    undefine q.destination;
+    undefine q.early;
+    undefine q.hops;
+    undefine q.path;
+    if q.sent = q.length then
+      undefine q.length;
+      undefine q.sent;
+    endif;
+  endalias;
+end;
+
 procedure lose(id: PacketId);
 begin
   assert died & packet[id].early "packet lost without a dead link in its way";
   packet[id].status := Lost;
+  retire(id);
 end;
 
 procedure deliver_local(r: Router; w: VC; f: Flit);
@@ -473,6 +492,7 @@ begin
     if f.tail then
       assert f.poison | f.index = packet[f.packet].length - 1 "packet cut short without poison";
       packet[f.packet].status := Done;
+      retire(f.packet);
       undefine s.packet;
       undefine s.next;
     else
@@ -635,6 +655,10 @@ ruleset r: Router; v: VC do
       f.tail := q.sent = q.length - 1;
       f.poison := false;
       q.sent := q.sent + 1;
+      if f.tail & q.status = Lost then
+        undefine q.length;
+        undefine q.sent;
+      endif;
     endalias;
     push(input[r][0][v], f);
     if f.tail then
@@ -806,7 +830,7 @@ end;
 -- The channels are empty here, because a configuration write takes far longer
 -- than a mesh stage.
 rule "mesh link revived"
-  died & !revived
+  REVIVAL & died & !revived
 ==>
 var
   a: Router;

@@ -26,6 +26,7 @@ module noc_allocator (
 
     output wire [9:0]   pop,
     output wire [4:0]   route_discard,
+    output wire [9:0]   consume,
 
     output wire [4:0]   out_valid,
     output wire [24:0]  out_source,
@@ -49,6 +50,7 @@ module noc_allocator (
     wire [9:0]  drain_end;
     wire [9:0]  lost;
     wire [9:0]  blocked;
+    wire [4:0]  discarded;
     wire [9:0]  in_packet;
     wire [9:0]  draining;
     wire [29:0] owned_port;
@@ -93,11 +95,14 @@ module noc_allocator (
 
             assign drain_pop[r]    = draining[r] && body_front;
             assign drain_end[r]    = draining[r] && head_front;
-            assign head_bad[r]     = routed && discard;
-            assign head_request[r] = routed && !discard && (want != 5'd0);
+            assign head_bad[r]     = routed && !blocked[r] && discard;
+            assign head_request[r] = routed && !blocked[r] && !discard && (want != 5'd0);
             assign body_request[r] = !draining[r] && body_front && in_packet[r]
                                   && available[2*port + {2'b00, owned_vc[r]}];
             assign lost[r]         = in_packet[r] && !owner_up;
+
+            // A head whose stored entry fails its check waits while the
+            // input unit writes the corrected entry back
             assign blocked[r]      = routed && front_damaged[r] && !front_unusable[r];
 
             assign request[r]       = drain_pop[r] || head_bad[r] || orphan
@@ -113,7 +118,7 @@ module noc_allocator (
     wire [29:0] pointer_copy [0:2];
     wire [29:0] pointer_voted;
     wire [29:0] pointer_next;
-    wire [9:0]  grant_copy [0:2];
+    wire [39:0] arbiter_copy [0:2];
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
@@ -133,7 +138,9 @@ module noc_allocator (
                 .target(target),
                 .input_last(pointer_copy[k][4:0]),
                 .output_last(pointer_copy[k][29:5]),
-                .grant(grant_copy[k])
+                .grant(arbiter_copy[k][9:0]),
+                .winner(arbiter_copy[k][34:10]),
+                .pick_high(arbiter_copy[k][39:35])
             );
         end
     endgenerate
@@ -147,55 +154,64 @@ module noc_allocator (
         .y(pointer_voted)
     );
 
-    // A head whose stored entry failed its check loses its grant here, late,
-    // because the check runs beside the candidate logic. The entry is
-    // rewritten meanwhile, and the output slot stays unused for one cycle.
-    wire [9:0] grant_voted;
+    wire [24:0] winner;
+    wire [4:0]  pick_high;
 
     noc_vote #(
-        .WIDTH(10)
+        .WIDTH(40)
     ) u_grant_vote (
-        .a(grant_copy[0]),
-        .b(grant_copy[1]),
-        .c(grant_copy[2]),
-        .y(grant_voted)
+        .a(arbiter_copy[0]),
+        .b(arbiter_copy[1]),
+        .c(arbiter_copy[2]),
+        .y({pick_high, winner, grant})
     );
-
-    assign grant = grant_voted & ~blocked;
 
     assign pop = grant;
 
-    // Switch settings from the voted grant
+    // Switch settings from the voted winners, which settle before the grants
     wire [4:0]  next_valid;
     wire [24:0] next_source;
     wire [4:0]  next_vc;
     wire [4:0]  next_head;
     wire [4:0]  next_tail;
     wire [4:0]  next_poison;
+    wire [4:0]  picked_vc;
+    wire [4:0]  picked_head;
+    wire [4:0]  picked_tail;
+    wire [4:0]  picked_poison;
 
     generate
-        for (o = 0; o < 5; o = o + 1) begin : g_switch
-            wire [9:0] takes;
+        for (i = 0; i < 5; i = i + 1) begin : g_picked
+            wire high = pick_high[i];
 
-            for (r = 0; r < 10; r = r + 1) begin : g_take
-                assign takes[r] = grant[r] && target[5*r + o];
-            end
+            assign picked_vc[i]      = high ? request_vc[2*i+1]   : request_vc[2*i];
+            assign picked_head[i]    = high ? front_head[2*i+1]   : front_head[2*i];
+            assign picked_tail[i]    = high ? front_tail[2*i+1]   : front_tail[2*i];
+            assign picked_poison[i]  = high ? front_poison[2*i+1] : front_poison[2*i];
+        end
+
+        for (o = 0; o < 5; o = o + 1) begin : g_switch
+            wire [4:0] source;
 
             for (i = 0; i < 5; i = i + 1) begin : g_source
-                assign next_source[5*o + i] = takes[2*i] || takes[2*i+1];
+                assign source[i] = winner[5*i + o];
             end
 
-            assign next_valid[o]  = |takes;
-            assign next_vc[o]     = |(takes & request_vc);
-            assign next_head[o]   = |(takes & front_head);
-            assign next_tail[o]   = |(takes & front_tail);
-            assign next_poison[o] = |(takes & front_poison);
+            assign next_source[5*o +: 5] = source;
+            assign next_valid[o]  = |source;
+            assign next_vc[o]     = |(source & picked_vc);
+            assign next_head[o]   = |(source & picked_head);
+            assign next_tail[o]   = |(source & picked_tail);
+            assign next_poison[o] = |(source & picked_poison);
+
+            assign consume[2*o]   = next_valid[o] && !next_vc[o];
+            assign consume[2*o+1] = next_valid[o] && next_vc[o];
         end
 
         for (i = 0; i < 5; i = i + 1) begin : g_input
-            assign route_discard[i] = (grant[2*i] && head_bad[2*i])
-                                   || (grant[2*i+1] && head_bad[2*i+1])
-                                   || lost[2*i] || lost[2*i+1];
+            assign discarded[i] = (grant[2*i] && head_bad[2*i])
+                               || (grant[2*i+1] && head_bad[2*i+1])
+                               || lost[2*i] || lost[2*i+1];
 
             // Round-robin pointers move on every grant
             assign pointer_next[i] = (grant[2*i] || grant[2*i+1]) ? grant[2*i+1] : pointer_voted[i];
@@ -207,6 +223,18 @@ module noc_allocator (
         end
     endgenerate
 
+    // Discard events leave one cycle after the grant, off the grant path
+    reg  [4:0] discard_event;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            discard_event <= 5'd0;
+        else
+            discard_event <= hold ? 5'd0 : discarded;
+    end
+
+    assign route_discard = discard_event;
+
     noc_tmr_reg #(
         .WIDTH(50)
     ) u_grant (
@@ -217,25 +245,23 @@ module noc_allocator (
         .q({out_valid, out_source, out_vc, out_head, out_tail, out_poison})
     );
 
-    // Output VC ownership, updated from the grant register so that the
-    // allocator sees the last grant without waiting for the flags
-    wire [9:0] owned;
-    reg  [9:0] busy_next;
+    // Output VC ownership
+    reg [9:0] busy_next;
     integer c;
 
     always @(*) begin
         for (c = 0; c < 10; c = c + 1) begin
-            busy_next[c] = owned[c];
-            if (out_valid[c/2] && (out_vc[c/2] == c[0])) begin
-                if (out_tail[c/2])
+            busy_next[c] = busy[c];
+            if (next_valid[c/2] && (next_vc[c/2] == c[0])) begin
+                if (next_tail[c/2])
                     busy_next[c] = 1'b0;
-                else if (out_head[c/2])
+                else if (next_head[c/2])
                     busy_next[c] = 1'b1;
             end
+            if (hold || !up[c/2])
+                busy_next[c] = 1'b0;
         end
     end
-
-    assign busy = busy_next;
 
     noc_tmr_reg #(
         .WIDTH(10)
@@ -243,8 +269,8 @@ module noc_allocator (
         .clk(clk),
         .rst_n(rst_n),
         .enable(1'b1),
-        .d(hold ? 10'd0 : busy_next & {up[4], up[4], up[3], up[3], up[2], up[2], up[1], up[1], up[0], up[0]}),
-        .q(owned)
+        .d(busy_next),
+        .q(busy)
     );
 
     // Packet state of each input VC

@@ -2,18 +2,20 @@
 // Each input first picks one of its two VCs round-robin, then each output picks
 // one of the inputs that chose it, round-robin from the input after the last
 // one it granted. A request with no target output is a discard and needs only
-// the input stage.
+// the input stage. The winners of the output stage and the VC picked at each
+// input leave beside the grants.
 (* keep_hierarchy *)
 module noc_arbiter (
     input  wire [9:0]  request,
     input  wire [49:0] target,
     input  wire [4:0]  input_last,
     input  wire [24:0] output_last,
-    output wire [9:0]  grant
+    output wire [9:0]  grant,
+    output wire [24:0] winner,
+    output wire [4:0]  pick_high
 );
 
     // Input stage
-    wire [4:0]  pick_high;
     wire [4:0]  pick_low;
     wire [24:0] picked_target;
     wire [4:0]  picked_null;
@@ -37,7 +39,6 @@ module noc_arbiter (
     endgenerate
 
     // Output stage
-    wire [24:0] winner;
 
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_output

@@ -57,6 +57,9 @@ module noc_bist_collar (
 
     assign hold       = seen_once;
     assign recent     = seen_once || seen_twice;
+
+    // Functional access stops at the edge that first samples bist_en high, so
+    // the pin itself gates the SRAM enables. The top drives it from a flop.
     assign sram_allow = !bist_en && !seen_once;
 
     // Commands, which drive only the macros and are not reset
@@ -100,20 +103,23 @@ module noc_bist_collar (
     end
 
     // Compare and sticky fail
-    integer p;
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            bist_fail <= 10'd0;
-        end else if (bist_en && !seen_once) begin
-            bist_fail <= 10'd0;
-        end else begin
-            for (p = 0; p < 5; p = p + 1) begin
-                if (check_a[2] && (a_data[16*p +: 16] != {16{expect_a[2]}}))
-                    bist_fail[2*p] <= 1'b1;
-                if (check_b[2] && (b_data[16*p +: 16] != {16{expect_b[2]}}))
-                    bist_fail[2*p+1] <= 1'b1;
-            end
+    wire [9:0] mismatch;
+
+    genvar p;
+    generate
+        for (p = 0; p < 5; p = p + 1) begin : g_table
+            assign mismatch[2*p]   = check_a[2] && (a_data[16*p +: 16] != {16{expect_a[2]}});
+            assign mismatch[2*p+1] = check_b[2] && (b_data[16*p +: 16] != {16{expect_b[2]}});
         end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            bist_fail <= 10'd0;
+        else if (bist_en && !seen_once)
+            bist_fail <= 10'd0;
+        else
+            bist_fail <= bist_fail | mismatch;
     end
 
 endmodule

@@ -24,6 +24,7 @@ module noc_input_unit #(
     output wire        ready,
     input  wire        peer_ready,
     output wire        up,
+    output wire        up_next,
 
     input  wire        sram_allow,
     output wire        sram_men,
@@ -55,16 +56,15 @@ module noc_input_unit #(
     output reg         event_table
 );
 
-    localparam INDEX_WIDTH = (DEPTH <= 4) ? 2 : (DEPTH <= 8) ? 3 : 4;
-    localparam COUNT_WIDTH = (DEPTH <= 3) ? 2 : (DEPTH <= 7) ? 3 : 4;
-    localparam STATE_WIDTH  = 2*INDEX_WIDTH + 3*COUNT_WIDTH + 3;
-    localparam DEPART_WIDTH = INDEX_WIDTH + 3*COUNT_WIDTH + 2;
+    localparam COUNT_WIDTH  = (DEPTH <= 3) ? 2 : (DEPTH <= 7) ? 3 : 4;
+    localparam STATE_WIDTH  = 2*DEPTH + 3*COUNT_WIDTH + 3;
+    localparam DEPART_WIDTH = DEPTH + 3*COUNT_WIDTH + 2;
 
-    localparam [INDEX_WIDTH-1:0] LAST_INDEX = DEPTH - 1;
-    localparam [COUNT_WIDTH-1:0] FULL       = DEPTH;
+    localparam [DEPTH-1:0]       FIRST = 1;
+    localparam [COUNT_WIDTH-1:0] FULL  = DEPTH;
 
     // Port state
-    wire up_next = ready && peer_ready && !hold;
+    assign up_next = ready && peer_ready && !hold;
 
     noc_tmr_reg #(
         .WIDTH(2)
@@ -122,25 +122,25 @@ module noc_input_unit #(
     // Route lookup
     wire                   store_enable;
     wire                   store_vc;
-    wire [INDEX_WIDTH-1:0] store_index;
+    wire [DEPTH-1:0]       store_slot;
     wire [15:0]            store_route;
     wire                   store_unusable;
     wire                   table_error;
     wire [1:0]             head_written;
-    wire [2*INDEX_WIDTH-1:0] write_pointers;
+    wire [2*DEPTH-1:0]     write_pointers;
 
     assign sram_men  = sram_allow && accept && e1_head;
     assign sram_addr = flit[7:0];
 
     noc_route_lookup #(
-        .INDEX_WIDTH(INDEX_WIDTH)
+        .DEPTH(DEPTH)
     ) u_lookup (
         .clk(clk),
         .rst_n(rst_n),
         .hold(hold),
         .start(|head_written),
         .start_vc(e1_vc),
-        .start_index(e1_vc ? write_pointers[INDEX_WIDTH +: INDEX_WIDTH] : write_pointers[0 +: INDEX_WIDTH]),
+        .start_slot(e1_vc ? write_pointers[DEPTH +: DEPTH] : write_pointers[0 +: DEPTH]),
         .start_address(flit[7:0]),
         .write_now(write_now),
         .write_address(write_address),
@@ -149,7 +149,7 @@ module noc_input_unit #(
         .sram_data(sram_data),
         .store_enable(store_enable),
         .store_vc(store_vc),
-        .store_index(store_index),
+        .store_slot(store_slot),
         .store_route(store_route),
         .store_unusable(store_unusable),
         .table_error(table_error)
@@ -157,9 +157,9 @@ module noc_input_unit #(
 
     // Buffers and VC state
     wire [1:0]             counted_drop;
-    wire [2*INDEX_WIDTH-1:0] front_pointers;
-    wire [78-1:0]          buffer_flits;
-    wire [INDEX_WIDTH-1:0] read_index;
+    wire [2*DEPTH-1:0]     front_pointers;
+    wire [77:0]            buffer_flits;
+    wire [DEPTH-1:0]       read_slot;
     wire                   read_vc;
     wire                   read_synthetic;
     wire [1:0]             pulse;
@@ -169,8 +169,8 @@ module noc_input_unit #(
     genvar a;
     generate
         for (v = 0; v < 2; v = v + 1) begin : g_vc
-            wire [INDEX_WIDTH-1:0] write_pointer;
-            wire [INDEX_WIDTH-1:0] read_pointer;
+            wire [DEPTH-1:0]       write_pointer;
+            wire [DEPTH-1:0]       read_pointer;
             wire [COUNT_WIDTH-1:0] count;
             wire                   open;
             wire                   dropping;
@@ -178,7 +178,7 @@ module noc_input_unit #(
             wire [COUNT_WIDTH-1:0] remaining;
             wire [COUNT_WIDTH-1:0] owed;
 
-            reg  [INDEX_WIDTH-1:0] write_pointer_next;
+            reg  [DEPTH-1:0]       write_pointer_next;
             reg                    open_next;
             reg                    dropping_next;
 
@@ -230,7 +230,7 @@ module noc_input_unit #(
             always @(*) begin
                 write_pointer_next = write_pointer;
                 if (write)
-                    write_pointer_next = (write_pointer == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : write_pointer + 1'b1;
+                    write_pointer_next = {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
 
                 open_next = open;
                 if (!up || tail_lost)
@@ -249,16 +249,17 @@ module noc_input_unit #(
                     dropping_next = 1'b0;
 
                 if (hold) begin
-                    write_pointer_next = {INDEX_WIDTH{1'b0}};
+                    write_pointer_next = FIRST;
                     open_next          = 1'b0;
                     dropping_next      = 1'b0;
                 end
             end
 
             // Departure state, worked out for both outcomes of the grant so
-            // that the late grant only has to pick one
+            // that the late grant only picks one in a kept select
             wire synthetic = pending && (remaining == {COUNT_WIDTH{1'b0}});
-            wire [DEPART_WIDTH-1:0] depart [0:1];
+            wire [DEPART_WIDTH-1:0] depart_idle;
+            wire [DEPART_WIDTH-1:0] depart_pop;
 
             for (a = 0; a < 2; a = a + 1) begin : g_outcome
                 wire pop_buffer = (a == 1) && !synthetic;
@@ -267,7 +268,7 @@ module noc_input_unit #(
                 wire [1:0] freed = {1'b0, pop_buffer} + {1'b0, returned};
                 wire       pay   = up_next && ((freed != 2'd0) || (owed != {COUNT_WIDTH{1'b0}}));
 
-                reg [INDEX_WIDTH-1:0] read_pointer_next;
+                reg [DEPTH-1:0]       read_pointer_next;
                 reg [COUNT_WIDTH-1:0] count_next;
                 reg                   pending_next;
                 reg [COUNT_WIDTH-1:0] remaining_next;
@@ -276,7 +277,7 @@ module noc_input_unit #(
                 always @(*) begin
                     read_pointer_next = read_pointer;
                     if (pop_buffer)
-                        read_pointer_next = (read_pointer == LAST_INDEX) ? {INDEX_WIDTH{1'b0}} : read_pointer + 1'b1;
+                        read_pointer_next = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
                     count_next = count + {{(COUNT_WIDTH-1){1'b0}}, write} - {{(COUNT_WIDTH-1){1'b0}}, pop_buffer};
 
                     pending_next   = pending;
@@ -296,7 +297,7 @@ module noc_input_unit #(
                         owed_next = FULL - count_next;
 
                     if (hold) begin
-                        read_pointer_next = {INDEX_WIDTH{1'b0}};
+                        read_pointer_next = FIRST;
                         count_next        = {COUNT_WIDTH{1'b0}};
                         pending_next      = 1'b0;
                         remaining_next    = {COUNT_WIDTH{1'b0}};
@@ -304,22 +305,33 @@ module noc_input_unit #(
                     end
                 end
 
-                assign depart[a] = {read_pointer_next, count_next, pending_next,
-                                    remaining_next, owed_next, pay};
+                if (a == 1) begin : g_pop
+                    assign depart_pop = {read_pointer_next, count_next, pending_next,
+                                         remaining_next, owed_next, pay};
+                end else begin : g_idle
+                    assign depart_idle = {read_pointer_next, count_next, pending_next,
+                                          remaining_next, owed_next, pay};
+                end
             end
 
-            wire [INDEX_WIDTH-1:0] read_pointer_next;
+            wire [DEPTH-1:0]       read_pointer_next;
             wire [COUNT_WIDTH-1:0] count_next;
             wire                   pending_next;
             wire [COUNT_WIDTH-1:0] remaining_next;
             wire [COUNT_WIDTH-1:0] owed_next;
 
-            assign {read_pointer_next, count_next, pending_next, remaining_next, owed_next, pulse[v]}
-                = pop[v] ? depart[1] : depart[0];
+            noc_select #(
+                .WIDTH(DEPART_WIDTH)
+            ) u_depart (
+                .a(depart_idle),
+                .b(depart_pop),
+                .pick_b(pop[v]),
+                .y({read_pointer_next, count_next, pending_next, remaining_next, owed_next, pulse[v]})
+            );
 
             noc_tmr_reg #(
                 .WIDTH(STATE_WIDTH),
-                .RESET_VALUE({{(STATE_WIDTH-COUNT_WIDTH){1'b0}}, FULL})
+                .RESET_VALUE({FIRST, FIRST, {(STATE_WIDTH-2*DEPTH-COUNT_WIDTH){1'b0}}, FULL})
             ) u_state (
                 .clk(clk),
                 .rst_n(rst_n),
@@ -331,26 +343,25 @@ module noc_input_unit #(
             );
 
             noc_vc_buffer #(
-                .DEPTH(DEPTH),
-                .INDEX_WIDTH(INDEX_WIDTH)
+                .DEPTH(DEPTH)
             ) u_buffer (
                 .clk(clk),
                 .rst_n(rst_n),
                 .test_mode(test_mode),
                 .write_enable(write),
-                .write_index(write_pointer),
+                .write_slot(write_pointer),
                 .write_flit(flit),
                 .write_marks({e1_head, e1_tail, e1_poison || double_error}),
                 .store_enable(from_lookup || rewrite),
-                .store_index(from_lookup ? store_index : read_pointer),
+                .store_slot(from_lookup ? store_slot : read_pointer),
                 .store_route(from_lookup ? store_route : repaired),
                 .store_unusable(from_lookup ? store_unusable : (route_lost || !repaired[10])),
-                .front_index(read_pointer),
+                .front_slot(read_pointer),
                 .front_marks(marks),
                 .front_route(route),
                 .front_ready(ready_flag),
                 .front_unusable(unusable_flag),
-                .read_index(read_index),
+                .read_slot(read_slot),
                 .read_flit(buffer_flits[39*v +: 39])
             );
 
@@ -364,8 +375,8 @@ module noc_input_unit #(
             assign front_unusable[v]    = unusable_flag;
             assign front_damaged[v]     = damaged;
             assign front_route[11*v +: 11] = route[10:0];
-            assign front_pointers[INDEX_WIDTH*v +: INDEX_WIDTH] = read_pointer;
-            assign write_pointers[INDEX_WIDTH*v +: INDEX_WIDTH] = write_pointer;
+            assign front_pointers[DEPTH*v +: DEPTH] = read_pointer;
+            assign write_pointers[DEPTH*v +: DEPTH] = write_pointer;
         end
     endgenerate
 
@@ -380,19 +391,27 @@ module noc_input_unit #(
         .q(rx_credit)
     );
 
-    // Granted entry for E6
-    wire       pop_vc        = pop[1];
-    wire       pop_synthetic = pop_vc ? front_synthetic[1] : front_synthetic[0];
+    // Granted entry for E6. It is loaded every cycle, because E6 reads it only
+    // in the cycle after a grant.
+    wire [DEPTH+1:0] read_next;
+
+    noc_select #(
+        .WIDTH(DEPTH + 2)
+    ) u_read_select (
+        .a({1'b0, front_synthetic[0], front_pointers[0 +: DEPTH]}),
+        .b({1'b1, front_synthetic[1], front_pointers[DEPTH +: DEPTH]}),
+        .pick_b(pop[1]),
+        .y(read_next)
+    );
 
     noc_tmr_reg #(
-        .WIDTH(INDEX_WIDTH + 2)
+        .WIDTH(DEPTH + 2)
     ) u_read (
         .clk(clk),
         .rst_n(rst_n),
-        .enable(|pop),
-        .d({pop_vc, pop_synthetic,
-            pop_vc ? front_pointers[INDEX_WIDTH +: INDEX_WIDTH] : front_pointers[0 +: INDEX_WIDTH]}),
-        .q({read_vc, read_synthetic, read_index})
+        .enable(1'b1),
+        .d(read_next),
+        .q({read_vc, read_synthetic, read_slot})
     );
 
     // E6 buffer read and second correction

@@ -3,8 +3,9 @@
 // names, with poison added when the second correction found the stored flit
 // uncorrectable. Two triplicated credit counters follow the peer's pulses
 // while the port is up and drop to zero when it goes down. A grant is taken
-// off its counter one edge late, from the grant register, and the credit
-// offered to the allocator already allows for it.
+// off its counter one edge late, from the grant register, while a separate
+// triplicated flag tells the allocator at the grant edge whether a credit is
+// left for the next cycle.
 module noc_output_unit #(
     parameter DEPTH = 5
 ) (
@@ -12,8 +13,10 @@ module noc_output_unit #(
     input  wire         rst_n,
     input  wire         hold,
     input  wire         up,
+    input  wire         up_next,
 
     input  wire [1:0]   tx_credit,
+    input  wire [1:0]   consume,
     output wire [1:0]   available,
 
     input  wire         grant_valid,
@@ -101,7 +104,32 @@ module noc_output_unit #(
                 .q(credits)
             );
 
-            assign available[v] = up && (credits > {{(COUNT_WIDTH-1){1'b0}}, spent});
+            // Credit left after this cycle's grant, chosen late by the grant
+            wire [1:0] left;
+
+            assign left[0] = !hold && up && up_next && (credits_next != {COUNT_WIDTH{1'b0}});
+            assign left[1] = !hold && up && up_next && (credits_next > {{(COUNT_WIDTH-1){1'b0}}, 1'b1});
+
+            wire left_next;
+
+            noc_select #(
+                .WIDTH(1)
+            ) u_left (
+                .a(left[0]),
+                .b(left[1]),
+                .pick_b(consume[v]),
+                .y(left_next)
+            );
+
+            noc_tmr_reg #(
+                .WIDTH(1)
+            ) u_available (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(left_next),
+                .q(available[v])
+            );
         end
     endgenerate
 

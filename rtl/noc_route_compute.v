@@ -27,9 +27,16 @@ module noc_route_compute #(
 
     assign bad = !entry[10];
 
-    // Usable outputs under the packet's own VC and under VC0
-    wire [4:0] usable_own;
-    wire [4:0] usable_low;
+    // Usable outputs by preference level, under the packet's own VC and under
+    // VC0, with the free ones picked in parallel so the level only selects
+    wire [4:0] three_own;
+    wire [4:0] two_own;
+    wire [4:0] one_own;
+    wire [4:0] three_low;
+    wire [4:0] two_low;
+    wire [4:0] one_low;
+    wire [4:0] free_own;
+    wire [4:0] free_low;
     wire [4:0] vc_own;
     wire [4:0] vc_low;
 
@@ -72,56 +79,40 @@ module noc_route_compute #(
                 assign far = 1'b0;
             end
 
-            assign base = (preference != 2'd0) && !dead[o]
-                       && !(far && (preference != 2'd3));
+            assign base = !dead[o] && !(far && (preference != 2'd3));
 
-            assign usable_own[o] = base && legal_own && (!OWN_VC || preference[1]);
-            assign usable_low[o] = base && legal_low;
+            assign three_own[o] = base && legal_own && (preference == 2'd3);
+            assign two_own[o]   = base && legal_own && (preference == 2'd2);
+            assign one_own[o]   = base && legal_own && (preference == 2'd1) && !OWN_VC;
+            assign three_low[o] = base && legal_low && (preference == 2'd3);
+            assign two_low[o]   = base && legal_low && (preference == 2'd2);
+            assign one_low[o]   = base && legal_low && (preference == 2'd1);
+
+            assign free_own[o] = !busy[2*o + vc_own[o]] && available[2*o + vc_own[o]];
+            assign free_low[o] = !busy[2*o + vc_low[o]] && available[2*o + vc_low[o]];
         end
     endgenerate
 
-    // Highest preference present
-    function [4:0] best;
-        input [4:0] usable;
-        input [9:0] preferences;
-        reg   [4:0] at_three;
-        reg   [4:0] at_two;
-        integer k;
+    function [4:0] first;
+        input [4:0] set;
         begin
-            for (k = 0; k < 5; k = k + 1) begin
-                at_three[k] = usable[k] && (preferences[2*k +: 2] == 2'd3);
-                at_two[k]   = usable[k] && (preferences[2*k +: 2] == 2'd2);
-            end
-            if (|at_three)
-                best = at_three;
-            else if (|at_two)
-                best = at_two;
-            else
-                best = usable;
+            first = set & (~set + 5'd1);
         end
     endfunction
 
-    wire [4:0] candidate_own = best(usable_own, entry[9:0]);
-    wire [4:0] candidate_low = best(usable_low, entry[9:0]);
+    wire       any_own  = |{three_own, two_own, one_own};
+    wire [4:0] want_own = (|three_own) ? first(three_own & free_own)
+                        : (|two_own)   ? first(two_own & free_own)
+                        : first(one_own & free_own);
+    wire [4:0] want_low = (|three_low) ? first(three_low & free_low)
+                        : (|two_low)   ? first(two_low & free_low)
+                        : first(one_low & free_low);
 
-    wire       use_low   = FALLBACK && !(|candidate_own);
-    wire [4:0] candidate = use_low ? candidate_low : candidate_own;
-    wire [4:0] out_vc    = use_low ? vc_low : vc_own;
+    // A VC1 packet from a core or link port with no VC1 candidate leaves on VC0
+    wire use_low = FALLBACK && !any_own;
 
-    assign any_candidate = |candidate;
-
-    // First free candidate in port order
-    wire [4:0] free;
-
-    generate
-        for (o = 0; o < 5; o = o + 1) begin : g_free
-            assign free[o] = candidate[o]
-                          && !busy[2*o + out_vc[o]]
-                          && available[2*o + out_vc[o]];
-        end
-    endgenerate
-
-    assign want    = free & (~free + 5'd1);
-    assign want_vc = |(want & out_vc);
+    assign any_candidate = any_own || (FALLBACK && |{three_low, two_low, one_low});
+    assign want          = use_low ? want_low : want_own;
+    assign want_vc       = |(want & (use_low ? vc_low : vc_own));
 
 endmodule

@@ -4,7 +4,7 @@
 // the written word when port B wrote the same entry, corrects it, and hands
 // the codeword and its unusable flag to the head's buffer entry.
 module noc_route_lookup #(
-    parameter INDEX_WIDTH = 3
+    parameter DEPTH = 5
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
@@ -12,7 +12,7 @@ module noc_route_lookup #(
 
     input  wire                   start,
     input  wire                   start_vc,
-    input  wire [INDEX_WIDTH-1:0] start_index,
+    input  wire [DEPTH-1:0]       start_slot,
     input  wire [7:0]             start_address,
 
     input  wire                   write_now,
@@ -24,7 +24,7 @@ module noc_route_lookup #(
 
     output wire                   store_enable,
     output wire                   store_vc,
-    output wire [INDEX_WIDTH-1:0] store_index,
+    output wire [DEPTH-1:0]       store_slot,
     output wire [15:0]            store_route,
     output wire                   store_unusable,
     output wire                   table_error
@@ -33,17 +33,17 @@ module noc_route_lookup #(
     // E2
     wire                   e2_valid;
     wire                   e2_vc;
-    wire [INDEX_WIDTH-1:0] e2_index;
+    wire [DEPTH-1:0]       e2_slot;
     reg  [7:0]             e2_address;
 
     noc_tmr_reg #(
-        .WIDTH(INDEX_WIDTH + 2)
+        .WIDTH(DEPTH + 2)
     ) u_e2 (
         .clk(clk),
         .rst_n(rst_n),
         .enable(1'b1),
-        .d({start && !hold, start_vc, start_index}),
-        .q({e2_valid, e2_vc, e2_index})
+        .d({start && !hold, start_vc, start_slot}),
+        .q({e2_valid, e2_vc, e2_slot})
     );
 
     always @(posedge clk or negedge rst_n) begin
@@ -56,18 +56,18 @@ module noc_route_lookup #(
     // E3, with no logic in front of the SRAM data
     wire                   e3_valid;
     wire                   e3_vc;
-    wire [INDEX_WIDTH-1:0] e3_index;
+    wire [DEPTH-1:0]       e3_slot;
     wire                   e3_bypass;
     reg  [15:0]            e3_written;
 
     noc_tmr_reg #(
-        .WIDTH(INDEX_WIDTH + 3)
+        .WIDTH(DEPTH + 3)
     ) u_e3 (
         .clk(clk),
         .rst_n(rst_n),
         .enable(1'b1),
-        .d({e2_valid && !hold, e2_vc, e2_index, write_now && (write_address == e2_address)}),
-        .q({e3_valid, e3_vc, e3_index, e3_bypass})
+        .d({e2_valid && !hold, e2_vc, e2_slot, write_now && (write_address == e2_address)}),
+        .q({e3_valid, e3_vc, e3_slot, e3_bypass})
     );
 
     always @(posedge clk or negedge rst_n) begin
@@ -98,7 +98,7 @@ module noc_route_lookup #(
 
     assign store_enable   = e3_valid && !hold;
     assign store_vc       = e3_vc;
-    assign store_index    = e3_index;
+    assign store_slot    = e3_slot;
     assign store_route    = entry;
     assign store_unusable = uncorrectable || !entry[10];
     assign table_error    = store_enable && uncorrectable;

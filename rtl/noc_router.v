@@ -178,6 +178,7 @@ module noc_router #(
         meshy_ready, meshx_ready, link_ready, core1_ready, core0_ready
     } = ready;
 
+    // Scan chains are stitched by the flow
     assign scan_out = 4'd0;
 
     // Fault masks, three registered copies each
@@ -309,6 +310,7 @@ module noc_router #(
 
     // Input units
     wire [4:0]   up;
+    wire [4:0]   up_next;
     wire [4:0]   a_men;
     wire [39:0]  a_addr;
     wire [79:0]  a_dout;
@@ -346,6 +348,7 @@ module noc_router #(
                 .ready(ready[p]),
                 .peer_ready(peer_ready[p]),
                 .up(up[p]),
+                .up_next(up_next[p]),
                 .sram_allow(sram_allow),
                 .sram_men(a_men[p]),
                 .sram_addr(a_addr[8*p +: 8]),
@@ -512,6 +515,7 @@ module noc_router #(
 
     // Allocation
     wire [9:0]  available;
+    wire [9:0]  consume;
     wire [4:0]  grant_valid;
     wire [24:0] grant_source;
     wire [4:0]  grant_vc;
@@ -539,6 +543,7 @@ module noc_router #(
         .available(available),
         .pop(pop),
         .route_discard(route_discard),
+        .consume(consume),
         .out_valid(grant_valid),
         .out_source(grant_source),
         .out_vc(grant_vc),
@@ -557,7 +562,9 @@ module noc_router #(
                 .rst_n(rst_n),
                 .hold(hold),
                 .up(up[p]),
+                .up_next(up_next[p]),
                 .tx_credit(tx_credit[2*p +: 2]),
+                .consume(consume[2*p +: 2]),
                 .available(available[2*p +: 2]),
                 .grant_valid(grant_valid[p]),
                 .grant_source(grant_source[5*p +: 5]),

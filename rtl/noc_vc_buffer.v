@@ -3,32 +3,31 @@
 // poison marks, and, for a head, the corrected route-table codeword with
 // triplicated ready and unusable flags. Payload and route words sit behind
 // their own clock gates. Writing a flit clears the entry's ready flag, and the
-// route lookup sets it two cycles later.
+// route lookup sets it two cycles later. Entries are selected one-hot.
 module noc_vc_buffer #(
-    parameter DEPTH       = 5,
-    parameter INDEX_WIDTH = 3
+    parameter DEPTH = 5
 ) (
     input  wire                   clk,
     input  wire                   rst_n,
     input  wire                   test_mode,
 
     input  wire                   write_enable,
-    input  wire [INDEX_WIDTH-1:0] write_index,
+    input  wire [DEPTH-1:0]       write_slot,
     input  wire [38:0]            write_flit,
     input  wire [2:0]             write_marks,
 
     input  wire                   store_enable,
-    input  wire [INDEX_WIDTH-1:0] store_index,
+    input  wire [DEPTH-1:0]       store_slot,
     input  wire [15:0]            store_route,
     input  wire                   store_unusable,
 
-    input  wire [INDEX_WIDTH-1:0] front_index,
+    input  wire [DEPTH-1:0]       front_slot,
     output reg  [2:0]             front_marks,
     output reg  [15:0]            front_route,
     output reg                    front_ready,
     output reg                    front_unusable,
 
-    input  wire [INDEX_WIDTH-1:0] read_index,
+    input  wire [DEPTH-1:0]       read_slot,
     output reg  [38:0]            read_flit
 );
 
@@ -40,8 +39,8 @@ module noc_vc_buffer #(
     genvar e;
     generate
         for (e = 0; e < DEPTH; e = e + 1) begin : g_entry
-            wire write_here = write_enable && (write_index == e);
-            wire store_here = store_enable && (store_index == e);
+            wire write_here = write_enable && write_slot[e];
+            wire store_here = store_enable && store_slot[e];
             wire flit_clk;
             wire route_clk;
             reg  [38:0] flit;
@@ -111,14 +110,11 @@ module noc_vc_buffer #(
         front_unusable = 1'b0;
         read_flit      = 39'd0;
         for (k = 0; k < DEPTH; k = k + 1) begin
-            if (front_index == k[INDEX_WIDTH-1:0]) begin
-                front_marks    = marks[3*k +: 3];
-                front_route    = routes[16*k +: 16];
-                front_ready    = flags[2*k+1];
-                front_unusable = flags[2*k];
-            end
-            if (read_index == k[INDEX_WIDTH-1:0])
-                read_flit = flits[39*k +: 39];
+            front_marks    = front_marks | (marks[3*k +: 3] & {3{front_slot[k]}});
+            front_route    = front_route | (routes[16*k +: 16] & {16{front_slot[k]}});
+            front_ready    = front_ready | (flags[2*k+1] && front_slot[k]);
+            front_unusable = front_unusable | (flags[2*k] && front_slot[k]);
+            read_flit      = read_flit | (flits[39*k +: 39] & {39{read_slot[k]}});
         end
     end
 

@@ -8,3 +8,35 @@ gds = "build/noc_router/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["flow/noc_router/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/noc_router/shift.sdc"]
+
+# Every pin has a register behind it in the router and another at the top, with
+# only wire and port buffers between, so each side is given half the period.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 3.70]
+output_ns = [0.0, 3.70]
+driver = "sg13g2_buf_4"
+load_ff = 6.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 25.0]
+output_ns = [0.0, 25.0]
+driver = "sg13g2_buf_4"
+load_ff = 6.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the flow after synthesis, and the RTL ties scan_out low"

@@ -387,6 +387,8 @@ package noc_ref_pkg;
   endfunction
 
   // fault_far bit 0 covers the x neighbour's onward link, bit 1 the y neighbour's.
+  // The mask is skipped on the mesh-to-mesh turn at (0,0), where preference 1
+  // does not tell whether the neighbour is the destination's router.
   function automatic logic [4:0] usable_outputs(int router, int in_port, bit in_vc, logic [10:0] data,
                                                 logic [4:0] dead, logic [1:0] far, int preference);
     /* verilator no_inline_task */
@@ -399,7 +401,8 @@ package noc_ref_pkg;
         continue;
       if (!turn_legal(router, in_port, in_vc, out_port))
         continue;
-      if (is_mesh(out_port) && preference != 3 && far[out_port - MESHX])
+      if (is_mesh(out_port) && preference != 3 && far[out_port - MESHX]
+          && !(router == 0 && is_mesh(in_port)))
         continue;
       usable[out_port] = 1'b1;
     end
@@ -499,19 +502,17 @@ package noc_ref_pkg;
     return far;
   endfunction
 
-  // Mesh link ports: 0 H0, 1 H1, 2 V0, 3 V1, as dead-port masks.
+  // Dead-port masks of the mesh links H0, H1, V0 and V1 (0 to 3). Constants
+  // because Verilator 5.046 drops bit writes at a computed index here.
   function automatic logic [19:0] link_dead_ports(int link);
     /* verilator no_inline_task */
-    logic [19:0] dead_ports;
-    dead_ports = '0;
     case (link)
-      0: begin dead_ports[global_port(0, MESHX)] = 1; dead_ports[global_port(1, MESHX)] = 1; end
-      1: begin dead_ports[global_port(2, MESHX)] = 1; dead_ports[global_port(3, MESHX)] = 1; end
-      2: begin dead_ports[global_port(0, MESHY)] = 1; dead_ports[global_port(2, MESHY)] = 1; end
-      3: begin dead_ports[global_port(1, MESHY)] = 1; dead_ports[global_port(3, MESHY)] = 1; end
-      default: ;
+      0: return 20'h00108;
+      1: return 20'h42000;
+      2: return 20'h04010;
+      3: return 20'h80200;
+      default: return 20'h00000;
     endcase
-    return dead_ports;
   endfunction
 
   // Follows a packet from an input port through the reference tables, taking
@@ -559,6 +560,8 @@ package noc_ref_pkg;
       for (int source_port = CORE0; source_port <= LINK; source_port++) begin
         for (int source_vc = 0; source_vc < 2; source_vc++) begin
           if (dead_ports[global_port(source, source_port)])
+            continue;
+          if (dest_router(dest) == source && dest_port(dest) == source_port)
             continue;
           here = source;
           port = source_port;

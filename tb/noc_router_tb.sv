@@ -212,6 +212,11 @@ module noc_router_tb;
 
   // Bench state
 
+  // Queue arrays take a power-of-two first dimension. Verilator 5.046 loses
+  // push_back on a queue element selected by a variable index otherwise.
+  localparam int PORT_SLOTS = 8;
+
+
   int          errors;
   int          cycle;
   bit          judge;
@@ -220,30 +225,30 @@ module noc_router_tb;
 
   packet_c     packets[int];
   int          next_id;
-  int          input_order[PORTS][2][$];
+  int          input_order[PORT_SLOTS][2][$];
 
-  flit_t       send_queue[PORTS][2][$];
+  flit_t       send_queue[PORT_SLOTS][2][$];
   int          send_credit[PORTS][2];
-  int          credit_due[PORTS][2][$];
+  int          credit_due[PORT_SLOTS][2][$];
   int          send_credit_delay[PORTS];
   int          send_last_vc[PORTS];
   int          send_open[PORTS][2];
   bit          babble[PORTS];
-  bit          stray_pending[PORTS][2];
   packet_c     evaluate_queue[$];
+  int          pending_ids[$];
 
   bit          up[PORTS];
   int          given_credit[PORTS][2];
   int          announce[PORTS][2];
   int          announce_depth[PORTS];
-  int          return_due[PORTS][2][$];
+  int          return_due[PORT_SLOTS][2][$];
   int          return_delay[PORTS];
   bit          hold_credits[PORTS];
   bit          credit_babble[PORTS];
   logic [1:0]  pulse_out[PORTS];
   int          open_packet[PORTS][2];
   int          rx_announced[PORTS][2];
-  int          rx_credit_edges[PORTS][2][$];
+  int          rx_credit_edges[PORT_SLOTS][2][$];
   int          credit_with_flit[PORTS];
 
   int          tx_count[PORTS];
@@ -263,7 +268,6 @@ module noc_router_tb;
   mnt_t        mnt_inflight[$];
   logic [15:0] table_shadow[PORTS][DESTINATIONS];
   bit          table_known[PORTS][DESTINATIONS];
-  int          mnt_acks;
   int          bist_low_edges;
   bit          reset_seen;
   bit          bist_seen;
@@ -452,7 +456,7 @@ module noc_router_tb;
       given_credit[port][vc]--;
     if (pulse_out[port][vc])
       credit_with_flit[port]++;
-    if (!hold_credits[port])
+    if (!hold_credits[port] && up[port])
       return_due[port][vc].push_back(cycle + return_delay[port]);
 
     if (head) begin
@@ -545,9 +549,11 @@ module noc_router_tb;
         return_due[port][vc].delete();
         announce[port][vc] = 0;
         if (open_packet[port][vc] >= 0) begin
-          packets[open_packet[port][vc]].truncated = 1;
-          packets[open_packet[port][vc]].delivering = 0;
-          uncertain_discards[packets[open_packet[port][vc]].source]++;
+          packet_c packet;
+          packet = packets[open_packet[port][vc]];
+          packet.truncated = 1;
+          packet.delivering = 0;
+          uncertain_discards[packet.source]++;
           open_packet[port][vc] = -1;
         end
       end
@@ -589,6 +595,7 @@ module noc_router_tb;
       up[port] = 0;
     end
     evaluate_queue.delete();
+    pending_ids.delete();
   endfunction
 
   // Table port
@@ -623,7 +630,6 @@ module noc_router_tb;
                        mnt_inflight[0].we ? "write" : "read", mnt_inflight[0].sel, mnt_inflight[0].addr,
                        mnt_inflight[0].expect_data));
       void'(mnt_inflight.pop_front());
-      mnt_acks++;
     end else if (ack) begin
       fail("mnt_ack without a request");
     end
@@ -783,8 +789,8 @@ module noc_router_tb;
       if (choice >= 0 && send_queue[port][choice][0].has_write && send_queue[port][choice][0].write_offset < 0) begin
         flit = send_queue[port][choice][0];
         send_table_write(port, flit, 0);
-        send_queue[port][choice][0].write_offset = 0;
-        send_queue[port][choice][0].has_write = 0;
+        flit.has_write = 0;
+        send_queue[port][choice][0] = flit;
         sent_write = 1;
         choice = -1;
       end
@@ -809,15 +815,17 @@ module noc_router_tb;
       rx_count[port]++;
       if (flit.has_write) begin
         send_table_write(port, flit, flit.write_offset);
-        sent_write = 1;
+        sent_write = flit.write_offset == 0;
       end
       if (flit.packet >= 0) begin
-        packet_c packet = packets[flit.packet];
+        packet_c packet;
+        packet = packets[flit.packet];
         packet.rx_edge.push_back(cycle + 1);
         packet.sent++;
         count_input_errors(packet, flit.index);
         if (flit.head) begin
           packet.head_sent = 1;
+          pending_ids.push_back(packet.id);
           input_order[port][choice].push_back(packet.id);
           evaluate_queue.push_back(packet);
         end
@@ -1011,10 +1019,13 @@ module noc_router_tb;
   endtask
 
   function automatic bit all_resolved();
-    foreach (packets[id])
-      if (!packets[id].resolved() && packets[id].head_sent && !packets[id].expect_discard &&
-          !packets[id].uncertain && !(packets[id].closed_early && packets[id].sent == 0))
+    while (pending_ids.size() > 0) begin
+      packet_c packet;
+      packet = packets[pending_ids[0]];
+      if (!packet.resolved() && !packet.expect_discard && !packet.uncertain)
         return 0;
+      void'(pending_ids.pop_front());
+    end
     return 1;
   endfunction
 
@@ -1095,6 +1106,7 @@ module noc_router_tb;
     end
     events_loose = 0;
     packets.delete();
+    pending_ids.delete();
     $display("phase %s done, %0d errors so far", name, errors);
   endtask
 
@@ -1156,13 +1168,20 @@ module noc_router_tb;
   int pattern_source[5] = '{CORE0, LINK, CORE1, MESHX, MESHY};
   int pattern_output[5] = '{MESHX, MESHY, LINK, CORE0, CORE1};
 
+  int pattern_dest[5];
+
+  function automatic void prepare_pattern();
+    for (int i = 0; i < 5; i++)
+      pattern_dest[i] = dest_for(pattern_source[i], pattern_output[i]);
+  endfunction
+
   // Keeps every queue of the peak pattern topped up for one cycle.
   task automatic feed_pattern(bit random_packets);
     int dest;
     int length;
     packet_c packet;
     for (int i = 0; i < 5; i++) begin
-      dest = dest_for(pattern_source[i], pattern_output[i]);
+      dest = pattern_dest[i];
       for (int vc = 0; vc < 2; vc++) begin
         while (send_queue[pattern_source[i]][vc].size() < 8) begin
           length = random_packets ? 1 + random_below(6) : 1;
@@ -1180,9 +1199,9 @@ module noc_router_tb;
         flit_t kept[$];
         foreach (send_queue[port][vc][i]) begin
           flit_t flit = send_queue[port][vc][i];
-          if (flit.packet >= 0 && packets[flit.packet].head_sent)
+          if (flit.packet >= 0 && packets.exists(flit.packet) && packets[flit.packet].head_sent)
             kept.push_back(flit);
-          else if (flit.packet >= 0)
+          else if (flit.packet >= 0 && packets.exists(flit.packet))
             packets.delete(flit.packet);
         end
         send_queue[port][vc] = kept;
@@ -1215,13 +1234,10 @@ module noc_router_tb;
         // Head with spaced body flits
         credit_mark = rx_credit_edges[source][vc].size();
         packet = make_packet(source, vc, dest, 4);
-        queue_packet(packet, 0, 1, cycle + 12);
+        queue_packet(packet, 0, 1, cycle + 100000);
         step(20);
-        for (int i = 2; i < 4; i++)
-          send_queue[source][vc][0].not_before = cycle;
-        step(12);
-        if (send_queue[source][vc].size() > 0) begin
-          send_queue[source][vc][0].not_before = cycle;
+        for (int i = 1; i < 4; i++) begin
+          release_next(source, vc);
           step(12);
         end
         check_credit_timing(packet, credit_mark);
@@ -1236,6 +1252,16 @@ module noc_router_tb;
     if (body_latency_min != 4 || body_latency_max != 4)
       fail($sformatf("body latency %0d to %0d cycles, expected 4", body_latency_min, body_latency_max));
   endtask
+
+  // Element fields are written whole, for the same Verilator reason as above.
+  function automatic void release_next(int port, int vc);
+    flit_t flit;
+    if (send_queue[port][vc].size() == 0)
+      return;
+    flit = send_queue[port][vc][0];
+    flit.not_before = cycle;
+    send_queue[port][vc][0] = flit;
+  endfunction
 
   // A credit leaves in the cycle after the grant: five edges after a head
   // was sampled and three after a body flit.
@@ -1296,6 +1322,7 @@ module noc_router_tb;
     int slowest;
     set_position(0);
     load_tables();
+    prepare_pattern();
     set_peer_delays(1);
     measure_pattern(0, 200, 2000, slowest);
     $display("FIGURE port_throughput_pct %0d", slowest);
@@ -1309,6 +1336,7 @@ module noc_router_tb;
     int slowest;
     set_position(0);
     load_tables();
+    prepare_pattern();
     set_peer_delays(1);
     measure_pattern(1, 200, 3000, slowest);
     $display("workload: slowest port at %0d%% while every table entry was read", slowest);
@@ -1493,6 +1521,7 @@ module noc_router_tb;
 
     // Each port down and up from the peer side
     for (int port = 0; port < PORTS; port++) begin
+      drain();
       peer_ready[port] = 1'b0;
       step(8);
       if (ready[port] !== 1'b1)
@@ -1624,6 +1653,7 @@ module noc_router_tb;
     int length;
     set_position(2);
     load_tables();
+    prepare_pattern();
     set_peer_delays(1);
 
     // Minimum reset from idle
@@ -1659,7 +1689,6 @@ module noc_router_tb;
       babble[CORE0] = 1;
       credit_babble[MESHX] = 1;
       table_read(LINK, 9);
-      mnt_queue[0].not_before = 0;
       step();
       babble[CORE0] = 0;
       credit_babble[MESHX] = 0;
@@ -1740,6 +1769,7 @@ module noc_router_tb;
   task automatic test_bist();
     set_position(0);
     load_tables();
+    prepare_pattern();
 
     // Before
     for (int i = 0; i < 60; i++) begin
@@ -1856,11 +1886,14 @@ module noc_router_tb;
     head_latency_max = -1;
     for (int i = 0; i < 96; i++) begin
       packet_c packet;
+      flit_t flit;
       packet = make_packet(CORE0, i % 2, dests[i % 4], 1);
       queue_packet(packet);
-      send_queue[CORE0][i % 2][send_queue[CORE0][i % 2].size() - 1].has_write = 1;
-      send_queue[CORE0][i % 2][send_queue[CORE0][i % 2].size() - 1].write_offset = (i / 4) % 3 - 1;
-      send_queue[CORE0][i % 2][send_queue[CORE0][i % 2].size() - 1].write_data = variant[i % 4][(i / 12) % 2];
+      flit = send_queue[CORE0][i % 2].pop_back();
+      flit.has_write = 1;
+      flit.write_offset = (i / 4) % 3 - 1;
+      flit.write_data = variant[i % 4][(i / 12) % 2];
+      send_queue[CORE0][i % 2].push_back(flit);
     end
     drain();
     check_phase("writes meeting lookups");
@@ -1951,7 +1984,6 @@ module noc_router_tb;
     reset_seen = 1;
     bist_seen = 0;
     bist_low_edges = 10;
-    mnt_acks = 0;
     strict_port = 1;
     events_loose = 0;
     head_latency_min = 1 << 30;

@@ -158,4 +158,30 @@ package noc_top_bench_pkg;
     endfunction
   endclass
 
+  // Queue methods applied to elements of a module's array of queues are lost
+  // inside functions under Verilator, so the bench keeps its queues in objects.
+  class PacketFifo;
+    Packet items [$];
+
+    function void push(Packet packet);
+      items.push_back(packet);
+    endfunction
+
+    function Packet pop();
+      return items.pop_front();
+    endfunction
+
+    function int size();
+      return items.size();
+    endfunction
+
+    function void clear();
+      items.delete();
+    endfunction
+  endclass
+
+  class IdFifo;
+    int items [$];
+  endclass
+
 endpackage

@@ -134,6 +134,7 @@ module noc_top_tb;
 
   // Run state
   string test_name = "";
+  bit    run_go = 1'b0;
   int    errors = 0;
   int    unsigned random_state = 32'h2545F491;
   bit    bench_live = 1'b0;
@@ -171,7 +172,7 @@ module noc_top_tb;
   int    owed [BENCH_PORTS][2];
   int    dut_credits [BENCH_PORTS][2];
   int    announced [BENCH_PORTS][2];
-  Packet vc_queue [BENCH_PORTS][2][$];
+  PacketFifo vc_queue [BENCH_PORTS][2];
   Packet sending [BENCH_PORTS][2];
   int    send_index [BENCH_PORTS][2];
   bit    last_vc [BENCH_PORTS];
@@ -201,7 +202,7 @@ module noc_top_tb;
   // Scoreboard
   Packet packets [int];
   bit    live [int];
-  int    order_queue [int][$];
+  IdFifo order_queue [int];
   int    next_id = 1;
   int    epoch = 0;
   bit    disrupted = 1'b0;
@@ -276,12 +277,15 @@ module noc_top_tb;
     // Order within one flow and one fault state
     key = ((source * 2 + vc) * 256 + dest) * 4096 + (epoch % 4096);
     packet.order_key = key;
-    if (packet.ordered && !packet.at_risk)
-      order_queue[key].push_back(packet.id);
+    if (packet.ordered && !packet.at_risk) begin
+      if (!order_queue.exists(key))
+        order_queue[key] = new;
+      order_queue[key].items.push_back(packet.id);
+    end
 
     packets[packet.id] = packet;
     live[packet.id] = 1'b1;
-    vc_queue[source][vc].push_back(packet);
+    vc_queue[source][vc].push(packet);
     return packet;
   endfunction
 
@@ -308,16 +312,18 @@ module noc_top_tb;
 
   function automatic void check_order(Packet packet);
     Packet earlier;
+    IdFifo flow;
     if (!packet.ordered || packet.at_risk || !order_queue.exists(packet.order_key))
       return;
-    while (order_queue[packet.order_key].size() > 0 && order_queue[packet.order_key][0] != packet.id) begin
-      earlier = packets[order_queue[packet.order_key][0]];
+    flow = order_queue[packet.order_key];
+    while (flow.items.size() > 0 && flow.items[0] != packet.id) begin
+      earlier = packets[flow.items[0]];
       if (!earlier.at_risk && !earlier.arrived)
         fail($sformatf("%s arrived ahead of %s", packet.name(), earlier.name()));
-      void'(order_queue[packet.order_key].pop_front());
+      void'(flow.items.pop_front());
     end
-    if (order_queue[packet.order_key].size() > 0)
-      void'(order_queue[packet.order_key].pop_front());
+    if (flow.items.size() > 0)
+      void'(flow.items.pop_front());
   endfunction
 
   function automatic void receive_head(int port, bit vc, bit tail, bit poison, logic [38:0] flit);
@@ -480,7 +486,7 @@ module noc_top_tb;
       return;
 
     if (sending[port][chosen] == null) begin
-      sending[port][chosen] = vc_queue[port][chosen].pop_front();
+      sending[port][chosen] = vc_queue[port][chosen].pop();
       send_index[port][chosen] = 0;
     end
     packet = sending[port][chosen];
@@ -638,64 +644,90 @@ module noc_top_tb;
     cfg_ack_before = cfg_ack;
   end
 
+  // The handshake runs in its own process. Callers only post a request and
+  // wait, because Verilator copies a waiting task into every caller.
+  bit          cfg_job_pending = 1'b0;
+  bit          cfg_job_write = 1'b0;
+  logic [15:0] cfg_job_address = '0;
+  logic [31:0] cfg_job_wdata = '0;
+  logic [31:0] cfg_job_rdata = '0;
+
   task automatic cfg_access(input bit write, input logic [15:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata);
+    cfg_job_write = write;
+    cfg_job_address = address;
+    cfg_job_wdata = wdata;
+    cfg_job_pending = 1'b1;
+    wait (!cfg_job_pending);
+    rdata = cfg_job_rdata;
+  endtask
+
+  initial begin
     int waited;
     bit finished;
-    finished = 1'b0;
-    rdata = '0;
-    while (!finished) begin
-      @(negedge clk_cfg);
-      waited = 0;
-      while (!rst_cfg_n || cfg_ack !== 1'b0) begin
+    forever begin
+      wait (cfg_job_pending);
+      finished = 1'b0;
+      cfg_job_rdata = '0;
+      while (!finished) begin
         @(negedge clk_cfg);
-        if (++waited > CFG_TIMEOUT) begin
-          fail($sformatf("configuration port busy before access to %h", address));
-          return;
+        waited = 0;
+        while (!rst_cfg_n || cfg_ack !== 1'b0) begin
+          @(negedge clk_cfg);
+          if (++waited > CFG_TIMEOUT) begin
+            fail($sformatf("configuration port busy before access to %h", cfg_job_address));
+            break;
+          end
         end
-      end
-      cfg_we = write;
-      cfg_addr = address;
-      cfg_wdata = wdata;
-      cfg_req = 1'b1;
-      cfg_request_time = $realtime;
-      waited = 0;
-      forever begin
-        @(negedge clk_cfg);
-        if (!rst_cfg_n || cfg_ack === 1'b1)
+        if (waited > CFG_TIMEOUT)
           break;
-        if (++waited > CFG_TIMEOUT) begin
-          fail($sformatf("no cfg_ack for %s %h", write ? "write to" : "read of", address));
+        cfg_we = cfg_job_write;
+        cfg_addr = cfg_job_address;
+        cfg_wdata = cfg_job_wdata;
+        cfg_req = 1'b1;
+        cfg_request_time = $realtime;
+        waited = 0;
+        forever begin
+          @(negedge clk_cfg);
+          if (!rst_cfg_n || cfg_ack === 1'b1)
+            break;
+          if (++waited > CFG_TIMEOUT) begin
+            fail($sformatf("no cfg_ack for access to %h (write %0d)", cfg_job_address, cfg_job_write));
+            break;
+          end
+        end
+        if (waited > CFG_TIMEOUT) begin
           cfg_req = 1'b0;
-          return;
-        end
-      end
-
-      // Start again once the master's own reset is over
-      if (!rst_cfg_n) begin
-        cfg_req = 1'b0;
-        cfg_retries++;
-        continue;
-      end
-
-      rdata = cfg_rdata;
-      cfg_ack_time = $realtime;
-      cfg_req = 1'b0;
-      waited = 0;
-      forever begin
-        @(negedge clk_cfg);
-        if (cfg_ack !== 1'b1 || !rst_cfg_n)
           break;
-        if (++waited > CFG_TIMEOUT) begin
-          fail($sformatf("cfg_ack stays high after access to %h", address));
-          return;
         end
+
+        // Start again once the master's own reset is over
+        if (!rst_cfg_n) begin
+          cfg_req = 1'b0;
+          cfg_retries++;
+          continue;
+        end
+
+        cfg_job_rdata = cfg_rdata;
+        cfg_ack_time = $realtime;
+        cfg_req = 1'b0;
+        waited = 0;
+        forever begin
+          @(negedge clk_cfg);
+          if (cfg_ack !== 1'b1 || !rst_cfg_n)
+            break;
+          if (++waited > CFG_TIMEOUT) begin
+            fail($sformatf("cfg_ack stays high after access to %h", cfg_job_address));
+            break;
+          end
+        end
+        cfg_done_time = $realtime;
+        cfg_accesses++;
+        finished = 1'b1;
       end
-      cfg_done_time = $realtime;
-      cfg_accesses++;
-      finished = 1'b1;
+      cfg_job_pending = 1'b0;
     end
-  endtask
+  end
 
   task automatic cfg_write(logic [15:0] address, logic [31:0] data);
     logic [31:0] ignored;
@@ -1026,6 +1058,7 @@ module noc_top_tb;
       sent_count[port] = 0;
       received_count[port] = 0;
       for (int vc = 0; vc < 2; vc++) begin
+        vc_queue[port][vc] = new;
         credits[port][vc] = 0;
         owed[port][vc] = 0;
         dut_credits[port][vc] = 0;
@@ -1309,7 +1342,7 @@ module noc_top_tb;
     babble_when_down[3] = 1'b0;
     heartbeat_stop[3] = 1'b0;
     for (int vc = 0; vc < 2; vc++)
-      vc_queue[3][vc].delete();
+      vc_queue[3][vc].clear();
     cfg_write(ADDR_CONTROL, 32'h0);
     mark_alive(20'(1) << port_global(3));
     check_dead("core3 revived");
@@ -1711,8 +1744,8 @@ module noc_top_tb;
     forget_tables();
     foreach (send_hold[port]) begin
       send_hold[port] = 1'b1;
-      vc_queue[port][0].delete();
-      vc_queue[port][1].delete();
+      vc_queue[port][0].clear();
+      vc_queue[port][1].clear();
     end
 
     // Offered while BIST runs, discarded once it ends
@@ -1828,7 +1861,7 @@ module noc_top_tb;
       fail("core5 ready stays high after DEAD_SET");
     stream_on = 1'b0;
     for (int vc = 0; vc < 2; vc++)
-      vc_queue[core5][vc].delete();
+      vc_queue[core5][vc].clear();
     drain();
     disruption_end();
 
@@ -1927,19 +1960,85 @@ module noc_top_tb;
 
     $display("test %s, clk_noc period %0.3f ns", test_name, period_ns);
     start_bench();
-    case (test_name)
-      "throughput": run_throughput();
-      "workload":   run_workload();
-      "reach":      run_reach();
-      "faults":     run_faults();
-      "config":     run_config();
-      "resets":     run_resets();
-      "bist":       run_bist();
-      "revive":     run_revive();
-      "random":     run_random();
-      default:      fail($sformatf("unknown test %s", test_name));
-    endcase
-    finish_bench();
+    run_go = 1'b1;
+    if (!(test_name inside {"throughput", "workload", "reach", "faults", "config", "resets", "bist", "revive",
+                            "random"})) begin
+      fail($sformatf("unknown test %s", test_name));
+      finish_bench();
+    end
+  end
+
+  // One process per run keeps each compiled coroutine small
+  initial begin
+    wait (run_go);
+    if (test_name == "throughput") begin
+      run_throughput();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "workload") begin
+      run_workload();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "reach") begin
+      run_reach();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "faults") begin
+      run_faults();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "config") begin
+      run_config();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "resets") begin
+      run_resets();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "bist") begin
+      run_bist();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "revive") begin
+      run_revive();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "random") begin
+      run_random();
+      finish_bench();
+    end
   end
 
 endmodule

@@ -18,6 +18,13 @@ unset_case_analysis [get_ports test_mode]
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Tie cells
+# Synthesis leaves one tie cell of each kind for the whole router, and the
+# tables' bit masks alone give it hundreds of loads. Every constant pin gets
+# its own tie cell beside it.
+repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design

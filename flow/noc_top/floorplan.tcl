@@ -39,4 +39,4 @@ make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 report_design_area
-write_db $build/2_floorplan.odb
+finish_stage 2_floorplan

@@ -16,14 +16,16 @@ proc finish_stage {name} {
   write_db $build/$name.odb
   set reports $build/reports
   file mkdir $reports
-  if {[llength [[ord::get_db_block] getRows]] && [sta::network_is_linked]} {
-    estimate_parasitics -placement
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[$inst isPlaced]} { estimate_parasitics -placement }
+    break
   }
   report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 \
     -fields {fanout capacitance slew} -digits 3 > $reports/${name}_setup_slow.rpt
   write_def $build/$name.def
   set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
-  set lefs [join [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef $views/noc_router.lef] ,]
-  exec klayout -zz -r flow/noc_top/picture.py -rd def_file=$build/$name.def -rd lefs=$lefs \
-    -rd out=$build/$name.png >@ stdout 2>@ stderr
+  set lefs [join [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef [file normalize $views/noc_router.lef]] ,]
+  exec klayout -zz -r flow/noc_top/picture.py -rd def_file=[file normalize $build/$name.def] -rd lefs=$lefs \
+    -rd out=[file normalize $build/$name.png] >@ stdout 2>@ stderr
 }

@@ -46,4 +46,4 @@ foreach inst [$block getInsts] {
 }
 puts "rows: [llength [$block getRows]]"
 
-write_db $build/3_macros.odb
+finish_stage 3_macros

@@ -103,4 +103,4 @@ close $taps
 # Check
 foreach net {VDD VSS} { check_power_grid -net $net }
 
-write_db $build/6_pdn.odb
+finish_stage 6_pdn

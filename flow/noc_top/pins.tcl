@@ -67,4 +67,4 @@ set_io_pin_constraint -pin_names [get_ports $band_pins] -region left:$band_low-$
 
 place_pins -hor_layers {Metal3} -ver_layers {Metal2} -min_distance 0.96
 
-write_db $build/4_pins.odb
+finish_stage 4_pins

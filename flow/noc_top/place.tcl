@@ -109,6 +109,8 @@ set clock_net [[$block findBTerm clk_noc] getNet]
 set high [odb::dbNet_create $block lockup_tie_high]
 set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] lockup_tie]
 [$tie findITerm L_HI] connect $high
+$tie setLocation {*}[[lindex $noc_flops 0] getLocation]
+$tie setPlacementStatus PLACED
 set chains 4
 set length [expr {int(ceil([llength $noc_flops] / double($chains)))}]
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -119,8 +121,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   [$latch findITerm RESET_B] connect $high
   set latch_out [odb::dbNet_create $block "scan_lockup_${chain}_q"]
   [$latch findITerm Q] connect $latch_out
-  set members [lrange $noc_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  stitch $latch_out [snake $members] "scan_out\[$chain\]"
+  set members [snake [lrange $noc_flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
+  $latch setLocation {*}[[lindex $members 0] getLocation]
+  $latch setPlacementStatus PLACED
+  stitch $latch_out $members "scan_out\[$chain\]"
   puts "scan chain $chain: lockup latch and [llength $members] top flops after the routers"
 }
 set scan_in [$block findBTerm "scan_in\[4\]"]
@@ -132,13 +136,6 @@ if {$first eq "NULL"} {
 stitch $first $cfg_flops "scan_out\[4\]"
 puts "scan chain 4: [llength $cfg_flops] top flops"
 
-# New cells go beside their neighbours
-foreach inst [concat [list $tie] [$block findInst scan_lockup_0] [$block findInst scan_lockup_1] \
-    [$block findInst scan_lockup_2] [$block findInst scan_lockup_3]] {
-  set anchor [lindex $noc_flops 0]
-  $inst setLocation {*}[$anchor getLocation]
-  $inst setPlacementStatus PLACED
-}
 global_connect
 
-write_db $build/7_gpl.odb
+finish_stage 7_gpl

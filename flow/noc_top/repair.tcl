@@ -17,6 +17,12 @@ unset_case_analysis [get_ports test_mode]
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Tie cells
+# Flops without a reset in the RTL have their reset pin tied high, and one tie
+# cell per net leaves slews of tens of ns that repair_design does not touch.
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
 # Electrical repair
 estimate_parasitics -placement
 repair_design
@@ -52,9 +58,7 @@ foreach inst [$block getInsts] {
   if {$y >= $band_low && $y < $band_high} { set band_cells [expr {$band_cells + $area}] }
 }
 
-write_db $build/8_placed.odb
-
-# Reports at the slow corner
+# Reports
 set reports $build/reports
 file mkdir $reports
 set summary [open $reports/8_summary.rpt w]
@@ -64,9 +68,6 @@ close $summary
 report_worst_slack -max -digits 3 > $reports/8_wns.rpt
 report_tns -max -digits 3 >> $reports/8_wns.rpt
 report_design_area >> $reports/8_wns.rpt
-report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
-  -fields {fanout capacitance slew} -digits 3 > $reports/8_setup_slow.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/8_electrical.rpt
 
-# Picture
-save_image -resolution 2.0 $build/8_placed.png
+finish_stage 8_placed

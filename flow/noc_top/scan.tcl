@@ -21,4 +21,4 @@ foreach inst [$block getInsts] {
 }
 puts "scan flops: $scan_flops"
 
-write_db $build/5_scan.odb
+finish_stage 5_scan

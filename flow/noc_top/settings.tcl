@@ -7,7 +7,6 @@ set west_margin 60.0
 set edge_margin 20.0
 set channel_width 40.0
 set partition_halo 4.0
-set band_utilization_window {40.0 60.0}
 
 # Partitions by position, each with its router pins' edge toward the band
 set partitions {
