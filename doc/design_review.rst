@@ -2,14 +2,14 @@
 PEWAUKEE-NOC design review
 ==========================
 
-The plan was reviewed against the requirements alone, before any design work,
-by reviewers who had no part in it. Each finding is a concrete case worked
-through the plan step by step, and the plan was then fixed as the table shows.
-The changed plan was reviewed again in the same way, and the cases of that
-second review are R2-1 to R2-5.
+The plan was reviewed against the requirements alone, before any design work, by
+reviewers who had no part in it. Each finding is a concrete case worked through
+the plan step by step, and the plan was then fixed as the table shows. The
+changed plan was reviewed again in the same way, and the cases of that second
+review are R2-1 to R2-5.
 
-A run named in the column covered by is a run of the router testbench (router) or
-of the system testbench (system). The status is open while a test or run that
+A run named in the column covered by is a run of the router testbench (router)
+or of the system testbench (system). The status is open while a test or run that
 covers the finding is still to be written, and written once they all exist,
 whether or not they pass yet.
 
@@ -147,7 +147,7 @@ whether or not they pass yet.
      - A lookup that meets a port B write to its entry takes the written data.
        Every head stores its route result with its own buffer entry.
      - router ``collide``, protocol models
-     - open
+     - written
    * - DR-13
      - A head waiting at E5 for an output that then died was discarded,
        although an output at a lower preference was still alive.
@@ -155,7 +155,7 @@ whether or not they pass yet.
      - A waiting head is evaluated again from its stored preferences in every
        cycle.
      - router ``updown``, protocol models
-     - open
+     - written
    * - DR-14
      - The SRAM allows no access a cycle either side of a BIST enable change,
        but traffic from other chips keeps arriving during BIST. After March C-

@@ -343,9 +343,14 @@ plus 8 ``clk_noc`` cycles, and a table access up to 16 ``clk_noc`` cycles more
 while the scrubber drains.
 
 While the clk_noc domain is in reset, a request waits and is carried out after
-the domain leaves reset. If the clk_noc domain is reset during an access, the
-access is carried out again from the start after the reset, so every register
-write is idempotent and no read changes state. While the clk_cfg domain is in
+the domain leaves reset. If the clk_noc domain is reset before it has carried out
+an access, the access is carried out from the start after the reset, so every
+register write is idempotent and no read changes state. An access that the
+clk_noc side had carried out before the reset is acknowledged as usual, and its
+register then holds its reset value like every other clk_noc register. The
+master cannot tell the two cases apart in the last four ``clk_cfg`` cycles before
+``cfg_ack`` rises, so software that sees a reset of the clk_noc domain loads the
+registers again. While the clk_cfg domain is in
 reset, ``cfg_ack`` and ``cfg_irq`` are low and requests are ignored. A reset of the
 clk_cfg domain alone leaves every clk_noc register and the traffic untouched.
 

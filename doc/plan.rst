@@ -10,17 +10,17 @@ radiation-hardened space processor. Four routers form a 2x2 mesh. Each router
 has two core ports, one port to a link controller and two mesh ports (``meshx``
 toward its x neighbour, ``meshy`` toward its y neighbour). A port moves one flit
 per cycle in each direction, 32 data bits with 7 SEC-DED check bits, on two
-virtual channels (VC0 and VC1) with credit flow control. At 135 MHz that is
-4.32 Gb/s per port, the payload rate of two 2.7 Gbaud 8b/10b lanes.
+virtual channels (VC0 and VC1) with credit flow control. At 135 MHz that is 4.32
+Gb/s per port, the payload rate of two 2.7 Gbaud 8b/10b lanes.
 
 The block is built at two levels in IHP SG13G2. ``noc_router`` is a partition
-that is hardened once and placed four times, mirrored so that every router faces
-the centre of the die. ``noc_top`` holds the four routers and the logic that they
-share: a register stage on each mesh link, the fault map, the heartbeat
+that is hardened once and placed four times, mirrored so that each router faces
+the centre of the die. ``noc_top`` holds the four routers and the logic that
+they share: a register stage on each mesh link, the fault map, the heartbeat
 monitors, the route-table write and scrub engine, the memory BIST controller and
 the configuration port. A router learns its position from the straps ``pos_x``
-and ``pos_y``, which the top ties, so one netlist, one abstract and one set of
-timing views serve all four copies.
+and ``pos_y``, which the top ties. One netlist, one abstract and one set of
+timing views therefore serve all four copies.
 
 =========== ======== ========== =========== ==================== ==========
 instance    position corner     orientation core ports           link port
@@ -32,9 +32,9 @@ u_router_11 (1,1)    north-east R180        core6, core7 (north) link3 (east)
 =========== ======== ========== =========== ==================== ==========
 
 In its own frame (R0) a router has its core ports on the south edge, its link
-port on the west edge, and both mesh ports and every service pin on the north
+port on the west edge, and both mesh ports and all service pins on the north
 edge, which faces the top's logic in all four orientations. Mirroring keeps the
-direction of every metal layer, which is why one abstract is enough.
+direction of each metal layer, which is why one abstract is enough.
 
 The pins, registers, codes, timing at the pins and collision rules of both
 levels are defined in *PEWAUKEE-NOC interface*.
@@ -59,23 +59,23 @@ clk_cfg   40 ns (25 MHz), asynchronous     configuration port only
 both      50 ns in scan shift              every scan flop
 ========= ================================ =====================================
 
-The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and ``test_mode``
-are held at 1 and every clock gate is open. Setup is timed with 0.22 ns of
-uncertainty and hold with 50 ps, at the slow corner (1.08 V, 125 C) with 5% OCV,
-and hold also at the fast corner.
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are held at 1 and the clock gates are open. Setup is timed with
+0.22 ns of uncertainty and hold with 50 ps, at the slow corner (1.08 V, 125 C)
+with 5% OCV, and hold also at the fast corner.
 
 Router pipeline
 ===============
 
-Each of the five input ports has its own input unit with two VC buffers of
-``DEPTH`` = 5 entries and its own copy of the route table, a two-port 256x16 SRAM
+Each of the five input ports has an input unit with two VC buffers of ``DEPTH``
+= 5 entries and a copy of the route table, a two-port 256x16 SRAM
 (``RM_IHPSG13_2P_256x16_c2_bm_bist``). Each of the five output ports has an
 output register and one credit counter per VC for the peer's buffer. One
 allocator between them matches input VCs to output VCs in a single cycle and
 steers the crossbar.
 
-A head flit passes six register stages. Each stage below registers the result
-of the work listed beside it.
+A head flit passes six register stages. Each stage below registers the result of
+the work listed beside it.
 
 .. list-table::
    :header-rows: 1
@@ -121,7 +121,7 @@ of the work listed beside it.
        register holds the flit and its triplicated control, voted at the pins.
 
 A head therefore leaves on the tx pins six cycles after it was presented on the
-rx pins. Body and tail flits need no route and skip E3 and E4, so they take four
+rx pins. Body and tail flits need no route. They skip E3 and E4 and take four
 cycles (E1, E2, E5, E6). E5 is the tightest stage, because the requirements fix
 allocate-and-switch at one cycle. We expect 25 to 30 gate levels there
 (estimate).
@@ -129,13 +129,14 @@ allocate-and-switch at one cycle. We expect 25 to 30 gate levels there
 E3 has no logic in front of it because the SRAM read is slow. At the slow corner
 the period leaves 7.407 - 5.14 - 0.22 (uncertainty) - 0.26 (5% OCV on the SRAM
 arc) - 0.4 (skew between the SRAM clock pin and E3) = 1.39 ns for the wire from
-the SRAM pins and the setup of E3, which leaves about 0.9 ns of slack (estimate).
+the SRAM pins and the setup of E3, which leaves about 0.9 ns of slack
+(estimate).
 
-Every head keeps its route result in its own buffer entry, so any number of
-short packets can queue in one VC, each with its own result. A head that waits
-at E5 is evaluated again in every cycle from its stored entry, so an output that
-dies while it waits moves it to the next preference, and it is discarded only
-when no candidate is left.
+Each head keeps its route result in its buffer entry, which lets any number of
+short packets queue in one VC, each with its own result. A head that waits at E5
+is evaluated again in each cycle from its stored entry. An output that dies
+while it waits moves it to the next preference, and it is discarded only when no
+candidate is left.
 
 SRAM port A serves the lookups. Port B belongs to the top's table engine, for
 configuration writes and scrub reads. A lookup and a port B write to the same
@@ -146,41 +147,41 @@ Credit loop and buffer depth
 ============================
 
 A sender may only send a flit for which it holds a credit, and the credit comes
-back when the receiver's allocator grants the flit onward. On a mesh link the
-credit of a head flit is away for ten cycles.
+back when the receiving router grants the flit onward. On a mesh link the credit
+of a head flit is away for ten cycles.
 
 ===== ===================== ==================================================
 cycle where                 what happens at the edge
 ===== ===================== ==================================================
 1     upstream E5           grant, one credit used
 2     upstream E6           flit in the output register
-3     top mesh stage        flit in the top's register
+3     top mesh stage        flit in the top register
 4     downstream E1         input register
 5     downstream E2         buffer write and table read
 6     downstream E3         table data
 7     downstream E4         route result stored
 8     downstream E5         grant, credit pulse registered
-9     top mesh stage        credit pulse in the top's register
+9     top mesh stage        credit pulse in the top register
 10    upstream counter      credit counted, usable by the grant at the next edge
 ===== ===================== ==================================================
 
 Each credit therefore carries one flit per ten cycles. With single-flit packets
 every flit is a head, and a port carries one flit per cycle only if both VCs
-together hold ten credits, so 2 x ``DEPTH`` >= 10 and ``DEPTH`` >= 5. We use
-exactly 5, which leaves no spare credit. One extra register anywhere in this
-loop would make it 11 cycles and cap the port at 10/11 = 91%, so no stage may
-be added to it. That is why ``P_tx_credit`` feeds the counters directly and the
-credit pulse is registered at the grant edge.
+together hold ten credits. That needs 2 x ``DEPTH`` >= 10, or ``DEPTH`` >= 5. We
+use 5, which leaves no spare credit. One extra register anywhere in this loop
+would make it 11 cycles and cap the port at 10/11 = 91%, which is why no stage
+may be added to it. For the same reason ``P_tx_credit`` feeds the counters
+directly and the credit pulse is registered at the grant edge.
 
 Both VCs must carry traffic to reach full rate. A single VC alone gets
 ``DEPTH``/10 of the link (50%) with single-flit packets. Body flits skip E3 and
-E4, so their loop is eight cycles and a single VC gets ``DEPTH``/8 (62.5%) with
+E4, and with their eight-cycle loop a single VC gets ``DEPTH``/8 (62.5%) with
 long packets.
 
-A core or a link controller sees the same loop at the top's pins, without the
-mesh stages. To keep a port at full rate it must return the credit for a flit
-within 7 cycles of the flit's appearance on the tx pins, and send the next flit
-within 5 cycles of a credit pulse on the rx credit pins. A mesh peer uses
+A core or a link controller sees the same loop at the top-level pins, without
+the mesh stages. To keep a port at full rate it must return the credit for a
+flit within 7 cycles of the flit's appearance on the tx pins, and send the next
+flit within 5 cycles of a credit pulse on the rx credit pins. A mesh peer uses
 exactly these 7 and 5 cycles.
 
 Flit and table-entry formats
@@ -193,8 +194,8 @@ of a (16,11) code built the same way. The data bits hold a 2-bit preference for
 each of the five outputs and a valid bit. The bit assignments and the check
 matrices are in *PEWAUKEE-NOC interface*, section Flit and code formats.
 
-For example, router (1,0) holds this entry for a head from core2 (its
-``core0`` port) to core4 at router (0,1).
+For example, router (1,0) holds this entry for a head from core2 (its ``core0``
+port) to core4 at router (0,1).
 
 ======== ====== ====== ====== ====== ====== ===== ========== ========
 output   core0  core1  link   meshx  meshy  valid check bits codeword
@@ -202,17 +203,16 @@ output   core0  core1  link   meshx  meshy  valid check bits codeword
 value    0      0      0      1      2      1     10101      0xAE40
 ======== ====== ====== ====== ====== ====== ===== ========== ========
 
-The ``meshx`` path passes router (0,0) between its mesh ports, so it is
-preference 1. The ``meshy`` path goes through router (1,1), which is not the
-destination's router, so it is preference 2. At router (1,1) the entry for the
-same destination from its ``meshy`` input has ``meshx`` at preference 3 and
-reads 0x84C0.
+The ``meshx`` path passes router (0,0) between its mesh ports and is preference
+1. The ``meshy`` path goes through router (1,1), which is not the destination's
+router, and is preference 2. At router (1,1) the entry for the same destination
+from its ``meshy`` input has ``meshx`` at preference 3 and reads 0x84C0.
 
 The reference tables loaded by the testbenches number the destinations as
 follows. IDs 0 to 7 are cores 0 to 7, and IDs 8 to 11 are link controllers 0 to
 3, where link N is the link port of the router that *PEWAUKEE-NOC interface*
-maps it to. Every other ID d is off-chip and is served by link controller
-(d mod 4).
+maps it to. Any other ID d is off-chip and is served by link controller (d mod
+4).
 
 Routing
 =======
@@ -224,33 +224,33 @@ Preference 0 means never. Preference 3 is reserved for a local output (core or
 link) or for a mesh output whose neighbour is the destination's router.
 Preference 2 is any other ordinary path. Preference 1 marks a path that passes
 router (0,0) between its two mesh ports, and only VC0 packets may use it. The
-tables must mark every such path as preference 1 at every router along it, and
-the reference model rejects any table that a test loads if it breaks this rule.
+tables must mark such a path as preference 1 at each router along it, and the
+reference model rejects any table that a test loads if it breaks this rule.
 U-turns are preference 0.
 
-In every cycle that a head waits, its candidates are computed from its stored
+In each cycle that a head waits, its candidates are computed from its stored
 entry.
 
 1. An output is usable if its preference is not 0, the port is not dead, the
    turn from the input port and VC to it is legal, and, for a mesh output at
    preference 1 or 2, the onward link of that neighbour is not dead. The last
-   condition does not apply at router (0,0) to a packet that turns from one
-   mesh port to the other.
+   condition does not apply at router (0,0) to a packet that turns from one mesh
+   port to the other.
 2. VC0 packets may use preferences 1 to 3, VC1 packets only 2 and 3.
-3. The candidates are the usable outputs at the highest preference present,
-   and the first free one in port order wins.
+3. The candidates are the usable outputs at the highest preference present, and
+   the first free one in port order wins.
 
 The onward mask is the router's input ``fault_far``. Outside router (0,0), a
 mesh output at preference 1 or 2 sends the packet to a neighbour that is not its
-destination's router,
-and in a 2x2 mesh that neighbour has exactly one onward mesh link, because a
-U-turn is illegal. If that link is dead the packet would be stranded one hop
-later, so the output is masked here while another path is still open. A mesh
-output at preference 3 ends at the destination's router and needs no onward
-mask. At (0,0) the turn between the mesh ports is preference 1 even when the
-neighbour is the destination's router, so the mask is not applied there. Under a single dead link such a packet never needs the onward link,
-because if the onward link were the dead one, its source would have used the
-direct link at preference 3.
+destination's router. In a 2x2 mesh that neighbour has one onward mesh link
+only, because a U-turn is illegal. If that link is dead the packet would be
+stranded one hop later, and the output is therefore masked here while another
+path is still open. A mesh output at preference 3 ends at the destination's
+router and needs no onward mask. At (0,0) the turn between the mesh ports is
+preference 1 even when the neighbour is the destination's router, and the mask
+is not applied there. Under a single dead link such a packet does not need the
+onward link, because if the onward link were the dead one, its source would have
+used the direct link at preference 3.
 
 Virtual channels and the dateline
 ---------------------------------
@@ -266,57 +266,55 @@ The turn table is fixed logic indexed by position, input port, input VC and
 output port. It forbids U-turns and the VC1 turn through (0,0), and allows every
 other turn. Cores and link controllers choose the VC on which a packet enters,
 so traffic uses both VCs. Only packets whose remaining routes all pass (0,0) are
-moved to VC0, and in a fault-free mesh there are none, because every pair of
+moved to VC0, and in a fault-free mesh there are none, because each pair of
 routers has a minimal path that avoids passing (0,0).
 
 Deadlock freedom
 ----------------
 
 Wormhole routing is free of deadlock when the channel dependency graph is
-acyclic and every sink eventually accepts its packets. A channel is one VC of
-one direction of one mesh link, which gives 16 channels. A dependency exists
-where a packet can hold one channel while it waits for the next, which in a
-2x2 mesh happens only where it passes a router between its two mesh ports.
-Core and link ports add no edge between mesh channels, because a packet that
-enters there holds no mesh channel, and one that leaves there waits only for its
-sink.
+acyclic and each sink eventually accepts its packets. A channel is one VC of one
+direction of one mesh link, which gives 16 channels. A dependency exists where a
+packet can hold one channel while it waits for the next, which in a 2x2 mesh
+happens only where it passes a router between its two mesh ports. Core and link
+ports add no edge between mesh channels, because a packet that enters there
+holds no mesh channel, and one that leaves there waits only for its sink.
 
-Without any restriction each VC's graph has two cycles, one each way around the
-mesh.
+Without any restriction the graph of each VC has two cycles, one each way around
+the mesh.
 
 * Clockwise: 00→10 needs 10→11, which needs 11→01, which needs 01→00, which
   needs 00→10.
-* Anticlockwise: 00→01 needs 01→11, which needs 11→10, which needs 10→00,
-  which needs 00→01.
+* Anticlockwise: 00→01 needs 01→11, which needs 11→10, which needs 10→00, which
+  needs 00→01.
 
 Both cycles contain one turn at router (0,0) (01→00 then 00→10, and 10→00 then
-00→01). On VC1 that turn is forbidden, so VC1's graph keeps only the chains
-that end at (0,0) and is acyclic. On VC0 the turn exists but leads to a VC1
-channel, so it is not an edge of VC0's graph either, and VC0's graph is acyclic
-as well. The only edges between the two graphs go from VC0 to VC1, so the whole
-graph is acyclic. The rule at entry (VC1 to VC0) starts at a core or link port,
-which no mesh channel depends on. Removing a dead link removes channels and
-edges and cannot create a cycle.
+00→01). On VC1 that turn is forbidden, and the VC1 graph keeps only the chains
+that end at (0,0), which are acyclic. On VC0 the turn exists but leads to a VC1
+channel. It is not an edge of the VC0 graph either, and the VC0 graph is acyclic
+as well. The only edges between the two graphs go from VC0 to VC1, and the whole
+graph is therefore acyclic. The rule at entry (VC1 to VC0) starts at a core or
+link port, which no mesh channel depends on. Removing a dead link removes
+channels and edges and cannot create a cycle.
 
 Here is a packet from core2 at router (1,0) to core4 at router (0,1), which is
 diagonal in the mesh.
 
-* No fault. At (1,0) ``meshy`` is at preference 2 and ``meshx`` at 1, so the
-  packet takes ``meshy`` on the VC it entered with. At (1,1) ``meshx`` is at
-  preference 3 and leads to (0,1).
-* Link V1 between (1,0) and (1,1) dead. Only ``meshx`` is left, at preference
-  1, so a VC1 packet moves to VC0 at entry. At (0,0) it passes from ``meshx``
-  to ``meshy`` and moves to VC1, and at (0,1) it leaves at ``core0``. Its
-  channels are 10→00 on VC0 and then 00→01 on VC1.
+* No fault. At (1,0) ``meshy`` is at preference 2 and ``meshx`` at 1. The packet
+  takes ``meshy`` on the VC it entered with. At (1,1) ``meshx`` is at preference
+  3 and leads to (0,1).
+* Link V1 between (1,0) and (1,1) dead. Only ``meshx`` is left, at preference 1,
+  and a VC1 packet moves to VC0 at entry. At (0,0) it passes from ``meshx`` to
+  ``meshy`` and moves to VC1, and at (0,1) it leaves at ``core0``. Its channels
+  are 10→00 on VC0 and then 00→01 on VC1.
 * Link H1 between (0,1) and (1,1) dead. The onward-link bit of ``fault_far`` at
   (1,0) masks ``meshy``, whose neighbour's only onward link is H1. The packet
   takes ``meshx`` at preference 1 as in the case above. Without the mask it
   would reach (1,1) and find its only output dead.
 
 With no fault no packet is lost, and with any single dead mesh link every
-destination stays reachable for packets that enter after the fault is marked.
-A packet that is already past its last alternative when a link dies is
-discarded.
+destination stays reachable for packets that enter after the fault is marked. A
+packet that is already past its last alternative when a link dies is discarded.
 
 Faults
 ======
@@ -328,30 +326,29 @@ The fault map in the top holds one dead bit for each of the 20 router ports. A
 bit is set by a link error count that reaches the threshold, by a heartbeat
 timeout or by configuration, and only configuration clears it. A mesh link that
 fails in either direction is marked dead at both of its routers. Each router
-receives its own five bits as ``fault_dead`` and two onward-link bits as
+receives its five bits as ``fault_dead`` and two onward-link bits as
 ``fault_far``, each in three copies that it registers and votes.
 
-A dead port is dead in both directions. A dead input closes any open packet
-with a poisoned tail, drops ``P_ready`` and ignores ``valid``, so a stuck or
-babbling sender cannot fill its buffers. A dead output discards what is routed
-to it and ignores credits. A head whose candidates are all dead moves to a lower
+A dead port is dead in both directions. A dead input closes any open packet with
+a poisoned tail, drops ``P_ready`` and ignores ``valid``. A stuck or babbling
+sender then cannot fill its buffers. A dead output discards what is routed to it
+and ignores credits. A head whose candidates are all dead moves to a lower
 preference or, with none left, is discarded up to its tail.
 
 Error containment
 -----------------
 
-Every router input corrects single errors as the flit enters (between E1 and
-E2), and the output corrects again before E6, so an upset in a buffer is removed
-before the flit leaves. A flit that
-arrives with an uncorrectable error is forwarded with ``poison`` set and its
-data as received, so the packet stays whole and the destination learns that it
-lost data. A head with an uncorrectable error is discarded up to its tail,
-because its destination cannot be trusted. The same happens to a head whose
-entry is invalid or uncorrectable, or whose candidate set is empty. Every
-discard is counted.
+A router input corrects single errors as the flit enters (between E1 and E2),
+and the output corrects again before E6, which removes an upset in a buffer
+before the flit leaves. A flit that arrives with an uncorrectable error is
+forwarded with ``poison`` set and its data as received. The packet stays whole,
+and the destination learns that it lost data. A head with an uncorrectable error
+is discarded up to its tail, because its destination cannot be trusted. The same
+happens to a head whose entry is invalid or uncorrectable, or whose candidate
+set is empty. Every discard is counted.
 
 The checker in each mesh stage counts valid flits with a nonzero syndrome that
-are not poisoned. A poisoned flit is never counted, so a double error is charged
+are not poisoned. A poisoned flit is not counted, which charges a double error
 only to the link where it arose. For example, a flit that is hit twice on H0
 from (0,0) to (1,0) raises the H0 count once, is forwarded poisoned by (1,0),
 and leaves the count of V1 unchanged when it crosses to (1,1). Without this rule
@@ -364,20 +361,20 @@ A port is up while both sides are ready. ``P_ready`` says that this side is out
 of reset, not in BIST and alive, and ``P_peer_ready`` says the same of the peer.
 Credits are counted only while the port is up.
 
-On every rise of up, each receiver announces its free entries as credit pulses
-and each sender starts from zero. On every fall, the sender zeroes its credits
-and drops the rest of any open packet, and the receiver closes any open packet
-with a poisoned tail and discards flits until the next head. A port that
+When a port comes up, each receiver announces its free entries as credit pulses
+and each sender starts from zero. When it goes down, the sender zeroes its
+credits and drops the rest of any open packet, and the receiver closes any open
+packet with a poisoned tail and discards flits until the next head. A port that
 configuration revives, and a port whose peer leaves reset, run the same
-sequence, so the two ends never disagree on credits. A head waits while its
+sequence, and the two ends always agree on credits. A head waits while its
 output is down. The cycle-level rules are in *PEWAUKEE-NOC interface*, section
 Port up and down.
 
 Protection against upsets
 =========================
 
-The table lists each class of state and how it is protected against
-single-event upsets.
+The table lists each class of state and how it is protected against single-event
+upsets.
 
 .. list-table::
    :header-rows: 1
@@ -390,14 +387,14 @@ single-event upsets.
      - SEC-DED (39,32), corrected at input and output, stored with check bits
      - E1, VC buffers, E6, mesh stages (checked)
    * - route-table entries
-     - SEC-DED (16,11), corrected at every lookup, scrubbed
+     - SEC-DED (16,11), corrected at each lookup, scrubbed
      - the 20 SRAMs
    * - stored route results
      - the corrected codeword keeps its check bits and is decoded again at
        every E5 evaluation
      - each head's buffer entry
    * - flow-control bits
-     - three copies in preserved modules, voted, every copy reloaded every
+     - three copies in preserved modules, voted, each copy reloaded in each
        cycle
      - control at E1, E6 and in the mesh stages, head, tail and poison marks,
        FIFO pointers, route-ready and unusable flags, grants, credit pulses,
@@ -411,26 +408,26 @@ single-event upsets.
      - BIST controller
 
 A triplicated register is ``noc_tmr_reg``, which contains three ``noc_tmr_copy``
-instances and one ``noc_vote``. Each copy loads ``enable ? d : voted`` every
-cycle, so an upset copy is outvoted at once and repaired at the next edge. Both
+instances and one ``noc_vote``. Each copy loads ``enable ? d : voted`` in each
+cycle. An upset copy is outvoted at once and repaired at the next edge. Both
 modules are marked ``keep_hierarchy``. Otherwise synthesis would merge the three
-equal copies into one flop and reduce the voter to a wire, and every functional
-test would still pass. The upset-injection run on the final netlist checks that
+equal copies into one flop and reduce the voter to a wire, and the functional
+tests would still pass. The upset-injection run on the final netlist checks that
 the copies survived (see Verification).
 
 The payload of a buffer entry is not triplicated, because SEC-DED covers it at a
-fraction of the cost. Configuration registers and the error, event and
-heartbeat counters are not protected. An upset in one of them can change a
-setting or a count, and in a link error count or a heartbeat counter it can
-mark a healthy port dead. The worst case is THRESH, where one upset that turns
-the reset value 4 into 0 marks every mesh port dead at once. Software recovers
-by rewriting the setting and clearing the ports with DEAD_CLR.
+fraction of the cost. Configuration registers and the error, event and heartbeat
+counters are not protected. An upset in one of them can change a setting or a
+count, and in a link error count or a heartbeat counter it can mark a healthy
+port dead. The worst case is THRESH, where one upset that turns the reset value
+4 into 0 marks every mesh port dead at once. Software recovers by rewriting the
+setting and clearing the ports with DEAD_CLR.
 
 Resets
 ======
 
 ``rst_noc_n`` and ``rst_cfg_n`` are asserted asynchronously and released through
-three two-flop synchronizers in their own domain, whose outputs are voted. Each
+three two-flop synchronizers in their domain, whose outputs are voted. Each
 router takes its ``rst_n`` from the voted clk_noc synchronizer, already
 synchronous to clk_noc. No port accepts a transfer while the logic behind it is
 in reset, because ``P_ready`` is low.
@@ -444,9 +441,9 @@ in reset, because ``P_ready`` is low.
      - what a reset of this domain alone does
    * - ``rst_noc_n``
      - 4 clk_noc cycles (29.6 ns)
-     - Empties every buffer and mesh stage, marks every port alive, returns
-       every clk_noc counter and register to its reset value, lowers every
-       ``P_ready`` and stops BIST. The tables keep their contents. A
+     - Empties the buffers and mesh stages, marks all ports alive, returns
+       the clk_noc counters and registers to their reset values, lowers all
+       ``P_ready`` outputs and stops BIST. The tables keep their contents. A
        configuration access waits, and one that was under way is carried out
        again from the start.
    * - ``rst_cfg_n``
@@ -457,48 +454,48 @@ in reset, because ``P_ready`` is low.
      - 4 clk_noc cycles
      - As ``rst_noc_n`` for one router, with every output low.
 
-The minimum lengths come from what must still happen on clock edges, because
-the assertion itself clears every flop that has a reset.
+The minimum lengths come from what must still happen on clock edges, because the
+assertion itself clears all flops that have a reset.
 
 Router ``rst_n``. Registers without reset (the SRAM command, address and data
 registers, the held fields of a table access, flit payloads) and the enable
-latches of the clock gates take the values that the logic in reset gives them
-at the first edge. If BIST was running, the SRAMs' BIST enable falls at the
+latches of the clock gates take the values that the logic in reset gives them at
+the first edge. If BIST was running, the SRAMs' BIST enable falls at the
 assertion. The first functional access after the reset reaches an SRAM one edge
 after the first edge with ``rst_n`` high, which gives the idle cycle that the
 SRAM datasheet asks for after that change. One edge in reset is therefore
 enough. We specify 4 cycles, the same as for ``rst_noc_n``, which leaves three
-edges of margin and is never more than the top provides. A port that is dead at
-the pins never shows ``P_ready`` after the reset, not even in its first cycle.
+edges of margin and is no more than the top provides. A port that is dead at the
+pins never shows ``P_ready`` after the reset, not even in its first cycle.
 
-``rst_noc_n``. The top's own registers without reset (the held fields of a
+``rst_noc_n``. Registers without reset in the top (the held fields of a
 configuration access, the BIST command registers) need the same single edge.
-The assertion is asynchronous to clk_noc, so a pulse can lose up to one cycle
-before its first clean edge. A pulse of 4 cycles holds at least three clean
-edges whatever its phase, two more than needed. The synchronizers then hold the
-domain in reset for two more edges after the release, so every router sees at
-least five edges with ``rst_n`` low. In those last two edges ``P_ready`` is
-still low, so every peer sees its port go down.
+Because the assertion is asynchronous to clk_noc, a pulse can lose up to one
+cycle before its first clean edge. A pulse of 4 cycles holds at least three
+clean edges whatever its phase, two more than needed. The synchronizers then
+hold the domain in reset for two more edges after the release, and each router
+sees at least five edges with ``rst_n`` low. In those last two edges ``P_ready``
+is still low, which lets the peers see their ports go down.
 
 ``rst_cfg_n``. The clk_noc side of the configuration handshake is not reset by
 it. That side sees the request fall after two clk_noc edges and lowers its
 acknowledge at the next one. If the request falls while an access is under way,
-that access is completed without an acknowledge, and a new request is taken
-only after it. Counting one cycle for the asynchronous phase, the acknowledge is
-low 4 x 7.407 = 29.6 ns after the assertion. It must be low before the clk_cfg
-synchronizers leave reset, or a request in the first cycle after the reset
-could meet the acknowledge of the access that the reset cut off. One clk_cfg
-cycle for the phase and one that covers the 29.6 ns would do. The specified 4
-cycles (160 ns) leave two cycles of margin. The master cannot tell whether a
-write that the reset cut off landed, so it repeats it, which is safe because
-every register write is idempotent.
+that access is completed without an acknowledge, and a new request is taken only
+after it. Counting one cycle for the asynchronous phase, the acknowledge is low
+4 x 7.407 = 29.6 ns after the assertion. It must be low before the clk_cfg
+synchronizers leave reset, or a request in the first cycle after the reset could
+meet the acknowledge of the access that the reset cut off. One clk_cfg cycle for
+the phase and one that covers the 29.6 ns would do. The specified 4 cycles (160
+ns) leave two cycles of margin. The master cannot tell whether a write that the
+reset cut off landed and repeats it, which is safe because register writes are
+idempotent.
 
 A ``rst_noc_n`` during an access works the other way round. The clk_cfg side
 keeps its request up, and after the reset the clk_noc side sees it and carries
-out the access again. The held read data has no reset, so a reset that cuts an
-acknowledge short cannot change the data that the clk_cfg side may be sampling
-at that moment. If the clk_cfg side did see that short acknowledge, it lowers
-its request while the clk_noc side repeats the access, and the rule above
+out the access again. The held read data has no reset. A reset that cuts an
+acknowledge short therefore cannot change the data that the clk_cfg side may be
+sampling at that moment. If the clk_cfg side did see that short acknowledge, it
+lowers its request while the clk_noc side repeats the access, and the rule above
 keeps the repeated access from answering the master's next request.
 
 Memory BIST
@@ -507,22 +504,22 @@ Memory BIST
 Software starts BIST by writing 1 to bit 0 of the BIST register. The controller
 raises ``bist_en`` at all four routers, which then behave as if in reset, with
 ``P_ready`` low and their buffers emptied, and pauses the scrubber. Two cycles
-later the SRAMs switch to their BIST pins, so that no functional access reaches
-them within a cycle of the change. The controller runs March C- on all 20 SRAMs
-at once, first through port A and then through port B, on the backgrounds all
-zeros and all ones. Each router compares the read data at the third edge after it
+later the SRAMs switch to their BIST pins, which keeps functional accesses a
+cycle away from the change. The controller runs March C- on all 20 SRAMs at
+once, first through port A and then through port B, on the backgrounds all zeros
+and all ones. Each router compares the read data at the third edge after it
 samples a command, and keeps a sticky fail bit for each port of each table. Two
 ports and two backgrounds at 10 operations per address give 2 x 2 x 10 x 256 =
 10,240 operations, about 76 us at one operation per cycle (estimate).
 
 When the March ends, ``bist_en`` falls, the SRAMs return to their functional
 pins one cycle later, and no functional access reaches them for two edges. The
-ports then come up and announce their credits as after a reset. The result is
-in BIST (done, fail), BISTFAIL and IRQ_STAT. Every table is then all zeros,
-which is a valid codeword with the valid bit clear, so every head is discarded
-and counted until software writes the tables again. A reset of the clk_noc
-domain stops BIST. The start and run state is triplicated, because a single
-upset there would otherwise start a March that overwrites every table.
+ports then come up and announce their credits as after a reset. The result is in
+BIST (done, fail), BISTFAIL and IRQ_STAT. Each table is then all zeros, a valid
+codeword with the valid bit clear, and heads are discarded and counted until
+software writes the tables again. A reset of the clk_noc domain stops BIST. The
+start and run state is triplicated, because a single upset there would otherwise
+start a March that overwrites all tables.
 
 Top units
 =========
@@ -540,10 +537,10 @@ Top units
    * - fault map
      - 20 triplicated dead bits, set by link errors at the threshold,
        heartbeat timeouts or configuration, cleared only by configuration.
-       It drives ``fault_dead`` and ``fault_far`` of every router.
+       It drives ``fault_dead`` and ``fault_far`` of the four routers.
    * - heartbeat
      - One timeout counter for each core and link controller, restarted by
-       every toggle of its heartbeat input.
+       each toggle of its heartbeat input.
    * - table engine
      - Configuration reads and writes of the 20 tables, and a scrubber that
        reads every entry and writes corrected ones back.
@@ -574,28 +571,28 @@ cells, we estimate them from the planned 16,000 instances at the mean cell area
 of the kit's standard-cell library, 20.7 um², which gives 331,200 um². At 46%
 the partition then needs (287,600 + 331,200) / 0.46 = 1.345 mm².
 
-The outline is near-square, 1.17 mm wide and 1.10 mm high (1.287 mm²). Its
-width exceeds its height by 70 um so that the die comes out square (below). This
+The outline is near-square, 1.17 mm wide and 1.10 mm high (1.287 mm²). Its width
+exceeds its height by 70 um so that the die comes out square (below). This
 outline holds the estimate at 48% rather than 46%, or equivalently it assumes
 19.0 um² per instance. Both figures are estimates. The outline is fixed at RTL
-freeze from the synthesized cell area, and the die and band figures below
-follow it.
+freeze from the synthesized cell area, and the die and band figures below follow
+it.
 
-Inside the router (own frame) each table sits beside its input port's logic.
-The two core tables sit in the south corners with their pins facing north. The
-link table sits in the north-west corner with its pins facing south. The
-``meshx`` and ``meshy`` tables sit against the east edge, one above the other,
-with their pins facing their ports' logic, and leave the north-east corner to
-that logic. Every SRAM keeps a 40 um halo. The centre stays free for the
-crossbar and the allocator, so no crossbar path crosses an SRAM. The ``meshx``
-pins sit at the east end of the north edge, so both horizontal links enter the
-top's band at the mouth of the channel. The east edge carries no signal pin.
+Inside the router (own frame) each table sits beside its input port's logic. The
+two core tables sit in the south corners with their pins facing north. The link
+table sits in the north-west corner with its pins facing south. The ``meshx``
+and ``meshy`` tables sit against the east edge, one above the other, with their
+pins facing their ports' logic, and leave the north-east corner to that logic.
+Each SRAM keeps a 40 um halo. The centre stays free for the crossbar and the
+allocator, and no crossbar path crosses an SRAM. The ``meshx`` pins sit at the
+east end of the north edge, where both horizontal links enter the band at the
+mouth of the channel. The east edge carries no signal pin.
 
 Die
 ---
 
 The four partitions sit in the corners of a square die. Between the two rows
-runs a horizontal band that holds the top's logic and the four mesh stages.
+runs a horizontal band that holds the top-level logic and the four mesh stages.
 Between the two partitions of each row runs a plain channel that carries only
 power.
 
@@ -611,18 +608,17 @@ band                       220 um    keeps the die square
 die                        2.46 mm   square
 ========================== ========= =====================================
 
-The width is 60 + 1,170 + 40 + 1,170 + 20 = 2,460 um. The height is 20 + 1,100
-+ 220 + 1,100 + 20 = 2,460 um, so the band height follows from the square die
-as 2 x (1,170 - 1,100) + 80 = 220 um. The band is 2,380 um long between the
-margins, or 0.524 mm². The top's 12,000 instances at 20.7 um² take 248,400 um²,
-which fills it to 47%, close to the intended 50% (estimate).
+The width is 60 + 1,170 + 40 + 1,170 + 20 = 2,460 um. The height is 20 + 1,100 +
+220 + 1,100 + 20 = 2,460 um. The band height follows from the square die as 2 x
+(1,170 - 1,100) + 80 = 220 um. The band is 2,380 um long between the margins, or
+0.524 mm². The 12,000 top-level instances at 20.7 um² take 248,400 um², which
+fills it to 47%, close to the intended 50% (estimate).
 
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
-a pitch of 0.48 um, so 60 um give 2 x 125 = 250 tracks, of which the 116 wires
+a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires
 use 46%, leaving room for port buffers and trunk vias. A 20 um margin would give
 only 83 tracks. For the same reason no signal may use the channels. The 2 x 94
-``meshx`` wires of a row would need more than the 166 tracks of a 40 um
-channel.
+``meshx`` wires of a row would need more than the 166 tracks of a 40 um channel.
 
 Configuration and test pins are at the south-west corner. ``clk_noc`` and
 ``rst_noc_n`` enter the west edge at the band. Core ports sit on the north and
@@ -632,10 +628,10 @@ west edges in front of their routers' link pins.
 Pins
 ----
 
-Pins on the north and south edges use the vertical layers (0.48 um track
-pitch), and pins on the east and west edges the horizontal ones (0.42 um). The
-last column gives the length that the pins of an edge would take at one pin per
-track of a single layer, against the edge's length.
+Pins on the north and south edges use the vertical layers (0.48 um track pitch),
+and pins on the east and west edges the horizontal ones (0.42 um). The last
+column gives the length that the pins of an edge would take at one pin per track
+of a single layer.
 
 =============== ===== ===== =========== ======================= ==================
 level           edge  pins  length (um) content                 pins at one track
@@ -671,38 +667,38 @@ SRAM clock pin of both levels, at every corner.
 ====================================== ==========================
 part                                   insertion delay (budget)
 ====================================== ==========================
-partition, clock pin to every sink     2.0 ns
+partition, clock pin to all sinks      2.0 ns
 top, clock port to router clock pins   about 2.5 ns
 router sinks                           about 4.5 ns
 top registers, on a balanced branch    about 4.5 ns
 limit                                  5.1 ns
 ====================================== ==========================
 
-The top's own registers hang on a branch that is balanced to the routers' sinks
+The registers of the top hang on a branch that is balanced to the routers' sinks
 (pin arrival plus the partition's insertion from its timing view), and not to
 the routers' clock pins. A mesh stage register and the router E1 register that
-it feeds are then at the same latency, so the hold margin across the boundary
-is not eaten by 2 ns of tree inside the partition. That leaves 0.6 ns between
+it feeds are then at the same latency, and the 2 ns of tree inside the partition
+no longer eats the hold margin across the boundary. That leaves 0.6 ns between
 the 4.5 ns target and the 5.1 ns limit for corner spread and OCV. The cores and
-link controllers balance their own clocks to the same figure. ``clk_cfg``
-drives only the configuration port and its half of the crossing.
+link controllers balance their own clocks to the same figure. ``clk_cfg`` drives
+only the configuration port and its half of the crossing.
 
 Partition port budgets
 ----------------------
 
 Every router input goes straight to a register (E1 for the link signals), and
-every output comes from a register or from the voter of a triplicated one. On
-the top's side each router pin is driven by, or drives, either a top register in
-the band (mesh links and service pins) or a top-level port through a buffer in
-the margin (core and link ports). So a path across a partition port is a
-register, some wire and buffers, and a register, and the only question is how
-the period is split between the two levels.
+every output comes from a register or from the voter of a triplicated one. At
+the top each router pin is driven by, or drives, either a top register in the
+band (mesh links and service pins) or a top-level port through a buffer in the
+margin (core and link ports). So a path across a partition port is a register,
+some wire and buffers, and a register, and the only question is how the period
+is split between the two levels.
 
 Each side of such a path gets half the period, 3.70 ns, counted from the mean
 clock arrival, because both ends have the same structure. For a core port the
-top's half holds its own budget of 2.96 ns at the die edge and leaves 0.74 ns
-for the port buffers and the wire in the margin. The link port cannot take
-half, because the top's link budget alone is 3.7 ns, so it gets the same
+half on the top side holds the 2.96 ns budget at the die edge and leaves 0.74 ns
+for the port buffers and the wire in the margin. The link port cannot take half,
+because the link budget at the die edge is already 3.7 ns, so it gets the same
 0.74 ns on top of that. A mesh or service pin is driven from a top register in
 the band, which needs about 1.0 ns of its 3.70 ns (estimate).
 
@@ -719,61 +715,60 @@ meshx, meshy, service, scan  3.70 ns            top register and band wire      
 The figures apply to inputs and outputs alike. Inside the partition the time
 left (7.407 ns less the external delay and 0.22 ns of uncertainty) covers an
 input buffer and the wire to the first register, or the wire from the last
-register to the pin, several times over. The top level meets its own port
-budgets of 2.96 ns (core), 3.7 ns (link) and 45% of the clk_cfg period
-(configuration) at the die edge. Paths across the boundary are finally checked
-flat, with both levels' final netlists and parasitics.
+register to the pin, several times over. The top level meets its port budgets of
+2.96 ns (core), 3.7 ns (link) and 45% of the clk_cfg period (configuration) at
+the die edge. Paths across the boundary are finally checked flat, with both
+levels' final netlists and parasitics.
 
 Power grid
 ==========
 
 Static IR drop must stay within 2% per rail at 1.25 times peak-workload power.
-The drops of the two levels add, so the limit is shared out as 0.875% for the
+The drops of the two levels add, and the limit is shared out as 0.875% for the
 partition and 1.125% for the top. The top gets the larger share because its
 current travels from the edge taps across the die. Static drop scales with
-current, so at the workload's own power the shares are 0.875 / 1.25 = 0.7% and
-1.125 / 1.25 = 0.9%, and these are the figures that the sign-off analysis,
-which runs at the workload's power, is held to. Every power wire and via stays
-under 70% of the DC current limit in the technology LEF at 1.25 times that
-power, at both levels. The peak workload is the pattern of the workload run
-(see Verification).
+current, which makes the shares 0.875 / 1.25 = 0.7% and 1.125 / 1.25 = 0.9% at
+the workload's own power. The sign-off analysis runs at that power and is held
+to these figures. Each power wire and via stays under 70% of the DC current
+limit in the technology LEF at 1.25 times that power, at both levels. The peak
+workload is the pattern of the workload run (see Verification).
 
-The partition grid has Metal1 rails, Metal5 straps and TopMetal1 straps, and
-its TopMetal1 straps are its supply pins. Metal5 stripes cross the SRAMs' Metal4
+The partition grid has Metal1 rails, Metal5 straps and TopMetal1 straps, and its
+TopMetal1 straps are its supply pins. Metal5 stripes cross the SRAMs' Metal4
 supply pins (VDD!, VDDARRAY!, VSS!) in a macro grid. The SRAMs block Metal1 to
-Metal4, so over them the crossbar and buffer wiring competes with the straps on
+Metal4, and over them the crossbar and buffer wiring competes with the straps on
 Metal5. The Metal5 pitch is therefore set by the current-density limit and no
 finer. The partition leaves TopMetal1 lanes free at a fixed pitch, and its strap
-and lane pattern is symmetric about both axes, so all four orientations land
+and lane pattern is symmetric about both axes. All four orientations then land
 straps and lanes in the same places.
 
 The top owns TopMetal2 and the free TopMetal1 lanes. Its TopMetal1 trunks run
 the full height of the die in the lanes, the channels and the side margins. Its
 TopMetal2 straps run east to west across the die and join the trunks and the
-partitions' TopMetal1 pins. The band and the margins get their own Metal1 rails
-and Metal5 straps joined to the trunks. Supply enters at six taps per rail on
-TopMetal2, three on the north edge and three on the south edge, and reaches the
-trunks through edge buses. The top's analysis therefore sees every conductor
+partitions' TopMetal1 pins. The band and the margins get Metal1 rails and Metal5
+straps joined to the trunks. Supply enters at six taps per rail on TopMetal2,
+three on the north edge and three on the south edge, and reaches the trunks
+through edge buses. The grid analysis of the top therefore sees each conductor
 that carries its current. TopMetal2 lines keep 5 um apart where one is wider
-than 5 um and they run side by side for more than 50 um (the kit's rule
-TM2.bR), in straps, buses and rings alike.
+than 5 um and they run side by side for more than 50 um (the kit's rule TM2.bR),
+in straps, buses and rings alike.
 
 Test
 ====
 
-The design has full scan. Every flop becomes a scan flop, and every clock gate
-is an ``sg13g2_slgcp_1`` inside ``noc_clock_gate`` with ``test_mode`` on its test
-enable, so that shift reaches every flop behind a gate. The router has four
+The design has full scan. All flops become scan flops, and each clock gate is an
+``sg13g2_slgcp_1`` inside ``noc_clock_gate`` with ``test_mode`` on its test
+enable, which lets shift reach the flops behind a gate. The router has four
 chains on clk_noc. At the top, ``scan_in[3:0]`` enters the routers' chains in
 series (u_router_00, u_router_10, u_router_01, u_router_11) and the flow adds
-the top's own clk_noc flops. Chain 4 holds the top's clk_cfg flops, so no chain
+the clk_noc flops of the top. Chain 4 holds its clk_cfg flops, and no chain
 mixes clock domains. A lockup latch (``noc_lockup``, an ``sg13g2_dllrq_1``) sits
-at every join between a top segment and a router chain. It passes the last bit
+at each join between a top segment and a router chain. It passes the last bit
 only while the clock is low, which gives the next segment half a period of hold
-margin against the skew between the top's tree and the router's.
+margin against the skew between the clock trees of the two levels.
 
 Memory BIST is started and read through the configuration port (see Memory
-BIST), and its run on the final netlist is one of the system testbench's runs.
+BIST), and its run on the final netlist is a run of the system testbench.
 
 Verification
 ============
@@ -782,10 +777,10 @@ Reference model and testbenches
 -------------------------------
 
 The reference model is a SystemVerilog package shared by both testbenches. It
-contains both SEC-DED codes exactly as *PEWAUKEE-NOC interface* defines them,
-the reference route tables for every router, input port and destination, the
-checker of the preference-1 rule, the candidate and VC choice with the dead and
-onward masks, and the expected outcome of every packet (the output and VC, or a
+contains both SEC-DED codes as *PEWAUKEE-NOC interface* defines them, the
+reference route tables for every router, input port and destination, the checker
+of the preference-1 rule, the candidate and VC choice with the dead and onward
+masks, and the expected outcome of each packet (the output and VC, or a
 discard). The testbenches are written from the specification, independently of
 the RTL, and load the tables only through the router's ``mnt_`` port or the
 configuration port. Each run ends with ``BENCH PASS`` or fails.
@@ -804,7 +799,7 @@ configuration port. Each run ends with ``BENCH PASS`` or fails.
        with the ten-cycle loop modelled on the mesh ports. Prints
        ``FIGURE port_throughput_pct``, which must be 100.
    * - ``workload``
-     - The same pattern with random payloads and lengths while every table is
+     - The same pattern with random payloads and lengths while all tables are
        scrubbed. Prints each port's utilization.
    * - ``routes``
      - Every destination from every input on both VCs at all four positions,
@@ -813,7 +808,7 @@ configuration port. Each run ends with ``BENCH PASS`` or fails.
      - Single and double errors in heads, bodies and table entries, and
        poisoned input.
    * - ``updown``
-     - Port down and up on every port, babbling dead inputs, outputs that die
+     - Port down and up on each port, babbling dead inputs, outputs that die
        in mid-packet, heads that move to a lower preference, revival.
    * - ``reset``
      - ``rst_n`` in mid-traffic at its minimum length from a random state, and
@@ -863,38 +858,38 @@ configuration port. Each run ends with ``BENCH PASS`` or fails.
    * - ``random``
      - Random traffic with random dead-link changes, checked end to end.
 
-The peak pattern keeps every router port at one flit per cycle. At each router
+The peak pattern keeps all 20 router ports at one flit per cycle. At each router
 one port streams to each mesh neighbour and one stays local, and the mesh
-arrivals leave at the core ports, so every mesh link carries one stream each
+arrivals leave at the core ports. Each mesh link then carries one stream each
 way. Uniform random destinations cannot do this, because 12 injecting ports
 would share 8 mesh links. The router testbench also asserts that no flit leaves
-without a credit, that its own credit counts stay between 0 and ``DEPTH``, and
-that two packets never interleave on one output VC.
+without a credit, that its credit counts stay between 0 and ``DEPTH``, and that
+two packets never interleave on one output VC.
 
 Upset injection
 ---------------
 
-The testbenches cannot reach inside the design, so the protection against
-upsets is checked by a separate run on the final netlist of each level. It
-lists the ``noc_tmr_copy`` instances, fails unless every voted bit has exactly
-three, and then, during the workload pattern, inverts one copy of each
-triplicated bit in turn for one cycle. The outputs must match an undisturbed run
-cycle for cycle. The same run flips one bit of a stored route result and of a
-buffer entry, which SEC-DED must correct, and one copy of each reset
-synchronizer and of the BIST start and run state. A merged copy shows up as a
-missing instance, and a voter reduced to a wire as a changed output.
+The testbenches cannot reach inside the design. The protection against upsets is
+therefore checked by a separate run on the final netlist of each level. It lists
+the ``noc_tmr_copy`` instances, fails unless each voted bit has three, and then,
+during the workload pattern, inverts one copy of each triplicated bit in turn
+for one cycle. The outputs must match an undisturbed run cycle for cycle. The
+same run flips one bit of a stored route result and of a buffer entry, which
+SEC-DED must correct, and one copy of each reset synchronizer and of the BIST
+start and run state. A merged copy shows up as a missing instance, and a voter
+reduced to a wire as a changed output.
 
 Project checks
 --------------
 
-Beside the sign-off command the project runs its own short checks: a scan shift
-simulation through every chain, a four-state simulation (Icarus) in which no
-control output is unknown after reset, flat timing of both levels together,
+Beside the sign-off command the project runs short checks of its own: a scan
+shift simulation through each chain, a four-state simulation (Icarus) in which
+no control output is unknown after reset, flat timing of both levels together,
 clock insertion and skew over every register and SRAM clock pin of both levels,
 static drop and current density at 1.25 times peak power, the TopMetal2 spacing
 rule TM2.bR, and the floorplan check. The floorplan check holds the placed
-design to its utilization, halos, pin sides, macro orientations, scan chains
-and routing layers. Each of these fails when it cannot run.
+design to its utilization, halos, pin sides, macro orientations, scan chains and
+routing layers. Each of these fails when it cannot run.
 
 .. include:: protocol.rst
 
@@ -907,10 +902,9 @@ and its sign-off result. The command runs the testbenches on the RTL and on the
 synthesized and final netlists, and checks coverage, mutants, equivalence,
 clock-domain crossings, timing in both modes at both corners with extracted
 parasitics, the physical rules, the grid and static drop, and DRC and LVS
-without waivers. The header latency and throughput
-figures that the testbenches print are held to the goals derived above, and
-BIST must pass on the final netlist. The targets that the command does not
-measure (insertion and skew over both levels, current density at 1.25 times
-peak power, flat timing, scan shift and TM2.bR) are covered by the project
-checks. Until one complete run passes at both levels, every miss is listed as
-pending with its figure.
+without waivers. The header latency and throughput figures that the testbenches
+print are held to the goals derived above, and BIST must pass on the final
+netlist. The targets that the command does not measure (insertion and skew over
+both levels, current density at 1.25 times peak power, flat timing, scan shift
+and TM2.bR) are covered by the project checks. Until one complete run passes at
+both levels, each miss is listed as pending with its figure.

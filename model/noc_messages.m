@@ -169,13 +169,22 @@ begin
   return 2;
 end;
 
+-- The table of a mesh input at router 0 marks the turn to the other mesh port as 1.
+function level_at(r: Router; p: Port; t: Router; o: Port): Preference;
+begin
+  if r = 0 & p != 0 & o != 0 & o != p & preference(r, t, o) > 0 then
+    return 1;
+  endif;
+  return preference(r, t, o);
+end;
+
 -- Candidate outputs
 
 function usable(r: Router; p: Port; v: VC; t: Router; o: Port): boolean;
 var
   level: Preference;
 begin
-  level := preference(r, t, o);
+  level := level_at(r, p, t, o);
   if level = 0 | o = p | port_dead(r, o) then
     return false;
   endif;
@@ -188,7 +197,8 @@ begin
     return false;
   endif;
 
-  if o != 0 & level <= 2 then
+  -- No onward mask on the turn across the dateline
+  if o != 0 & level <= 2 & !(r = 0 & p != 0) then
     if onward_dead(r, o) then
       return false;
     endif;
@@ -204,7 +214,7 @@ begin
   top := 0;
   for o: Port do
     if usable(r, p, v, t, o) then
-      level := preference(r, t, o);
+      level := level_at(r, p, t, o);
       if level > top then
         top := level;
       endif;
@@ -261,7 +271,7 @@ begin
   if top > 0 then
     for o: Port do
       if usable(r, p, e, t, o) then
-        if preference(r, t, o) = top & output_free(r, o, output_vc(r, p, e, o)) then
+        if level_at(r, p, t, o) = top & output_free(r, o, output_vc(r, p, e, o)) then
           return o;
         endif;
       endif;

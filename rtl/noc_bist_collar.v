@@ -55,7 +55,9 @@ module noc_bist_collar (
         .q({seen_once, seen_twice, sram_bist_en})
     );
 
-    assign hold       = seen_once;
+    // The traffic logic is held from the edge that samples bist_en high, as
+    // it would be by rst_n, and leaves one edge after bist_en is sampled low
+    assign hold       = bist_en || seen_once;
     assign recent     = seen_once || seen_twice;
 
     // Functional access stops at the edge that first samples bist_en high, so

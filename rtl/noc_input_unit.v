@@ -84,13 +84,14 @@ module noc_input_unit #(
     wire        e1_poison;
     reg  [38:0] e1_flit;
 
+    // A flit presented while the port is down is ignored
     noc_tmr_reg #(
         .WIDTH(5)
     ) u_e1 (
         .clk(clk),
         .rst_n(rst_n),
         .enable(1'b1),
-        .d(hold ? 5'd0 : {rx_valid, rx_vc, rx_head, rx_tail, rx_poison}),
+        .d({rx_valid && up && !hold, rx_vc, rx_head, rx_tail, rx_poison}),
         .q({e1_valid, e1_vc, e1_head, e1_tail, e1_poison})
     );
 
@@ -117,7 +118,7 @@ module noc_input_unit #(
         .error_uncorrectable(double_error)
     );
 
-    wire accept = e1_valid && up;
+    wire accept = e1_valid;
 
     // Route lookup
     wire                   store_enable;
@@ -221,7 +222,13 @@ module noc_input_unit #(
             // A flit dropped into a free entry still cost its sender a credit
             wire returned  = (head_drop || body_drop) && !full;
             wire tail_lost = body_drop && open && !dropping && full && e1_tail;
-            wire close_now = (!up && open) || tail_lost;
+
+            // A flit sent in the last cycle up is still stored, and the close
+            // of a port going down goes behind it
+            wire open_after = head_ok ? !e1_tail
+                            : (body_ok && e1_tail) || tail_lost ? 1'b0
+                            : open;
+            wire close_now  = (!up && open_after) || tail_lost;
 
             assign head_written[v] = head_ok;
             assign counted_drop[v] = head_drop || (body_drop && (full || (!open && !dropping)));
@@ -232,13 +239,7 @@ module noc_input_unit #(
                 if (write)
                     write_pointer_next = {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
 
-                open_next = open;
-                if (!up || tail_lost)
-                    open_next = 1'b0;
-                else if (head_ok)
-                    open_next = !e1_tail;
-                else if (body_ok && e1_tail)
-                    open_next = 1'b0;
+                open_next = open_after && up;
 
                 dropping_next = dropping;
                 if (!up)

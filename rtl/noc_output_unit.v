@@ -14,6 +14,7 @@ module noc_output_unit #(
     input  wire         hold,
     input  wire         up,
     input  wire         up_next,
+    input  wire         dying,
 
     input  wire [1:0]   tx_credit,
     input  wire [1:0]   consume,
@@ -107,8 +108,10 @@ module noc_output_unit #(
             // Credit left after this cycle's grant, chosen late by the grant
             wire [1:0] left;
 
-            assign left[0] = !hold && up && up_next && (credits_next != {COUNT_WIDTH{1'b0}});
-            assign left[1] = !hold && up && up_next && (credits_next > {{(COUNT_WIDTH-1){1'b0}}, 1'b1});
+            wire open_next = !hold && !dying && up && up_next;
+
+            assign left[0] = open_next && (credits_next != {COUNT_WIDTH{1'b0}});
+            assign left[1] = open_next && (credits_next > {{(COUNT_WIDTH-1){1'b0}}, 1'b1});
 
             wire left_next;
 

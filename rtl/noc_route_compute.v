@@ -79,7 +79,12 @@ module noc_route_compute #(
                 assign far = 1'b0;
             end
 
-            assign base = !dead[o] && !(far && (preference != 2'd3));
+            // The mesh-to-mesh turn at (0,0) is preference 1 even when the
+            // neighbour is the destination's router, so it skips the onward mask
+            localparam [0:0] DATELINE_TURN = (PORT >= 3) && (o >= 3);
+            wire exempt = DATELINE_TURN && !pos_x && !pos_y;
+
+            assign base = !dead[o] && !(far && (preference != 2'd3) && !exempt);
 
             assign three_own[o] = base && legal_own && (preference == 2'd3);
             assign two_own[o]   = base && legal_own && (preference == 2'd2);

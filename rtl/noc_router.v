@@ -213,8 +213,9 @@ module noc_router #(
         .y({far_dead, dead})
     );
 
-    // P_ready follows the pins without waiting for the fault registers, so
-    // that a dead port never shows ready in the first cycle after reset.
+    // A dead mark stops new grants to its output one edge before P_ready falls,
+    // so the last granted flit leaves while the peer still counts the port as
+    // up. A port that is already low after reset stays low on the pins alone.
     noc_vote #(
         .WIDTH(5)
     ) u_dead_pin_vote (
@@ -337,7 +338,7 @@ module noc_router #(
                 .rst_n(rst_n),
                 .test_mode(test_mode),
                 .hold(hold),
-                .ready_allow(!bist_en && !hold && !dead_pins[p]),
+                .ready_allow(!hold && !dead[p] && !(dead_pins[p] && !ready[p])),
                 .rx_valid(rx_valid[p]),
                 .rx_vc(rx_vc[p]),
                 .rx_head(rx_head[p]),
@@ -563,6 +564,7 @@ module noc_router #(
                 .hold(hold),
                 .up(up[p]),
                 .up_next(up_next[p]),
+                .dying(dead_pins[p]),
                 .tx_credit(tx_credit[2*p +: 2]),
                 .consume(consume[2*p +: 2]),
                 .available(available[2*p +: 2]),

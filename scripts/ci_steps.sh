@@ -1,5 +1,16 @@
 # Steps of the landing checks, sourced by scripts/ci.sh
 
-# function and lock
-step router_function signoff run signoff/noc_router.toml --only lock,design,bench -j 12 --out build/ci/router_function
-step top_function signoff run signoff/noc_top.toml --only lock,design,bench -j 12 --out build/ci/top_function
+# Lock, design, testbenches and mutants of both levels
+step router_function signoff run signoff/noc_router.toml --only lock,design,bench,mutants -j 12 --out build/ci/router_function
+step top_function signoff run signoff/noc_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/top_function
+
+# Router through global placement, with its floorplan check
+step router_place make router-gpl
+step router_floorplan make router-floorplan-check
+step router_floorplan_bad make router-floorplan-bad
+step top_tm2_bad make top-tm2-check-bad
+
+# Constraints of both levels
+step router_early signoff run signoff/noc_router.toml --early build/noc_router/7_gpl.odb -j 12 --out build/ci/router_early
+step top_synth make top-synth
+step top_early signoff run signoff/noc_top.toml --early build/noc_top/synth.v -j 12 --out build/ci/top_early

@@ -1,6 +1,9 @@
 include = "signoff/noc_top.limits.toml"
 design = "designs/noc_top.json"
 
+[vars]
+router = "build/noc_top/router"
+
 [files]
 synth = "build/noc_top/synth.v"
 odb = "build/noc_top/final.odb"
@@ -8,3 +11,44 @@ gds = "build/noc_top/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "noc_router"
+lef = "$router/noc_router.lef"
+gds = "build/noc_router/final.gds"
+lib = { slow = "$router/noc_router_slow.lib", typical = "$router/noc_router_typ.lib", fast = "$router/noc_router_fast.lib" }
+
+[[mode]]
+name = "func"
+sdc = ["flow/noc_top/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/noc_top/shift.sdc"]
+
+# The limits give the budgets of the core, link and configuration ports; this
+# entry adds the driver and load of every port, and the scan ports' budgets.
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "sg13g2_buf_4"
+load_ff = 6.0
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chain stitching and lockup latches are added by the flow after synthesis"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_noc_n", "rst_cfg_n"]
+modes = ["func"]
+reason = "asserted asynchronously and released through three voted two-flop synchronizers in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_noc_n", "rst_cfg_n"]
+modes = ["shift"]
+reason = "in test mode the resets bypass their synchronizers so that the tester controls them directly"

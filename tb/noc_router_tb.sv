@@ -1082,18 +1082,20 @@ module noc_router_tb;
       for (int kind = 0; kind < 4; kind++) begin
         int slack;
         slack = kind == EVENT_DISCARD ? uncertain_discards[port] : 0;
-        if (events_loose && kind == EVENT_DISCARD)
-          continue;
-        if (event_seen[kind][port] < event_expected[kind][port] ||
-            event_seen[kind][port] > event_expected[kind][port] + slack)
+        if (!(events_loose && kind == EVENT_DISCARD) &&
+            (event_seen[kind][port] < event_expected[kind][port] ||
+             event_seen[kind][port] > event_expected[kind][port] + slack))
           fail($sformatf("%s: %0d %s events at %s, expected %0d%s", name, event_seen[kind][port],
                          kind == 0 ? "corrected" : kind == 1 ? "uncorrectable" : kind == 2 ? "discard" : "table",
                          port_name(port), event_expected[kind][port],
                          slack > 0 ? $sformatf(" to %0d", event_expected[kind][port] + slack) : ""));
+        // A cut packet is counted when its rest is dropped, which can fall in a
+        // later phase, so unused slack carries over.
+        if (kind == EVENT_DISCARD && !events_loose && event_seen[kind][port] >= event_expected[kind][port])
+          uncertain_discards[port] -= event_seen[kind][port] - event_expected[kind][port];
         event_seen[kind][port] = 0;
         event_expected[kind][port] = 0;
       end
-      uncertain_discards[port] = 0;
       // Credits plus occupancy equal DEPTH on a quiet port
       for (int vc = 0; vc < 2; vc++) begin
         if (up[port] && send_credit[port][vc] + credit_due[port][vc].size() != DEPTH)

@@ -117,6 +117,7 @@ package noc_top_bench_pkg;
     bit          expected_vc;
     int          order_key;
     bit          at_risk;
+    bit          rerouted;
 
     int          sent_flits;
     int          head_cycle;

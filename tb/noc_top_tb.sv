@@ -27,7 +27,7 @@ module noc_top_tb;
 
   localparam logic [31:0] ID_VALUE = 32'h4E4F4301;
   localparam real CFG_PERIOD_NS = 40.0;
-  localparam int CFG_TIMEOUT = 400;
+  localparam int CFG_TIMEOUT = 4000;
   localparam int HEARTBEAT_INTERVAL = 16;
   localparam int MAX_ERRORS = 20;
 
@@ -38,12 +38,18 @@ module noc_top_tb;
   logic rst_noc_n = 1'b0;
   logic rst_cfg_n = 1'b0;
 
+  // Split the period into whole picoseconds, so 7.407 ns stays 7.407 ns
   initial begin
+    real low_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_noc = ~clk_noc;
+    low_ns = $floor(period_ns * 500.0) / 1000.0;
+    forever begin
+      #(low_ns) clk_noc = 1'b1;
+      #(period_ns - low_ns) clk_noc = 1'b0;
+    end
   end
 
-  // clk_cfg starts 3.3 ns late, so its edges never line up with clk_noc
+  // Start clk_cfg 3.3 ns late so that its edges drift against those of clk_noc
   initial begin
     #3.3;
     forever #(CFG_PERIOD_NS / 2.0) clk_cfg = ~clk_cfg;
@@ -167,6 +173,7 @@ module noc_top_tb;
   // Port agents
   bit    up_now [BENCH_PORTS];
   bit    up_next [BENCH_PORTS];
+  int    down_cycles [BENCH_PORTS];
   bit    peer_on [BENCH_PORTS];
   int    credits [BENCH_PORTS][2];
   int    owed [BENCH_PORTS][2];
@@ -206,6 +213,7 @@ module noc_top_tb;
   int    next_id = 1;
   int    epoch = 0;
   bit    disrupted = 1'b0;
+  bit    rerouting = 1'b0;
   bit    tables_valid = 1'b1;
   bit    loaded [GLOBAL_PORTS][256];
   logic [19:0] dead_ports = '0;
@@ -248,6 +256,7 @@ module noc_top_tb;
     if (error_flit >= 0)
       packet.error_mask[error_flit] = error_mask;
     packet.at_risk = disrupted && !strict;
+    packet.rerouted = rerouting;
 
     // Expected outcome
     path = follow_path(port_router(source), port_local(source), vc[0], dest, dead_ports);
@@ -277,7 +286,7 @@ module noc_top_tb;
     // Order within one flow and one fault state
     key = ((source * 2 + vc) * 256 + dest) * 4096 + (epoch % 4096);
     packet.order_key = key;
-    if (packet.ordered && !packet.at_risk) begin
+    if (packet.ordered && !packet.at_risk && !packet.rerouted) begin
       if (!order_queue.exists(key))
         order_queue[key] = new;
       order_queue[key].items.push_back(packet.id);
@@ -295,16 +304,26 @@ module noc_top_tb;
       live.delete(packet.id);
   endfunction
 
-  function automatic void disruption_begin();
-    disrupted = 1'b1;
-    discards_unsure = 1'b1;
+  // A lossy change may drop what is in flight. Any other change, such as a
+  // link coming back, only frees the packets around it from order and VC checks.
+  function automatic void disruption_begin(bit lossy = 1'b1);
     epoch++;
+    if (lossy) begin
+      disrupted = 1'b1;
+      discards_unsure = 1'b1;
+    end else begin
+      rerouting = 1'b1;
+    end
     foreach (live[id])
-      packets[id].at_risk = 1'b1;
+      if (lossy)
+        packets[id].at_risk = 1'b1;
+      else
+        packets[id].rerouted = 1'b1;
   endfunction
 
   function automatic void disruption_end();
     disrupted = 1'b0;
+    rerouting = 1'b0;
     epoch++;
   endfunction
 
@@ -313,12 +332,12 @@ module noc_top_tb;
   function automatic void check_order(Packet packet);
     Packet earlier;
     IdFifo flow;
-    if (!packet.ordered || packet.at_risk || !order_queue.exists(packet.order_key))
+    if (!packet.ordered || packet.at_risk || packet.rerouted || !order_queue.exists(packet.order_key))
       return;
     flow = order_queue[packet.order_key];
     while (flow.items.size() > 0 && flow.items[0] != packet.id) begin
       earlier = packets[flow.items[0]];
-      if (!earlier.at_risk && !earlier.arrived)
+      if (!earlier.at_risk && !earlier.rerouted && !earlier.arrived)
         fail($sformatf("%s arrived ahead of %s", packet.name(), earlier.name()));
       void'(flow.items.pop_front());
     end
@@ -348,7 +367,7 @@ module noc_top_tb;
                      packet.name(), port_name(port), packet.discard_global));
     if (flit_syndrome(flit) != 0)
       fail($sformatf("%s: head flit %h has a nonzero syndrome", packet.name(), flit));
-    if (packet.ordered && !packet.at_risk && packet.expected_vc != vc)
+    if (packet.ordered && !packet.at_risk && !packet.rerouted && packet.expected_vc != vc)
       fail($sformatf("%s left on VC%0d, expected VC%0d", packet.name(), vc, packet.expected_vc));
     check_order(packet);
     packet.arrived = 1'b1;
@@ -519,12 +538,16 @@ module noc_top_tb;
       port_down(port);
     if (!was_up && up_now[port])
       port_up(port);
+    down_cycles[port] = up_now[port] ? 0 : down_cycles[port] + 1;
 
-    // Flit from the network
+    // Flit from the network. A flit granted before a dead mark arrived may
+    // still leave in the first cycle down, and the receiver ignores it.
     if (tx_valid[port] === 1'b1) begin
       vc = tx_vc[port];
       if (!up_now[port]) begin
-        fail($sformatf("%s: flit %h sent while the port is down", port_name(port), tx_flit[port]));
+        if (down_cycles[port] > 1)
+          fail($sformatf("%s: flit %h sent in cycle %0d of the port being down", port_name(port), tx_flit[port],
+                         down_cycles[port]));
       end else begin
         if (dut_credits[port][vc] <= 0)
           fail($sformatf("%s: flit sent on VC%0d without a credit", port_name(port), vc));
@@ -555,7 +578,8 @@ module noc_top_tb;
     for (int v = 0; v < 2; v++) begin
       if (rx_credit[port][v] === 1'b1) begin
         if (!up_now[port]) begin
-          fail($sformatf("%s: credit pulse on VC%0d while the port is down", port_name(port), v));
+          fail($sformatf("%s: credit pulse on VC%0d in cycle %0d of the port being down", port_name(port), v,
+                         down_cycles[port]));
         end else begin
           credits[port][v]++;
           announced[port][v]++;
@@ -823,7 +847,7 @@ module noc_top_tb;
 
   // Waits until every packet that must arrive has arrived. Packets at risk
   // that are still missing after a quiet spell are counted as lost.
-  task automatic drain(int timeout = 20000);
+  task automatic drain(int timeout = 4000);
     int waited;
     waited = 0;
     forever begin
@@ -846,7 +870,7 @@ module noc_top_tb;
         lost_at_risk++;
   endtask
 
-  // Register helpers
+  // Register access
 
   function automatic logic [19:0] with_partners(logic [19:0] ports);
     logic [19:0] result;
@@ -950,7 +974,7 @@ module noc_top_tb;
     loaded[g][dest] = 1'b1;
   endtask
 
-  // Loads every entry on the paths of one flow, on both VCs.
+  // Every entry on the paths of one flow, both VCs
   task automatic load_path(int source, int dest, logic [19:0] dead, bit may_discard = 1'b0);
     path_t path;
     for (int vc = 0; vc < 2; vc++) begin
@@ -968,8 +992,8 @@ module noc_top_tb;
       loaded[g][e] = 1'b0;
   endfunction
 
-  // Peak pattern: at each router core0 streams to the x neighbour's core0,
-  // the link to the y neighbour's core1, and core1 to its own link.
+  // In the peak pattern each router's core0 streams to the x neighbour's core0,
+  // its link to the y neighbour's core1, and its core1 to its own link.
 
   function automatic void setup_peak_pattern(int max_length);
     foreach (stream_dest[port])
@@ -1048,6 +1072,7 @@ module noc_top_tb;
       heartbeat[port] = 1'b0;
       up_now[port] = 1'b0;
       up_next[port] = 1'b0;
+      down_cycles[port] = 0;
       last_vc[port] = 1'b0;
       babble[port] = 1'b0;
       babble_when_down[port] = 1'b0;
@@ -1215,6 +1240,7 @@ module noc_top_tb;
     int table_errors [GLOBAL_PORTS];
     int start;
     int link0;
+    int discards_before;
 
     link0 = 8;
     load_path(link0, 6, '0);
@@ -1254,7 +1280,9 @@ module noc_top_tb;
     void'(make_packet(link0, 1, 6, 2));
     drain();
 
-    // Mesh link H0 dies in mid-packet; the downstream link V1 must count nothing
+    // Mesh link H0 dies in mid-packet, and V1 downstream counts nothing
+    cfg_read(ADDR_EVENTS + 16'(global_port(0, CORE0)), data);
+    discards_before = int'(data[23:16]);
     send_interval[0] = 4;
     packet = make_packet(0, 0, 6, 60);
     wait_flits_sent(packet, 12, 2000);
@@ -1273,6 +1301,8 @@ module noc_top_tb;
     void'(make_packet(0, 1, 6, 3));
     drain();
     check_linkerr_zero("after H0 died in mid-packet");
+    expect_register(ADDR_EVENTS + 16'(global_port(0, CORE0)), 32'h00FF_0000, 32'(discards_before + 1) << 16,
+                    "one discard for the rest of the packet cut by H0");
     mark_alive(link_dead_ports(0));
     check_dead("H0 revived");
 
@@ -1297,6 +1327,19 @@ module noc_top_tb;
     uncorrectable[global_port(0, CORE0)] = 1;
     uncorrectable[global_port(0, CORE1)] = 1;
     check_events("error flits", corrected, uncorrectable);
+
+    // THRESH = 0 kills every mesh link, because a count of zero already reaches it
+    cfg_write(ADDR_THRESH, 32'd0);
+    dead_ports |= link_dead_ports(0) | link_dead_ports(1) | link_dead_ports(2) | link_dead_ports(3);
+    epoch++;
+    wait_cycles(10);
+    check_dead("every mesh link at THRESH = 0");
+    expect_register(ADDR_IRQ_STAT, 32'h1, 32'h1, "IRQ_STAT after THRESH = 0");
+    cfg_write(ADDR_THRESH, 32'd4);
+    mark_alive(link_dead_ports(0) | link_dead_ports(1) | link_dead_ports(2) | link_dead_ports(3));
+    check_dead("mesh links revived after THRESH = 4");
+    void'(make_packet(0, 0, 6, 2));
+    drain();
 
     // Heartbeat counter restarts on DEAD_CLR
     cfg_write(ADDR_HB_LIMIT, 32'd400);
@@ -1457,7 +1500,9 @@ module noc_top_tb;
     check_dead("core5 set and cleared back to back");
     mark_dead(20'(1) << global_port(3, MESHY));
     check_dead("V1 marked from router 11");
-    mark_alive(link_dead_ports(3));
+    cfg_write(ADDR_DEAD_CLR, 32'(1) << global_port(1, MESHY));
+    dead_ports &= ~link_dead_ports(3);
+    check_dead("V1 cleared from router 10 alone");
     mark_dead(20'(1) << global_port(2, MESHX));
     mark_alive(link_dead_ports(1));
     check_dead("H1 set and cleared back to back");
@@ -1589,9 +1634,12 @@ module noc_top_tb;
     acknowledged = cfg_ack_time;
     completed = cfg_done_time;
     cfg_read(ADDR_THRESH, data);
-    if (!noc || asserted < acknowledged) begin
+    // The clk_noc side finishes a write up to four clk_cfg cycles before the
+    // master sees cfg_ack, and a reset in that window clears the new value.
+    if (!noc || asserted < acknowledged - 4 * CFG_PERIOD_NS) begin
       if (data[7:0] !== value)
-        fail($sformatf("THRESH %h after a reset %0.1f ns into its write of %h", data[7:0], offset, value));
+        fail($sformatf("THRESH %h after a reset %0.1f ns into its write of %h, acknowledged at %0.1f ns",
+                       data[7:0], offset, value, acknowledged - (asserted - offset)));
     end else if (asserted > completed) begin
       if (data[7:0] !== 8'd4)
         fail($sformatf("THRESH %h after a clk_noc reset that followed the write", data[7:0]));
@@ -1766,6 +1814,10 @@ module noc_top_tb;
         break;
       if (data[0] && polls == 2)
         cfg_write(ADDR_BIST, 32'h1);
+
+      // A table access waits for the end of BIST and lands after it
+      if (data[0] && polls == 4)
+        cfg_write(ADDR_TABLE + 16'd200, 32'h0000_0555);
       wait_cycles(200);
       if (++polls > 400) begin
         fail("BIST did not finish");
@@ -1776,6 +1828,7 @@ module noc_top_tb;
       fail("BIST never showed busy");
     expect_register(ADDR_BIST, 32'h7, 32'h2, "BIST done and passed");
     expect_register(ADDR_BISTFAIL, 32'hF_FFFF, 32'h0, "BISTFAIL");
+    expect_register(ADDR_TABLE + 16'd200, 32'hFFFF, {16'h0, entry_encode(11'h555)}, "table entry written during BIST");
     expect_register(ADDR_IRQ_STAT, 32'h2, 32'h2, "IRQ_STAT bit 1 after BIST");
     wait_cfg_cycles(8);
     if (cfg_irq !== 1'b1)
@@ -1924,7 +1977,7 @@ module noc_top_tb;
       check_dead($sformatf("mesh link %0d dead", link));
       wait_cycles(random_range(300, 700));
       $display("[%0t] mesh link %0d revived", $time, link);
-      disruption_begin();
+      disruption_begin(1'b0);
       mark_alive(scenario);
       wait_cycles(20);
       disruption_end();
@@ -1950,7 +2003,9 @@ module noc_top_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "throughput";
     if ($value$plusargs("seed=%d", seed))
-      random_state = random_state ^ (seed * 32'h9E3779B9) | 32'h1;
+      random_state = random_state ^ (seed * 32'h9E3779B9);
+    if (random_state == 0)
+      random_state = 32'h2545F491;
     foreach (peer_on[port])
       peer_on[port] = 1'b1;
 

@@ -10,11 +10,13 @@ ROUTER_OPENROAD := BUILD=$(ROUTER_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_
 router_stage = $(ROUTER_OPENROAD) $(ROUTER_FLOW)/$(1).tcl > $(ROUTER_BUILD)/$(2).log 2>&1 \
   || { tail -n 20 $(ROUTER_BUILD)/$(2).log; exit 1; }
 
-.PHONY: router-synth router-floorplan router-place router-ci router-floorplan-check router-floorplan-bad
+.PHONY: router-synth router-floorplan router-gpl router-place router-ci router-floorplan-check router-floorplan-bad
 
 router-synth: $(ROUTER_BUILD)/synth.v
 
 router-floorplan: $(ROUTER_BUILD)/6_pdn.odb
+
+router-gpl: $(ROUTER_BUILD)/7_gpl.odb
 
 router-place: $(ROUTER_BUILD)/8_placed.odb
 
@@ -54,7 +56,8 @@ router-floorplan-check: $(ROUTER_BUILD)/7_gpl.odb
 
 router-floorplan-bad: $(ROUTER_BUILD)/7_gpl.odb
 	! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_east_pin/settings.tcl \
-	  openroad -no_init -threads 4 -exit scripts/floorplan_check.tcl
+	  openroad -no_init -threads 4 -exit scripts/floorplan_check.tcl > $(ROUTER_BUILD)/floorplan_bad.log 2>&1
+	grep -q "^FAIL pin" $(ROUTER_BUILD)/floorplan_bad.log
 
 # CI: through global placement, then the early sign-off of the constraints
 router-ci: router-floorplan-check router-floorplan-bad

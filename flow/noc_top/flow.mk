@@ -59,4 +59,7 @@ top-tm2-check: $(TOP_BUILD)/6_pdn.odb
 
 # The check must fail on a bus pair that is 2 um apart.
 top-tm2-check-bad:
-	! LAYOUT=tests/cases/tm2_spacing_bad/bus_too_close.def openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl
+	mkdir -p $(TOP_BUILD)
+	! LAYOUT=tests/cases/tm2_spacing_bad/bus_too_close.def openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl \
+	  > $(TOP_BUILD)/tm2_bad.log 2>&1
+	grep -q "TM2.bR violations: [1-9]" $(TOP_BUILD)/tm2_bad.log
