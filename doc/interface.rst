@@ -235,7 +235,8 @@ never wait.
 Reset and BIST of the router
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-While ``rst_n`` is low, every output is low, buffers are empty, counters are zero
+``rst_n`` must be low for at least 4 cycles of ``clk_noc``. While it is low, every
+output is low, buffers are empty, counters are zero
 and every output VC is free. ``P_ready`` rises in the cycle after the first edge
 with ``rst_n`` high, for each port that is not dead.
 
@@ -296,8 +297,11 @@ Latency
 ~~~~~~~
 
 Without contention, a head flit sampled at edge ``t`` on ``P_rx`` appears on
-``P_tx`` in the cycle after edge ``t+5``, six cycles after it was presented, and a
-body or tail flit in the cycle after edge ``t+3``. A buffer entry's credit pulse
+``P_tx`` in the cycle after edge ``t+5``, six cycles after it was presented. A body
+or tail flit sampled at edge ``t`` appears in the cycle after edge ``t+3``, or in
+the cycle after the flit ahead of it in its packet, whichever is later. A body
+flit that follows its head by one or two cycles therefore waits behind it, and
+only one that follows by three cycles or more takes four. A buffer entry's credit pulse
 leaves on ``P_rx_credit`` in the cycle after the edge that grants the flit.
 
 Top (noc_top)

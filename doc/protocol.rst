@@ -90,17 +90,17 @@ Runs and results
 ----------------
 
 The table lists the runs of ``make model`` with 15 threads. Every run printed
-"No error found". The whole target took 6 min 40 s of wall time, most of it in
+"No error found". The whole target took 7 min 50 s of wall time, most of it in
 compiling the generated C.
 
 ================= ===== ======= ======= ========================= ========== ======
 run               DEPTH packets flits   faults                    states     time
 ================= ===== ======= ======= ========================= ========== ======
-messages-traffic  2     2       1 or 2  none                      795,983    12 s
-messages-fault    2     1       1 or 2  one link dies, may revive 1,301,598  17 s
-messages-pair     1     2       1 or 2  one link dies             10,198,406 101 s
-messages-revival  1     2       1       one link dies, may revive 5,961,101  76 s
-pipeline          2     2       1 or 2  one output dies, one      354,880    8 s
+messages-traffic  2     2       1 or 2  none                      795,983    11 s
+messages-fault    2     1       1 or 2  one link dies, may revive 1,301,598  19 s
+messages-pair     1     2       1 or 2  one link dies             10,198,406 125 s
+messages-revival  1     2       1       one link dies, may revive 5,961,101  93 s
+pipeline          2     2       1 or 2  one output dies, one      354,880    11 s
                                         port-B write
 ================= ===== ======= ======= ========================= ========== ======
 

@@ -40,3 +40,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the flow after synthesis, and the RTL ties scan_out low"
+
+[[crossing]]
+scheme = "static"
+from = ["pos_x", "pos_y"]
+reason = "position straps tied to constants at the top, one pair for each copy"

@@ -55,7 +55,7 @@ set_output_delay -max 3.70 {*}$noc $mesh_outputs
 set_output_delay -min 0.0 {*}$noc $mesh_outputs
 
 # Service ports
-set service_inputs [get_ports {rst_n pos_x pos_y mnt_req mnt_we mnt_sel* mnt_addr* mnt_wdata* bist_en bist_a_* bist_b_* fault_dead* fault_far*}]
+set service_inputs [get_ports {rst_n mnt_req mnt_we mnt_sel* mnt_addr* mnt_wdata* bist_en bist_a_* bist_b_* fault_dead* fault_far*}]
 set service_outputs [get_ports {mnt_ack mnt_rdata* bist_fail* event_*}]
 set_input_delay -max 3.70 {*}$noc $service_inputs
 set_input_delay -min 0.0 {*}$noc $service_inputs
@@ -69,3 +69,8 @@ set_input_delay -max 3.70 {*}$noc $scan_inputs
 set_input_delay -min 0.0 {*}$noc $scan_inputs
 set_output_delay -max 3.70 {*}$noc $scan_outputs
 set_output_delay -min 0.0 {*}$noc $scan_outputs
+
+# Position straps
+# pos_x and pos_y are tied to constants at the top, a different pair for each
+# copy, so no path from them ever switches.
+set_false_path -from [get_ports {pos_x pos_y}]

@@ -36,9 +36,14 @@ set_output_delay -max 25.0 {*}$noc $scan_outputs
 set_output_delay -min 0.0 {*}$noc $scan_outputs
 
 # Functional ports
-set data_inputs [get_ports {core0_* core1_* link_* meshx_* meshy_* rst_n pos_x pos_y mnt_* bist_* fault_*} -filter "direction == input"]
+set data_inputs [get_ports {core0_* core1_* link_* meshx_* meshy_* rst_n mnt_* bist_* fault_*} -filter "direction == input"]
 set data_outputs [get_ports {core0_* core1_* link_* meshx_* meshy_* mnt_* bist_* event_*} -filter "direction == output"]
 set_input_delay -max 25.0 {*}$noc $data_inputs
 set_input_delay -min 0.0 {*}$noc $data_inputs
 set_output_delay -max 25.0 {*}$noc $data_outputs
 set_output_delay -min 0.0 {*}$noc $data_outputs
+
+# Position straps
+# pos_x and pos_y are tied to constants at the top, a different pair for each
+# copy, so no path from them ever switches.
+set_false_path -from [get_ports {pos_x pos_y}]
