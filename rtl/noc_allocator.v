@@ -2,8 +2,9 @@
 // Every cycle the front of each input VC forms at most one request: a head for
 // the first free output VC among its candidates, a body or tail flit for the
 // output VC its packet owns, or a discard that needs no output. Three arbiter
-// copies, each with its own pointers, decide the grants, and the voted grant
-// updates ownership, packet state and pointers and is registered for E6.
+// copies, each with its own pointers, decide the grants. Copy k of the grant
+// loads copy k of every register that follows from it (grant for E6, pointers,
+// ownership, packet state), so no voter sits between arbiter and flop.
 module noc_allocator (
     input  wire         clk,
     input  wire         rst_n,
@@ -24,9 +25,9 @@ module noc_allocator (
     input  wire [109:0] front_route,
     input  wire [9:0]   available,
 
-    output wire [9:0]   pop,
+    output wire [29:0]  pop,
     output wire [4:0]   route_discard,
-    output wire [9:0]   consume,
+    output wire [29:0]  consume,
 
     output wire [4:0]   out_valid,
     output wire [24:0]  out_source,
@@ -37,7 +38,6 @@ module noc_allocator (
 );
 
     wire [9:0] busy;
-    wire [9:0] grant;
 
     // Requests
     wire [9:0]  request;
@@ -105,23 +105,96 @@ module noc_allocator (
             // input unit writes the corrected entry back
             assign blocked[r]      = routed && front_damaged[r] && !front_unusable[r];
 
+            // A head with no free candidate leaves want at zero, so the
+            // target needs only the head's own conditions
+            wire head_ok = routed && !blocked[r] && !discard;
+
             assign request[r]       = drain_pop[r] || head_bad[r] || orphan
                                    || head_request[r] || body_request[r];
-            assign target[5*r +: 5] = head_request[r] ? want
-                                    : body_request[r] ? port_select
-                                    : 5'd0;
+            assign target[5*r +: 5] = ({5{head_ok}} & want) | ({5{body_request[r]}} & port_select);
             assign request_vc[r]    = head_request[r] ? want_vc : owned_vc[r];
         end
     endgenerate
 
-    // Arbiter copies and their pointers
-    wire [29:0] pointer_copy [0:2];
+    // Arbiter copies, each with its own pointers and followers
     wire [29:0] pointer_voted;
-    wire [29:0] pointer_next;
-    wire [39:0] arbiter_copy [0:2];
+    wire [59:0] packet_voted;
+    wire [49:0] grant_copy [0:2];
+    wire [29:0] pointer_copy [0:2];
+    wire [9:0]  busy_copy [0:2];
+    wire [59:0] packet_copy [0:2];
+    wire [9:0]  grant_by_copy [0:2];
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
+            wire [9:0]  grant;
+            wire [24:0] winner;
+            wire [4:0]  pick_high;
+
+            noc_arbiter u_arbiter (
+                .request(request),
+                .target(target),
+                .input_last(pointer_copy[k][4:0]),
+                .output_last(pointer_copy[k][29:5]),
+                .grant(grant),
+                .winner(winner),
+                .pick_high(pick_high)
+            );
+
+            assign pop[10*k +: 10]  = grant;
+            assign grant_by_copy[k] = grant;
+
+            // Switch settings
+            wire [4:0]  next_valid;
+            wire [24:0] next_source;
+            wire [4:0]  next_vc;
+            wire [4:0]  next_head;
+            wire [4:0]  next_tail;
+            wire [4:0]  next_poison;
+            wire [4:0]  picked_vc;
+            wire [4:0]  picked_head;
+            wire [4:0]  picked_tail;
+            wire [4:0]  picked_poison;
+
+            for (i = 0; i < 5; i = i + 1) begin : g_picked
+                wire high = pick_high[i];
+
+                assign picked_vc[i]     = high ? request_vc[2*i+1]   : request_vc[2*i];
+                assign picked_head[i]   = high ? front_head[2*i+1]   : front_head[2*i];
+                assign picked_tail[i]   = high ? front_tail[2*i+1]   : front_tail[2*i];
+                assign picked_poison[i] = high ? front_poison[2*i+1] : front_poison[2*i];
+            end
+
+            for (o = 0; o < 5; o = o + 1) begin : g_switch
+                wire [4:0] source;
+
+                for (i = 0; i < 5; i = i + 1) begin : g_source
+                    assign source[i] = winner[5*i + o];
+                end
+
+                assign next_source[5*o +: 5] = source;
+                assign next_valid[o]  = |source;
+                assign next_vc[o]     = |(source & picked_vc);
+                assign next_head[o]   = |(source & picked_head);
+                assign next_tail[o]   = |(source & picked_tail);
+                assign next_poison[o] = |(source & picked_poison);
+
+                assign consume[10*k + 2*o]   = next_valid[o] && !next_vc[o];
+                assign consume[10*k + 2*o+1] = next_valid[o] && next_vc[o];
+            end
+
+            // Round-robin pointers move on every grant
+            wire [29:0] pointer_next;
+
+            for (i = 0; i < 5; i = i + 1) begin : g_input_pointer
+                assign pointer_next[i] = (grant[2*i] || grant[2*i+1]) ? grant[2*i+1] : pointer_voted[i];
+            end
+
+            for (o = 0; o < 5; o = o + 1) begin : g_output_pointer
+                assign pointer_next[5 + 5*o +: 5] = next_valid[o] ? next_source[5*o +: 5]
+                                                                 : pointer_voted[5 + 5*o +: 5];
+            end
+
             noc_tmr_copy #(
                 .WIDTH(30)
             ) u_pointers (
@@ -133,17 +206,102 @@ module noc_allocator (
                 .q(pointer_copy[k])
             );
 
-            noc_arbiter u_arbiter (
-                .request(request),
-                .target(target),
-                .input_last(pointer_copy[k][4:0]),
-                .output_last(pointer_copy[k][29:5]),
-                .grant(arbiter_copy[k][9:0]),
-                .winner(arbiter_copy[k][34:10]),
-                .pick_high(arbiter_copy[k][39:35])
+            // Grant for E6
+            noc_tmr_copy #(
+                .WIDTH(50)
+            ) u_grant (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(hold ? 50'd0 : {next_valid, next_source, next_vc, next_head, next_tail, next_poison}),
+                .voted({out_valid, out_source, out_vc, out_head, out_tail, out_poison}),
+                .q(grant_copy[k])
+            );
+
+            // Output VC ownership
+            reg [9:0] busy_next;
+            integer c;
+
+            always @(*) begin
+                for (c = 0; c < 10; c = c + 1) begin
+                    busy_next[c] = busy[c];
+                    if (next_valid[c/2] && (next_vc[c/2] == c[0])) begin
+                        if (next_tail[c/2])
+                            busy_next[c] = 1'b0;
+                        else if (next_head[c/2])
+                            busy_next[c] = 1'b1;
+                    end
+                    if (hold || !up[c/2])
+                        busy_next[c] = 1'b0;
+                end
+            end
+
+            noc_tmr_copy #(
+                .WIDTH(10)
+            ) u_busy (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(busy_next),
+                .voted(busy),
+                .q(busy_copy[k])
+            );
+
+            // Packet state of each input VC
+            wire [59:0] packet_next;
+
+            for (r = 0; r < 10; r = r + 1) begin : g_packet
+                reg       in_packet_next;
+                reg       draining_next;
+                reg [2:0] port_next;
+                reg       vc_next;
+
+                always @(*) begin
+                    in_packet_next = in_packet[r];
+                    draining_next  = draining[r];
+                    port_next      = owned_port[3*r +: 3];
+                    vc_next        = owned_vc[r];
+
+                    if (lost[r]) begin
+                        in_packet_next = 1'b0;
+                        draining_next  = 1'b1;
+                    end else if (grant[r] && head_request[r]) begin
+                        in_packet_next = !front_tail[r];
+                        port_next      = {target[5*r+4], target[5*r+3] || target[5*r+2], target[5*r+3] || target[5*r+1]};
+                        vc_next        = request_vc[r];
+                    end else if (grant[r] && body_request[r] && front_tail[r]) begin
+                        in_packet_next = 1'b0;
+                    end else if (grant[r] && head_bad[r]) begin
+                        draining_next = !front_tail[r];
+                    end else if (grant[r] && drain_pop[r] && front_tail[r]) begin
+                        draining_next = 1'b0;
+                    end else if (drain_end[r]) begin
+                        draining_next = 1'b0;
+                    end
+
+                    if (hold) begin
+                        in_packet_next = 1'b0;
+                        draining_next  = 1'b0;
+                    end
+                end
+
+                assign packet_next[6*r +: 6] = {in_packet_next, draining_next, port_next, vc_next};
+            end
+
+            noc_tmr_copy #(
+                .WIDTH(60)
+            ) u_packet (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(packet_next),
+                .voted(packet_voted),
+                .q(packet_copy[k])
             );
         end
     endgenerate
+
+    // Votes
 
     noc_vote #(
         .WIDTH(30)
@@ -154,77 +312,52 @@ module noc_allocator (
         .y(pointer_voted)
     );
 
-    wire [24:0] winner;
-    wire [4:0]  pick_high;
-
     noc_vote #(
-        .WIDTH(40)
+        .WIDTH(50)
     ) u_grant_vote (
-        .a(arbiter_copy[0]),
-        .b(arbiter_copy[1]),
-        .c(arbiter_copy[2]),
-        .y({pick_high, winner, grant})
+        .a(grant_copy[0]),
+        .b(grant_copy[1]),
+        .c(grant_copy[2]),
+        .y({out_valid, out_source, out_vc, out_head, out_tail, out_poison})
     );
 
-    assign pop = grant;
+    noc_vote #(
+        .WIDTH(10)
+    ) u_busy_vote (
+        .a(busy_copy[0]),
+        .b(busy_copy[1]),
+        .c(busy_copy[2]),
+        .y(busy)
+    );
 
-    // Switch settings from the voted winners, which settle before the grants
-    wire [4:0]  next_valid;
-    wire [24:0] next_source;
-    wire [4:0]  next_vc;
-    wire [4:0]  next_head;
-    wire [4:0]  next_tail;
-    wire [4:0]  next_poison;
-    wire [4:0]  picked_vc;
-    wire [4:0]  picked_head;
-    wire [4:0]  picked_tail;
-    wire [4:0]  picked_poison;
+    noc_vote #(
+        .WIDTH(60)
+    ) u_packet_vote (
+        .a(packet_copy[0]),
+        .b(packet_copy[1]),
+        .c(packet_copy[2]),
+        .y(packet_voted)
+    );
 
     generate
-        for (i = 0; i < 5; i = i + 1) begin : g_picked
-            wire high = pick_high[i];
-
-            assign picked_vc[i]      = high ? request_vc[2*i+1]   : request_vc[2*i];
-            assign picked_head[i]    = high ? front_head[2*i+1]   : front_head[2*i];
-            assign picked_tail[i]    = high ? front_tail[2*i+1]   : front_tail[2*i];
-            assign picked_poison[i]  = high ? front_poison[2*i+1] : front_poison[2*i];
-        end
-
-        for (o = 0; o < 5; o = o + 1) begin : g_switch
-            wire [4:0] source;
-
-            for (i = 0; i < 5; i = i + 1) begin : g_source
-                assign source[i] = winner[5*i + o];
-            end
-
-            assign next_source[5*o +: 5] = source;
-            assign next_valid[o]  = |source;
-            assign next_vc[o]     = |(source & picked_vc);
-            assign next_head[o]   = |(source & picked_head);
-            assign next_tail[o]   = |(source & picked_tail);
-            assign next_poison[o] = |(source & picked_poison);
-
-            assign consume[2*o]   = next_valid[o] && !next_vc[o];
-            assign consume[2*o+1] = next_valid[o] && next_vc[o];
-        end
-
-        for (i = 0; i < 5; i = i + 1) begin : g_input
-            assign discarded[i] = (grant[2*i] && head_bad[2*i])
-                               || (grant[2*i+1] && head_bad[2*i+1])
-                               || lost[2*i] || lost[2*i+1];
-
-            // Round-robin pointers move on every grant
-            assign pointer_next[i] = (grant[2*i] || grant[2*i+1]) ? grant[2*i+1] : pointer_voted[i];
-        end
-
-        for (o = 0; o < 5; o = o + 1) begin : g_output_pointer
-            assign pointer_next[5 + 5*o +: 5] = next_valid[o] ? next_source[5*o +: 5]
-                                                             : pointer_voted[5 + 5*o +: 5];
+        for (r = 0; r < 10; r = r + 1) begin : g_packet_state
+            assign {in_packet[r], draining[r], owned_port[3*r +: 3], owned_vc[r]} = packet_voted[6*r +: 6];
         end
     endgenerate
 
-    // Discard events leave one cycle after the grant, off the grant path
-    reg  [4:0] discard_event;
+    // Discard events leave one cycle after the grant, from the voted grant
+    wire [9:0] grant_voted;
+
+    noc_vote #(
+        .WIDTH(10)
+    ) u_event_vote (
+        .a(grant_by_copy[0]),
+        .b(grant_by_copy[1]),
+        .c(grant_by_copy[2]),
+        .y(grant_voted)
+    );
+
+    reg [4:0] discard_event;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
@@ -235,90 +368,11 @@ module noc_allocator (
 
     assign route_discard = discard_event;
 
-    noc_tmr_reg #(
-        .WIDTH(50)
-    ) u_grant (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(1'b1),
-        .d(hold ? 50'd0 : {next_valid, next_source, next_vc, next_head, next_tail, next_poison}),
-        .q({out_valid, out_source, out_vc, out_head, out_tail, out_poison})
-    );
-
-    // Output VC ownership
-    reg [9:0] busy_next;
-    integer c;
-
-    always @(*) begin
-        for (c = 0; c < 10; c = c + 1) begin
-            busy_next[c] = busy[c];
-            if (next_valid[c/2] && (next_vc[c/2] == c[0])) begin
-                if (next_tail[c/2])
-                    busy_next[c] = 1'b0;
-                else if (next_head[c/2])
-                    busy_next[c] = 1'b1;
-            end
-            if (hold || !up[c/2])
-                busy_next[c] = 1'b0;
-        end
-    end
-
-    noc_tmr_reg #(
-        .WIDTH(10)
-    ) u_busy (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(1'b1),
-        .d(busy_next),
-        .q(busy)
-    );
-
-    // Packet state of each input VC
     generate
-        for (r = 0; r < 10; r = r + 1) begin : g_packet
-            reg       in_packet_next;
-            reg       draining_next;
-            reg [2:0] port_next;
-            reg       vc_next;
-
-            always @(*) begin
-                in_packet_next = in_packet[r];
-                draining_next  = draining[r];
-                port_next      = owned_port[3*r +: 3];
-                vc_next        = owned_vc[r];
-
-                if (lost[r]) begin
-                    in_packet_next = 1'b0;
-                    draining_next  = 1'b1;
-                end else if (grant[r] && head_request[r]) begin
-                    in_packet_next = !front_tail[r];
-                    port_next      = {target[5*r+4], target[5*r+3] || target[5*r+2], target[5*r+3] || target[5*r+1]};
-                    vc_next        = request_vc[r];
-                end else if (grant[r] && body_request[r] && front_tail[r]) begin
-                    in_packet_next = 1'b0;
-                end else if (grant[r] && head_bad[r]) begin
-                    draining_next = !front_tail[r];
-                end else if (grant[r] && drain_pop[r] && front_tail[r]) begin
-                    draining_next = 1'b0;
-                end else if (drain_end[r]) begin
-                    draining_next = 1'b0;
-                end
-
-                if (hold) begin
-                    in_packet_next = 1'b0;
-                    draining_next  = 1'b0;
-                end
-            end
-
-            noc_tmr_reg #(
-                .WIDTH(6)
-            ) u_packet (
-                .clk(clk),
-                .rst_n(rst_n),
-                .enable(1'b1),
-                .d({in_packet_next, draining_next, port_next, vc_next}),
-                .q({in_packet[r], draining[r], owned_port[3*r +: 3], owned_vc[r]})
-            );
+        for (i = 0; i < 5; i = i + 1) begin : g_input
+            assign discarded[i] = (grant_voted[2*i] && head_bad[2*i])
+                               || (grant_voted[2*i+1] && head_bad[2*i+1])
+                               || lost[2*i] || lost[2*i+1];
         end
     endgenerate
 

@@ -710,16 +710,22 @@ module noc_router_tb;
         for (int port = 0; port < PORTS; port++)
           if (sample_events[kind][port])
             event_seen[kind][port]++;
+    end
+
+    // Table port, which answers during BIST too
+    if (judge) begin
+      if (!rst_n)
+        mnt_inflight.delete();
       observe_mnt(sample_ack, sample_rdata);
     end
 
     // Held state at this edge
     reset_seen = !rst_n || bist_en;
     bist_seen = bist_en;
-    if (reset_seen) begin
+    if (reset_seen)
       forget_traffic();
+    if (!rst_n)
       mnt_inflight.delete();
-    end
 
     // Table requests and heads sampled at this edge
     foreach (mnt_inflight[i])

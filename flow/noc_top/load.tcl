@@ -29,3 +29,37 @@ proc finish_stage {name} {
   exec klayout -zz -r flow/noc_top/picture.py -rd def_file=[file normalize $build/$name.def] -rd lefs=$lefs \
     -rd out=[file normalize $build/$name.png] >@ stdout 2>@ stderr
 }
+
+# Mesh stages with the centre of the router pins that each one drives or loads
+proc mesh_stages {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match mesh* [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      foreach other [$net getITerms] {
+        set name [[$other getInst] getName]
+        if {![string match u_mesh_* $name]} continue
+        lassign [$iterm getAvgXY] found x y
+        dict lappend pins [lindex [split $name ./] 0] [list $x $y]
+        break
+      }
+    }
+  }
+  set stages {}
+  dict for {stage points} $pins {
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count * $dbu)}]
+    set flops {}
+    foreach inst [$block getInsts] {
+      if {[string match $stage.* [$inst getName]] && [[$inst getMaster] isSequential]} { lappend flops $inst }
+    }
+    dict set stages $stage [list $x $y $count $flops]
+  }
+  return $stages
+}

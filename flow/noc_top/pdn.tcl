@@ -100,6 +100,49 @@ foreach {net y} [list VSS $outer_bus VDD $inner_bus VSS [expr {$die_height - $ou
 }
 close $taps
 
+# Rail stacks
+# No layer but Metal1 runs along the rows, so every rail segment of the top's
+# rows must reach a trunk on stacks of its own.
+set rails {}
+set bottoms {}
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [$box getTechVia]
+        if {$via eq "NULL"} { set via [$box getBlockVia] }
+        if {[[$via getBottomLayer] getName] eq "Metal1"} {
+          lappend bottoms [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      } elseif {[[$box getTechLayer] getName] eq "Metal1"} {
+        dict lappend rails [expr {([$box yMin] + [$box yMax]) / 2}] [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+set counts {}
+foreach bottom $bottoms {
+  lassign $bottom x y
+  if {![dict exists $rails $y]} continue
+  foreach segment [dict get $rails $y] {
+    lassign $segment x0 x1
+    if {$x >= $x0 && $x <= $x1} { dict incr counts "$y $x0" }
+  }
+}
+set segments 0
+set fewest {}
+dict for {y list} $rails {
+  foreach segment $list {
+    incr segments
+    set count [expr {[dict exists $counts "$y [lindex $segment 0]"] ? [dict get $counts "$y [lindex $segment 0]"] : 0}]
+    lappend fewest [list $count [expr {[lindex $segment 0] / double($dbu)}] [expr {$y / double($dbu)}]]
+  }
+}
+set fewest [lsort -integer -index 0 $fewest]
+puts [format "rail segments: %d, stacks from Metal1: %d, fewest on one segment: %d (at %.2f %.2f um)" \
+  $segments [llength $bottoms] {*}[lindex $fewest 0]]
+if {[lindex $fewest 0 0] == 0} { error "a rail segment reaches no trunk" }
+
 # Check
 foreach net {VDD VSS} { check_power_grid -net $net }
 

@@ -7,46 +7,84 @@ source flow/common/kit.tcl
 read_sdc flow/noc_top/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
+# Mesh stages
+# Each stage's flops are packed in front of the router pins of its link and
+# locked through global placement, which then draws the stage's other cells
+# to them. Fences here made global placement fail (GPL-0301, GPL-0305).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set router [[ord::get_db] findMaster noc_router]
+set band_low [expr {[$router getHeight] / double($dbu) + 3.78 * round($edge_margin / 3.78)}]
+set band_high [expr {[[$block getDieArea] yMax] / double($dbu) - $band_low}]
+set stages [mesh_stages]
+dict for {stage place} $stages {
+  lassign $place pin_x pin_y pin_count flops
+  set area 0.0
+  foreach inst $flops {
+    set master [$inst getMaster]
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  }
+  set side [expr {sqrt($area / $stage_density)}]
+  set low [expr {$band_low + $partition_halo}]
+  set high [expr {$band_high - $partition_halo - $side}]
+  set x0 [expr {0.48 * round(($pin_x - $side / 2.0) / 0.48)}]
+  set y0 [expr {3.78 * round(min(max($pin_y - $side / 2.0, $low), $high) / 3.78)}]
+  set x $x0
+  set y $y0
+  foreach inst $flops {
+    set width [expr {[[$inst getMaster] getWidth] / double($dbu)}]
+    if {$x + $width > $x0 + $side} {
+      set x $x0
+      set y [expr {$y + 3.78}]
+    }
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus LOCKED
+    set x [expr {$x + 0.48 * ceil($width / $stage_density / 0.48)}]
+  }
+  puts [format "%s: %d flops packed at %.0f %.0f um, %.0f um square, its %d router pins centred at %.0f %.0f um" \
+    $stage [llength $flops] [expr {$x0 + $side / 2.0}] [expr {$y0 + $side / 2.0}] $side $pin_count $pin_x $pin_y]
+}
+
+# Lockup latches between routers
+# A latch whose output feeds a router's scan input goes in front of that pin.
+# Its input then takes the long run across the band, where the latch is still
+# open, and a latch left at the far end missed setup by 0.47 ns on its weak
+# output.
+set held {}
+set stacked {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_dllrq_1"} continue
+  set output [[$inst findITerm Q] getNet]
+  if {$output eq "NULL"} continue
+  foreach iterm [$output getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set router [[$iterm getInst] getName]
+    set step [expr {[dict exists $stacked $router] ? [dict get $stacked $router] : 0}]
+    dict set stacked $router [expr {$step + 1}]
+    set pin_y [expr {$pin_y / double($dbu)}]
+    if {$pin_y < ($band_low + $band_high) / 2.0} {
+      set y [expr {3.78 * ceil(($band_low + $partition_halo) / 3.78) + 3.78 * $step}]
+    } else {
+      set y [expr {3.78 * floor(($band_high - $partition_halo) / 3.78) - 3.78 * ($step + 1)}]
+    }
+    set x [expr {0.48 * round($pin_x / double($dbu) / 0.48)}]
+    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+    break
+  }
+}
+puts "lockup latches in front of router scan inputs: [llength $held]"
+
 # Global placement
 # Placement is not timing driven, because its virtual repair stops on a
 # clock gate output here (RSZ-2008, wire step options empty).
 global_placement -routability_driven -density 0.55
-
-# Mesh stages
-# Each stage is found from the router mesh pins that it feeds, and the centre
-# of its cells is printed beside the centre of those pins.
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set stage_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    if {![string match mesh* [[$iterm getMTerm] getName]]} continue
-    set net [$iterm getNet]
-    if {$net eq "NULL"} continue
-    foreach other [$net getITerms] {
-      set name [[$other getInst] getName]
-      if {![string match u_mesh_* $name]} continue
-      lassign [$iterm getAvgXY] found x y
-      dict lappend stage_pins [lindex [split $name ./] 0] [list $x $y]
-      break
-    }
-  }
+dict for {stage place} $stages {
+  foreach inst [lindex $place 3] { $inst setPlacementStatus PLACED }
 }
-dict for {stage pins} $stage_pins {
-  set pin_x [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 0}]] / double([llength $pins] * $dbu)}]
-  set pin_y [expr {[tcl::mathop::+ {*}[lmap pin $pins {lindex $pin 1}]] / double([llength $pins] * $dbu)}]
-  set cells {}
-  foreach inst [$block getInsts] {
-    if {[string match $stage.* [$inst getName]] || [string match $stage/* [$inst getName]]} {
-      lappend cells [$inst getLocation]
-    }
-  }
-  set cell_x [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 0}]] / double([llength $cells] * $dbu)}]
-  set cell_y [expr {[tcl::mathop::+ {*}[lmap cell $cells {lindex $cell 1}]] / double([llength $cells] * $dbu)}]
-  puts [format "%s: %d cells centred at %.0f %.0f um, its %d router pins at %.0f %.0f um" \
-    $stage [llength $cells] $cell_x $cell_y [llength $pins] $pin_x $pin_y]
-}
+foreach inst $held { $inst setPlacementStatus PLACED }
 
 # Scan chains
 # Chains 0 to 3 leave the last router through a lockup latch and then take the

@@ -64,6 +64,19 @@ file mkdir $reports
 set summary [open $reports/8_summary.rpt w]
 puts $summary [format "own cells: %d, %.0f um2" $own_cells $own_area]
 puts $summary [format "band: %.2f to %.2f um, utilization %.1f%%" $band_low $band_high [expr {100.0 * $band_cells / $band_area}]]
+foreach {stage place} [mesh_stages] {
+  lassign $place pin_x pin_y pin_count flops
+  set xs [lmap inst $flops {expr {[lindex [$inst getLocation] 0] / double($dbu)}}]
+  set ys [lmap inst $flops {expr {[lindex [$inst getLocation] 1] / double($dbu)}}]
+  set flop_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set flop_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  set farthest 0.0
+  foreach x $xs y $ys {
+    set farthest [expr {max($farthest, abs($x - $pin_x) + abs($y - $pin_y))}]
+  }
+  puts $summary [format "%s: %d flops centred at %.0f %.0f um, %.0f um from its %d router pins at %.0f %.0f um, farthest flop %.0f um" \
+    $stage [llength $flops] $flop_x $flop_y [expr {abs($flop_x - $pin_x) + abs($flop_y - $pin_y)}] $pin_count $pin_x $pin_y $farthest]
+}
 close $summary
 report_worst_slack -max -digits 3 > $reports/8_wns.rpt
 report_tns -max -digits 3 >> $reports/8_wns.rpt

@@ -1,12 +1,14 @@
 # noc_top floorplan and grid settings
 
 # Outline
-# The band between the two router rows takes what is left of the height once
-# the die is square.
+# The top's cells grew by about 30% from the synthesized netlist to the placed
+# one (scan flops, port and repair buffers), so the band is sized for that.
 set west_margin 60.0
 set edge_margin 20.0
 set channel_width 40.0
 set partition_halo 4.0
+set band_utilization 0.5
+set cell_growth 1.3
 
 # Partitions by position, each with its router pins' edge toward the band
 set partitions {
@@ -16,9 +18,22 @@ set partitions {
   u_router_11 {column 1 row 1 orient R180}
 }
 
-# Pins away from the routers
+# Pins
+# Core and link pins take the die edge that their router pin faces. The rest
+# gather at the south-west corner, but for the clock and reset of the band.
+set pin_sides {
+  south {core0_* core1_* core2_* core3_*}
+  north {core4_* core5_* core6_* core7_*}
+  west {link0_* link1_*}
+  east {link2_* link3_*}
+}
 set corner_pins {cfg_* clk_cfg rst_cfg_n scan_en test_mode scan_in* scan_out* *_heartbeat}
 set band_pins {clk_noc rst_noc_n}
+
+# Mesh stages
+# The flops of each stage are packed at this density in front of the router
+# pins of its link, before global placement.
+set stage_density 0.6
 
 # Signal layers
 set signal_layers {Metal2 Metal5}

@@ -1,0 +1,215 @@
+# Floorplan and scan targets of a placed noc_top database
+
+set db_file $::env(FLOORPLAN_DB)
+set settings_file $::env(FLOORPLAN_SETTINGS)
+read_db $db_file
+source $settings_file
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+set die [$block getDieArea]
+set die_width [expr {[$die dx] / $dbu}]
+set die_height [expr {[$die dy] / $dbu}]
+set failures 0
+
+proc report {name ok detail} {
+  global failures
+  if {!$ok} { incr failures }
+  puts [format "%-4s %-14s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $detail]
+}
+
+proc microns {value} {
+  global dbu
+  expr {$value / $dbu}
+}
+
+# Outline
+report die_square [expr {abs($die_width - $die_height) <= 3.78}] \
+  [format "%.2f x %.2f um" $die_width $die_height]
+
+# Partitions
+set routers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { dict set routers [$inst getName] $inst }
+}
+set west_x {}
+set east_x {}
+set south_y {}
+set north_y {}
+set misplaced {}
+dict for {name place} $partitions {
+  if {![dict exists $routers $name]} {
+    lappend misplaced "$name missing"
+    continue
+  }
+  set inst [dict get $routers $name]
+  set box [$inst getBBox]
+  set column [dict get $place column]
+  set row [dict get $place row]
+  set x_gap [expr {$column ? [microns [expr {[$die xMax] - [$box xMax]}]] : [microns [expr {[$box xMin] - [$die xMin]}]]}]
+  set y_gap [expr {$row ? [microns [expr {[$die yMax] - [$box yMax]}]] : [microns [expr {[$box yMin] - [$die yMin]}]]}]
+  set margin [expr {$column ? $edge_margin : $west_margin}]
+  if {abs($x_gap - $margin) > 2.0 || abs($y_gap - $edge_margin) > 2.0} {
+    lappend misplaced [format "%s %.2f um from its side edge and %.2f um from its end edge" $name $x_gap $y_gap]
+  }
+  if {[$inst getOrient] ne [dict get $place orient] || ![$inst isFixed]} {
+    lappend misplaced "$name [$inst getOrient] [$inst getPlacementStatus]"
+  }
+  if {$column} { lappend east_x [$box xMin] } else { lappend west_x [$box xMax] }
+  if {$row} { lappend north_y [$box yMin] } else { lappend south_y [$box yMax] }
+}
+report partitions [expr {[dict size $routers] == 4 && ![llength $misplaced]}] \
+  [expr {[llength $misplaced] ? [join $misplaced {, }] : [join [lmap name [dict keys $partitions] {
+    format "%s %s" $name [[dict get $routers $name] getOrient]}] {, }]}]
+
+# Margins
+set west_gap [microns [expr {[tcl::mathfunc::min {*}[lmap inst [dict values $routers] {[$inst getBBox] xMin}]] - [$die xMin]}]]
+set east_gap [microns [expr {[$die xMax] - [tcl::mathfunc::max {*}[lmap inst [dict values $routers] {[$inst getBBox] xMax}]]}]]
+set south_gap [microns [expr {[tcl::mathfunc::min {*}[lmap inst [dict values $routers] {[$inst getBBox] yMin}]] - [$die yMin]}]]
+set north_gap [microns [expr {[$die yMax] - [tcl::mathfunc::max {*}[lmap inst [dict values $routers] {[$inst getBBox] yMax}]]}]]
+set margins_ok [expr {abs($west_gap - $west_margin) <= 2.0}]
+foreach gap [list $east_gap $south_gap $north_gap] {
+  if {abs($gap - $edge_margin) > 2.0} { set margins_ok 0 }
+}
+report margins $margins_ok [format "west %.2f, east %.2f, south %.2f, north %.2f um, set to %.0f and %.0f um" \
+  $west_gap $east_gap $south_gap $north_gap $west_margin $edge_margin]
+
+# Channels
+# A cell counts as in a channel where it overlaps the gap between the two
+# partitions of a row.
+set channel_low [tcl::mathfunc::max {*}$west_x]
+set channel_high [tcl::mathfunc::min {*}$east_x]
+set channel [microns [expr {$channel_high - $channel_low}]]
+set band_low [tcl::mathfunc::max {*}$south_y]
+set band_high [tcl::mathfunc::min {*}$north_y]
+set channel_cells 0
+set band_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  set box [$inst getBBox]
+  set in_rows [expr {[$box yMax] <= $band_low || [$box yMin] >= $band_high}]
+  if {$in_rows && [$box xMax] > $channel_low && [$box xMin] < $channel_high} { incr channel_cells }
+  if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
+    set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
+  }
+}
+report channel [expr {$channel > 0 && $channel <= 40.0 && $channel_width <= 40.0 && $channel_cells == 0}] \
+  [format "%.2f um wide (at most 40), %d cells in it" $channel $channel_cells]
+
+# Band
+set band [microns [expr {$band_high - $band_low}]]
+set band_utilization_pct [expr {100.0 * $band_area / ($die_width * $band)}]
+report band [expr {$band_utilization_pct <= 100.0 * $band_utilization + 5.0 && $band >= 200.0}] \
+  [format "%.2f um high, %.1f%% of it in cells (target %.0f%%)" $band $band_utilization_pct [expr {100.0 * $band_utilization}]]
+
+# Pin sides
+set core_south_x [microns [$die xMax]]
+set sides {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  if {$y >= $die_height - 1.0} {
+    set side north
+  } elseif {$y <= 1.0} {
+    set side south
+  } elseif {$x <= 1.0} {
+    set side west
+  } else {
+    set side east
+  }
+  dict set sides [$bterm getName] [list $side $x $y]
+  if {$side eq "south" && [string match core* [$bterm getName]]} { set core_south_x [expr {min($core_south_x, $x)}] }
+}
+proc listed {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} { return 1 }
+  }
+  return 0
+}
+set wrong {}
+set counts {north 0 south 0 west 0 east 0}
+dict for {name place} $sides {
+  lassign $place side x y
+  dict incr counts $side
+  if {[listed $name $corner_pins]} {
+    if {$side ne "south" || $x >= $core_south_x} { lappend wrong [format "%s on %s at %.0f %.0f um" $name $side $x $y] }
+    continue
+  }
+  if {[listed $name $band_pins]} {
+    set band_y [expr {$y >= [microns $band_low] && $y <= [microns $band_high]}]
+    if {$side ne "west" || !$band_y} { lappend wrong [format "%s on %s at %.0f %.0f um" $name $side $x $y] }
+    continue
+  }
+  set expected nowhere
+  dict for {listed_side patterns} $pin_sides {
+    if {[listed $name $patterns]} { set expected $listed_side }
+  }
+  if {$expected ne $side} { lappend wrong "$name on $side, listed $expected" }
+}
+report pin_sides [expr {![llength $wrong]}] \
+  [format "north %d, south %d, west %d, east %d, corner pins west of %.0f um%s" \
+    [dict get $counts north] [dict get $counts south] [dict get $counts west] [dict get $counts east] $core_south_x \
+    [expr {[llength $wrong] ? "; [lindex $wrong 0] and [expr {[llength $wrong] - 1}] more" : ""}]]
+
+# Signal layers
+lassign $signal_layers lowest highest
+set metal1 [[$tech findLayer Metal1] getRoutingLevel]
+set metal5 [[$tech findLayer Metal5] getRoutingLevel]
+set low_level [[$tech findLayer $lowest] getRoutingLevel]
+set high_level [[$tech findLayer $highest] getRoutingLevel]
+set top_level 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] { set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}] }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  foreach shape [[$net getWire] getShapes] {
+    if {![$shape isVia]} { set top_level [expr {max($top_level, [[$shape getTechLayer] getRoutingLevel])}] }
+  }
+}
+report signal_layers [expr {$low_level >= $metal1 && $high_level <= $metal5 && $top_level <= $metal5}] \
+  "signals on $lowest to $highest, highest signal pin or wire on routing level $top_level"
+
+# Supplies
+set floating 0
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} { incr floating }
+  }
+}
+set broken {}
+foreach net {VDD VSS} {
+  if {[$block findNet $net] eq "NULL" || [catch {check_power_grid -net $net}]} { lappend broken $net }
+}
+report supplies [expr {$floating == 0 && ![llength $broken]}] \
+  "$floating supply pins unconnected, [expr {[llength $broken] ? "grid broken on [join $broken {, }]" : "VDD and VSS grids connected"}]"
+
+# Scan flops
+set plain {}
+set scan 0
+set open 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$master isSequential]} continue
+  if {[$inst findITerm SCD] ne "NULL"} {
+    incr scan
+    foreach pin {SCD SCE} { if {[[$inst findITerm $pin] getNet] eq "NULL"} { incr open } }
+  } elseif {[$inst findITerm D] ne "NULL" && [$inst findITerm CLK] ne "NULL"} {
+    lappend plain [$inst getName]
+  }
+}
+report scan_flops [expr {$scan > 0 && ![llength $plain] && $open == 0}] \
+  "$scan scan flops, [llength $plain] plain flops, $open scan pins open"
+
+if {$failures} {
+  puts "top floorplan check: $failures failed"
+  exit 1
+}
+puts "top floorplan check: all passed"
