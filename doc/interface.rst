@@ -452,7 +452,9 @@ Resets
 ~~~~~~
 
 ``rst_noc_n`` and ``rst_cfg_n`` are asserted asynchronously and released through
-triplicated two-flop synchronizers, voted, in their own domains. ``rst_noc_n``
+triplicated two-flop synchronizers, voted, in their own domains. While
+``test_mode`` is high, both reset pins act on their domains directly, without the
+synchronizers, so that a tester controls reset release. ``rst_noc_n``
 must be low for at least 4 ``clk_noc`` cycles, and ``rst_cfg_n`` for at least 4
 ``clk_cfg`` cycles (160 ns). These lengths cover the synchronizers and the
 handshake flops that each reset clears. A reset of the clk_noc domain alone
