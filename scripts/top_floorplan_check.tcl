@@ -54,7 +54,7 @@ dict for {name place} $partitions {
     lappend misplaced [format "%s %.2f um from its side edge and %.2f um from its end edge" $name $x_gap $y_gap]
   }
   if {[$inst getOrient] ne [dict get $place orient] || ![$inst isFixed]} {
-    lappend misplaced "$name [$inst getOrient] [$inst getPlacementStatus]"
+    lappend misplaced "$name [$inst getOrient] and [$inst getPlacementStatus], listed [dict get $place orient]"
   }
   if {$column} { lappend east_x [$box xMin] } else { lappend west_x [$box xMax] }
   if {$row} { lappend north_y [$box yMin] } else { lappend south_y [$box yMax] }
@@ -77,20 +77,23 @@ report margins $margins_ok [format "west %.2f, east %.2f, south %.2f, north %.2f
 
 # Channels
 # A cell counts as in a channel where it overlaps the gap between the two
-# partitions of a row.
+# partitions of a row, from their south to their north edges.
 set channel_low [tcl::mathfunc::max {*}$west_x]
 set channel_high [tcl::mathfunc::min {*}$east_x]
 set channel [microns [expr {$channel_high - $channel_low}]]
 set band_low [tcl::mathfunc::max {*}$south_y]
 set band_high [tcl::mathfunc::min {*}$north_y]
+set rows_low [tcl::mathfunc::min {*}[lmap inst [dict values $routers] {[$inst getBBox] yMin}]]
+set rows_high [tcl::mathfunc::max {*}[lmap inst [dict values $routers] {[$inst getBBox] yMax}]]
 set channel_cells 0
 set band_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} continue
   set box [$inst getBBox]
-  set in_rows [expr {[$box yMax] <= $band_low || [$box yMin] >= $band_high}]
-  if {$in_rows && [$box xMax] > $channel_low && [$box xMin] < $channel_high} { incr channel_cells }
+  set south_row [expr {[$box yMax] > $rows_low && [$box yMin] < $band_low}]
+  set north_row [expr {[$box yMax] > $band_high && [$box yMin] < $rows_high}]
+  if {($south_row || $north_row) && [$box xMax] > $channel_low && [$box xMin] < $channel_high} { incr channel_cells }
   if {[$box yMin] >= $band_low && [$box yMax] <= $band_high} {
     set band_area [expr {$band_area + [$master getWidth] * [$master getHeight] / $dbu / $dbu}]
   }
@@ -122,13 +125,18 @@ foreach bterm [$block getBTerms] {
     set side east
   }
   dict set sides [$bterm getName] [list $side $x $y]
-  if {$side eq "south" && [string match core* [$bterm getName]]} { set core_south_x [expr {min($core_south_x, $x)}] }
 }
 proc listed {name patterns} {
   foreach pattern $patterns {
     if {[string match $pattern $name]} { return 1 }
   }
   return 0
+}
+dict for {name place} $sides {
+  lassign $place side x y
+  if {$side eq "south" && [listed $name [dict get $pin_sides south]] && ![listed $name $corner_pins]} {
+    set core_south_x [expr {min($core_south_x, $x)}]
+  }
 }
 set wrong {}
 set counts {north 0 south 0 west 0 east 0}

@@ -7,7 +7,8 @@ TOP_RESULTS := $(TOP_BUILD)/orfs/results/ihp-sg13g2/noc_top/base
 ROUTER_ODB ?= build/noc_router/8_placed.odb
 TOP_OPENROAD = BUILD=$(TOP_BUILD) openroad -exit -no_init -threads 4
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad
+.PHONY: top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad \
+  top-floorplan-check top-floorplan-bad
 
 top-synth: $(TOP_BUILD)/synth.v
 top-abstract: $(TOP_BUILD)/router/noc_router_slow.lib
@@ -63,3 +64,18 @@ top-tm2-check-bad:
 	! LAYOUT=tests/cases/tm2_spacing_bad/bus_too_close.def openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl \
 	  > $(TOP_BUILD)/tm2_bad.log 2>&1
 	grep -q "TM2.bR violations: [1-9]" $(TOP_BUILD)/tm2_bad.log
+
+# Floorplan and scan targets of the placed top
+top-floorplan-check: $(TOP_BUILD)/8_placed.odb
+	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_FLOW)/settings.tcl \
+	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl
+
+# Each bad settings copy must fail on the check that its expected.txt names.
+top-floorplan-bad: $(TOP_BUILD)/8_placed.odb
+	for case in tests/cases/top_floorplan_bad_*; do \
+	  log=$(TOP_BUILD)/floorplan_bad_$$(basename $$case).log; \
+	  ! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$$case/settings.tcl \
+	    openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl > $$log 2>&1 || exit 1; \
+	  grep -q "^$$(cat $$case/expected.txt) " $$log || exit 1; \
+	  echo "$$case: $$(grep "^$$(cat $$case/expected.txt) " $$log)"; \
+	done

@@ -56,11 +56,12 @@ set inner_bus [expr {$outer_bus + $edge_bus_width + $edge_bus_gap}]
 set strap_start [expr {$inner_bus + $edge_bus_width / 2.0 + $tm2_wide_spacing + $tm2_strap_width / 2.0}]
 
 # Core grid
-# The rails in the band and margins reach the trunks by via stacks. Metal5
-# straps are left out here, since pdngen then drops the stacks of the rails
-# near every strap crossing (PDN-0178). Trunks and TopMetal2 straps run over
-# the routers too, and the buses and trunks carry the taps' current to every
-# strap.
+# The rails of the band, margins and channels reach the TopMetal1 trunks by
+# via stacks wherever they cross. Metal5 is left out of the top's rows: it runs
+# east to west like the rails, so its straps join no rail, and pdngen then
+# takes every short row strip beside a router for a channel that it cannot
+# repair (PDN-0178, then PDN-0179). Trunks and TopMetal2 straps run over the
+# routers too, and the buses and trunks carry the taps' current to every strap.
 define_pdn_grid -name top -voltage_domains CORE -pins TopMetal2
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 foreach trunk $trunks {

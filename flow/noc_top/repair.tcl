@@ -32,10 +32,18 @@ detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 
+# Electrical repair again
+# The first pass leaves a few test_mode fanout buffers just over the slew and
+# capacitance limits once legalization has moved them.
+detailed_placement
+estimate_parasitics -placement
+repair_design
+
 # Legal placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 
 # Band utilization
