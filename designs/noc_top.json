@@ -85,7 +85,8 @@
   "spec": "doc/plan.rst",
   "model": "tb/noc_ref_pkg.sv",
   "macros": [
-    "RM_IHPSG13_2P_256x16_c2_bm_bist"
+    "RM_IHPSG13_2P_256x16_c2_bm_bist",
+    "noc_router"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
