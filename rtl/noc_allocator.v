@@ -2,8 +2,8 @@
 // Every cycle the front of each input VC forms at most one request: a head for
 // the first free output VC among its candidates, a body or tail flit for the
 // output VC its packet owns, or a discard that needs no output. Three arbiter
-// copies, each with its own pointers, decide the grants. Copy k of the grant
-// loads copy k of every register that follows from it (grant for E6, pointers,
+// copies decide the grants from the voted pointers. Copy k of the grant loads
+// copy k of every register that follows from it (grant for E6, pointers,
 // ownership, packet state), so no voter sits between arbiter and flop.
 module noc_allocator (
     input  wire         clk,
@@ -95,35 +95,36 @@ module noc_allocator (
 
             assign drain_pop[r]    = draining[r] && body_front;
             assign drain_end[r]    = draining[r] && head_front;
-            assign head_bad[r]     = routed && !blocked[r] && discard;
-            assign head_request[r] = routed && !blocked[r] && !discard && (want != 5'd0);
+            assign head_bad[r]     = routed && discard;
+            assign head_request[r] = routed && !discard && (want != 5'd0);
             assign body_request[r] = !draining[r] && body_front && in_packet[r]
                                   && available[2*port + {2'b00, owned_vc[r]}];
             assign lost[r]         = in_packet[r] && !owner_up;
 
-            // A head whose stored entry fails its check waits while the
-            // input unit writes the corrected entry back
+            // A head whose front route word fails its check is vetoed in the
+            // arbiter for the cycle in which the input unit reloads the
+            // corrected word
             assign blocked[r]      = routed && front_damaged[r] && !front_unusable[r];
-
-            // A head with no free candidate leaves want at zero, so the
-            // target needs only the head's own conditions
-            wire head_ok = routed && !blocked[r] && !discard;
 
             assign request[r]       = drain_pop[r] || head_bad[r] || orphan
                                    || head_request[r] || body_request[r];
-            assign target[5*r +: 5] = ({5{head_ok}} & want) | ({5{body_request[r]}} & port_select);
+            assign target[5*r +: 5] = ({5{routed && !discard}} & want)
+                                    | ({5{body_request[r]}} & port_select);
             assign request_vc[r]    = head_request[r] ? want_vc : owned_vc[r];
         end
     endgenerate
 
-    // Arbiter copies, each with its own pointers and followers
+    // Arbiter copies and their followers
+    // Every arbiter reads the voted pointers, which reach it long before the
+    // requests. The copies then agree after any single upset, so the registers
+    // that each copy loads converge at the next edge.
     wire [29:0] pointer_voted;
     wire [59:0] packet_voted;
     wire [49:0] grant_copy [0:2];
     wire [29:0] pointer_copy [0:2];
     wire [9:0]  busy_copy [0:2];
     wire [59:0] packet_copy [0:2];
-    wire [9:0]  grant_by_copy [0:2];
+    wire [4:0]  pick_copy [0:2];
 
     generate
         for (k = 0; k < 3; k = k + 1) begin : g_copy
@@ -133,16 +134,17 @@ module noc_allocator (
 
             noc_arbiter u_arbiter (
                 .request(request),
+                .veto(blocked),
                 .target(target),
-                .input_last(pointer_copy[k][4:0]),
-                .output_last(pointer_copy[k][29:5]),
+                .input_last(pointer_voted[4:0]),
+                .output_last(pointer_voted[29:5]),
                 .grant(grant),
                 .winner(winner),
                 .pick_high(pick_high)
             );
 
-            assign pop[10*k +: 10]  = grant;
-            assign grant_by_copy[k] = grant;
+            assign pop[10*k +: 10] = grant;
+            assign pick_copy[k]    = pick_high;
 
             // Switch settings
             wire [4:0]  next_valid;
@@ -345,17 +347,30 @@ module noc_allocator (
         end
     endgenerate
 
-    // Discard events leave one cycle after the grant, from the voted grant
-    wire [9:0] grant_voted;
+    // Discard events
+    // A discard has no target, so it is granted whenever its input picks it.
+    // The event therefore follows the picks, which settle well before the
+    // grants.
+    wire [4:0] pick_voted;
 
     noc_vote #(
-        .WIDTH(10)
-    ) u_event_vote (
-        .a(grant_by_copy[0]),
-        .b(grant_by_copy[1]),
-        .c(grant_by_copy[2]),
-        .y(grant_voted)
+        .WIDTH(5)
+    ) u_pick_vote (
+        .a(pick_copy[0]),
+        .b(pick_copy[1]),
+        .c(pick_copy[2]),
+        .y(pick_voted)
     );
+
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_input
+            wire low_discard  = head_bad[2*i] && !blocked[2*i];
+            wire high_discard = head_bad[2*i+1] && !blocked[2*i+1];
+
+            assign discarded[i] = (pick_voted[i] ? high_discard : low_discard)
+                               || lost[2*i] || lost[2*i+1];
+        end
+    endgenerate
 
     reg [4:0] discard_event;
 
@@ -367,13 +382,5 @@ module noc_allocator (
     end
 
     assign route_discard = discard_event;
-
-    generate
-        for (i = 0; i < 5; i = i + 1) begin : g_input
-            assign discarded[i] = (grant_voted[2*i] && head_bad[2*i])
-                               || (grant_voted[2*i+1] && head_bad[2*i+1])
-                               || lost[2*i] || lost[2*i+1];
-        end
-    endgenerate
 
 endmodule

@@ -4,9 +4,12 @@
 // one it granted. The output stage is a priority matrix worked out from the
 // registered pointers alone, so a late request only passes an AND-OR to win.
 // A request with no target output is a discard and needs only the input stage.
+// A vetoed request takes no part, which keeps the route word's check out of
+// the request logic.
 (* keep_hierarchy *)
 module noc_arbiter (
     input  wire [9:0]  request,
+    input  wire [9:0]  veto,
     input  wire [49:0] target,
     input  wire [4:0]  input_last,
     input  wire [24:0] output_last,
@@ -25,8 +28,8 @@ module noc_arbiter (
     genvar o;
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_input
-            wire       low  = request[2*i];
-            wire       high = request[2*i+1];
+            wire       low  = request[2*i] && !veto[2*i];
+            wire       high = request[2*i+1] && !veto[2*i+1];
             wire [4:0] low_target  = target[10*i +: 5];
             wire [4:0] high_target = target[10*i+5 +: 5];
 

@@ -5,6 +5,8 @@
 // is refilled from the free entries while the port is down and paid out as
 // credit pulses once it is up. When the port goes down with a packet open, the
 // VC closes it with a synthetic poisoned tail behind the flits it already holds.
+// The entry at the front of each VC is mirrored in registers, with its route
+// word corrected on the way in, so that allocation starts from flops.
 module noc_input_unit #(
     parameter DEPTH = 5
 ) (
@@ -44,7 +46,7 @@ module noc_input_unit #(
     output wire [1:0]  front_unusable,
     output wire [1:0]  front_damaged,
     output wire [21:0] front_route,
-    input  wire [1:0]  pop,
+    input  wire [5:0]  pop,
     input  wire        route_discard,
 
     output wire [38:0] read_flit,
@@ -59,6 +61,7 @@ module noc_input_unit #(
     localparam COUNT_WIDTH  = (DEPTH <= 3) ? 2 : (DEPTH <= 7) ? 3 : 4;
     localparam STATE_WIDTH  = 2*DEPTH + 3*COUNT_WIDTH + 3;
     localparam DEPART_WIDTH = DEPTH + 3*COUNT_WIDTH + 2;
+    localparam FRONT_WIDTH  = 7;
 
     localparam [DEPTH-1:0]       FIRST = 1;
     localparam [COUNT_WIDTH-1:0] FULL  = DEPTH;
@@ -158,16 +161,15 @@ module noc_input_unit #(
 
     // Buffers and VC state
     wire [1:0]             counted_drop;
-    wire [2*DEPTH-1:0]     front_pointers;
     wire [77:0]            buffer_flits;
-    wire [DEPTH-1:0]       read_slot;
     wire                   read_vc;
     wire                   read_synthetic;
-    wire [1:0]             pulse;
+    wire [5:0]             pulse;
     wire [1:0]             front_synthetic;
 
     genvar v;
     genvar a;
+    genvar k;
     generate
         for (v = 0; v < 2; v = v + 1) begin : g_vc
             wire [DEPTH-1:0]       write_pointer;
@@ -183,32 +185,15 @@ module noc_input_unit #(
             reg                    open_next;
             reg                    dropping_next;
 
-            wire [2:0]  marks;
-            wire [15:0] route;
-            wire        ready_flag;
-            wire        unusable_flag;
+            // Front copy
+            wire        front_is_valid;
+            wire        front_is_synthetic;
+            wire [2:0]  front_marks;
+            wire        front_is_ready;
+            wire        front_is_unusable;
+            reg  [15:0] front_word;
 
-            // A head whose stored entry no longer checks waits while the
-            // corrected word is written back over the lookup's store port.
-            wire [15:0] repaired;
-            wire [4:0]  route_syndrome;
-            /* verilator lint_off UNUSEDSIGNAL */
-            wire        route_fixed;
-            /* verilator lint_on UNUSEDSIGNAL */
-            wire        route_lost;
-
-            noc_secded16_dec u_recheck (
-                .codeword(route),
-                .corrected(repaired),
-                .syndrome(route_syndrome),
-                .error_corrected(route_fixed),
-                .error_uncorrectable(route_lost)
-            );
-
-            wire damaged     = route_syndrome != 5'd0;
             wire from_lookup = store_enable && (store_vc == v);
-            wire rewrite     = !from_lookup && damaged && !unusable_flag
-                            && front_valid[v] && front_head[v] && ready_flag;
 
             // Arrival
             wire here      = accept && (e1_vc == v);
@@ -229,6 +214,8 @@ module noc_input_unit #(
                             : (body_ok && e1_tail) || tail_lost ? 1'b0
                             : open;
             wire close_now  = (!up && open_after) || tail_lost;
+
+            wire [2:0] write_marks = {e1_head, e1_tail, e1_poison || double_error};
 
             assign head_written[v] = head_ok;
             assign counted_drop[v] = head_drop || (body_drop && (full || (!open && !dropping)));
@@ -256,11 +243,71 @@ module noc_input_unit #(
                 end
             end
 
+            // The front route word is checked in every cycle. A single upset
+            // blocks the head for one cycle while the corrected word reloads.
+            wire [15:0] front_repaired;
+            wire [4:0]  front_syndrome;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire        front_fixed;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire        front_lost;
+
+            noc_secded16_dec u_front_check (
+                .codeword(front_word),
+                .corrected(front_repaired),
+                .syndrome(front_syndrome),
+                .error_corrected(front_fixed),
+                .error_uncorrectable(front_lost)
+            );
+
+            // Entry behind the front, read for the case that the front leaves
+            wire [DEPTH-1:0] behind = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+            wire [2:0]       behind_marks;
+            wire [15:0]      behind_word;
+            wire             behind_ready;
+            wire             behind_unusable;
+            wire [15:0]      behind_repaired;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [4:0]       behind_syndrome;
+            wire             behind_fixed;
+            /* verilator lint_on UNUSEDSIGNAL */
+            wire             behind_lost;
+
+            noc_secded16_dec u_behind_check (
+                .codeword(behind_word),
+                .corrected(behind_repaired),
+                .syndrome(behind_syndrome),
+                .error_corrected(behind_fixed),
+                .error_uncorrectable(behind_lost)
+            );
+
+            // Front entry as it stands after this edge, if the front stays
+            wire        write_front = write && |(write_pointer & read_pointer);
+            wire        store_front = from_lookup && |(store_slot & read_pointer);
+            wire [2:0]  stay_marks  = write_front ? write_marks : front_marks;
+            wire        stay_ready  = !write_front && (store_front || front_is_ready);
+            wire        stay_unusable = write_front ? 1'b0
+                                      : store_front ? store_unusable
+                                      : front_is_unusable || (front_is_ready && front_lost);
+            wire [15:0] stay_word   = store_front ? store_route : front_repaired;
+
+            // and if it moves on to the entry behind
+            wire        write_behind = write && |(write_pointer & behind);
+            wire        store_behind = from_lookup && |(store_slot & behind);
+            wire [2:0]  next_marks   = write_behind ? write_marks : behind_marks;
+            wire        next_ready   = !write_behind && (store_behind || behind_ready);
+            wire        next_unusable = write_behind ? 1'b0
+                                      : store_behind ? store_unusable
+                                      : behind_unusable || (behind_ready && behind_lost);
+            wire [15:0] next_word    = store_behind ? store_route : behind_repaired;
+
             // Departure state, worked out for both outcomes of the grant so
             // that the late grant only picks one in a kept select
             wire synthetic = pending && (remaining == {COUNT_WIDTH{1'b0}});
-            wire [DEPART_WIDTH-1:0] depart_idle;
-            wire [DEPART_WIDTH-1:0] depart_pop;
+            wire [DEPART_WIDTH+FRONT_WIDTH-1:0] depart_idle;
+            wire [DEPART_WIDTH+FRONT_WIDTH-1:0] depart_pop;
+            wire [15:0] word_idle;
+            wire [15:0] word_pop;
 
             for (a = 0; a < 2; a = a + 1) begin : g_outcome
                 wire pop_buffer = (a == 1) && !synthetic;
@@ -278,7 +325,7 @@ module noc_input_unit #(
                 always @(*) begin
                     read_pointer_next = read_pointer;
                     if (pop_buffer)
-                        read_pointer_next = {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
+                        read_pointer_next = behind;
                     count_next = count + {{(COUNT_WIDTH-1){1'b0}}, write} - {{(COUNT_WIDTH-1){1'b0}}, pop_buffer};
 
                     pending_next   = pending;
@@ -306,41 +353,135 @@ module noc_input_unit #(
                     end
                 end
 
+                // Front copy after this edge
+                wire synthetic_next = pending_next && (remaining_next == {COUNT_WIDTH{1'b0}});
+                wire valid_next     = synthetic_next || (count_next != {COUNT_WIDTH{1'b0}});
+                wire [FRONT_WIDTH-1:0] front_next = pop_buffer
+                    ? {valid_next, synthetic_next, next_marks, next_ready, next_unusable}
+                    : {valid_next, synthetic_next, stay_marks, stay_ready, stay_unusable};
+
                 if (a == 1) begin : g_pop
                     assign depart_pop = {read_pointer_next, count_next, pending_next,
-                                         remaining_next, owed_next, pay};
+                                         remaining_next, owed_next, front_next, pay};
+                    assign word_pop   = pop_buffer ? next_word : stay_word;
                 end else begin : g_idle
                     assign depart_idle = {read_pointer_next, count_next, pending_next,
-                                          remaining_next, owed_next, pay};
+                                          remaining_next, owed_next, front_next, pay};
+                    assign word_idle   = stay_word;
                 end
             end
 
-            wire [DEPTH-1:0]       read_pointer_next;
-            wire [COUNT_WIDTH-1:0] count_next;
-            wire                   pending_next;
-            wire [COUNT_WIDTH-1:0] remaining_next;
-            wire [COUNT_WIDTH-1:0] owed_next;
+            // Each copy of the VC state follows its own copy of the grant
+            wire [STATE_WIDTH-1:0] state_copy [0:2];
+            wire [FRONT_WIDTH-1:0] front_copy [0:2];
 
-            noc_select #(
-                .WIDTH(DEPART_WIDTH)
-            ) u_depart (
-                .a(depart_idle),
-                .b(depart_pop),
-                .pick_b(pop[v]),
-                .y({read_pointer_next, count_next, pending_next, remaining_next, owed_next, pulse[v]})
+            for (k = 0; k < 3; k = k + 1) begin : g_copy
+                wire [DEPTH-1:0]       read_pointer_next;
+                wire [COUNT_WIDTH-1:0] count_next;
+                wire                   pending_next;
+                wire [COUNT_WIDTH-1:0] remaining_next;
+                wire [COUNT_WIDTH-1:0] owed_next;
+                wire [FRONT_WIDTH-1:0] front_next;
+
+                noc_select #(
+                    .WIDTH(DEPART_WIDTH + FRONT_WIDTH)
+                ) u_depart (
+                    .a(depart_idle),
+                    .b(depart_pop),
+                    .pick_b(pop[2*k + v]),
+                    .y({read_pointer_next, count_next, pending_next, remaining_next, owed_next,
+                        front_next, pulse[2*k + v]})
+                );
+
+                noc_tmr_copy #(
+                    .WIDTH(STATE_WIDTH),
+                    .RESET_VALUE({FIRST, FIRST, {(STATE_WIDTH-2*DEPTH-COUNT_WIDTH){1'b0}}, FULL})
+                ) u_state (
+                    .clk(clk),
+                    .rst_n(rst_n),
+                    .enable(1'b1),
+                    .d({write_pointer_next, read_pointer_next, count_next, open_next,
+                        dropping_next, pending_next, remaining_next, owed_next}),
+                    .voted({write_pointer, read_pointer, count, open,
+                            dropping, pending, remaining, owed}),
+                    .q(state_copy[k])
+                );
+
+                noc_tmr_copy #(
+                    .WIDTH(FRONT_WIDTH)
+                ) u_front (
+                    .clk(clk),
+                    .rst_n(rst_n),
+                    .enable(1'b1),
+                    .d(front_next),
+                    .voted({front_is_valid, front_is_synthetic, front_marks,
+                            front_is_ready, front_is_unusable}),
+                    .q(front_copy[k])
+                );
+            end
+
+            noc_vote #(
+                .WIDTH(STATE_WIDTH)
+            ) u_state_vote (
+                .a(state_copy[0]),
+                .b(state_copy[1]),
+                .c(state_copy[2]),
+                .y({write_pointer, read_pointer, count, open,
+                    dropping, pending, remaining, owed})
             );
 
+            noc_vote #(
+                .WIDTH(FRONT_WIDTH)
+            ) u_front_vote (
+                .a(front_copy[0]),
+                .b(front_copy[1]),
+                .c(front_copy[2]),
+                .y({front_is_valid, front_is_synthetic, front_marks,
+                    front_is_ready, front_is_unusable})
+            );
+
+            // The route word has one copy under SEC-DED, so it follows the
+            // voted grant rather than any single copy
+            wire        pop_voted;
+            wire [15:0] word_next;
+
+            noc_vote #(
+                .WIDTH(1)
+            ) u_pop_vote (
+                .a(pop[v]),
+                .b(pop[2 + v]),
+                .c(pop[4 + v]),
+                .y(pop_voted)
+            );
+
+            noc_select #(
+                .WIDTH(16)
+            ) u_word (
+                .a(word_idle),
+                .b(word_pop),
+                .pick_b(pop_voted),
+                .y(word_next)
+            );
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    front_word <= 16'd0;
+                else
+                    front_word <= word_next;
+            end
+
+            // Entry for E6, in case this VC is granted. It does not wait for
+            // the grant, and each VC drives only its own read select.
+            wire [DEPTH-1:0] read_slot;
+
             noc_tmr_reg #(
-                .WIDTH(STATE_WIDTH),
-                .RESET_VALUE({FIRST, FIRST, {(STATE_WIDTH-2*DEPTH-COUNT_WIDTH){1'b0}}, FULL})
-            ) u_state (
+                .WIDTH(DEPTH)
+            ) u_read_slot (
                 .clk(clk),
                 .rst_n(rst_n),
                 .enable(1'b1),
-                .d({write_pointer_next, read_pointer_next, count_next, open_next,
-                    dropping_next, pending_next, remaining_next, owed_next}),
-                .q({write_pointer, read_pointer, count, open,
-                    dropping, pending, remaining, owed})
+                .d(read_pointer),
+                .q(read_slot)
             );
 
             noc_vc_buffer #(
@@ -352,67 +493,98 @@ module noc_input_unit #(
                 .write_enable(write),
                 .write_slot(write_pointer),
                 .write_flit(flit),
-                .write_marks({e1_head, e1_tail, e1_poison || double_error}),
-                .store_enable(from_lookup || rewrite),
-                .store_slot(from_lookup ? store_slot : read_pointer),
-                .store_route(from_lookup ? store_route : repaired),
-                .store_unusable(from_lookup ? store_unusable : (route_lost || !repaired[10])),
-                .front_slot(read_pointer),
-                .front_marks(marks),
-                .front_route(route),
-                .front_ready(ready_flag),
-                .front_unusable(unusable_flag),
+                .write_marks(write_marks),
+                .store_enable(from_lookup),
+                .store_slot(store_slot),
+                .store_route(store_route),
+                .store_unusable(store_unusable),
+                .front_slot(behind),
+                .front_marks(behind_marks),
+                .front_route(behind_word),
+                .front_ready(behind_ready),
+                .front_unusable(behind_unusable),
                 .read_slot(read_slot),
                 .read_flit(buffer_flits[39*v +: 39])
             );
 
             // Front of the VC, where a pending close goes ahead of newer flits
-            assign front_valid[v]       = synthetic || (count != {COUNT_WIDTH{1'b0}});
-            assign front_head[v]        = !synthetic && marks[2];
-            assign front_tail[v]        = synthetic || marks[1];
-            assign front_poison[v]      = synthetic || marks[0];
-            assign front_synthetic[v]   = synthetic;
-            assign front_ready[v]       = ready_flag;
-            assign front_unusable[v]    = unusable_flag;
-            assign front_damaged[v]     = damaged;
-            assign front_route[11*v +: 11] = route[10:0];
-            assign front_pointers[DEPTH*v +: DEPTH] = read_pointer;
+            assign front_valid[v]       = front_is_valid;
+            assign front_head[v]        = !front_is_synthetic && front_marks[2];
+            assign front_tail[v]        = front_is_synthetic || front_marks[1];
+            assign front_poison[v]      = front_is_synthetic || front_marks[0];
+            assign front_synthetic[v]   = front_is_synthetic;
+            assign front_ready[v]       = front_is_ready;
+            assign front_unusable[v]    = front_is_unusable;
+            assign front_damaged[v]     = front_syndrome != 5'd0;
+            assign front_route[11*v +: 11] = front_word[10:0];
             assign write_pointers[DEPTH*v +: DEPTH] = write_pointer;
         end
     endgenerate
 
-    // Credit pulses
-    noc_tmr_reg #(
+    // Credit pulses, each copy from its own copy of the grant
+    wire [5:0] credit_copy;
+
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_copy
+            noc_tmr_copy #(
+                .WIDTH(2)
+            ) u_credit (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(pulse[2*k +: 2]),
+                .voted(rx_credit),
+                .q(credit_copy[2*k +: 2])
+            );
+        end
+    endgenerate
+
+    noc_vote #(
         .WIDTH(2)
-    ) u_credit (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(1'b1),
-        .d(pulse),
-        .q(rx_credit)
+    ) u_credit_vote (
+        .a(credit_copy[1:0]),
+        .b(credit_copy[3:2]),
+        .c(credit_copy[5:4]),
+        .y(rx_credit)
     );
 
-    // Granted entry for E6. It is loaded every cycle, because E6 reads it only
+    // Granted VC for E6. It is loaded every cycle, because E6 reads it only
     // in the cycle after a grant.
-    wire [DEPTH+1:0] read_next;
+    wire [5:0] read_copy;
 
-    noc_select #(
-        .WIDTH(DEPTH + 2)
-    ) u_read_select (
-        .a({1'b0, front_synthetic[0], front_pointers[0 +: DEPTH]}),
-        .b({1'b1, front_synthetic[1], front_pointers[DEPTH +: DEPTH]}),
-        .pick_b(pop[1]),
-        .y(read_next)
-    );
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_read
+            wire [1:0] read_next;
 
-    noc_tmr_reg #(
-        .WIDTH(DEPTH + 2)
-    ) u_read (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(1'b1),
-        .d(read_next),
-        .q({read_vc, read_synthetic, read_slot})
+            noc_select #(
+                .WIDTH(2)
+            ) u_read_select (
+                .a({1'b0, front_synthetic[0]}),
+                .b({1'b1, front_synthetic[1]}),
+                .pick_b(pop[2*k + 1]),
+                .y(read_next)
+            );
+
+            noc_tmr_copy #(
+                .WIDTH(2)
+            ) u_read (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(read_next),
+                .voted({read_vc, read_synthetic}),
+                .q(read_copy[2*k +: 2])
+            );
+        end
+    endgenerate
+
+    noc_vote #(
+        .WIDTH(2)
+    ) u_read_vote (
+        .a(read_copy[1:0]),
+        .b(read_copy[3:2]),
+        .c(read_copy[5:4]),
+        .y({read_vc, read_synthetic})
     );
 
     // E6 buffer read and second correction

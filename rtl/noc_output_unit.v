@@ -17,7 +17,7 @@ module noc_output_unit #(
     input  wire         dying,
 
     input  wire [1:0]   tx_credit,
-    input  wire [1:0]   consume,
+    input  wire [5:0]   consume,
     output wire [1:0]   available,
 
     input  wire         grant_valid,
@@ -79,6 +79,7 @@ module noc_output_unit #(
 
     // Credit counters
     genvar v;
+    genvar k;
     generate
         for (v = 0; v < 2; v = v + 1) begin : g_vc
             wire [COUNT_WIDTH-1:0] credits;
@@ -105,33 +106,47 @@ module noc_output_unit #(
                 .q(credits)
             );
 
-            // Credit left after this cycle's grant, chosen late by the grant
+            // Credit left after this cycle's grant. Each copy of the flag is
+            // picked late by its own copy of the grant.
             wire [1:0] left;
+            wire [2:0] available_copy;
 
             wire open_next = !hold && !dying && up && up_next;
 
             assign left[0] = open_next && (credits_next != {COUNT_WIDTH{1'b0}});
             assign left[1] = open_next && (credits_next > {{(COUNT_WIDTH-1){1'b0}}, 1'b1});
 
-            wire left_next;
+            for (k = 0; k < 3; k = k + 1) begin : g_copy
+                wire left_next;
 
-            noc_select #(
-                .WIDTH(1)
-            ) u_left (
-                .a(left[0]),
-                .b(left[1]),
-                .pick_b(consume[v]),
-                .y(left_next)
-            );
+                noc_select #(
+                    .WIDTH(1)
+                ) u_left (
+                    .a(left[0]),
+                    .b(left[1]),
+                    .pick_b(consume[2*k + v]),
+                    .y(left_next)
+                );
 
-            noc_tmr_reg #(
+                noc_tmr_copy #(
+                    .WIDTH(1)
+                ) u_available (
+                    .clk(clk),
+                    .rst_n(rst_n),
+                    .enable(1'b1),
+                    .d(left_next),
+                    .voted(available[v]),
+                    .q(available_copy[k])
+                );
+            end
+
+            noc_vote #(
                 .WIDTH(1)
-            ) u_available (
-                .clk(clk),
-                .rst_n(rst_n),
-                .enable(1'b1),
-                .d(left_next),
-                .q(available[v])
+            ) u_available_vote (
+                .a(available_copy[0]),
+                .b(available_copy[1]),
+                .c(available_copy[2]),
+                .y(available[v])
             );
         end
     endgenerate

@@ -3,8 +3,8 @@
 // turn table, and reduced to the usable outputs at the highest preference. A
 // VC1 packet entering at a core or link port falls back to the VC0 rules when
 // VC1 has no candidate. The first free candidate in port order becomes the
-// request. The entry's check bits are tested beside this logic by the input
-// unit, which holds the head back and rewrites the entry if they disagree.
+// request. The entry comes corrected from the input unit's front copy, which
+// checks it again beside this logic and has the head vetoed if it fails.
 module noc_route_compute #(
     parameter PORT = 0,
     parameter VC   = 0
@@ -100,8 +100,10 @@ module noc_route_compute #(
 
     function [4:0] first;
         input [4:0] set;
+        integer b;
         begin
-            first = set & (~set + 5'd1);
+            for (b = 0; b < 5; b = b + 1)
+                first[b] = set[b] && ((set & ((5'd1 << b) - 5'd1)) == 5'd0);
         end
     endfunction
 

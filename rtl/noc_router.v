@@ -323,7 +323,7 @@ module noc_router #(
     wire [9:0]   front_unusable;
     wire [9:0]   front_damaged;
     wire [109:0] front_route;
-    wire [9:0]   pop;
+    wire [29:0]  pop;
     wire [4:0]   route_discard;
     wire [194:0] read_flit;
     wire [4:0]   read_uncorrectable;
@@ -366,7 +366,7 @@ module noc_router #(
                 .front_unusable(front_unusable[2*p +: 2]),
                 .front_damaged(front_damaged[2*p +: 2]),
                 .front_route(front_route[22*p +: 22]),
-                .pop(pop[2*p +: 2]),
+                .pop({pop[20 + 2*p +: 2], pop[10 + 2*p +: 2], pop[2*p +: 2]}),
                 .route_discard(route_discard[p]),
                 .read_flit(read_flit[39*p +: 39]),
                 .read_uncorrectable(read_uncorrectable[p]),
@@ -516,7 +516,7 @@ module noc_router #(
 
     // Allocation
     wire [9:0]  available;
-    wire [9:0]  consume;
+    wire [29:0] consume;
     wire [4:0]  grant_valid;
     wire [24:0] grant_source;
     wire [4:0]  grant_vc;
@@ -566,7 +566,7 @@ module noc_router #(
                 .up_next(up_next[p]),
                 .dying(dead_pins[p]),
                 .tx_credit(tx_credit[2*p +: 2]),
-                .consume(consume[2*p +: 2]),
+                .consume({consume[20 + 2*p +: 2], consume[10 + 2*p +: 2], consume[2*p +: 2]}),
                 .available(available[2*p +: 2]),
                 .grant_valid(grant_valid[p]),
                 .grant_source(grant_source[5*p +: 5]),
