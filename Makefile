@@ -7,6 +7,8 @@ export THREADS ?= 4
 
 -include flow/noc_router/flow.mk
 -include flow/noc_top/flow.mk
+-include tests/upset/upset.mk
+-include tests/xcheck/xcheck.mk
 
 .PHONY: help ci bench model signoff signoff-router signoff-top early-router early-top
 

@@ -4,6 +4,10 @@
 step router_function signoff run signoff/noc_router.toml --only lock,design,bench,mutants -j 12 --out build/ci/router_function
 step top_function signoff run signoff/noc_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/top_function
 
+# Four-state reset check of both levels, and its bad input
+step xcheck make xcheck
+step xcheck_bad make xcheck-bad
+
 # Router through global placement, with its floorplan check
 step router_place make router-gpl
 step router_floorplan make router-floorplan-check
