@@ -42,7 +42,7 @@ whether or not they pass yet.
      - The ``meshx`` pins sit at the east end of the north edge. The channels
        carry only power, and the east edge of the router has no signal pin.
      - floorplan checks of both levels
-     - open
+     - written
    * - DR-03
      - The top's registers were balanced to the router clock pins (2.6 ns)
        while the router sinks sit at 4.8 ns. A mesh stage feeding an E1
@@ -63,7 +63,7 @@ whether or not they pass yet.
      - The west margin is 60 um, and the band grows to 220 um so that the die
        stays square.
      - floorplan checks of both levels
-     - open
+     - written
    * - DR-05
      - Credits were announced only after the receiver's own reset. A network
        reset alone left the 12 outputs to cores and link controllers at zero
@@ -86,7 +86,7 @@ whether or not they pass yet.
      - Head, tail and poison marks in the buffers are triplicated and
        corrected.
      - upset-injection run
-     - open
+     - written
    * - DR-07
      - A poisoned tail, or a double error that arose upstream, was counted by
        every mesh checker on its path. Two healthy links reached the threshold
@@ -106,7 +106,7 @@ whether or not they pass yet.
      - Every flow-control bit is triplicated and voted, in the routers and in
        the mesh stages.
      - upset-injection run, credit assertions of the router testbench
-     - open
+     - written
    * - DR-09
      - Link H0 died after H and B1 had crossed, and only router (0,0) was told.
        Router (1,0) never closed the packet, and a stuck-high ``valid`` with
@@ -187,7 +187,7 @@ whether or not they pass yet.
        upset-injection run on the final netlist flips one copy of each
        triplicated bit.
      - upset-injection run
-     - open
+     - written
    * - R2-3
      - One upset in the single reset synchronizer cleared all three copies of
        the protected state, and one upset in the BIST start could overwrite
@@ -195,7 +195,7 @@ whether or not they pass yet.
      - serious
      - Each reset has three synchronizers whose outputs are voted, and the
        BIST start and run state is triplicated.
-     - upset-injection run, system ``resets``
+     - upset-injection run of the top (not yet written), system ``resets``
      - open
    * - R2-4
      - The stored route result had no protection, so one upset could send a
@@ -203,7 +203,7 @@ whether or not they pass yet.
      - serious
      - The stored entry keeps its check bits and is decoded again at every
        evaluation.
-     - upset-injection run
+     - a run that upsets stored route entries (not yet written; the upset-injection run covers only triplicated state)
      - open
    * - R2-5
      - The VC rule for entering packets put all fault-free traffic on VC1. One

@@ -118,6 +118,7 @@ package noc_top_bench_pkg;
     int          order_key;
     bit          at_risk;
     bit          rerouted;
+    bit          whole_close;
 
     int          sent_flits;
     int          head_cycle;

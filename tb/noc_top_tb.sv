@@ -31,6 +31,9 @@ module noc_top_tb;
   localparam int HEARTBEAT_INTERVAL = 16;
   localparam int MAX_ERRORS = 20;
 
+  // One scrub pass reads five tables of 256 entries on each router, one read per cycle
+  localparam int SCRUB_PASS_CYCLES = 5 * 256;
+
   // Clocks and resets
   real  period_ns = 7.407;
   logic clk_noc = 1'b0;
@@ -191,6 +194,7 @@ module noc_top_tb;
   int    send_interval [BENCH_PORTS];
   bit    heartbeat_stop [BENCH_PORTS];
   int    credit_return_percent = 100;
+  bit    credit_hold [BENCH_PORTS];
 
   // Traffic sources
   int    stream_dest [BENCH_PORTS];
@@ -227,12 +231,16 @@ module noc_top_tb;
   int    base_discarded [GLOBAL_PORTS];
   int    base_table [GLOBAL_PORTS];
   int    expected_discards [GLOBAL_PORTS];
+  int    expected_table [GLOBAL_PORTS];
   bit    discards_unsure = 1'b0;
 
   // Reset and BIST watch
   int    noc_reset_edges = 0;
   int    cfg_reset_edges = 0;
   bit    ready_seen_high = 1'b0;
+  bit    core0_ready_before = 1'b0;
+  int    core0_ready_fall = -1;
+  int    core0_ready_low = 0;
 
   always @(posedge clk_noc)
     noc_reset_edges = rst_noc_n ? 0 : noc_reset_edges + 1;
@@ -412,6 +420,9 @@ module noc_top_tb;
     if (poison && tail && !(index == packet.length - 1 && packet.expected_poison(index))) begin
       if (!packet.at_risk)
         fail($sformatf("%s closed by a poisoned tail after %0d flits", packet.name(), index));
+      if (packet.whole_close && index != packet.sent_flits)
+        fail($sformatf("%s closed by a poisoned tail after %0d flits, but %0d were sent while its input was up",
+                       packet.name(), index, packet.sent_flits));
       packet.truncated = 1'b1;
       truncated_total++;
       finish_packet(packet);
@@ -425,6 +436,9 @@ module noc_top_tb;
     if (flit[31:0] !== packet.expected_data(index))
       fail($sformatf("%s: flit %0d data %h, expected %h", packet.name(), index, flit[31:0],
                      packet.expected_data(index)));
+    if (poison && packet.expected_poison(index) && flit !== packet.wire_flit(index))
+      fail($sformatf("%s: poisoned flit %0d is %h, sent as %h", packet.name(), index, flit,
+                     packet.wire_flit(index)));
     if (!poison && flit_syndrome(flit) != 0)
       fail($sformatf("%s: flit %0d (%h) has a nonzero syndrome", packet.name(), index, flit));
     if (tail != (index == packet.length - 1))
@@ -565,7 +579,7 @@ module noc_top_tb;
     // Credits back to the network
     for (int v = 0; v < 2; v++) begin
       tx_credit[port][v] = 1'b0;
-      if (up_now[port] && owed[port][v] > 0 && chance(credit_return_percent)) begin
+      if (up_now[port] && owed[port][v] > 0 && !credit_hold[port] && chance(credit_return_percent)) begin
         tx_credit[port][v] = 1'b1;
         owed[port][v]--;
         dut_credits[port][v]++;
@@ -633,6 +647,11 @@ module noc_top_tb;
         if (ready[port] !== 1'b0)
           ready_seen_high = 1'b1;
       end
+      if (ready[0] !== 1'b1 && core0_ready_before)
+        core0_ready_fall = cycle;
+      if (ready[0] === 1'b1 && !core0_ready_before && core0_ready_fall >= 0)
+        core0_ready_low = cycle - core0_ready_fall;
+      core0_ready_before = ready[0] === 1'b1;
       generate_traffic();
       for (int port = 0; port < BENCH_PORTS; port++)
         port_cycle(port);
@@ -918,8 +937,10 @@ module noc_top_tb;
 
   task automatic take_baseline();
     read_events(base_corrected, base_uncorrectable, base_discarded, base_table);
-    foreach (expected_discards[g])
+    foreach (expected_discards[g]) begin
       expected_discards[g] = 0;
+      expected_table[g] = 0;
+    end
     discards_unsure = 1'b0;
   endtask
 
@@ -944,8 +965,9 @@ module noc_top_tb;
       if (now_uncorrectable[g] - base_uncorrectable[g] != uncorrectable[g])
         fail($sformatf("%s: global port %0d counted %0d uncorrectable flits, expected %0d", what, g,
                        now_uncorrectable[g] - base_uncorrectable[g], uncorrectable[g]));
-      if (now_table[g] != base_table[g])
-        fail($sformatf("%s: global port %0d counted %0d table errors", what, g, now_table[g] - base_table[g]));
+      if (now_table[g] - base_table[g] != expected_table[g])
+        fail($sformatf("%s: global port %0d counted %0d table errors, expected %0d", what, g,
+                       now_table[g] - base_table[g], expected_table[g]));
     end
   endtask
 
@@ -1077,6 +1099,7 @@ module noc_top_tb;
       babble[port] = 1'b0;
       babble_when_down[port] = 1'b0;
       send_hold[port] = 1'b0;
+      credit_hold[port] = 1'b0;
       send_interval[port] = 1;
       heartbeat_stop[port] = 1'b0;
       stream_dest[port] = -1;
@@ -1152,6 +1175,8 @@ module noc_top_tb;
   task automatic run_workload();
     logic [31:0] scrub_before;
     logic [31:0] scrub_after;
+    int scrub_first;
+    int scrub_last;
     real slowest;
     setup_peak_pattern(8);
     load_stream_tables();
@@ -1159,11 +1184,13 @@ module noc_top_tb;
     cfg_write(ADDR_CONTROL, 32'h1);
     stream_on = 1'b1;
     wait_cycles(100);
+    scrub_first = cycle;
     cfg_read(ADDR_SCRUB, scrub_before);
     $display("FIGURE workload_start_ns %0d", int'($realtime));
     measure(3000);
     $display("FIGURE workload_end_ns %0d", int'($realtime));
     cfg_read(ADDR_SCRUB, scrub_after);
+    scrub_last = cycle;
     stream_on = 1'b0;
     drain();
     slowest = report_port_rates("utilization");
@@ -1171,6 +1198,10 @@ module noc_top_tb;
              slowest, int'(scrub_after[15:0]) - int'(scrub_before[15:0]), scrub_after[15:0], scrub_after[31:16]);
     if (int'(scrub_after[15:0]) - int'(scrub_before[15:0]) < 1)
       fail("the scrubber finished no pass during the workload");
+    if (int'(scrub_after[15:0]) - int'(scrub_before[15:0]) > (scrub_last - scrub_first) / SCRUB_PASS_CYCLES + 1)
+      fail($sformatf("%0d scrub passes in %0d cycles, at most %0d expected",
+                     int'(scrub_after[15:0]) - int'(scrub_before[15:0]), scrub_last - scrub_first,
+                     (scrub_last - scrub_first) / SCRUB_PASS_CYCLES + 1));
     cfg_write(ADDR_CONTROL, 32'h0);
     check_events_quiet("workload");
   endtask
@@ -1406,6 +1437,7 @@ module noc_top_tb;
     logic [15:0] raw;
     logic [15:0] address;
     logic [31:0] scrub_before;
+    int scrub_start;
     int waited;
 
     // Reset values
@@ -1533,15 +1565,27 @@ module noc_top_tb;
     cfg_write(ADDR_RAWTABLE + 16'h13FE, 32'h0000_BEEF);
     expect_register(ADDR_RAWTABLE + 16'h13FE, 32'hFFFF, 32'h0000_BEEF, "RAWTABLE entry 254 of table 19");
 
+    // Check bits of each data column, and of mixed entries, with bits 15:11 of the write ignored
+    for (int i = 0; i < 16; i++) begin
+      value = i < 11 ? 11'(1) << i : 11'(random_word());
+      address = ADDR_TABLE + 16'(256 * (i + 2) + 8'h30 + i);
+      cfg_write(address, {16'h0, 5'(random_word()), value});
+      expect_register(address, 32'hFFFF, {16'h0, entry_encode(value)}, $sformatf("TABLE check bits of %h", value));
+    end
+
     // Scrub corrects single errors and flags double errors
     cfg_write(ADDR_IRQ_STAT, 32'h7);
     cfg_read(ADDR_SCRUB, scrub_before);
+    scrub_start = cycle;
     cfg_write(ADDR_CONTROL, 32'h1);
     waited = 0;
     do begin
       wait_cycles(500);
       waited += 500;
       cfg_read(ADDR_SCRUB, data);
+      if (int'(data[15:0]) - int'(scrub_before[15:0]) > (cycle - scrub_start) / SCRUB_PASS_CYCLES + 1)
+        fail($sformatf("SCRUB shows %0d passes %0d cycles after scrub was enabled",
+                       int'(data[15:0]) - int'(scrub_before[15:0]), cycle - scrub_start));
     end while (int'(data[15:0]) < int'(scrub_before[15:0]) + 2 && waited < 20000);
     if (int'(data[15:0]) < int'(scrub_before[15:0]) + 2)
       fail($sformatf("scrub passes %0d after %0d cycles", data[15:0], waited));
@@ -1765,6 +1809,41 @@ module noc_top_tb;
     wait_cycles(30);
     disruption_end();
 
+    // With test_mode high both reset pins act without the synchronizers
+    disruption_begin();
+    test_mode = 1'b1;
+    wait_cycles(4);
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read in test mode");
+    cfg_write(ADDR_IRQ_EN, 32'h1);
+    mark_dead(20'(1) << global_port(0, CORE1));
+    wait_cfg_cycles(8);
+    if (cfg_irq !== 1'b1)
+      fail("cfg_irq low in test mode with IRQ_STAT bit 0 enabled");
+    @(posedge clk_cfg);
+    #13.0;
+    rst_cfg_n = 1'b0;
+    #1.0;
+    if (cfg_irq !== 1'b0 || cfg_ack !== 1'b0)
+      fail($sformatf("cfg_irq %b, cfg_ack %b just after rst_cfg_n fell in test mode", cfg_irq, cfg_ack));
+    #(4 * CFG_PERIOD_NS);
+    rst_cfg_n = 1'b1;
+    expect_register(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID read after a clk_cfg reset in test mode");
+    @(posedge clk_noc);
+    #(0.4 * period_ns);
+    noc_reset_pulse(4);
+    dead_ports = '0;
+    @(posedge clk_noc);
+    #(0.4 * period_ns);
+    foreach (ready[port])
+      if (ready[port] !== 1'b1)
+        fail($sformatf("%s ready is %b after the first edge out of a clk_noc reset in test mode", port_name(port),
+                       ready[port]));
+    test_mode = 1'b0;
+    wait_ports_up();
+    wait_cycles(30);
+    disruption_end();
+    expect_noc_registers_reset("after a clk_noc reset in test mode");
+
     // Traffic after all of it, tables kept
     stream_on = 1'b1;
     wait_cycles(200);
@@ -1777,9 +1856,11 @@ module noc_top_tb;
     bit was_busy;
     int polls;
     int where;
+    int zero_entries [$];
 
     setup_peak_pattern(2);
     load_stream_tables();
+    zero_entries = '{0, 1, 2, 9, 85, 170, 255, random_range(10, 80)};
     stream_on = 1'b1;
     wait_cycles(200);
     cfg_write(ADDR_IRQ_EN, 32'h2);
@@ -1826,9 +1907,19 @@ module noc_top_tb;
     end
     if (polls == 0)
       fail("BIST never showed busy");
+
+    // March C- makes ten accesses per entry, on two backgrounds through each port
+    $display("routers held for %0d cycles by BIST", core0_ready_low);
+    if (core0_ready_low < 4 * 10 * 256 || core0_ready_low > 4 * 10 * 256 + 256)
+      fail($sformatf("core0 ready low for %0d cycles during BIST, expected %0d and a few idle cycles",
+                     core0_ready_low, 4 * 10 * 256));
     expect_register(ADDR_BIST, 32'h7, 32'h2, "BIST done and passed");
     expect_register(ADDR_BISTFAIL, 32'hF_FFFF, 32'h0, "BISTFAIL");
     expect_register(ADDR_TABLE + 16'd200, 32'hFFFF, {16'h0, entry_encode(11'h555)}, "table entry written during BIST");
+    for (int g = 0; g < GLOBAL_PORTS; g++)
+      foreach (zero_entries[i])
+        expect_register(ADDR_RAWTABLE + 16'(256 * g) + 16'(zero_entries[i]), 32'hFFFF, 32'h0,
+                        $sformatf("entry %0d of table %0d after BIST", zero_entries[i], g));
     expect_register(ADDR_IRQ_STAT, 32'h2, 32'h2, "IRQ_STAT bit 1 after BIST");
     wait_cfg_cycles(8);
     if (cfg_irq !== 1'b1)
@@ -1944,6 +2035,272 @@ module noc_top_tb;
     stream_on = 1'b0;
     drain();
     check_events_quiet("after core5 revived");
+
+    // Heads wait at every output while its peer is in reset, and leave only on announced credits
+    for (int group = 0; group < 2; group++) begin
+      waiting.delete();
+      for (int port = group; port < BENCH_PORTS; port += 2)
+        load_path(port ^ 1, port, '0);
+      disruption_begin();
+      for (int port = group; port < BENCH_PORTS; port += 2)
+        peer_on[port] = 1'b0;
+      wait_cycles(10);
+      for (int port = group; port < BENCH_PORTS; port += 2)
+        for (int vc = 0; vc < 2; vc++)
+          waiting.push_back(make_packet(port ^ 1, vc, port, 3, -1, '0, 1'b1));
+      wait_cycles(150);
+      foreach (waiting[i])
+        if (waiting[i].arrived)
+          fail($sformatf("%s delivered to a port whose peer is in reset", waiting[i].name()));
+      // The announcement may start late, and nothing may be sent before it
+      for (int port = group; port < BENCH_PORTS; port += 2) begin
+        credit_hold[port] = 1'b1;
+        peer_on[port] = 1'b1;
+      end
+      wait_ports_up();
+      wait_cycles(30);
+      foreach (waiting[i])
+        if (waiting[i].arrived)
+          fail($sformatf("%s sent before any credit was announced", waiting[i].name()));
+      foreach (credit_hold[port])
+        credit_hold[port] = 1'b0;
+      wait_cycles(30);
+      disruption_end();
+      drain();
+      foreach (waiting[i])
+        if (!waiting[i].done)
+          fail($sformatf("%s not delivered after its output came up", waiting[i].name()));
+    end
+  endtask
+
+  // Error runs
+
+  function automatic logic [38:0] double_error(int low, int high);
+    int first;
+    int second;
+    first = random_range(low, high);
+    do
+      second = random_range(low, high);
+    while (second == first);
+    return (39'(1) << first) | (39'(1) << second);
+  endfunction
+
+  // A core of another router, so that every error crosses the mesh
+  function automatic int remote_dest(int source, int step);
+    return 2 * (port_router(source) ^ step) + source % 2;
+  endfunction
+
+  function automatic int port_dest(int router, int port);
+    if (port == LINK)
+      return 8 + router_link(router);
+    return 2 * router + port;
+  endfunction
+
+  // A head with two candidates may take either, so load the paths of every fault state
+  task automatic load_every_path(int source, int dest);
+    load_path(source, dest, '0);
+    for (int link = 0; link < 4; link++)
+      load_path(source, dest, link_dead_ports(link), 1'b1);
+  endtask
+
+  function automatic void expect_discard_at(Packet packet, int g);
+    if (packet.expect_discard)
+      return;
+    packet.expect_discard = 1'b1;
+    packet.discard_global = g;
+    packet.ordered = 1'b0;
+    expected_discards[g]++;
+  endfunction
+
+  task automatic run_errors();
+    Packet packet;
+    path_t path;
+    int corrected [GLOBAL_PORTS];
+    int uncorrectable [GLOBAL_PORTS];
+    int source [GLOBAL_PORTS];
+    int dest [GLOBAL_PORTS];
+    int router;
+    int port;
+    int bad_vc;
+    logic [10:0] data;
+
+    for (int s = 0; s < BENCH_PORTS; s++)
+      for (int step = 1; step < 4; step++)
+        load_every_path(s, remote_dest(s, step));
+
+    // Uncorrectable heads, with the destination bits intact
+    take_baseline();
+    foreach (corrected[g]) begin
+      corrected[g] = 0;
+      uncorrectable[g] = 0;
+    end
+    for (int s = 0; s < BENCH_PORTS; s++)
+      for (int vc = 0; vc < 2; vc++) begin
+        void'(make_packet(s, vc, remote_dest(s, vc + 1), 3, 0, double_error(8, 38)));
+        void'(make_packet(s, vc, remote_dest(s, vc + 1), 2));
+        uncorrectable[port_global(s)]++;
+      end
+    drain();
+    wait_cycles(20);
+    check_events("uncorrectable heads", corrected, uncorrectable);
+
+    // Uncorrectable body flits arrive poisoned with every bit as sent
+    take_baseline();
+    foreach (uncorrectable[g])
+      uncorrectable[g] = 0;
+    for (int s = 0; s < BENCH_PORTS; s++)
+      for (int vc = 0; vc < 2; vc++)
+        for (int step = 1; step < 4; step++) begin
+          packet = make_packet(s, vc, remote_dest(s, step), 4, 1, double_error(0, 38));
+          packet.error_mask[2] = double_error(0, 38);
+          packet.data[1][17] = step[0];
+          packet.data[2][17] = !step[0];
+          uncorrectable[port_global(s)] += 2;
+        end
+    drain();
+    wait_cycles(20);
+    check_events("poisoned body flits", corrected, uncorrectable);
+    check_linkerr_zero("poisoned body flits");
+
+    // A bad entry at each of the 20 tables, met by one VC while the other VC of the same input flows
+    foreach (source[g]) begin
+      router = g / 5;
+      port = g % 5;
+      if (is_mesh(port)) begin
+        source[g] = bench_port(neighbour(router, port), CORE0);
+        dest[g] = 32 + 4 * g + router_link(router);
+      end else begin
+        source[g] = bench_port(router, port);
+        dest[g] = 32 + 4 * g + router_link(router ^ 3);
+      end
+      load_every_path(source[g], dest[g]);
+      path = follow_path(port_router(source[g]), port_local(source[g]), g % 2, dest[g], '0);
+      if (!path.delivered || !path.tables[g])
+        fail($sformatf("bench: %s to %0d does not pass table %0d", port_name(source[g]), dest[g], g));
+      data = route_prefs(router, port, dest[g]);
+      if (g % 4 < 2)
+        cfg_write(ADDR_TABLE + 16'(256 * g + dest[g]), {21'b0, 1'b0, data[9:0]});
+      else
+        cfg_write(ADDR_RAWTABLE + 16'(256 * g + dest[g]), {16'b0, entry_encode(data) ^ 16'(double_error(0, 15))});
+    end
+    take_baseline();
+    foreach (uncorrectable[g])
+      uncorrectable[g] = 0;
+    foreach (source[g]) begin
+      bad_vc = g % 2;
+      for (int i = 0; i < 3; i++) begin
+        void'(make_packet(source[g], 1 - bad_vc, remote_dest(source[g], 1), 3));
+        if (i < 2) begin
+          packet = make_packet(source[g], bad_vc, dest[g], 3);
+          expect_discard_at(packet, g);
+          if (g % 4 >= 2)
+            expected_table[g]++;
+        end
+      end
+    end
+    drain();
+    wait_cycles(20);
+    check_events("invalid and uncorrectable table entries", corrected, uncorrectable);
+  endtask
+
+  // Cuts
+
+  task automatic run_close();
+    Packet cut [4][2];
+    int    cut_flits [4];
+    Packet held [BENCH_PORTS][2];
+    int from_ports [3] = '{CORE0, CORE1, LINK};
+    int to_ports [3] = '{CORE1, LINK, CORE0};
+    int sender;
+    int receiver;
+    logic [19:0] killed;
+
+    // H0 and H1 die in one write, so the same traffic is cut at the same flit on both
+    load_path(0, 2, '0);
+    load_path(2, 0, '0);
+    load_path(4, 6, '0);
+    load_path(6, 4, '0);
+    for (int r = 0; r < ROUTERS; r++)
+      for (int k = 0; k < 3; k++)
+        load_path(bench_port(r, from_ports[k]), port_dest(r, to_ports[k]), '0);
+    // Both VCs keep each link busy in every cycle, so a cut one cycle apart shows in the sums
+    disruption_begin();
+    for (int vc = 0; vc < 2; vc++) begin
+      cut[0][vc] = make_packet(0, vc, 2, 60);
+      cut[1][vc] = make_packet(4, vc, 6, 60);
+      cut[2][vc] = make_packet(2, vc, 0, 60);
+      cut[3][vc] = make_packet(6, vc, 4, 60);
+    end
+    wait_flits_sent(cut[0][0], 20, 500);
+    mark_dead(20'(1) << global_port(0, MESHX) | 20'(1) << global_port(2, MESHX));
+    check_dead("H0 and H1 marked dead together");
+    foreach (cut[i]) begin
+      cut_flits[i] = 0;
+      for (int vc = 0; vc < 2; vc++) begin
+        wait_packet_done(cut[i][vc], 600);
+        if (!cut[i][vc].truncated)
+          fail($sformatf("%s not closed by a poisoned tail when its mesh link died", cut[i][vc].name()));
+        cut_flits[i] += cut[i][vc].received;
+      end
+    end
+    if (cut_flits[0] != cut_flits[1] || cut_flits[2] != cut_flits[3])
+      fail($sformatf("H0 and H1 cut at different flits: %0d and %0d one way, %0d and %0d the other",
+                     cut_flits[0], cut_flits[1], cut_flits[2], cut_flits[3]));
+    $display("H0 and H1 cut after %0d and %0d flits one way, %0d and %0d the other",
+             cut_flits[0], cut_flits[1], cut_flits[2], cut_flits[3]);
+    drain();
+    mark_alive(link_dead_ports(0) | link_dead_ports(1));
+    check_dead("H0 and H1 revived");
+    wait_ports_up();
+    wait_cycles(20);
+    disruption_end();
+
+    // An input that dies with a packet buffered behind a blocked output
+    for (int k = 0; k < 3; k++) begin
+      disruption_begin();
+      killed = '0;
+      for (int r = 0; r < ROUTERS; r++) begin
+        sender = bench_port(r, from_ports[k]);
+        receiver = bench_port(r, to_ports[k]);
+        credit_hold[receiver] = 1'b1;
+        killed[port_global(sender)] = 1'b1;
+        for (int vc = 0; vc < 2; vc++) begin
+          held[sender][vc] = make_packet(sender, vc, port_dest(r, to_ports[k]), 30);
+          held[sender][vc].whole_close = 1'b1;
+        end
+      end
+      wait_cycles(150);
+      for (int r = 0; r < ROUTERS; r++)
+        for (int vc = 0; vc < 2; vc++) begin
+          sender = bench_port(r, from_ports[k]);
+          if (held[sender][vc].sent_flits <= DEPTH || held[sender][vc].sent_flits >= 30)
+            fail($sformatf("bench: %s sent %0d flits against a blocked output", held[sender][vc].name(),
+                           held[sender][vc].sent_flits));
+        end
+      mark_dead(killed);
+      check_dead("inputs with blocked packets marked dead");
+      wait_cycles(20);
+      foreach (credit_hold[port])
+        credit_hold[port] = 1'b0;
+      for (int r = 0; r < ROUTERS; r++)
+        for (int vc = 0; vc < 2; vc++) begin
+          sender = bench_port(r, from_ports[k]);
+          wait_packet_done(held[sender][vc], 400);
+          if (!held[sender][vc].truncated)
+            fail($sformatf("%s not closed by a poisoned tail after its input died (%0d of %0d sent flits received)",
+                           held[sender][vc].name(), held[sender][vc].received, held[sender][vc].sent_flits));
+        end
+      drain();
+      mark_alive(killed);
+      check_dead("inputs revived");
+      wait_ports_up();
+      wait_cycles(20);
+      disruption_end();
+      for (int r = 0; r < ROUTERS; r++)
+        for (int vc = 0; vc < 2; vc++)
+          void'(make_packet(bench_port(r, from_ports[k]), vc, port_dest(r, to_ports[k]), 3));
+      drain();
+    end
   endtask
 
   task automatic run_random();
@@ -2043,6 +2400,7 @@ module noc_top_tb;
   initial begin
     wait (run_go);
     if (test_name == "reach") begin
+      run_close();
       run_reach();
       finish_bench();
     end
@@ -2052,6 +2410,7 @@ module noc_top_tb;
     wait (run_go);
     if (test_name == "faults") begin
       run_faults();
+      run_errors();
       finish_bench();
     end
   end
