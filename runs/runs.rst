@@ -13,6 +13,7 @@ router-p1    router   detailed placement    -3.697    -8,186                    
 top-p1       top      detailed placement    -0.029    -0.192                           333,356 [2]  :doc:`top-p1`
 router-p2    router   detailed placement    -3.002    -9,396                           1,037,576    :doc:`router-p2`
 top-p2       top      detailed placement    -0.008    -0.008                           329,907 [2]  :doc:`top-p2`
+router-p3    router   detailed placement    -0.094    -1.675                           1,139,364    :doc:`router-p3`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed.
