@@ -29,8 +29,8 @@ figure                              router-p2   router-p3
 =================================== =========== ===========
 WNS, slow corner (ns)               -3.002      -0.094
 TNS (ns)                            -9,396      -1.675
-cells after synthesis (flat)        about 34,300 41,418
-placed instances                    about 44,600 53,348
+cells after synthesis (flat)        34,341      41,418
+placed instances                    not counted 53,348
 die (um)                            1412 x 1323 1480 x 1391
 =================================== =========== ===========
 

@@ -14,6 +14,7 @@ module noc_router_tb;
     int          packet;
     int          index;
     int          not_before;
+    bit          ignore_credit;
     bit          has_write;
     int          write_offset;
     logic [15:0] write_data;
@@ -40,6 +41,7 @@ module noc_router_tb;
     logic [38:0] flits[$];
     bit          poison[$];
     int          rx_edge[$];
+    int          tx_edge[$];
     int          sent;
     bit          head_sent;
     bit          closed_early;
@@ -250,6 +252,8 @@ module noc_router_tb;
   int          rx_announced[PORTS][2];
   int          rx_credit_edges[PORT_SLOTS][2][$];
   int          credit_with_flit[PORTS];
+  int          watch_port;
+  int          watch_log[$];
 
   int          tx_count[PORTS];
   int          rx_count[PORTS];
@@ -484,6 +488,8 @@ module noc_router_tb;
       packet.out_port = port;
       packet.out_vc = vc;
       packet.head_latency = cycle - packet.rx_edge[0];
+      if (port == watch_port)
+        watch_log.push_back(2 * packet.source + packet.vc);
       head_latency_min = packet.head_latency < head_latency_min ? packet.head_latency : head_latency_min;
       head_latency_max = packet.head_latency > head_latency_max ? packet.head_latency : head_latency_max;
       open_packet[port][vc] = id;
@@ -508,10 +514,10 @@ module noc_router_tb;
                        head, tail));
       if (poison != expected_poison(packet, index))
         fail($sformatf("packet %0d flit %0d on %s: poison %0d", packet.id, index, port_name(port), poison));
-      if (expected_poison(packet, index) && !packet.poison[index]) begin
-        if (flit[31:0] != packet.flits[index][31:0])
-          fail($sformatf("packet %0d flit %0d: poisoned data %h, sent %h", packet.id, index, flit[31:0],
-                         packet.flits[index][31:0]));
+      if (flit_status(packet.flits[index]) == ECC_UNCORRECTABLE) begin
+        if (flit != packet.flits[index])
+          fail($sformatf("packet %0d flit %0d on %s: uncorrectable flit left as %h, sent %h", packet.id, index,
+                         port_name(port), flit, packet.flits[index]));
       end else if (flit != flit_clean(packet.flits[index])) begin
         fail($sformatf("packet %0d flit %0d on %s: %h, expected %h", packet.id, index, port_name(port), flit,
                        flit_clean(packet.flits[index])));
@@ -523,6 +529,7 @@ module noc_router_tb;
                                                                              : body_latency_max;
       end
     end
+    packet.tx_edge.push_back(cycle);
     packet.received++;
     if (tail) begin
       packet.done = 1;
@@ -784,7 +791,9 @@ module noc_router_tb;
         for (int step = 1; step <= 2; step++) begin
           int vc;
           vc = (send_last_vc[port] + step) % 2;
-          if (send_queue[port][vc].size() == 0 || send_credit[port][vc] == 0)
+          if (send_queue[port][vc].size() == 0)
+            continue;
+          if (send_credit[port][vc] <= 0 && !send_queue[port][vc][0].ignore_credit)
             continue;
           if (send_queue[port][vc][0].not_before > cycle)
             continue;
@@ -921,6 +930,7 @@ module noc_router_tb;
       flit.packet = packet.id;
       flit.index = i;
       flit.not_before = hold_from >= 0 && i >= hold_from ? hold_until : not_before;
+      flit.ignore_credit = 0;
       flit.has_write = 0;
       flit.write_offset = 0;
       flit.write_data = '0;
@@ -935,7 +945,8 @@ module noc_router_tb;
     return packet;
   endfunction
 
-  function automatic void queue_raw(int port, bit vc, bit head, bit tail, logic [38:0] flit_value);
+  function automatic void queue_raw(int port, bit vc, bit head, bit tail, logic [38:0] flit_value,
+                                    bit ignore_credit = 0);
     flit_t flit;
     flit.flit = flit_value;
     flit.head = head;
@@ -944,6 +955,7 @@ module noc_router_tb;
     flit.packet = -1;
     flit.index = 0;
     flit.not_before = 0;
+    flit.ignore_credit = ignore_credit;
     flit.has_write = 0;
     flit.write_offset = 0;
     flit.write_data = '0;
@@ -1171,6 +1183,36 @@ module noc_router_tb;
     return -1;
   endfunction
 
+  // The k-th output, counted from the port after the source, that has a
+  // first-choice destination
+  function automatic int output_for(int source, int k);
+    int found;
+    found = 0;
+    for (int step_count = 1; step_count < 2 * PORTS; step_count++) begin
+      int output_port;
+      output_port = (source + step_count) % PORTS;
+      if (output_port == source || dest_for(source, output_port) < 0)
+        continue;
+      if (found == k % PORTS)
+        return output_port;
+      found++;
+    end
+    return -1;
+  endfunction
+
+  function automatic int source_for(int output_port, int k);
+    int found;
+    found = 0;
+    for (int source = 0; source < PORTS; source++) begin
+      if (source == output_port || dest_for(source, output_port) < 0)
+        continue;
+      if (found == k)
+        return source;
+      found++;
+    end
+    return -1;
+  endfunction
+
   // Shared traffic patterns
 
   int pattern_source[5] = '{CORE0, LINK, CORE1, MESHX, MESHY};
@@ -1259,7 +1301,88 @@ module noc_router_tb;
       fail($sformatf("header latency %0d to %0d cycles, expected 6", head_latency_min, head_latency_max));
     if (body_latency_min != 4 || body_latency_max != 4)
       fail($sformatf("body latency %0d to %0d cycles, expected 4", body_latency_min, body_latency_max));
+
+    // Body one to three cycles behind its head
+    for (int source = 0; source < PORTS; source++) begin
+      for (int gap = 1; gap <= 3; gap++) begin
+        packet = make_packet(source, (source + gap) % 2, dest_for(source, output_for(source, gap)), 2);
+        queue_packet(packet, cycle + 2, 1, cycle + 2 + gap);
+        step(20);
+        check_body_behind(packet, gap);
+      end
+    end
+    drain();
+    check_phase("body close behind its head");
+
+    // Heads queued back to back in one VC
+    for (int source = 0; source < PORTS; source++) begin
+      for (int vc = 0; vc < 2; vc++) begin
+        packet_c queued[$];
+        for (int i = 0; i < DEPTH; i++) begin
+          queued.push_back(make_packet(source, vc[0], dest_for(source, output_for(source, i)), 1));
+          queue_packet(queued[i], cycle + 2);
+        end
+        step(24);
+        foreach (queued[i]) begin
+          if (queued[i].tx_edge.size() != 1 || queued[i].rx_edge[0] != queued[0].rx_edge[0] + i)
+            fail($sformatf("queued head %0d from %s vc%0d was not sent and delivered back to back", i,
+                           port_name(source), vc));
+          else if (queued[i].tx_edge[0] != queued[i].rx_edge[0] + 6)
+            fail($sformatf("queued head %0d from %s vc%0d took %0d cycles, expected 6", i, port_name(source), vc,
+                           queued[i].tx_edge[0] - queued[i].rx_edge[0]));
+        end
+      end
+    end
+    drain();
+    check_phase("heads back to back");
+
+    // Heads waiting behind a blocked head
+    for (int source = 0; source < PORTS; source++) begin
+      for (int vc = 0; vc < 2; vc++) begin
+        packet_c queued[$];
+        int blocked;
+        int others[$];
+        blocked = output_for(source, vc);
+        for (int k = 0; k < PORTS; k++)
+          if (output_for(source, k) != blocked && output_for(source, k) >= 0)
+            others.push_back(output_for(source, k));
+        peer_ready[blocked] = 1'b0;
+        step(4);
+        queued.push_back(send(source, vc[0], dest_for(source, blocked), 1));
+        for (int i = 0; i < DEPTH - 1; i++)
+          queued.push_back(send(source, vc[0], dest_for(source, others[i % others.size()]), 1));
+        step(20);
+        peer_ready[blocked] = 1'b1;
+        step(30);
+        foreach (queued[i])
+          if (queued[i].tx_edge.size() != 1 || queued[i].tx_edge[0] != queued[0].tx_edge[0] + i) begin
+            fail($sformatf("heads waiting in %s vc%0d did not leave one per cycle", port_name(source), vc));
+            break;
+          end
+      end
+    end
+    drain();
+    check_phase("waiting heads");
   endtask
+
+  // The body leaves in the cycle after edge max(s+3, h+6), where s and h are
+  // the sample edges of body and head. The bench sees it one edge later.
+  function automatic void check_body_behind(packet_c packet, int gap);
+    int expected;
+    if (packet.rx_edge.size() != 2 || packet.rx_edge[1] != packet.rx_edge[0] + gap) begin
+      fail($sformatf("packet %0d: body was not sent %0d cycles behind its head", packet.id, gap));
+      return;
+    end
+    if (packet.tx_edge.size() != 2) begin
+      fail($sformatf("packet %0d with its body %0d cycles behind was not delivered", packet.id, gap));
+      return;
+    end
+    expected = packet.rx_edge[1] + 4 > packet.rx_edge[0] + 7 ? packet.rx_edge[1] + 4 : packet.rx_edge[0] + 7;
+    if (packet.tx_edge[0] != packet.rx_edge[0] + 6 || packet.tx_edge[1] != expected)
+      fail($sformatf("packet %0d, body %0d cycles behind: head after %0d and body after %0d cycles, expected 6 and %0d",
+                     packet.id, gap, packet.tx_edge[0] - packet.rx_edge[0], packet.tx_edge[1] - packet.rx_edge[1],
+                     expected - packet.rx_edge[1]));
+  endfunction
 
   // Element fields are written whole, for the same Verilator reason as above.
   function automatic void release_next(int port, int vc);
@@ -1419,6 +1542,36 @@ module noc_router_tb;
       set_dead(5'b0);
       set_far(2'b00);
     end
+
+    // Illegal turns as the only output at (0,0)
+    set_position(0);
+    for (int source = 0; source < PORTS; source++) begin
+      for (int preference = 2; preference <= 3; preference++) begin
+        logic [10:0] data;
+        int dest;
+        dest = 128 + 8 * source + preference;
+        data = '0;
+        data[2 * source +: 2] = preference[1:0];
+        data[10] = 1'b1;
+        table_write(source, dest, entry_encode(data), 0);
+        if (is_mesh(source)) begin
+          data = '0;
+          data[2 * other_mesh(source) +: 2] = preference[1:0];
+          data[10] = 1'b1;
+          table_write(source, dest + 4, entry_encode(data), 0);
+        end
+      end
+    end
+    wait_mnt();
+    for (int source = 0; source < PORTS; source++)
+      for (int preference = 2; preference <= 3; preference++)
+        for (int vc = 0; vc < 2; vc++) begin
+          void'(send(source, vc[0], 128 + 8 * source + preference, 2));
+          if (is_mesh(source))
+            void'(send(source, vc[0], 128 + 8 * source + preference + 4, 2));
+        end
+    drain();
+    check_phase("illegal turns at (0,0)");
   endtask
 
   // errors
@@ -1515,8 +1668,128 @@ module noc_router_tb;
     queue_packet(packet);
     drain();
     check_phase("poisoned arrivals");
+
+    // Uncorrectable bodies through every buffer entry. Bodies i and i+DEPTH
+    // land in the same entry, and the second is the complement of the first,
+    // so every stored bit is seen at 0 and at 1.
+    for (int round = 0; round < 2; round++) begin
+      for (int source = 0; source < PORTS; source++) begin
+        for (int vc = 0; vc < 2; vc++) begin
+          packet = make_packet(source, vc[0], dest_for(source, output_for(source, round + vc)), 2 * DEPTH + 1);
+          for (int i = 1; i <= DEPTH; i++) begin
+            logic [38:0] word;
+            do
+              word = double_error(flit_encode(random_next()));
+            while (flit_status(~word) != ECC_UNCORRECTABLE);
+            packet.flits[i] = word;
+            packet.flits[i + DEPTH] = ~word;
+          end
+          queue_packet(packet);
+        end
+      end
+    end
+    drain();
+    check_phase("uncorrectable bodies in every entry");
+
+    // An uncorrectable entry at every input
+    for (int source = 0; source < PORTS; source++) begin
+      dest = dest_for(source, output_for(source, 1));
+      entry = route_entry(this_router(), source, dest);
+      table_write(source, dest, entry ^ (16'h0801 << source));
+    end
+    wait_mnt();
+    for (int source = 0; source < PORTS; source++)
+      for (int vc = 0; vc < 2; vc++)
+        void'(send(source, vc[0], dest_for(source, output_for(source, 1)), 1 + vc));
+    drain();
+    check_phase("table errors at every input");
+    for (int source = 0; source < PORTS; source++)
+      for (int addr = 0; addr < DESTINATIONS; addr += 17)
+        table_read(source, addr);
+    wait_mnt();
     load_tables();
+
+    // A sender that ignores credits. With the output down, DEPTH heads fill
+    // the VC and the next flit finds no free entry.
+    for (int source = 0; source < PORTS; source++) begin
+      int blocked;
+      blocked = output_for(source, 0);
+      dest = dest_for(source, blocked);
+      peer_ready[blocked] = 1'b0;
+      step(4);
+      for (int vc = 0; vc < 2; vc++) begin
+        for (int i = 0; i < DEPTH; i++)
+          void'(send(source, vc[0], dest, 1));
+        queue_raw(source, vc[0], 1, 1, flit_encode({24'd0, dest[7:0]}), 1);
+        event_expected[EVENT_DISCARD][source]++;
+      end
+      step(30);
+      for (int vc = 0; vc < 2; vc++)
+        if (send_queue[source][vc].size() != 0)
+          fail($sformatf("bench: %s vc%0d did not fill", port_name(source), vc));
+      peer_ready[blocked] = 1'b1;
+      drain();
+      for (int vc = 0; vc < 2; vc++)
+        send_credit[source][vc]++;
+      check_phase($sformatf("sixth flit on a full VC at %s", port_name(source)));
+    end
+
+    // A flit sent without a credit, sampled at the edge that grants the head
+    // at the front of the full VC. It may be stored or discarded, and the
+    // flits already held must leave intact. A first run finds the grant edge.
+    for (int source = 0; source < PORTS; source++) begin
+      int blocked;
+      int grant_delay;
+      blocked = output_for(source, 0);
+      dest = dest_for(source, blocked);
+      grant_delay = -1;
+      for (int round = 0; round <= 2 * DEPTH; round++) begin
+        packet_c heads[$];
+        packet_c extra;
+        bit vc;
+        int rise_edge;
+        vc = round % 2;
+        void'(send(source, vc, dest_for(source, output_for(source, 1)), 1));
+        step(10);
+        peer_ready[blocked] = 1'b0;
+        step(4);
+        for (int i = 0; i < DEPTH; i++)
+          heads.push_back(send(source, vc, dest, 1));
+        rise_edge = cycle + 30;
+        if (round > 0) begin
+          flit_t flit;
+          extra = make_packet(source, vc, dest, 1);
+          queue_packet(extra, rise_edge + grant_delay - 1);
+          flit = send_queue[source][vc].pop_back();
+          flit.ignore_credit = 1;
+          send_queue[source][vc].push_back(flit);
+        end
+        step(29);
+        peer_ready[blocked] = 1'b1;
+        drain();
+        if (round == 0) begin
+          grant_delay = heads[0].tx_edge.size() > 0 ? heads[0].tx_edge[0] - 2 - rise_edge : 0;
+        end else if (extra.rx_edge.size() != 1 || extra.rx_edge[0] != rise_edge + grant_delay) begin
+          fail($sformatf("bench: flit without a credit was not sent at edge %0d", rise_edge + grant_delay));
+        end else if (!extra.done) begin
+          extra.expect_discard = 1;
+          event_expected[EVENT_DISCARD][source]++;
+          send_credit[source][vc]++;
+        end
+        check_phase($sformatf("flit without a credit as %s vc%0d frees an entry", port_name(source), vc));
+      end
+    end
   endtask
+
+  function automatic logic [38:0] double_error(logic [38:0] flit);
+    int first;
+    int second;
+    first = random_below(39);
+    second = (first + 1 + random_below(38)) % 39;
+    flit[first] = ~flit[first];
+    flit[second] = ~flit[second];
+    return flit;
+  endfunction
 
   // updown
 
@@ -1595,6 +1868,27 @@ module noc_router_tb;
         return_due[LINK][vc].push_back(cycle);
     drain();
     check_phase("revived link");
+
+    // Credits withheld on every output
+    for (int output_port = 0; output_port < PORTS; output_port++) begin
+      hold_credits[output_port] = 1;
+      for (int i = 0; i < 2 * DEPTH + 4; i++) begin
+        int source;
+        source = source_for(output_port, i % 2);
+        void'(send(source, i % 2, dest_for(source, output_port), 1));
+      end
+      step(60);
+      for (int vc = 0; vc < 2; vc++)
+        if (given_credit[output_port][vc] != 0)
+          fail($sformatf("%s vc%0d sent %0d flits fewer than its credits", port_name(output_port), vc,
+                         given_credit[output_port][vc]));
+      hold_credits[output_port] = 0;
+      for (int vc = 0; vc < 2; vc++)
+        for (int i = 0; i < DEPTH; i++)
+          return_due[output_port][vc].push_back(cycle);
+      drain();
+      check_phase($sformatf("credits withheld on %s", port_name(output_port)));
+    end
 
     // One copy of the dead mask is outvoted
     fault_dead = {5'b0, 5'b0, 5'b10000};
@@ -1788,6 +2082,42 @@ module noc_router_tb;
     drain();
     check_phase("before BIST");
 
+    // Short sessions in mid-traffic, one to three cycles long. Each empties
+    // the buffers, and the tables keep their contents. In the later rounds
+    // every input discards a head per cycle on one VC, so that the session
+    // starts while entries are being freed.
+    for (int sel = 0; sel < PORTS; sel++)
+      table_write(sel, DESTINATIONS - 1, 16'h0000);
+    wait_mnt();
+    for (int round = 0; round < 16; round++) begin
+      for (int i = 0; i < 40 + round; i++) begin
+        if (round < 6)
+          feed_pattern(1);
+        else
+          for (int source = 0; source < PORTS; source++)
+            if (send_queue[source][round % 2].size() < 4)
+              void'(send(source, round % 2, DESTINATIONS - 1, 1));
+        step();
+      end
+      bist_en = 1'b1;
+      step(round < 6 ? 1 + round % 3 : 1);
+      bist_en = 1'b0;
+      step(2);
+      wait_ports_up();
+      packets.delete();
+      events_loose = 1;
+      check_phase($sformatf("short BIST session %0d", round));
+      for (int sel = 0; sel < PORTS; sel++)
+        table_read(sel, random_below(DESTINATIONS));
+      for (int i = 0; i < 30; i++) begin
+        feed_pattern(1);
+        step();
+      end
+      stop_feeding();
+      drain();
+      check_phase($sformatf("traffic after short BIST session %0d", round));
+    end
+
     // BIST in mid-traffic
     for (int i = 0; i < 30; i++) begin
       feed_pattern(1);
@@ -1802,6 +2132,19 @@ module noc_router_tb;
     if (bist_fail !== 10'b0)
       fail("bist_fail not cleared when BIST started");
     step(2);
+
+    // Address parity written through one port and read through the other.
+    // Two addresses that alias through a stuck address bit differ in parity.
+    for (int port_b = 0; port_b < 2; port_b++) begin
+      for (int addr = 0; addr < DESTINATIONS; addr++)
+        bist_command(port_b, 1, 0, addr, ^addr[7:0] ^ port_b[0]);
+      for (int addr = 0; addr < DESTINATIONS; addr++)
+        bist_command(!port_b, 0, 1, addr, ^addr[7:0] ^ port_b[0]);
+    end
+    step(4);
+    if (bist_fail !== 10'b0)
+      fail($sformatf("bist_fail %b after the address parity March", bist_fail));
+
     for (int addr = 0; addr < DESTINATIONS; addr++)
       bist_command(0, 1, 0, addr, 0);
     short_march(0);
@@ -1842,8 +2185,12 @@ module noc_router_tb;
     drain();
     check_phase("after BIST, tables empty");
 
-    // Reloaded
+    // Reloaded, and read back from every table
     load_tables();
+    for (int sel = 0; sel < PORTS; sel++)
+      for (int addr = 0; addr < DESTINATIONS; addr += 5)
+        table_read(sel, addr);
+    wait_mnt();
     for (int i = 0; i < 60; i++) begin
       feed_pattern(1);
       step();
@@ -1908,7 +2255,77 @@ module noc_router_tb;
     if (head_latency_min != 6 || head_latency_max != 6)
       fail($sformatf("header latency %0d to %0d cycles while tables were written", head_latency_min,
                      head_latency_max));
+
+    // Written words with one and two bit errors, each taken by a lookup of
+    // the same entry at the same edge, on every input. Invalid words with
+    // every preference set, and a valid word with none, put each bit at 1.
+    for (int source = 0; source < PORTS; source++) begin
+      logic [10:0] data[6];
+      logic [15:0] words[$];
+      route_t route;
+      int dest;
+      dest = dest_for(source, output_for(source, source));
+      data[0] = route_prefs(this_router(), source, dest);
+      route = route_choice(this_router(), source, 1'b0, data[0], 5'b0, 2'b0);
+      data[1] = data[0];
+      data[1][2 * route.port +: 2] = 2'b00;
+      data[1][10] = data[1][9:0] != 0;
+      data[2] = 11'h3ff & ~(11'h3 << (2 * source));
+      data[3] = 11'h000;
+      data[4] = 11'h3ff;
+      data[5] = 11'h400;
+      for (int bit_index = 0; bit_index < 16; bit_index++)
+        for (int i = 0; i < 6; i++)
+          words.push_back(entry_encode(data[i]) ^ (16'h1 << bit_index));
+      for (int i = 0; i < 12; i++) begin
+        int first;
+        first = random_below(16);
+        words.push_back(entry_encode(data[i % 2]) ^ (16'h1 << first) ^ (16'h1 << ((first + 1 + random_below(15)) % 16)));
+      end
+      head_latency_min = 1 << 30;
+      head_latency_max = -1;
+      foreach (words[i]) begin
+        packet_c packet;
+        flit_t flit;
+        packet = make_packet(source, i % 2, dest, 1);
+        queue_packet(packet);
+        flit = send_queue[source][i % 2].pop_back();
+        flit.has_write = 1;
+        flit.write_offset = 0;
+        flit.write_data = words[i];
+        send_queue[source][i % 2].push_back(flit);
+      end
+      // Only one input at a time, because the table port takes one request
+      // per cycle.
+      while (queued_flits() > 0)
+        step();
+      drain();
+      check_phase($sformatf("damaged writes meeting lookups at %s", port_name(source)));
+      if (head_latency_max != 6 || head_latency_min != 6)
+        fail($sformatf("header latency %0d to %0d cycles at %s while damaged words were written", head_latency_min,
+                       head_latency_max, port_name(source)));
+    end
     load_tables();
+
+    // Several inputs for one output, each with heads on both VCs. The output
+    // takes them in turn, and each input alternates its VCs.
+    watch_port = MESHX;
+    watch_log.delete();
+    for (int i = 0; i < 400; i++) begin
+      for (int k = 0; k < PORTS - 1; k++) begin
+        int source;
+        source = source_for(MESHX, k);
+        for (int vc = 0; vc < 2; vc++)
+          if (source >= 0 && send_queue[source][vc].size() < 4)
+            void'(send(source, vc[0], dest_for(source, MESHX), 1));
+      end
+      step();
+    end
+    stop_feeding();
+    check_rotation(source_count(MESHX), watch_log.size());
+    watch_port = -1;
+    drain();
+    check_phase("several inputs for one output");
 
     // Two heads for one output VC
     for (int round = 0; round < 8; round++) begin
@@ -1941,6 +2358,47 @@ module noc_router_tb;
     peer_ready[MESHY] = 1'b1;
     wait_ports_up();
   endtask
+
+  function automatic int source_count(int output_port);
+    int count;
+    count = 0;
+    while (source_for(output_port, count) >= 0)
+      count++;
+    return count;
+  endfunction
+
+  // Judges the heads seen while every input was still asking, after the
+  // first rounds.
+  function automatic void check_rotation(int inputs, int seen);
+    int last_vc[PORTS];
+    int rounds;
+    for (int port = 0; port < PORTS; port++)
+      last_vc[port] = -1;
+    rounds = 0;
+    for (int i = 40; i + inputs <= seen; i++) begin
+      int mask;
+      mask = 0;
+      for (int j = i; j < i + inputs; j++)
+        mask |= 1 << (watch_log[j] / 2);
+      if ($countones(mask) != inputs) begin
+        fail($sformatf("output took input %s twice within %0d grants", port_name(watch_log[i] / 2), inputs));
+        break;
+      end
+      rounds++;
+    end
+    for (int i = 40; i < seen; i++) begin
+      int source;
+      source = watch_log[i] / 2;
+      if (last_vc[source] == watch_log[i] % 2) begin
+        fail($sformatf("%s sent two heads in a row on vc%0d with both VCs waiting", port_name(source),
+                       watch_log[i] % 2));
+        break;
+      end
+      last_vc[source] = watch_log[i] % 2;
+    end
+    if (rounds < 200)
+      fail($sformatf("bench: only %0d grant rounds judged", rounds));
+  endfunction
 
   // random
 
@@ -1994,6 +2452,7 @@ module noc_router_tb;
     bist_low_edges = 10;
     strict_port = 1;
     events_loose = 0;
+    watch_port = -1;
     head_latency_min = 1 << 30;
     head_latency_max = -1;
     body_latency_min = 1 << 30;
