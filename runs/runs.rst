@@ -14,6 +14,7 @@ top-p1       top      detailed placement    -0.029    -0.192                    
 router-p2    router   detailed placement    -3.002    -9,396                           1,037,576    :doc:`router-p2`
 top-p2       top      detailed placement    -0.008    -0.008                           329,907 [2]  :doc:`top-p2`
 router-p3    router   detailed placement    -0.094    -1.675                           1,139,364    :doc:`router-p3`
+top-p3       top      detailed placement    -0.019    -0.127                           330,751 [2]  :doc:`top-p3`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed.
