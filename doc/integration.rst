@@ -9,7 +9,8 @@ Pins, registers and timing at the pins are defined in the interface document
 Views
 -----
 
-``make views`` builds the hand-off views of both levels from a clean checkout.
+The hand-off views of both levels are listed below. The flow ends at placement
+in this release, so none of them is built yet.
 
 ========================= =====================================================
 view                      use
