@@ -45,5 +45,7 @@ set_output_delay -min 0.0 {*}$noc $data_outputs
 
 # Position straps
 # pos_x and pos_y are tied to constants at the top, a different pair for each
-# copy, so no path from them ever switches.
-set_false_path -from [get_ports {pos_x pos_y}]
+# copy, so no path from them switches in operation. They are bounded by one
+# period from the pin, with no budget outside, instead of a port delay.
+set_max_delay 50.0 -ignore_clock_latency -from [get_ports {pos_x pos_y}]
+set_false_path -hold -from [get_ports {pos_x pos_y}]
