@@ -578,6 +578,13 @@ outline holds the estimate at 48% rather than 46%, or equivalently it assumes
 freeze from the synthesized cell area, and the die and band figures below follow
 it.
 
+Synthesis has since measured the router at 41,418 cells, far above the planned
+16,000 instances, and its cells and SRAMs give a near-square outline of 1480.32 x
+1391.04 um at 46% (run router-p3 in runs/). The top's scripts take the router's
+outline from its abstract, so that run gives a square die of 3080.64 um with a
+band of 260.82 um (run top-p3). Those are the figures in force until RTL freeze;
+the rest of this section keeps the plan's arithmetic.
+
 Inside the router (own frame) each table sits beside its input port's logic. The
 two core tables sit in the south corners with their pins facing north. The link
 table sits in the north-west corner with its pins facing south. The ``meshx``
