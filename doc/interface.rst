@@ -159,7 +159,7 @@ Receiver errors
 
 Every received flit is checked at the input register. A single error is
 corrected. A flit with an uncorrectable error is forwarded with ``poison`` set and
-its data as received, except a head flit, whose packet is discarded up to and
+all 39 bits as received, except a head flit, whose packet is discarded up to and
 including its tail. Discarded packets are counted. A flit that arrives with
 poison already set is forwarded and not counted by any checker.
 
