@@ -15,6 +15,7 @@ router-p2    router   detailed placement    -3.002    -9,396                    
 top-p2       top      detailed placement    -0.008    -0.008                           329,907 [2]  :doc:`top-p2`
 router-p3    router   detailed placement    -0.094    -1.675                           1,139,364    :doc:`router-p3`
 top-p3       top      detailed placement    -0.019    -0.127                           330,751 [2]  :doc:`top-p3`
+router-p4    router   detailed placement    -0.173    -13.651                          1,140,140    :doc:`router-p4`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed.

@@ -22,7 +22,7 @@ Runs are named as in `runs/runs.rst`; each has a record there.
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | router bench `latency` |
 | port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | both benches `throughput` |
-| router placed WNS, slow corner, ideal clocks (placement goal) | >= -0.37 ns | -0.094 ns (TNS -1.675 ns) | router-p3 |
+| router placed WNS, slow corner, ideal clocks (placement goal) | >= -0.37 ns | -0.173 ns (TNS -13.65 ns) | router-p4 |
 | top placed WNS, slow corner, ideal clocks (placement goal) | >= -0.37 ns | -0.019 ns (TNS -0.127 ns), on router views without a tree | top-p3 |
 | router size | about 16,000 instances | 41,418 cells synthesized, 53,348 placed (2,896 ties, 9,036 buffers) | router-p3 |
 | top's own size | about 12,000 instances | 14,144 cells synthesized, 18,487 placed | top-p2, top-p3 |
