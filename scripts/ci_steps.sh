@@ -4,15 +4,15 @@
 step router_function signoff run signoff/noc_router.toml --only lock,design,bench,mutants -j 12 --out build/ci/router_function
 step top_function signoff run signoff/noc_top.toml --only lock,design,bench,mutants -j 12 --out build/ci/top_function
 
-# Four-state reset check of both levels, and its bad input
-step xcheck make xcheck
-step xcheck_bad make xcheck-bad
-
 # Router through global placement, with its floorplan check
 step router_place make router-gpl
 step router_floorplan make router-floorplan-check
 step router_floorplan_bad make router-floorplan-bad
 step top_tm2_bad make top-tm2-check-bad
+
+# Four-state reset check of both levels and of the router's netlist, and its bad input
+step xcheck make xcheck
+step xcheck_bad make xcheck-bad
 
 # Constraints of both levels
 step router_early signoff run signoff/noc_router.toml --early build/noc_router/7_gpl.odb -j 12 --out build/ci/router_early
