@@ -16,9 +16,7 @@ module noc_event_counters (
     reg  [19:0]  discard_q;
     reg  [19:0]  table_q;
     wire [639:0] counts;
-    reg  [31:0]  selected;
-
-    integer n;
+    wire [127:0] router_data;
 
     // Boundary registers of the router event pins
     always @(posedge clk or negedge rst_n) begin
@@ -68,20 +66,42 @@ module noc_event_counters (
         end
     endgenerate
 
-    // Registered read port
-    always @(*) begin
-        selected = 32'd0;
-        for (n = 0; n < 20; n = n + 1) begin
-            if (read_index == n[4:0])
-                selected = counts[32*n +: 32];
+    // Read port in two stages
+    // The first stage sits beside each router's counters and keeps only the
+    // counter that read_index names, so the second stage is an OR of four
+    // words. A read therefore takes two cycles from read_index.
+    genvar r;
+    generate
+        for (r = 0; r < 4; r = r + 1) begin : g_router
+            reg [31:0] selected;
+            reg [31:0] held;
+
+            integer n;
+
+            always @(*) begin
+                selected = 32'd0;
+                for (n = 5 * r; n < 5 * r + 5; n = n + 1) begin
+                    if (read_index == n[4:0])
+                        selected = counts[32*n +: 32];
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    held <= 32'd0;
+                else
+                    held <= selected;
+            end
+
+            assign router_data[32*r +: 32] = held;
         end
-    end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n)
             read_data <= 32'd0;
         else
-            read_data <= selected;
+            read_data <= router_data[31:0] | router_data[63:32] | router_data[95:64] | router_data[127:96];
     end
 
 endmodule

@@ -44,7 +44,6 @@ module noc_table_engine (
     reg  [7:0]  scrub_addr;
     wire [15:0] access_encoded;
     wire [15:0] access_codeword;
-    wire [3:0]  issue;
     wire [3:0]  writeback;
     wire [3:0]  uncorrectable;
     wire        pass_end;
@@ -133,27 +132,11 @@ module noc_table_engine (
         end
     end
 
-    // Request flags
-    // These are triplicated because a false request would bring an acknowledge
-    // without a tag and send every later write-back to the wrong entry.
-    noc_tmr_reg #(
-        .WIDTH(4)
-    ) u_request (
-        .clk(clk),
-        .rst_n(rst_n),
-        .enable(1'b1),
-        .d(issue),
-        .q(mnt_req)
-    );
-
     // Per-router request, tag queue and response
     genvar r;
     generate
         for (r = 0; r < 4; r = r + 1) begin : g_router
-            reg         we_q;
-            reg  [2:0]  sel_q;
-            reg  [7:0]  addr_q;
-            reg  [15:0] wdata_q;
+            wire [27:0] fields;
             reg         ack_q;
             reg  [15:0] rdata_q;
             reg  [103:0] tags;
@@ -183,7 +166,6 @@ module noc_table_engine (
             wire [12:0] tag_out     = tags[13*read_ptr +: 13];
             wire        pop         = ack_q && (count != 4'd0);
 
-            assign issue[r]           = issue_here;
             assign writeback[r]       = result_valid && result_single;
             assign uncorrectable[r]   = result_valid && result_double;
             assign queue_empty[r]     = (count == 4'd0);
@@ -195,25 +177,38 @@ module noc_table_engine (
                 assign pass_end = result_valid && (result_sel == 3'd4) && (result_addr == 8'hff);
             end
 
-            // Request fields
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n) begin
-                    we_q    <= 1'b0;
-                    sel_q   <= 3'd0;
-                    addr_q  <= 8'd0;
-                    wdata_q <= 16'd0;
-                end else if (issue_here) begin
-                    we_q    <= writeback[r] || (access_here && access_we);
-                    sel_q   <= tag_in[10:8];
-                    addr_q  <= tag_in[7:0];
-                    wdata_q <= writeback[r] ? result_data : access_codeword;
-                end
-            end
+            // Request to this router, triplicated
+            // Each router has its own group so that the flow can place it at
+            // that router's maintenance pins. A false request would bring an
+            // acknowledge without a tag and send every later write-back to the
+            // wrong entry.
+            wire        we_next     = writeback[r] || (access_here && access_we);
+            wire [15:0] wdata_next  = writeback[r] ? result_data : access_codeword;
 
-            assign mnt_we[r]              = we_q;
-            assign mnt_sel[3*r +: 3]      = sel_q;
-            assign mnt_addr[8*r +: 8]     = addr_q;
-            assign mnt_wdata[16*r +: 16]  = wdata_q;
+            noc_tmr_reg #(
+                .WIDTH(1)
+            ) u_request (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(1'b1),
+                .d(issue_here),
+                .q(mnt_req[r])
+            );
+
+            noc_tmr_reg #(
+                .WIDTH(28)
+            ) u_fields (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(issue_here),
+                .d({we_next, tag_in[10:0], wdata_next}),
+                .q(fields)
+            );
+
+            assign mnt_we[r]              = fields[27];
+            assign mnt_sel[3*r +: 3]      = fields[26:24];
+            assign mnt_addr[8*r +: 8]     = fields[23:16];
+            assign mnt_wdata[16*r +: 16]  = fields[15:0];
 
             // Tag queue
             always @(posedge clk) begin

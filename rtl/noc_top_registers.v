@@ -1,7 +1,9 @@
 // Register map of the configuration port on the clk_noc side. An access is
-// decoded in the cycle that it starts, executed in the next, and its read
-// data is registered in the third. A table access is passed to the table
-// engine instead, and finishes when the engine reports it done.
+// decoded in the cycle that it starts and executed in the next. Its read data
+// passes the event counters' two stages and is registered once, and the
+// access is done in the cycle after that. A table access is passed to the
+// table engine instead. The access state and the settings that steer the
+// fault map, heartbeat monitors and scrubber are triplicated.
 module noc_top_registers (
     input  wire        clk,
     input  wire        rst_n,
@@ -10,19 +12,19 @@ module noc_top_registers (
     input  wire        access_we,
     input  wire [15:0] access_addr,
     input  wire [31:0] access_wdata,
-    output reg         access_done,
+    output wire        access_done,
     output reg  [31:0] access_rdata,
 
-    output reg         scrub_enable,
-    output reg         heartbeat_enable,
-    output reg  [7:0]  threshold,
-    output reg  [23:0] heartbeat_limit,
-    output reg  [19:0] dead_set,
-    output reg  [19:0] dead_clear,
-    output reg         bist_start,
+    output wire        scrub_enable,
+    output wire        heartbeat_enable,
+    output wire [7:0]  threshold,
+    output wire [23:0] heartbeat_limit,
+    output wire [19:0] dead_set,
+    output wire [19:0] dead_clear,
+    output wire        bist_start,
     output reg         irq,
 
-    output reg         table_start,
+    output wire        table_start,
     output reg         table_we,
     output reg         table_raw,
     output reg  [1:0]  table_router,
@@ -69,14 +71,20 @@ module noc_top_registers (
 
     localparam [2:0] STATE_IDLE    = 3'd0;
     localparam [2:0] STATE_EXECUTE = 3'd1;
-    localparam [2:0] STATE_READ    = 3'd2;
-    localparam [2:0] STATE_TABLE   = 3'd3;
+    localparam [2:0] STATE_SELECT  = 3'd2;
+    localparam [2:0] STATE_READ    = 3'd3;
+    localparam [2:0] STATE_TABLE   = 3'd4;
+    localparam [2:0] STATE_DONE    = 3'd5;
 
-    reg  [2:0] state;
-    reg  [3:0] kind;
-    reg  [2:0] link_index;
-    reg  [2:0] irq_status;
-    reg  [2:0] irq_enable;
+    wire [2:0]  state;
+    reg  [2:0]  next_state;
+    reg  [3:0]  kind;
+    reg  [2:0]  link_index;
+    reg  [2:0]  irq_status;
+    wire [2:0]  irq_enable;
+    reg  [19:0] set_strobe;
+    reg  [19:0] clear_strobe;
+    reg         bist_strobe;
     reg  [3:0] decoded_kind;
     reg        decoded_raw;
     reg  [4:0] decoded_table;
@@ -146,112 +154,148 @@ module noc_top_registers (
         endcase
     end
 
-    // Access sequence
+    // Access sequence, triplicated
+    always @(*) begin
+        next_state = state;
+        case (state)
+            STATE_IDLE: begin
+                if (access_start)
+                    next_state = STATE_EXECUTE;
+            end
+            STATE_EXECUTE: next_state = (kind == KIND_TABLE) ? STATE_TABLE : STATE_SELECT;
+            STATE_SELECT:  next_state = STATE_READ;
+            STATE_READ:    next_state = STATE_DONE;
+            STATE_TABLE: begin
+                if (table_done)
+                    next_state = STATE_DONE;
+            end
+            default:       next_state = STATE_IDLE;
+        endcase
+    end
+
+    noc_tmr_reg #(
+        .WIDTH(3)
+    ) u_state (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(1'b1),
+        .d(next_state),
+        .q(state)
+    );
+
+    assign access_done = (state == STATE_DONE);
+    assign table_start = (state == STATE_EXECUTE) && (kind == KIND_TABLE);
+
+    // Access fields and read data
+    // The read data is loaded once per access and held until the next one,
+    // because the configuration port samples it in clk_cfg.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state        <= STATE_IDLE;
             kind         <= KIND_NONE;
             link_index   <= 3'd0;
             event_index  <= 5'd0;
-            table_start  <= 1'b0;
             table_we     <= 1'b0;
             table_raw    <= 1'b0;
             table_router <= 2'd0;
             table_sel    <= 3'd0;
             table_addr   <= 8'd0;
             table_wdata  <= 16'd0;
-            access_done  <= 1'b0;
             access_rdata <= 32'd0;
         end else begin
-            table_start <= 1'b0;
-            access_done <= 1'b0;
-            case (state)
-                STATE_IDLE: begin
-                    if (access_start) begin
-                        state        <= STATE_EXECUTE;
-                        kind         <= decoded_kind;
-                        link_index   <= access_addr[2:0];
-                        event_index  <= access_addr[4:0];
-                        table_we     <= access_we;
-                        table_raw    <= decoded_raw;
-                        table_router <= table_location[4:3];
-                        table_sel    <= table_location[2:0];
-                        table_addr   <= access_addr[7:0];
-                        table_wdata  <= access_wdata[15:0];
-                    end
-                end
-                STATE_EXECUTE: begin
-                    if (kind == KIND_TABLE) begin
-                        state       <= STATE_TABLE;
-                        table_start <= 1'b1;
-                    end else begin
-                        state <= STATE_READ;
-                    end
-                end
-                STATE_READ: begin
-                    state       <= STATE_IDLE;
-                    access_done <= 1'b1;
-                    case (kind)
-                        KIND_ID:       access_rdata <= CHIP_ID;
-                        KIND_CONTROL:  access_rdata <= {30'd0, heartbeat_enable, scrub_enable};
-                        KIND_BIST:     access_rdata <= {29'd0, bist_fail, bist_done, bist_busy};
-                        KIND_IRQ_STAT: access_rdata <= {29'd0, irq_status};
-                        KIND_IRQ_EN:   access_rdata <= {29'd0, irq_enable};
-                        KIND_THRESH:   access_rdata <= {24'd0, threshold};
-                        KIND_HB_LIMIT: access_rdata <= {8'd0, heartbeat_limit};
-                        KIND_SCRUB:    access_rdata <= {scrub_corrected, scrub_passes};
-                        KIND_DEAD:     access_rdata <= {12'd0, dead};
-                        KIND_BISTFAIL: access_rdata <= {12'd0, bist_fail_tables};
-                        KIND_LINKERR:  access_rdata <= {24'd0, link_error_count[8*link_index +: 8]};
-                        KIND_EVENTS:   access_rdata <= event_data;
-                        default:       access_rdata <= 32'd0;
-                    endcase
-                end
-                default: begin
-                    if (table_done) begin
-                        state        <= STATE_IDLE;
-                        access_done  <= 1'b1;
-                        access_rdata <= {16'd0, table_rdata};
-                    end
-                end
-            endcase
+            if (state == STATE_IDLE && access_start) begin
+                kind         <= decoded_kind;
+                link_index   <= access_addr[2:0];
+                event_index  <= access_addr[4:0];
+                table_we     <= access_we;
+                table_raw    <= decoded_raw;
+                table_router <= table_location[4:3];
+                table_sel    <= table_location[2:0];
+                table_addr   <= access_addr[7:0];
+                table_wdata  <= access_wdata[15:0];
+            end
+            if (state == STATE_READ) begin
+                case (kind)
+                    KIND_ID:       access_rdata <= CHIP_ID;
+                    KIND_CONTROL:  access_rdata <= {30'd0, heartbeat_enable, scrub_enable};
+                    KIND_BIST:     access_rdata <= {29'd0, bist_fail, bist_done, bist_busy};
+                    KIND_IRQ_STAT: access_rdata <= {29'd0, irq_status};
+                    KIND_IRQ_EN:   access_rdata <= {29'd0, irq_enable};
+                    KIND_THRESH:   access_rdata <= {24'd0, threshold};
+                    KIND_HB_LIMIT: access_rdata <= {8'd0, heartbeat_limit};
+                    KIND_SCRUB:    access_rdata <= {scrub_corrected, scrub_passes};
+                    KIND_DEAD:     access_rdata <= {12'd0, dead};
+                    KIND_BISTFAIL: access_rdata <= {12'd0, bist_fail_tables};
+                    KIND_LINKERR:  access_rdata <= {24'd0, link_error_count[8*link_index +: 8]};
+                    KIND_EVENTS:   access_rdata <= event_data;
+                    default:       access_rdata <= 32'd0;
+                endcase
+            end
+            if (state == STATE_TABLE && table_done)
+                access_rdata <= {16'd0, table_rdata};
         end
     end
 
-    // Writable registers
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            scrub_enable     <= 1'b0;
-            heartbeat_enable <= 1'b0;
-            irq_enable       <= 3'd0;
-            threshold        <= 8'd4;
-            heartbeat_limit  <= 24'd4096;
-        end else if (writing) begin
-            if (kind == KIND_CONTROL) begin
-                scrub_enable     <= access_wdata[0];
-                heartbeat_enable <= access_wdata[1];
-            end
-            if (kind == KIND_IRQ_EN)
-                irq_enable <= access_wdata[2:0];
-            if (kind == KIND_THRESH)
-                threshold <= access_wdata[7:0];
-            if (kind == KIND_HB_LIMIT)
-                heartbeat_limit <= access_wdata[23:0];
-        end
-    end
+    // Settings, triplicated
+    // Each copy reloads the vote in every cycle that it is not written, so an
+    // upset lasts one cycle and cannot pile up with a later one.
+    noc_tmr_reg #(
+        .WIDTH(2)
+    ) u_control (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(writing && kind == KIND_CONTROL),
+        .d(access_wdata[1:0]),
+        .q({heartbeat_enable, scrub_enable})
+    );
+
+    noc_tmr_reg #(
+        .WIDTH(3)
+    ) u_irq_enable (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(writing && kind == KIND_IRQ_EN),
+        .d(access_wdata[2:0]),
+        .q(irq_enable)
+    );
+
+    noc_tmr_reg #(
+        .WIDTH(8),
+        .RESET_VALUE(8'd4)
+    ) u_threshold (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(writing && kind == KIND_THRESH),
+        .d(access_wdata[7:0]),
+        .q(threshold)
+    );
+
+    noc_tmr_reg #(
+        .WIDTH(24),
+        .RESET_VALUE(24'd4096)
+    ) u_heartbeat_limit (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(writing && kind == KIND_HB_LIMIT),
+        .d(access_wdata[23:0]),
+        .q(heartbeat_limit)
+    );
 
     // Write strobes and interrupt status
+    // A strobe register acts only in the cycle after its write, which the
+    // voted state marks, so an upset in it cannot revive a port or start BIST.
+    wire strobe_cycle = (state == STATE_SELECT);
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            dead_set   <= 20'd0;
-            dead_clear <= 20'd0;
-            bist_start <= 1'b0;
-            irq_status <= 3'd0;
-            irq        <= 1'b0;
+            set_strobe   <= 20'd0;
+            clear_strobe <= 20'd0;
+            bist_strobe  <= 1'b0;
+            irq_status   <= 3'd0;
+            irq          <= 1'b0;
         end else begin
-            dead_set   <= (writing && kind == KIND_DEAD_SET) ? access_wdata[19:0] : 20'd0;
-            dead_clear <= (writing && kind == KIND_DEAD_CLR) ? access_wdata[19:0] : 20'd0;
-            bist_start <= writing && (kind == KIND_BIST) && access_wdata[0] && !bist_busy;
+            set_strobe   <= (writing && kind == KIND_DEAD_SET) ? access_wdata[19:0] : 20'd0;
+            clear_strobe <= (writing && kind == KIND_DEAD_CLR) ? access_wdata[19:0] : 20'd0;
+            bist_strobe  <= writing && (kind == KIND_BIST) && access_wdata[0] && !bist_busy;
             if (writing && kind == KIND_IRQ_STAT)
                 irq_status <= (irq_status & ~access_wdata[2:0]) |
                               {scrub_uncorrectable, bist_finished, port_marked};
@@ -260,5 +304,9 @@ module noc_top_registers (
             irq <= |(irq_status & irq_enable);
         end
     end
+
+    assign dead_set   = set_strobe & {20{strobe_cycle}};
+    assign dead_clear = clear_strobe & {20{strobe_cycle}};
+    assign bist_start = bist_strobe && strobe_cycle;
 
 endmodule

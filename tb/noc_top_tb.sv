@@ -788,6 +788,28 @@ module noc_top_tb;
       fail($sformatf("%s: read %h at %h, expected %h under mask %h", what, data, address, value, mask));
   endtask
 
+  // Drives a write request that clk_cfg samples on one edge only, as an upset
+  // of the request pin register leaves it, and expects no access and no
+  // cfg_ack. The monitor above fails on any cfg_ack without a request.
+  task automatic cfg_request_glitch(logic [15:0] address, logic [31:0] data);
+    wait (!cfg_job_pending);
+    @(negedge clk_cfg);
+    cfg_we = 1'b1;
+    cfg_addr = address;
+    cfg_wdata = data;
+    cfg_req = 1'b1;
+    @(negedge clk_cfg);
+    cfg_req = 1'b0;
+    cfg_we = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      @(negedge clk_cfg);
+      if (cfg_ack !== 1'b0) begin
+        fail($sformatf("cfg_ack %b after a one-cycle request to %h", cfg_ack, address));
+        break;
+      end
+    end
+  endtask
+
   // Waiting
 
   task automatic wait_cycles(int count);
@@ -1502,6 +1524,17 @@ module noc_top_tb;
     foreach (ready[port])
       if (ready[port] !== 1'b1)
         fail($sformatf("%s went down after writes to read-only registers", port_name(port)));
+
+    // A request on one clk_cfg edge starts nothing
+    cfg_request_glitch(ADDR_THRESH, 32'h0);
+    cfg_request_glitch(ADDR_DEAD_SET, 32'hF_FFFF);
+    cfg_request_glitch(ADDR_BIST, 32'h1);
+    expect_register(ADDR_THRESH, 32'hFF, 32'd4, "THRESH after a one-cycle request");
+    expect_register(ADDR_DEAD, 32'hF_FFFF, 32'h0, "DEAD after a one-cycle request");
+    expect_register(ADDR_BIST, 32'h7, 32'h0, "BIST after a one-cycle request");
+    foreach (ready[port])
+      if (ready[port] !== 1'b1)
+        fail($sformatf("%s went down after a one-cycle request", port_name(port)));
 
     // DEAD_SET, DEAD_CLR, W1C and cfg_irq
     disruption_begin();
