@@ -41,3 +41,9 @@ max = 6
 [[goal]]
 figure = "bench_port_throughput_pct"
 min = 100.0
+
+# outline fixed at RTL freeze: 1480.32 x 1391.04 um, from the synthesized cells
+# and SRAMs at 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 2059200

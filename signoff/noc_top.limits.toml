@@ -64,3 +64,9 @@ top_supply_layer = "TopMetal2"
 [[goal]]
 figure = "bench_port_throughput_pct"
 min = 100.0
+
+# square die fixed at RTL freeze: 3103.20 x 3103.38 um, from the partition
+# outline, the band, the channel and the margins
+[[goal]]
+figure = "die_area_um2"
+max = 9630500
