@@ -5,6 +5,7 @@ read_db $build/8_placed.odb
 source flow/common/views.tcl
 source flow/common/kit.tcl
 source flow/noc_router/settings.tcl
+source flow/common/chains.tcl
 read_sdc flow/noc_router/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 unset_case_analysis [get_ports scan_en]
@@ -41,7 +42,12 @@ estimate_parasitics -placement
 set_false_path -setup -from [get_ports scan_en]
 
 # Timing repair
-repair_timing -setup -repair_tns 0 -max_utilization 70 -verbose
+# The flow's slew target and setup margin are those of the placement stage.
+set_max_transition 1.0 [current_design]
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.3 -repair_tns 100 -max_utilization 70 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 global_connect
 detailed_placement

@@ -5,6 +5,7 @@ read_db $build/9_cts.odb
 source flow/common/views.tcl
 source flow/common/kit.tcl
 source flow/noc_router/settings.tcl
+source flow/common/chains.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_router/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -24,14 +25,23 @@ global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $reports/10_congestion.rpt
 
 # Repair on routed parasitics
+# On router-p7's 100 worst endpoints the estimate here was 0.03 ns more
+# optimistic than the routed extraction on average, but up to 0.4 ns on a
+# single long net that routing took round a detour. Repair therefore keeps
+# the placement's slew target, aims 0.2 ns beyond zero slack, and leaves the
+# rest to the ECO on the extracted database.
+set_max_transition 1.0 [current_design]
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 0 -max_utilization 70 -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 global_route -start_incremental
 detailed_placement

@@ -5,6 +5,7 @@ read_db $build/7_gpl.odb
 source flow/common/views.tcl
 source flow/common/kit.tcl
 source flow/noc_router/settings.tcl
+source flow/common/chains.tcl
 read_sdc flow/noc_router/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
@@ -15,27 +16,106 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 
+# scan_en is held by case analysis in both sign-off modes, so its own paths
+# need no setup repair.
+set_false_path -setup -from [get_ports scan_en]
+
 # Port buffers
 buffer_ports -inputs -outputs
 
 # Tie cells
 # Synthesis leaves one tie cell of each kind for the whole router, and the
-# tables' bit masks alone give it hundreds of loads. Every constant pin gets
-# its own tie cell beside it.
+# flops without a reset and the tables' bit masks give them thousands of
+# loads. repair_tie_fanout puts one tie cell beside every pin, so the cells
+# are then merged: pins in the same 20 um square share one, up to eight.
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+foreach master {sg13g2_tiehi sg13g2_tielo} {
+  set squares {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} continue
+    lassign [$inst getLocation] x y
+    dict lappend squares "[expr {$x / (20 * $dbu)}] [expr {$y / (20 * $dbu)}]" $inst
+  }
+  set before 0
+  set after 0
+  dict for {square ties} $squares {
+    set kept {}
+    set loads 0
+    foreach inst $ties {
+      incr before
+      set output [lindex [$inst getITerms] 0]
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { set output $iterm }
+      }
+      set net [$output getNet]
+      if {$kept eq "" || $loads + [llength [$net getITerms]] - 1 > 8} {
+        set kept $net
+        set loads [expr {[llength [$net getITerms]] - 1}]
+        incr after
+        continue
+      }
+      foreach iterm [$net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $kept
+        incr loads
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  puts "$master: $before cells merged into $after"
+}
+
+# Table outputs
+# The tables' read data pins are characterized up to 64 fF only, and the SRAM
+# view sets no limit that the resizer would see. Each output gets a buffer at
+# its pin, so that the wire into the router's logic hangs on a standard cell.
+set table_buffers 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    set name "table_out_$table_buffers"
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_4 \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $name -net_name ${name}_net
+    incr table_buffers
+  }
+}
+puts "buffers at table outputs: $table_buffers"
 
 # Electrical repair
+# Repair aims 20% inside every slew and load limit, so that the tables' BIST
+# inputs (0.595 ns) keep their margin once routed. A flow-only slew target of
+# 1.0 ns on data nets makes repair buffer the long crossbar and select wires,
+# which otherwise hang on single weak gates (1.35 ns of slew on a nand3_1 in
+# router-p7's worst path).
+set_max_transition 1.0 [current_design]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
-# Setup repair
+# Repair buffers placed by the placer
+# An incremental global placement spreads the new buffers among the logic,
+# so that legalization moves cells by a few sites, not across the core.
+global_placement -incremental -routability_driven -density 0.62
+global_connect
 detailed_placement
 estimate_parasitics -placement
-# Repair works on the worst endpoint only while the allocator path misses by
-# several nanoseconds. That needs an RTL change, and a repair of all the
-# failing endpoints runs for a long time without reaching it.
-repair_timing -setup -repair_tns 0 -max_utilization 70
+
+# Setup repair
+# The margin covers what the slow corner lost from placement to the routed
+# extraction in router-p4 to router-p7 (about 0.4 ns).
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_utilization 70
+remove_buffer_chains
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.4 -repair_tns 100 -max_utilization 70 -skip_buffering
 
 # Legal placement
 global_connect
