@@ -113,9 +113,9 @@ set register_net [odb::dbNet_create $block clk_noc_registers]
 [$register_root findITerm X] connect $register_net
 foreach iterm $register_pins { $iterm connect $register_net }
 global_connect
-detailed_placement -max_displacement $legal_reach
+legalize cts_1
 repair_clock_nets
-detailed_placement -max_displacement $legal_reach
+legalize cts_2
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -295,7 +295,7 @@ while {$cell_index < [llength $balance_cells] && $balance_count < 40} {
   incr balance_count
 }
 global_connect
-detailed_placement -max_displacement $legal_reach
+legalize cts_3
 
 # Constraints with the tree built
 # The port budgets now count from the registers' mean arrival.
@@ -308,7 +308,7 @@ estimate_parasitics -placement
 # Timing repair
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
-detailed_placement -max_displacement $legal_reach
+legalize cts_4
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

@@ -71,7 +71,7 @@ foreach router [$block getInsts] {
 puts "diodes beside router pins and the gates that routers drive: $diodes, router pins on nets within $diode_span um: $short"
 global_connect
 
-detailed_placement -max_displacement $legal_reach
+legalize grt_1
 check_placement -verbose
 
 # Capacity
@@ -91,16 +91,16 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 
 # Repair on routed parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement -max_displacement $legal_reach
+legalize grt_2
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
-detailed_placement -max_displacement $legal_reach
+legalize grt_3
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
 
 # Antennas

@@ -63,3 +63,34 @@ proc mesh_stages {} {
   }
   return $stages
 }
+
+# Legalization with its largest move printed
+# A cell that the legalizer carries far from where repair put it breaks the
+# wire that repair sized, so every legalization reports its largest move and
+# the cell, and warns past the limit.
+proc legalize {stage} {
+  global legal_reach legal_warning
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set before {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    dict set before $inst [$inst getLocation]
+  }
+  detailed_placement -max_displacement $legal_reach
+  set worst 0.0
+  set worst_cell none
+  set far 0
+  dict for {inst location} $before {
+    lassign $location x0 y0
+    lassign [$inst getLocation] x1 y1
+    set move [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$move > $legal_warning} { incr far }
+    if {$move > $worst} {
+      set worst $move
+      set worst_cell [$inst getName]
+    }
+  }
+  puts [format "legalization %s: largest move %.1f um (%s), %d cells moved over %.0f um" $stage $worst $worst_cell $far $legal_warning]
+  if {$far > 0} { puts "WARNING: $far cells moved over $legal_warning um in legalization $stage" }
+}

@@ -100,6 +100,29 @@ dict for {stage place} $stages {
 }
 foreach inst $held { $inst setPlacementStatus PLACED }
 
+# Cells left outside the band
+# The soft blockages do not hold every cell: the configuration port's output
+# flops follow their pins down the west margin, and tie cells sit over the
+# routers between the strap pins that they drive. Each goes to the band's
+# nearer edge at its own x, so that only port buffers and the corner
+# repeaters (repair stage) stand outside the band.
+set outside 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+  lassign [$inst getLocation] x y
+  set y_um [expr {$y / double($dbu)}]
+  if {$y_um >= $band_low && $y_um < $band_high} continue
+  if {$y_um < $band_low} {
+    set y_um [expr {$band_low + $partition_halo}]
+  } else {
+    set y_um [expr {$band_high - $partition_halo - 3.78}]
+  }
+  set x_um [expr {min(max($x / double($dbu), $west_margin), [[$block getDieArea] xMax] / double($dbu) - $edge_margin - 5.0)}]
+  $inst setLocation [expr {round($x_um * $dbu)}] [expr {round($y_um * $dbu)}]
+  incr outside
+}
+puts "cells moved from outside the band to its edge: $outside"
+
 # Scan chains
 # Chains 0 to 3 leave the last router through a lockup latch and then take the
 # top's clk_noc flops, in a snake over 40 um columns. Chain 4 holds the

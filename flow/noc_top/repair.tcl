@@ -17,6 +17,89 @@ unset_case_analysis [get_ports test_mode]
 # Port buffers
 buffer_ports -inputs -outputs
 
+# Repeaters on the corner pins' nets
+# Each net between a corner pin's buffer and the band gets repeaters in the
+# west margin, placed from the far end back toward the driver, so that the
+# resizer never puts a buffer on a Steiner point over router (0,0). The new
+# nets are kept from the resizer, and the repeaters are fixed in place.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set router [[ord::get_db] findMaster noc_router]
+set band_low [expr {[$router getHeight] / double($dbu) + 3.78 * round($port_margin / 3.78)}]
+set band_high [expr {[[$block getDieArea] yMax] / double($dbu) - $band_low}]
+lassign $repeater_lane lane_west lane_east
+set repeaters {}
+set pin_buffers {}
+set kept_nets {}
+set lane_slot 0
+foreach port [get_ports $corner_pins] {
+  set name [get_name $port]
+  if {$name eq "clk_cfg"} continue
+  set bterm [$block findBTerm $name]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} continue
+  # the buffer that buffer_ports put at the pin
+  set pin_iterms [$port_net getITerms]
+  if {[llength $pin_iterms] != 1} continue
+  set pin_buffer [[lindex $pin_iterms 0] getInst]
+  lappend pin_buffers $pin_buffer
+  if {[$bterm getIoType] eq "INPUT"} {
+    set run [[$pin_buffer findITerm X] getNet]
+    set loads {}
+    foreach iterm [$run getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [$iterm getName] }
+    }
+  } else {
+    set run [[$pin_buffer findITerm A] getNet]
+    set loads [list [[$pin_buffer findITerm A] getName]]
+  }
+  if {$run eq "NULL" || [llength $loads] == 0} continue
+  set pin_y [expr {[[$pin_buffer getBBox] yMin] / double($dbu)}]
+  set stations [list [expr {$band_low + $partition_halo}]]
+  for {set y [expr {$band_low - $repeater_pitch}]} {$y > $pin_y + 0.5 * $repeater_pitch} {set y [expr {$y - $repeater_pitch}]} {
+    lappend stations $y
+  }
+  # The first repeater goes in front of the loads that the run reaches: every
+  # load of an input's net, and only the pin buffer of an output, whose driver
+  # may also feed logic in the band. Each next one goes in front of the last.
+  if {[$bterm getIoType] ne "INPUT"} { set stations [lreverse $stations] }
+  set x [expr {$lane_west + fmod($lane_slot * 4.8, $lane_east - $lane_west)}]
+  incr lane_slot
+  set index 0
+  foreach y $stations {
+    set repeater "corner_repeater_${name}_$index"
+    regsub -all {[][]} $repeater _ repeater
+    set load_pins {}
+    foreach load $loads { lappend load_pins [get_pins $load] }
+    insert_buffer -load_pins $load_pins -buffer_cell $repeater_cell -location [list $x $y] \
+      -buffer_name $repeater -net_name ${repeater}_net
+    set first_load [$block findITerm [lindex $loads 0]]
+    set inst [[[$first_load getNet] getFirstOutput] getInst]
+    if {[[$inst getMaster] getName] ne $repeater_cell || ![string match ${repeater}* [$inst getName]]} {
+      error "no repeater in front of [lindex $loads 0] on $name"
+    }
+    lappend repeaters [$inst getName]
+    set loads [list [[$inst findITerm A] getName]]
+    incr index
+  }
+}
+set margin_cells [concat $repeaters [lmap inst $pin_buffers {$inst getName}]]
+foreach repeater $repeaters {
+  foreach iterm [[$block findInst $repeater] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set in_margin 1
+    foreach other [$net getITerms] {
+      if {[[$other getInst] getName] ni $margin_cells} { set in_margin 0 }
+    }
+    if {$in_margin} { dict set kept_nets [$net getName] 1 }
+  }
+}
+legalize corner_repeaters
+foreach repeater $repeaters { [$block findInst $repeater] setPlacementStatus FIRM }
+set_dont_touch [get_nets [dict keys $kept_nets]]
+puts "corner repeaters: [llength $repeaters] on [expr {$lane_slot}] nets, [dict size $kept_nets] nets kept from repair"
+
 # Tie cells
 # Flops without a reset in the RTL have their reset pin tied high, and one tie
 # cell per net leaves slews of tens of ns that repair_design does not touch.
@@ -24,23 +107,32 @@ repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
 # Electrical repair
+# The flow aims 20% inside every slew and load limit, so that the margin
+# survives routing.
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
+
+# Repair buffers placed by the placer
+# An incremental global placement puts the new buffers among the logic that
+# they serve, instead of leaving the legalizer to push them out of the rows
+# over the routers.
+global_placement -incremental -routability_driven -density 0.55
+legalize repair_design
 
 # Setup repair
-detailed_placement -max_displacement $legal_reach
+# The margin covers the loss from placement to global routing in top-p4.
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100
+repair_timing -setup -setup_margin 0.2 -repair_tns 100
+legalize repair_timing
 
 # Electrical repair again
 # The first pass leaves a few test_mode fanout buffers just over the slew and
 # capacitance limits once legalization has moved them.
-detailed_placement -max_displacement $legal_reach
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin 20 -cap_margin 20
 
 # Legal placement
-detailed_placement -max_displacement $legal_reach
+legalize final
 optimize_mirroring
 check_placement -verbose
 global_connect

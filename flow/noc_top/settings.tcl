@@ -67,6 +67,18 @@ set taps_per_edge 3
 # A buffer that repair puts on a long wire over a router has to leave the
 # router, up to half its height away, which is beyond the default window.
 set legal_reach {1000 800}
+set legal_warning 50.0
+
+# Paths out of the band
+# Configuration, test and heartbeat nets run from the west-edge corner pins up
+# the west margin to the band. Each gets a sg13g2_buf_4 repeater in the margin
+# every repeater_pitch um and one at the band's edge, before any repair. At
+# 450 um a segment loads its repeater with about 81 fF of wire (0.18 fF/um)
+# plus one input, which a buf_4 drives in 0.27 ns with a 0.17 ns edge at the
+# slow corner, so the 900 um run costs about 0.8 ns.
+set repeater_cell sg13g2_buf_4
+set repeater_pitch 450.0
+set repeater_lane {6.0 54.0}
 
 # Clock tree
 # The H to the router pins has a buffer every trunk step along the band. The
