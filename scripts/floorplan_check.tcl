@@ -38,9 +38,19 @@ foreach inst [$block getInsts] {
 }
 set core_area [expr {[$core dx] * [$core dy] / $dbu / $dbu}]
 set utilization [expr {100.0 * $cell_area / $core_area}]
-lassign $utilization_window low high
+# A routed database also holds the clock tree, hold buffers and antenna
+# diodes, so it is held to the routed window.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set stage [expr {$routed ? "routed" : "placed"}]
+lassign [expr {$routed ? $routed_utilization_window : $utilization_window}] low high
 report utilization [expr {$utilization >= $low && $utilization <= $high}] \
-  [format "%.1f%% of the core, window %.0f%% to %.0f%%" $utilization $low $high]
+  [format "%.1f%% of the core, %s window %.0f%% to %.0f%%" $utilization $stage $low $high]
 
 # Route tables
 set tables {}

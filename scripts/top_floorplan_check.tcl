@@ -25,14 +25,20 @@ proc microns {value} {
 }
 
 # Outline
-report die_square [expr {abs($die_width - $die_height) <= 3.78}] \
-  [format "%.2f x %.2f um" $die_width $die_height]
+lassign $frozen_die frozen_width frozen_height
+report die_square [expr {abs($die_width - $die_height) <= 3.78 && abs($die_width - $frozen_width) < 0.01 && abs($die_height - $frozen_height) < 0.01}] \
+  [format "%.2f x %.2f um, frozen at %.2f x %.2f um" $die_width $die_height $frozen_width $frozen_height]
 
 # Partitions
 set routers {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} { dict set routers [$inst getName] $inst }
 }
+
+# The east margin is what the frozen square die leaves beyond the west
+# margin, two routers and the channel, and must hold the port buffers.
+set router_width [microns [[[lindex [dict values $routers] 0] getMaster] getWidth]]
+set east_margin [expr {$frozen_width - $west_margin - 2 * $router_width - 0.48 * round($channel_width / 0.48)}]
 set west_x {}
 set east_x {}
 set south_y {}
@@ -49,7 +55,7 @@ dict for {name place} $partitions {
   set row [dict get $place row]
   set x_gap [expr {$column ? [microns [expr {[$die xMax] - [$box xMax]}]] : [microns [expr {[$box xMin] - [$die xMin]}]]}]
   set y_gap [expr {$row ? [microns [expr {[$die yMax] - [$box yMax]}]] : [microns [expr {[$box yMin] - [$die yMin]}]]}]
-  set margin [expr {$column ? $edge_margin : $west_margin}]
+  set margin [expr {$column ? $east_margin : $west_margin}]
   if {abs($x_gap - $margin) > 2.0 || abs($y_gap - $port_margin) > 2.0} {
     lappend misplaced [format "%s %.2f um from its side edge and %.2f um from its end edge" $name $x_gap $y_gap]
   }
@@ -69,12 +75,12 @@ set east_gap [microns [expr {[$die xMax] - [tcl::mathfunc::max {*}[lmap inst [di
 set south_gap [microns [expr {[tcl::mathfunc::min {*}[lmap inst [dict values $routers] {[$inst getBBox] yMin}]] - [$die yMin]}]]
 set north_gap [microns [expr {[$die yMax] - [tcl::mathfunc::max {*}[lmap inst [dict values $routers] {[$inst getBBox] yMax}]]}]]
 set margins_ok [expr {abs($west_gap - $west_margin) <= 2.0}]
-if {abs($east_gap - $edge_margin) > 2.0} { set margins_ok 0 }
+if {abs($east_gap - $east_margin) > 2.0 || $east_gap < $edge_margin} { set margins_ok 0 }
 foreach gap [list $south_gap $north_gap] {
   if {abs($gap - $port_margin) > 2.0} { set margins_ok 0 }
 }
-report margins $margins_ok [format "west %.2f, east %.2f, south %.2f, north %.2f um, set to %.0f, %.0f and %.0f um" \
-  $west_gap $east_gap $south_gap $north_gap $west_margin $edge_margin $port_margin]
+report margins $margins_ok [format "west %.2f, east %.2f, south %.2f, north %.2f um, set to %.0f, %.2f (at least %.0f) and %.0f um" \
+  $west_gap $east_gap $south_gap $north_gap $west_margin $east_margin $edge_margin $port_margin]
 
 # Channels
 # A cell counts as in a channel where it overlaps the gap between the two

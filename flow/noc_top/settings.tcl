@@ -8,8 +8,10 @@
 # buffers spread sideways along the margin and global routing overflowed there
 # by over 20,000 track units, so these margins are 40 um. The band at 50% of
 # cells then came out 215 um high and overflowed by 498 units on Metal3 and
-# Metal5 around the mesh stages, so it is sized for 45%, and the die grows to
-# keep it square.
+# Metal5 around the mesh stages, so it is sized for 45%. The square die that
+# this gave at RTL freeze is frozen, and the east margin takes the width that
+# the square leaves beyond the routers, the channel and the west margin.
+set frozen_die {3103.20 3103.38}
 set west_margin 60.0
 set edge_margin 20.0
 set port_margin 40.0

@@ -3,6 +3,7 @@
 # Outline
 # The top's cells grew by about 30% from the synthesized netlist to the placed
 # one (scan flops, port and repair buffers), so the band is sized for that.
+set frozen_die {3103.20 3103.38}
 set west_margin 60.0
 set edge_margin 20.0
 set port_margin 40.0
