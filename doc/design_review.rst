@@ -6,7 +6,13 @@ The plan was reviewed against the requirements alone, before any design work, by
 reviewers who had no part in it. Each finding is a concrete case worked through
 the plan step by step, and the plan was then fixed as the table shows. The
 changed plan was reviewed again in the same way, and the cases of that second
-review are R2-1 to R2-5.
+review are R2-1 to R2-5. A later change to the configuration state had the same
+review of the configuration change, and its cases are R3-1 to R3-11. That change
+keeps the settings that steer the fault map, the heartbeat monitors and the
+scrubber in three copies, leaves the clk_cfg half of the configuration handshake
+single, gives each router its own maintenance request group, and registers the
+configuration read data for one more cycle. Where a case did not apply to the
+RTL as it stood, the row gives the line that shows it.
 
 A run named in the column covered by is a run of the router testbench (router)
 or of the system testbench (system). The status is open while a test or run that
@@ -214,6 +220,145 @@ whether or not they pass yet.
      - A packet keeps its VC. Only a VC1 packet that enters at a core or link
        port without a VC1 candidate moves to VC0.
      - router ``throughput`` and ``routes``, system ``throughput``
+     - written
+   * - R3-1
+     - Each copy of THRESH was loaded only by a write. An upset in bit 2 of
+       one copy stayed for the mission, hidden by the vote and the readback,
+       and a later upset in the same bit of a second copy turned 4 into 0 and
+       marked every mesh link dead. The 24-bit heartbeat limit collected upsets
+       the same way.
+     - serious
+     - Each setting is a ``noc_tmr_reg``, whose copies reload the vote in every
+       cycle that they are not written, so an upset lasts one cycle. The three
+       copies share one voter, as every other triplicated register does,
+       because a voter holds no state. No mismatch flag was added, since the
+       copy is already repaired at the next edge.
+     - upset-injection run of the top (configuration settings), and its held
+       run with one copy of CONTROL, THRESH and HB_LIMIT wrong throughout
+     - written
+   * - R3-2
+     - Three copies with the same input, enable and reset value were folded
+       into one flop by synthesis, and the four maintenance groups, which load
+       the same scrub request in the same cycle, into one group. The netlist
+       bench and equivalence would still pass.
+     - serious
+     - Every copy is a ``noc_tmr_copy`` and every voter a ``noc_vote``, both
+       ``keep_hierarchy``. The structure check of ``make upset-top`` counts the
+       copies of each triplicated register in the netlist against the RTL. The
+       resizer does not yet treat the copies as untouchable, so the check must
+       also run on the final netlist.
+     - ``make upset-top`` (structure and injection)
+     - written
+   * - R3-3
+     - THRESH and the heartbeat limit are voted, but each link error counter
+       and heartbeat counter and its comparator is single. An upset in bit 7
+       of a link error count gives 128 or more, over THRESH = 4, and marks the
+       link dead at both routers. An upset in bit 23 of a heartbeat count does
+       the same to a core or link-controller port. Only DEAD_CLR revives it.
+     - serious
+     - None in this change. Three counter and comparator domains feeding the
+       three fault-map copies add about 700 flops with their adders and
+       comparators, roughly a quarter of the top's own cells (estimate), to a
+       band sized at RTL freeze for 45%. The case stays open, and software
+       revives such a port with DEAD_CLR.
+     - none
+     - open
+   * - R3-4
+     - The clk_noc request synchronizer was a single flop pair. An upset of
+       its output made a new rising edge, and the held access ran again, for
+       example an interrupt clear that lost a newer event, a DEAD_CLR that
+       revived a port marked dead since, or a BIST start that left all 20
+       tables invalid.
+     - serious
+     - The clk_noc half is triplicated: three request synchronizers voted,
+       and the access state of the port and of the register block in
+       ``noc_tmr_reg``. The DEAD_SET, DEAD_CLR and BIST strobes act only in
+       the cycle that the voted state marks. The held write flag is cleared
+       once the access is answered, so a request that an upset in clk_cfg
+       raises again repeats the last access as a read. A request must be
+       sampled on two clk_cfg edges before it is captured.
+     - upset-injection run of the top (configuration access state), system
+       ``config`` (a request held for one clk_cfg edge starts nothing)
+     - written
+   * - R3-5
+     - rst_cfg_n alone, asserted while the request is still in the clk_noc
+       synchronizer, could clear the held address, data and write flag while
+       clk_noc sampled them, and write a partly cleared value to all copies.
+     - serious
+     - Does not apply. The held fields have no reset and load only on capture
+       (``always @(posedge clk_held)`` in ``noc_cfg_port``), and rst_cfg_n
+       clears only the request, acknowledge and pin flops. The minimum length
+       and the outcome of a reset in mid-access were already specified.
+     - system ``resets`` (rst_cfg_n in each clk_cfg cycle of a write)
+     - written
+   * - R3-6
+     - A lost access had no recovery path if the clk_noc side waited for a
+       request that only rst_noc_n could clear.
+     - serious
+     - Does not apply. The request is a clk_cfg flop that rst_cfg_n clears,
+       and the clk_noc side returns to idle whenever the voted request is low
+       (``NOC_ACK: next_noc_state = request_seen ? NOC_ACK : NOC_IDLE``, as
+       the single state did before). rst_cfg_n alone therefore frees the port.
+     - system ``resets``
+     - written
+   * - R3-7
+     - A plain register after the read mux would follow a counting event
+       counter while ack is high, and clk_cfg could sample a torn value such
+       as 0x1FFF between 0x0FFF and 0x1000.
+     - serious
+     - Does not apply. The added stage sits inside the event counters, ahead
+       of ``access_rdata``, which loads once per access (``if (state ==
+       STATE_READ)``), and the port's ``response`` loads once on
+       ``access_done``. Both hold until the next access. The SDC already
+       bounds every crossing path to 7.0 ns, below the synchronizer's delay.
+     - system ``config``
+     - written
+   * - R3-8
+     - The list of handshake outcomes was incomplete: an upset in the held
+       address or data before clk_noc copies them writes the wrong register,
+       a spurious request repeats a read as well as a write, and a stray
+       acknowledge taken by the next request answers every later access one
+       access early.
+     - minor
+     - clk_cfg takes an acknowledge only after it has seen it low in the same
+       request, which ends the chain. Reads have no side effects. The
+       outcomes of one upset in each handshake flop are listed in
+       *PEWAUKEE-NOC interface*, section Configuration port. No parity was
+       added to the held fields, because it needs a new status bit in a
+       frozen register map. A wrong register or value from an upset in that
+       window of a few cycles stays open.
+     - none from the pins, which cannot raise a stray acknowledge
+     - open
+   * - R3-9
+     - DEAD_CLR for a port in the cycle of its threshold crossing or timeout
+       had no stated outcome, and a count left above THRESH would mark the
+       port dead again.
+     - minor
+     - Already specified and built. A set wins over a clear, DEAD_SET and
+       DEAD_CLR clear the counters of the ports they name, and a crossing is
+       ignored in that cycle (``noc_fault_map``, set and clear masks). The
+       heartbeat counters are held at zero while disabled (``if (!enable ||
+       clear || toggled)``), so enabling starts them from zero. A limit
+       written below a running count marks that port dead, which the
+       interface now states.
+     - system ``config``, ``faults`` and ``revive``
+     - written
+   * - R3-10
+     - The extra read cycle can move the acknowledge across a clk_cfg edge,
+       so a fixed latency in the specification or the bench would be wrong.
+     - minor
+     - The latency is given as a range, and the bench checks the order of
+       the handshake, never its length.
+     - system ``config`` and ``resets``
+     - written
+   * - R3-11
+     - One reset synchronizer fed all three copies, so one upset in it reset
+       every copy at once.
+     - serious
+     - Does not apply. Each reset already has three synchronizers whose
+       outputs are voted (``u_sync_a`` to ``u_sync_c`` and ``u_vote`` in
+       ``noc_reset_sync``), so an upset in one of them is outvoted.
+     - upset-injection run of the top (reset synchronizers)
      - written
 
 The review also recomputed the following and found them sound: the six-cycle

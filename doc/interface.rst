@@ -343,9 +343,17 @@ The port uses a four-phase handshake on ``clk_cfg``. The master raises ``cfg_req
 with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until it sees
 ``cfg_ack`` high. The top raises ``cfg_ack`` when the access is complete, with
 ``cfg_rdata`` valid, and lowers it after ``cfg_req`` falls. The master may raise the
-next request once ``cfg_ack`` is low. Each access takes about 8 ``clk_cfg`` cycles
-plus 8 ``clk_noc`` cycles, and a table access up to 16 ``clk_noc`` cycles more
-while the scrubber drains.
+next request once ``cfg_ack`` is low. A request is taken only after two
+``clk_cfg`` edges have sampled ``cfg_req`` high, so a request seen on one edge
+starts nothing. Reads have no side effects.
+
+A register access raises ``cfg_ack`` about 5 ``clk_cfg`` cycles plus 8 to 10
+``clk_noc`` cycles after the first edge that samples ``cfg_req`` high, which is 7
+to 9 ``clk_cfg`` cycles. Each crossing can take one more cycle of the receiving
+clock, so the master must follow the handshake and not count cycles. A table
+access takes up to 16 ``clk_noc`` cycles more while the scrubber drains, and
+waits while BIST runs. The read data is registered once per access, in the
+cycle before the access is done, and held until the next access.
 
 While the clk_noc domain is in reset, a request waits and is carried out after
 the domain leaves reset. If the clk_noc domain is reset before it has carried out
@@ -358,6 +366,52 @@ master cannot tell the two cases apart in the last four ``clk_cfg`` cycles befor
 registers again. While the clk_cfg domain is in
 reset, ``cfg_ack`` and ``cfg_irq`` are low and requests are ignored. A reset of the
 clk_cfg domain alone leaves every clk_noc register and the traffic untouched.
+
+Upsets in the handshake
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The clk_noc half of the handshake (the three request synchronizers and the
+access state of the port and of the register block) is triplicated and voted,
+and one upset there changes nothing at the pins. The clk_cfg half, the held
+fields and the read data are single. One upset in them can do the following.
+
+=============================== ==================================================
+flop                            outcome of one upset
+=============================== ==================================================
+``cfg_req`` pin register        none, because a request must be sampled on two
+                                edges
+held address and write data,    the access goes to another register or writes
+and their clk_noc copies        another value, if the upset falls between the
+                                capture and the last use (a few cycles of each
+                                clock, longer for a table access that waits)
+held write flag                 in the same window, a read becomes a write of the
+                                held data or a write becomes a read
+request flop                    the request falls for one ``clk_cfg`` cycle. The
+                                access can be finished without an acknowledge
+                                and then carried out again, so a write can land
+                                twice
+state of the clk_cfg half       the request can rise with the fields of the last
+                                access, which is then repeated as a read and
+                                answered by a ``cfg_ack`` that the master did not
+                                ask for, or fall as for the request flop
+``cfg_ack``                     a pulse of one ``clk_cfg`` cycle. A waiting master
+                                takes the previous read data, and its next
+                                access can be answered by the acknowledge of the
+                                first and is then not carried out
+acknowledge, or its             a request in its second cycle or later is
+synchronizer in clk_cfg         answered at once with the previous read data. The
+                                access is still carried out in full, without a
+                                second acknowledge
+read data (``response``,        one bit of that read is wrong
+``cfg_rdata``)
+``irq`` or its synchronizer     ``cfg_irq`` is wrong for one ``clk_cfg`` cycle
+=============================== ==================================================
+
+A repeated write is harmless for every register but these. A second IRQ_STAT
+write can clear an event raised between the two writes, and a second DEAD_CLR
+can revive a port marked dead between them. A second BIST start is ignored,
+because BIST is still running. A master that must detect these cases reads
+back what it wrote.
 
 Register map
 ~~~~~~~~~~~~
@@ -402,7 +456,15 @@ DEAD_CLR of either end revives the whole link. A heartbeat timeout or an error
 count that reaches THRESH is ignored in the cycle in which a DEAD_SET or DEAD_CLR
 write names that port. THRESH = 0, or HB_LIMIT = 0 with heartbeats enabled, marks
 the ports dead at once, because a count reaches the limit when it is equal or
-greater. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
+greater. In the same way, a THRESH or HB_LIMIT written below a running count
+marks that port dead in the next cycle. The heartbeat counters stay at zero
+while heartbeats are disabled, so enabling them starts every count from zero.
+
+CONTROL, IRQ_EN, THRESH and HB_LIMIT are held in three copies, each written by
+the same write and read through a bitwise vote. A copy that is not written
+reloads the vote in every cycle, so one upset in a copy is outvoted at once and
+gone after the next edge, and a read returns the voted value. The link error,
+event and heartbeat counters and IRQ_STAT are single. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
 H1, V0, V1 as 0 to 3, and ``d`` = 0 for the direction from the lower router index
 to the higher one.
 

@@ -406,6 +406,17 @@ upsets.
    * - BIST start and run state
      - triplicated and voted
      - BIST controller
+   * - settings that steer the network
+     - three copies written together, voted, each copy reloaded in each cycle
+     - CONTROL, IRQ_EN, THRESH and HB_LIMIT in the register block
+   * - configuration access
+     - three voted request synchronizers and triplicated access state on
+       clk_noc, the clk_cfg half single
+     - configuration port and register block
+   * - route-table requests
+     - one triplicated request group per router, to be placed at its
+       ``mnt_`` pins
+     - table engine
 
 A triplicated register is ``noc_tmr_reg``, which contains three ``noc_tmr_copy``
 instances and one ``noc_vote``. Each copy loads ``enable ? d : voted`` in each
@@ -416,12 +427,31 @@ tests would still pass. The upset-injection run on the final netlist checks that
 the copies survived (see Verification).
 
 The payload of a buffer entry is not triplicated, because SEC-DED covers it at a
-fraction of the cost. Configuration registers and the error, event and heartbeat
-counters are not protected. An upset in one of them can change a setting or a
-count, and in a link error count or a heartbeat counter it can mark a healthy
-port dead. The worst case is THRESH, where one upset that turns the reset value
-4 into 0 marks every mesh port dead at once. Software recovers by rewriting the
-setting and clearing the ports with DEAD_CLR.
+fraction of the cost. The settings are triplicated because one of them steers
+the whole network. With a single THRESH, one upset that turned the reset value 4
+into 0 marked every mesh port dead at once. The copies reload their vote in
+every cycle, so upsets cannot pile up in them until two copies agree on a wrong
+value.
+
+The error, event and heartbeat counters, their comparators and IRQ_STAT are
+single. An upset in one of them can change a count, and in a link error count or
+a heartbeat counter it can mark a healthy port dead (for example bit 7 of a link
+error count, which then reads 128 or more against a THRESH of 4). Software
+revives the port with DEAD_CLR. Triplicating the counters and comparators into
+three fault-map domains would take roughly a quarter of the top's own cells
+(estimate), which the band cannot hold.
+
+The clk_noc half of the configuration handshake is triplicated, so an upset
+there can neither start an access nor repeat one, and the write strobes act only
+in the cycle that the voted access state marks. The clk_cfg half is single,
+because it holds only the access in flight. The outcome of one upset in each of
+its flops is listed in *PEWAUKEE-NOC interface*, section Upsets in the
+handshake. The worst of them repeat one access or lose the next one.
+
+The table engine drives each router's ``mnt_`` pins from a triplicated request
+group of its own (request, write flag, table, entry and data, 29 bits), so that
+the flow can place the group beside that router's service pins. One group for all
+four routers drove the four sets of pins across the band, about 3 mm.
 
 Resets
 ======
@@ -478,14 +508,15 @@ sees at least five edges with ``rst_n`` low. In those last two edges ``P_ready``
 is still low, which lets the peers see their ports go down.
 
 ``rst_cfg_n``. The clk_noc side of the configuration handshake is not reset by
-it. That side sees the request fall after two clk_noc edges and lowers its
-acknowledge at the next one. If the request falls while an access is under way,
-that access is completed without an acknowledge, and a new request is taken only
-after it. Counting one cycle for the asynchronous phase, the acknowledge is low
-4 x 7.407 = 29.6 ns after the assertion. It must be low before the clk_cfg
-synchronizers leave reset, or a request in the first cycle after the reset could
-meet the acknowledge of the access that the reset cut off. One clk_cfg cycle for
-the phase and one that covers the 29.6 ns would do. The specified 4 cycles (160
+it. That side sees the request fall after two clk_noc edges, or three where the
+voted synchronizers resolve apart, and lowers its acknowledge at the next one.
+If the request falls while an access is under way, that access is completed
+without an acknowledge, and a new request is taken only after it. Counting one
+cycle for the asynchronous phase, the acknowledge is low 5 x 7.407 = 37.0 ns
+after the assertion. It must be low before the clk_cfg synchronizers leave
+reset, or a request in the first cycle after the reset could meet the
+acknowledge of the access that the reset cut off. One clk_cfg cycle for the
+phase and one that covers the 37.0 ns would do. The specified 4 cycles (160
 ns) leave two cycles of margin. The master cannot tell whether a write that the
 reset cut off landed and repeats it, which is safe because register writes are
 idempotent.
@@ -543,16 +574,19 @@ Top units
        each toggle of its heartbeat input.
    * - table engine
      - Configuration reads and writes of the 20 tables, and a scrubber that
-       reads every entry and writes corrected ones back.
+       reads every entry and writes corrected ones back, through one
+       triplicated request group per router.
    * - BIST controller
      - March C- over the 20 SRAMs through the routers' ``bist_`` pins.
    * - configuration port
      - Four-phase request and acknowledge on clk_cfg, carried into clk_noc by
-       two-flop synchronizers with held address and data.
+       two-flop synchronizers with held address and data. The clk_noc half
+       is triplicated.
    * - event counters
      - Saturating counts of corrected, uncorrectable, discarded and table
        errors for each router port, and one error count for each mesh
-       direction.
+       direction. Their read port has a register stage beside each router's
+       counters, which adds one clk_noc cycle to every register read.
 
 The register map and the rules of the table engine, including how a
 configuration access waits for the scrubber, are in *PEWAUKEE-NOC interface*,
@@ -865,7 +899,8 @@ configuration port. Each run ends with ``BENCH PASS`` or fails.
        that reaches the threshold, a heartbeat timeout.
    * - ``config``
      - Every register, set and clear in close succession, TABLE against
-       RAWTABLE, a configuration write during a scrub pass.
+       RAWTABLE, a configuration write during a scrub pass, and requests that
+       clk_cfg samples on one edge only, which must start nothing.
    * - ``resets``
      - Each reset alone and both together at their minimum lengths in
        mid-traffic, asserted in each cycle of a configuration transfer, and an
@@ -898,7 +933,10 @@ for one cycle. The outputs must match an undisturbed run cycle for cycle. The
 same run flips one bit of a stored route result and of a buffer entry, which
 SEC-DED must correct, and one copy of each reset synchronizer and of the BIST
 start and run state. A merged copy shows up as a missing instance, and a voter
-reduced to a wire as a changed output.
+reduced to a wire as a changed output. A second run of the top holds one copy
+of CONTROL, THRESH and HB_LIMIT at a wrong value (heartbeats on, both limits 0)
+for the whole workload and must also leave every output as it was, and the same
+force on two copies must change them.
 
 Project checks
 --------------

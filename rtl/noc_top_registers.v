@@ -85,13 +85,13 @@ module noc_top_registers (
     reg  [19:0] set_strobe;
     reg  [19:0] clear_strobe;
     reg         bist_strobe;
-    reg  [3:0] decoded_kind;
-    reg        decoded_raw;
-    reg  [4:0] decoded_table;
-    reg  [4:0] table_location;
+    reg  [3:0]  decoded_kind;
+    reg         decoded_raw;
+    reg  [4:0]  decoded_table;
+    reg  [4:0]  table_location;
 
-    wire [7:0] page    = access_addr[15:8];
-    wire       writing = (state == STATE_EXECUTE) && access_we;
+    wire [7:0]  page    = access_addr[15:8];
+    wire        writing = (state == STATE_EXECUTE) && access_we;
 
     // Address decode
     always @(*) begin

@@ -197,18 +197,20 @@ UPSET_TOP_RUNS := workload bist
 UPSET_TOP_ARGS_workload := +test=workload
 UPSET_TOP_ARGS_bist := +test=bist
 
-upset-top: $(UPSET_TOP)/structure.txt $(foreach run,$(UPSET_TOP_RUNS),$(UPSET_TOP)/$(run).upset.pass)
+upset-top: $(UPSET_TOP)/structure.txt $(foreach run,$(UPSET_TOP_RUNS),$(UPSET_TOP)/$(run).upset.pass) \
+  $(UPSET_TOP)/workload.hold.pass
 
 $(UPSET_TOP)/top.v: $(UPSET_TOP_NETLIST)
 	mkdir -p $(UPSET_TOP)
 	test -s $<
 	cp $< $@
 
-# The voted reset synchronizers count as copies beside noc_tmr_copy
+# The voted reset and configuration request synchronizers count as copies
+# beside noc_tmr_copy
 $(UPSET_TOP)/expected.txt: $(UPSET_TOP_RTL)
 	mkdir -p $(UPSET_TOP)
 	yosys -q -l $(UPSET_TOP)/expected.log \
-	  -p "$(foreach lib,$(UPSET_LIBERTY),read_liberty -lib $(lib);) read_verilog -sv $(UPSET_TOP_RTL); hierarchy -top noc_top; blackbox noc_router; flatten; select -write $@ t:*noc_tmr_copy* t:noc_sync2 c:u_reset_* %i"
+	  -p "$(foreach lib,$(UPSET_LIBERTY),read_liberty -lib $(lib);) read_verilog -sv $(UPSET_TOP_RTL); hierarchy -top noc_top; blackbox noc_router; flatten; select -write $@ t:*noc_tmr_copy* t:noc_sync2 c:u_reset_* c:u_cfg_port.u_sync_request_* %u %i"
 	test -s $@
 
 $(UPSET_TOP)/structure.txt: $(UPSET_TOP)/top.v $(UPSET_TOP)/expected.txt tests/upset/upset_netlist.py
@@ -263,10 +265,27 @@ $(UPSET_TOP)/%.upset.pass: $(UPSET_TOP)/inject.vvp $(UPSET_TOP)/%.clean.trace
 	$(UPSET_TOOL) compare $(UPSET_TOP)/$*.clean.trace $(UPSET_TOP)/$*.upset.trace
 	touch $@
 
+# Settings held wrong in one copy for the whole workload
+$(UPSET_TOP)/hold.vvp: $(UPSET_TOP)/top.v tests/upset/upset_top_replay.v tests/upset/upset_top_hold.v tests/upset/upset_top_pins.vh $(UPSET_RTL)
+	iverilog -g2012 -DFUNCTIONAL -Itests/upset -o $@ -s upset_top_replay -s upset_top_hold \
+	  tests/upset/upset_top_replay.v tests/upset/upset_top_hold.v $< $(UPSET_TOP_MODELS) \
+	  > $(UPSET_TOP)/hold.build.log 2>&1 \
+	  || { grep -v ifnone $(UPSET_TOP)/hold.build.log | tail -n 20; exit 1; }
+
+$(UPSET_TOP)/workload.hold.pass: $(UPSET_TOP)/hold.vvp $(UPSET_TOP)/workload.clean.trace
+	vvp -n $< +stimulus=$(UPSET_TOP)/record/workload.stimulus +trace=$(UPSET_TOP)/workload.hold.trace \
+	  +hold_copies=1 > $(UPSET_TOP)/workload.hold.out 2>&1
+	grep -q '^UPSET REPLAY' $(UPSET_TOP)/workload.hold.out
+	grep '^UPSET HOLD' $(UPSET_TOP)/workload.hold.out
+	$(UPSET_TOOL) compare $(UPSET_TOP)/workload.clean.trace $(UPSET_TOP)/workload.hold.trace
+	touch $@
+
 # Bad inputs, each of which must fail
-# One reset synchronizer copy drives two voter inputs, and two copies of the
-# reset synchronizers flipped together must reset the network.
-upset-top-bad: $(UPSET_TOP)/top.v $(UPSET_TOP)/expected.txt $(UPSET_TOP)/inject.vvp $(UPSET_TOP)/workload.clean.trace
+# One reset synchronizer copy drives two voter inputs, two copies of the reset
+# synchronizers flipped together must reset the network, and two copies of the
+# settings held wrong must change the outputs.
+upset-top-bad: $(UPSET_TOP)/top.v $(UPSET_TOP)/expected.txt $(UPSET_TOP)/inject.vvp $(UPSET_TOP)/hold.vvp \
+  $(UPSET_TOP)/workload.clean.trace
 	sed '/\\u_reset_noc\.u_vote /,/);/ s/u_reset_noc\.released\[[12]\]/u_reset_noc.released[0]/' \
 	  $(UPSET_TOP)/top.v > $(UPSET_TOP)/merged.v
 	! cmp -s $(UPSET_TOP)/top.v $(UPSET_TOP)/merged.v
@@ -281,7 +300,11 @@ upset-top-bad: $(UPSET_TOP)/top.v $(UPSET_TOP)/expected.txt $(UPSET_TOP)/inject.
 	  +upset_double=1 +upset_seed=3 +upset_start=200 > $(UPSET_TOP)/double.out 2>&1
 	grep -q '^UPSET REPLAY' $(UPSET_TOP)/double.out
 	! $(UPSET_TOOL) compare $(UPSET_TOP)/workload.clean.trace $(UPSET_TOP)/double.trace
-	@echo "UPSET TOP BAD PASS: both bad inputs were refused"
+	vvp -n $(UPSET_TOP)/hold.vvp +stimulus=$(UPSET_TOP)/record/workload.stimulus \
+	  +trace=$(UPSET_TOP)/hold_double.trace +hold_copies=2 > $(UPSET_TOP)/hold_double.out 2>&1
+	grep -q '^UPSET REPLAY' $(UPSET_TOP)/hold_double.out
+	! $(UPSET_TOOL) compare $(UPSET_TOP)/workload.clean.trace $(UPSET_TOP)/hold_double.trace
+	@echo "UPSET TOP BAD PASS: all three bad inputs were refused"
 
 .PRECIOUS: $(UPSET_BUILD)/record/%.stimulus $(UPSET_BUILD)/%.clean.trace \
   $(UPSET_TOP)/record/%.stimulus $(UPSET_TOP)/%.clean.trace

@@ -40,6 +40,8 @@ TOP_CLASSES = [
     ("fault map", r"^u_fault_map\."),
     ("mesh stage control", r"^u_mesh_\w+\."),
     ("table engine request", r"^u_table_engine\."),
+    ("configuration settings", r"^u_registers\.u_(?:control|irq_enable|threshold|heartbeat_limit)\."),
+    ("configuration access state", r"^u_registers\.u_state\.|^u_cfg_port\."),
 ]
 
 # Two-flop synchronizers count as copies only where a voter reads them
