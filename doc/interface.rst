@@ -305,6 +305,25 @@ flit that follows its head by one or two cycles therefore waits behind it, and
 only one that follows by three cycles or more takes four. A buffer entry's credit pulse
 leaves on ``P_rx_credit`` in the cycle after the edge that grants the flit.
 
+Upsets in stored routes
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A head's stored route word keeps its check bits, and one upset in a buffer
+entry changes nothing at the pins. One upset in the copy of the word that the
+front entry of a VC keeps for allocation acts as if the head waiting there had
+not been ready for one cycle, and raises no event. When each output port is
+requested from one input port only and the two VCs of that port use separate
+output VCs (as in the peak pattern), the pins differ from the same traffic
+without the upset only as follows. The head leaves at most one cycle late, and
+so does whatever queues behind it on that output until the output next falls
+idle, while flits of the other VC of the same input can leave up to one cycle
+early. Every flit keeps its port, VC, order on its output VC and content, no
+flit, credit pulse or event pulse moves by more than one cycle, and the number
+of credit pulses on each port and VC and of each event on each port is
+unchanged. When other inputs compete for the head's output, the head can lose
+it to one of them, and which packet goes first is then free, as for two heads
+that ask for one output VC.
+
 Top (noc_top)
 -------------
 

@@ -426,6 +426,26 @@ equal copies into one flop and reduce the voter to a wire, and the functional
 tests would still pass. The upset-injection run on the final netlist checks that
 the copies survived (see Verification).
 
+A stored route result keeps its check bits. An upset in a buffer entry is
+corrected when the entry moves to the front of its VC and changes nothing at the
+pins. The front entry's copy of the word (the front copy) is checked in every
+cycle. When it fails while a head waits on it, the head is left out of that
+cycle's arbitration and the corrected word is loaded at the next edge, so one
+upset in a front copy acts exactly as if the head's route result had not been
+ready for one cycle. The correction raises no event. Where each output port is
+requested from one input port only, and the two VCs of that port use separate
+output VCs (as in the peak pattern), the pins then differ from the same traffic
+without the upset only as follows. The head leaves at most one cycle late, and
+so does whatever queues behind it on that output until the output next falls
+idle. The other VC of the same input can take the freed cycle, so its flits can
+leave up to one cycle early. Every flit keeps its port, VC, order on that output
+VC and content, no flit, credit pulse or event pulse moves by more than one
+cycle, and the number of credit pulses on each port and VC and of each event on
+each port is unchanged. Where other inputs compete for the head's output, the
+head can lose it to one of them, and their order then follows the arbitration
+rules as for a head that arrived a cycle later. The upset run holds front-copy
+upsets to this rule instead of to equal traces.
+
 The payload of a buffer entry is not triplicated, because SEC-DED covers it at a
 fraction of the cost. The settings are triplicated because one of them steers
 the whole network. With a single THRESH, one upset that turned the reset value 4
