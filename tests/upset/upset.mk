@@ -110,22 +110,30 @@ upset-bad: $(UPSET_BUILD)/router.v $(UPSET_BUILD)/expected.txt $(UPSET_BUILD)/in
 	@echo "UPSET BAD PASS: both bad inputs were refused"
 
 # Stored route words
-# Every bit of the buffered route words and of the front copies is flipped
-# while a waiting head owns the word, and held until the word is loaded again.
-# The buffer entries and the front copies run apart, so that a failure names
-# its place. Heads queue behind the front only under contention, which the
-# random runs have and the throughput run has not.
+# Every bit of the buffered route words is flipped while a waiting head owns
+# the word, and held until the word is loaded again. Heads queue behind the
+# front only under contention, which the random runs have and the throughput
+# run has not. These upsets must leave every output as it was.
 UPSET_ENTRY_RUNS := random_seed1 random_seed2
-UPSET_FRONT_RUNS := throughput
 UPSET_ROUTE_GAP ?= 3
-UPSET_SLOTS_entries := 1
-UPSET_SLOTS_front := 2
 UPSET_ARGS_random_seed2 := +test=random +seed=2
 
-upset-routes: $(foreach run,$(UPSET_ENTRY_RUNS),$(UPSET_BUILD)/$(run).entries.pass) \
-  $(foreach run,$(UPSET_FRONT_RUNS),$(UPSET_BUILD)/$(run).front.pass)
+# Front copies
+# An upset in a front copy delays its head by one cycle, which shifts the rest
+# of a saturated output by one cycle until it next falls idle, so these runs
+# are compared flit by flit with one cycle of slack. In the throughput run each
+# input port feeds an output of its own, and a run hits every input port once:
+# two upsets at one port would add up. Run BIT_VC flips that bit of that VC's
+# copy at all five ports, and the 32 runs cover all 160 bits.
+UPSET_FRONT := $(UPSET_BUILD)/front
+UPSET_FRONT_RUNS := $(foreach bit,0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15,$(bit)_0 $(bit)_1)
+UPSET_FRONT_FIRST := 1320
+UPSET_FRONT_STEP := 60
+UPSET_COMPARE := python3 tests/upset/route_compare.py
+
+upset-routes: $(foreach run,$(UPSET_ENTRY_RUNS),$(UPSET_BUILD)/$(run).entries.pass) $(UPSET_FRONT)/front.pass
 	$(UPSET_TOOL) coverage $(foreach run,$(UPSET_ENTRY_RUNS),$(UPSET_BUILD)/$(run).entries.log) \
-	  $(foreach run,$(UPSET_FRONT_RUNS),$(UPSET_BUILD)/$(run).front.log)
+	  $(foreach run,$(UPSET_FRONT_RUNS),$(UPSET_FRONT)/$(run).log)
 
 $(UPSET_BUILD)/routes/upset_route_targets.vh: $(UPSET_BUILD)/router.v tests/upset/upset_netlist.py
 	mkdir -p $(UPSET_BUILD)/routes
@@ -137,42 +145,46 @@ $(UPSET_BUILD)/routes.vvp: $(UPSET_BUILD)/router.v $(UPSET_BUILD)/routes/upset_r
 	  > $(UPSET_BUILD)/routes.build.log 2>&1 \
 	  || { grep -v ifnone $(UPSET_BUILD)/routes.build.log | tail -n 20; exit 1; }
 
-define UPSET_ROUTE_RULE
-$(UPSET_BUILD)/%.$(1).pass: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/%.clean.trace
-	vvp -n $$< +stimulus=$(UPSET_BUILD)/record/$$*.stimulus +trace=$(UPSET_BUILD)/$$*.$(1).trace \
-	  +upset_seed=1 +upset_gap=$(UPSET_ROUTE_GAP) +upset_slots=$(UPSET_SLOTS_$(1)) \
-	  +upset_log=$(UPSET_BUILD)/$$*.$(1).log > $(UPSET_BUILD)/$$*.$(1).out 2>&1
-	grep -q '^UPSET REPLAY' $(UPSET_BUILD)/$$*.$(1).out
-	grep '^UPSET ROUTES\|^UPSET TOTAL' $(UPSET_BUILD)/$$*.$(1).log
-	grep -q '^UPSET TOTAL [1-9]' $(UPSET_BUILD)/$$*.$(1).log
-	$(UPSET_TOOL) compare $(UPSET_BUILD)/$$*.clean.trace $(UPSET_BUILD)/$$*.$(1).trace
-	touch $$@
-endef
+$(UPSET_BUILD)/%.entries.pass: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/%.clean.trace
+	vvp -n $< +stimulus=$(UPSET_BUILD)/record/$*.stimulus +trace=$(UPSET_BUILD)/$*.entries.trace \
+	  +upset_seed=1 +upset_gap=$(UPSET_ROUTE_GAP) +upset_slots=1 \
+	  +upset_log=$(UPSET_BUILD)/$*.entries.log > $(UPSET_BUILD)/$*.entries.out 2>&1
+	grep -q '^UPSET REPLAY' $(UPSET_BUILD)/$*.entries.out
+	grep '^UPSET ROUTES\|^UPSET TOTAL' $(UPSET_BUILD)/$*.entries.log
+	grep -q '^UPSET TOTAL [1-9]' $(UPSET_BUILD)/$*.entries.log
+	$(UPSET_TOOL) compare $(UPSET_BUILD)/$*.clean.trace $(UPSET_BUILD)/$*.entries.trace
+	touch $@
 
-$(eval $(call UPSET_ROUTE_RULE,entries))
-$(eval $(call UPSET_ROUTE_RULE,front))
+upset-routes-front: $(UPSET_FRONT)/front.pass
 
-# One upset in a front copy per run, each judged twice: cycle for cycle, and
-# by the packets, credits and events that every port hands out in any cycle
-UPSET_FRONT_STARTS := 1320 1600 1900 2200 2500 2800 3100 3400
-
-upset-routes-front: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/throughput.clean.trace
-	mkdir -p $(UPSET_BUILD)/front
-	printf '%s\n' $(UPSET_FRONT_STARTS) | xargs -P 4 -I START sh -c 'vvp -n $< \
-	  +stimulus=$(UPSET_BUILD)/record/throughput.stimulus +trace=$(UPSET_BUILD)/front/START.trace \
-	  +upset_seed=START +upset_start=START +upset_count=1 +upset_slots=2 \
-	  +upset_log=$(UPSET_BUILD)/front/START.log > $(UPSET_BUILD)/front/START.out 2>&1'
-	for start in $(UPSET_FRONT_STARTS); do \
-	  log=$(UPSET_BUILD)/front/$$start; \
-	  grep -q '^UPSET REPLAY' $$log.out || exit 1; \
-	  echo "$$(grep '^cycle' $$log.log)"; \
-	  $(UPSET_TOOL) compare $(UPSET_BUILD)/throughput.clean.trace $$log.trace | head -n 1; \
-	  $(UPSET_TOOL) delivered $(UPSET_BUILD)/throughput.clean.trace $$log.trace || failed=1; \
+$(UPSET_FRONT)/front.pass: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/throughput.clean.trace tests/upset/route_compare.py
+	rm -rf $(UPSET_FRONT)
+	mkdir -p $(UPSET_FRONT)
+	printf '%s\n' $(UPSET_FRONT_RUNS) | xargs -P $(UPSET_JOBS) -I RUN sh -c 'bit=$${1%_*}; vc=$${1#*_}; \
+	  index=$$((2 * bit + vc)); \
+	  vvp -n $< +stimulus=$(UPSET_BUILD)/record/throughput.stimulus +trace=$(UPSET_FRONT)/$$1.trace \
+	    +upset_seed=$$((index + 1)) +upset_start=$$(($(UPSET_FRONT_FIRST) + $(UPSET_FRONT_STEP) * index)) \
+	    +upset_count=5 +upset_slots=2 +upset_vc=$$vc +upset_bit=$$bit +upset_once_per_port=1 \
+	    +upset_log=$(UPSET_FRONT)/$$1.log > $(UPSET_FRONT)/$$1.out 2>&1' sh RUN
+	failed=0; \
+	for run in $(UPSET_FRONT_RUNS); do \
+	  log=$(UPSET_FRONT)/$$run; \
+	  if grep -q '^UPSET REPLAY' $$log.out && grep -q '^UPSET TOTAL 5 ' $$log.log \
+	    && $(UPSET_COMPARE) $(UPSET_BUILD)/throughput.clean.trace $$log.trace --log $$log.log; then :; \
+	  else echo "UPSET ROUTE FAIL run $$run"; failed=$$((failed + 1)); fi; \
 	done; \
-	test -z "$$failed"
+	echo "UPSET FRONT $$failed of $(words $(UPSET_FRONT_RUNS)) runs failed"; \
+	test $$failed -eq 0
+	touch $@
 
-# Two bits of one waiting entry must change the outputs and count a discard
-upset-routes-bad: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/random_seed1.clean.trace
+# Bad inputs, each of which must fail
+# Two bits of one waiting entry must change the outputs and count a discard.
+# The front-copy comparison must refuse each trace pair of the cases below with
+# the line in its expected.txt, and pass the one-cycle shift that they differ
+# from.
+UPSET_ROUTE_CASES := content two_cycles lost_credit
+
+upset-routes-bad: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/random_seed1.clean.trace tests/upset/route_compare.py
 	vvp -n $< +stimulus=$(UPSET_BUILD)/record/random_seed1.stimulus +trace=$(UPSET_BUILD)/routes_double.trace \
 	  +upset_seed=5 +upset_start=400 +upset_count=1 +upset_double=1 +upset_slots=1 \
 	  +upset_log=$(UPSET_BUILD)/routes_double.log > $(UPSET_BUILD)/routes_double.out 2>&1
@@ -180,7 +192,13 @@ upset-routes-bad: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/random_seed1.clean.tr
 	grep 'with a second bit' $(UPSET_BUILD)/routes_double.log
 	$(UPSET_TOOL) flagged $(UPSET_BUILD)/random_seed1.clean.trace $(UPSET_BUILD)/routes_double.trace \
 	  --log $(UPSET_BUILD)/routes_double.log
-	@echo "UPSET BAD PASS: the double upset in a stored route was seen"
+	$(UPSET_COMPARE) tests/cases/upset_routes_one_cycle/clean.trace tests/cases/upset_routes_one_cycle/upset.trace
+	for case in $(UPSET_ROUTE_CASES); do \
+	  pair=tests/cases/upset_routes_$$case; \
+	  ! $(UPSET_COMPARE) $$pair/clean.trace $$pair/upset.trace > $(UPSET_BUILD)/routes_$$case.txt || exit 1; \
+	  grep -F -f $$pair/expected.txt $(UPSET_BUILD)/routes_$$case.txt || exit 1; \
+	done
+	@echo "UPSET BAD PASS: the double upset in a stored route was seen, and all $(words $(UPSET_ROUTE_CASES)) bad traces were refused"
 
 # Top netlist
 # Routers are black boxes in the top's netlist, so their RTL stands in for

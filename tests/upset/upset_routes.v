@@ -14,6 +14,10 @@ module upset_routes;
     integer double;
     integer limit;
     integer slots;
+    integer only_vc;
+    integer only_bit;
+    integer once_per_port;
+    reg [4:0] port_hit;
     integer log_file;
     reg [8*256-1:0] log_name;
 
@@ -88,6 +92,15 @@ module upset_routes;
         // 1 for the buffer entries, 2 for the front copies, 3 for both
         if (!$value$plusargs("upset_slots=%d", slots))
             slots = 3;
+
+        // A fixed VC and bit, and at most one upset per input port
+        if (!$value$plusargs("upset_vc=%d", only_vc))
+            only_vc = -1;
+        if (!$value$plusargs("upset_bit=%d", only_bit))
+            only_bit = -1;
+        if (!$value$plusargs("upset_once_per_port=%d", once_per_port))
+            once_per_port = 0;
+
         if (!$value$plusargs("upset_log=%s", log_name)) begin
             $display("UPSET FAIL +upset_log= is required");
             $finish;
@@ -99,6 +112,7 @@ module upset_routes;
         front_upsets = 0;
         buffer_upsets = 0;
         held = {WORDS{1'b0}};
+        port_hit = 5'd0;
         for (k = 0; k < 16 * WORDS; k = k + 1)
             covered[k] = 1'b0;
 
@@ -115,12 +129,16 @@ module upset_routes;
                 word_live(word, live);
                 if (word % SLOTS == FRONT ? !slots[1] : !slots[0])
                     live = 0;
+                if (only_vc >= 0 && (word / SLOTS) % 2 != only_vc)
+                    live = 0;
+                if (once_per_port != 0 && port_hit[word / SLOTS / 2])
+                    live = 0;
                 if (live && !held[word]) begin
                     candidates[candidate_count] = word;
                     candidate_count = candidate_count + 1;
                     pick = 0;
                     for (k = 0; k < 16; k = k + 1)
-                        if (!covered[16 * word + k])
+                        if (!covered[16 * word + k] && (only_bit < 0 || k == only_bit))
                             pick = 1;
                     if (pick) begin
                         fresh[fresh_count] = word;
@@ -139,6 +157,8 @@ module upset_routes;
                     word = candidates[{$random(seed)} % candidate_count];
                     bit_index = {$random(seed)} % 16;
                 end
+                if (only_bit >= 0)
+                    bit_index = only_bit;
 
                 // Flip the bit, and a second one only to show that the check fails
                 word_read(word, value);
@@ -149,6 +169,7 @@ module upset_routes;
                     word_force(word, second_bit, !value[second_bit]);
                 end
                 held[word] = 1'b1;
+                port_hit[word / SLOTS / 2] = 1'b1;
 
                 covered[16 * word + bit_index] = 1'b1;
                 total = total + 1;
