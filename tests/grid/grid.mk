@@ -6,14 +6,20 @@ GRID_TOP ?= build/signoff/noc_top
 GRID_LEF ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 GRID_NETS := VDD VSS
 GRID_TOOL := python3 tests/grid/grid_report.py
+GRID_FIGURES ?= $(GRID_BUILD)/grid_figures.txt
+GRID_TAPS ?= signoff/noc_top.toml
+GRID_RUN ?=
 GRID_OPENROAD := QT_QPA_PLATFORM=offscreen openroad -no_init -threads 4 -exit
 
 .PHONY: grid-report grid-report-bad grid-force
 
+# Every figure of the grid report goes to GRID_FIGURES as the tables that it
+# quotes; GRID_RUN names the sign-off run there.
 grid-report: $(GRID_BUILD)/noc_router.shapes.tsv $(GRID_BUILD)/noc_top.shapes.tsv
 	set -o pipefail; $(GRID_TOOL) --lef $(GRID_LEF) \
 	  --level noc_router $(GRID_ROUTER) $(GRID_BUILD)/noc_router.shapes.tsv \
-	  --level noc_top $(GRID_TOP) $(GRID_BUILD)/noc_top.shapes.tsv | tee $(GRID_BUILD)/report.txt
+	  --level noc_top $(GRID_TOP) $(GRID_BUILD)/noc_top.shapes.tsv \
+	  --taps $(GRID_TAPS) --figures $(GRID_FIGURES) --run "$(GRID_RUN)" | tee $(GRID_BUILD)/report.txt
 
 # Supply shapes of each level's sign-off layout
 # The folder's name is kept in a file of its own, so that pointing a level at
@@ -52,10 +58,11 @@ define grid_bad_copy
 endef
 
 # A failing run and its expected line: case name, technology LEF
+# An expected line that names a file under build/grid follows GRID_BUILD.
 define grid_bad_run
 	! $(GRID_TOOL) --lef $(2) --level noc_router $(GRID_BAD)/$(1) $(GRID_BUILD)/noc_router.shapes.tsv \
 	  > $(GRID_BAD)/$(1).txt
-	grep -F -f $(GRID_CASES)$(1)/expected.txt $(GRID_BAD)/$(1).txt
+	sed 's|build/grid/|$(GRID_BUILD)/|' $(GRID_CASES)$(1)/expected.txt | grep -F -f - $(GRID_BAD)/$(1).txt
 endef
 
 grid-report-bad: $(GRID_BUILD)/noc_router.shapes.tsv

@@ -6,8 +6,10 @@ import collections
 import csv
 import json
 import math
+import os
 import re
 import sys
+import tomllib
 
 # Targets of the requirements
 POWER_SCALE = 1.25
@@ -24,6 +26,23 @@ BUCKET_UM = 20.0
 EPSILON_UM = 1e-4
 PROBE_UM = 5e-4
 LISTED_MISSES = 10
+LISTED_WORST = 10
+
+# Temperature of the current limits
+# The LEF gives none. The kit's SG13G2 Process Specification (section 2.15 and
+# its note A.v) states them for less than 0.01% failures in 11 years at 105 C,
+# and the kit has no rule to derate them to the slow corner's 125 C. The
+# derated share is an estimate under Black's law with a current exponent of 2
+# and an activation energy of 0.9 eV, our assumption for aluminium lines.
+LIMIT_TEMPERATURE_C = 105.0
+SLOW_CORNER_C = 125.0
+BLACK_EXPONENT = 2.0
+ACTIVATION_EV = 0.9
+BOLTZMANN_EV = 8.617333e-5
+
+# Straps are supply wires at least this long and this many times their width.
+STRAP_LENGTH_UM = 50.0
+STRAP_ASPECT = 10.0
 
 
 class CannotRun(Exception):
@@ -86,6 +105,21 @@ def read_limit(name, kind, body):
         if len(widths) == len(values) and widths == sorted(widths):
             return list(zip(widths, values))
     raise CannotRun(f"the DCCURRENTDENSITY table of {name} is not one this check reads")
+
+
+def lef_temperatures(path):
+    """Lines of the technology LEF, comments included, that state a temperature."""
+    with open(path) as stream:
+        lines = stream.read().splitlines()
+    found = re.compile(r"\bTEMPERATURE\b|°\s*C\b|\bdeg(rees?)?\s*C\b|\b\d+(\.\d+)?\s*C\b", re.I)
+    return [line.strip() for line in lines if found.search(line)]
+
+
+def derating():
+    """Share of the stated limit that holds at the slow corner, by the assumption above."""
+    low = LIMIT_TEMPERATURE_C + 273.15
+    high = SLOW_CORNER_C + 273.15
+    return math.exp(-ACTIVATION_EV / (BLACK_EXPONENT * BOLTZMANN_EV) * (1.0 / low - 1.0 / high))
 
 
 def cut_between(layers, lower, upper):
@@ -208,7 +242,7 @@ def read_shapes(path, layers, nets):
 # Sign-off results
 
 def read_drops(folder):
-    """{net: (drop in % of the supply, drop in mV)} from the sign-off run's ir check, and its power in mW."""
+    """{net: (drop in % of the supply, in mV, the level's limit in %, place)} from the run's ir check, and the report."""
     path = f"{folder}/report.json"
     try:
         with open(path) as stream:
@@ -224,14 +258,63 @@ def read_drops(folder):
             raise CannotRun(f"sign-off could not run ir in {folder}: {item.get('name')}: {item.get('text')}")
         if not item.get("name", "").startswith("drop/"):
             continue
-        found = re.match(r"(\S+) % \(at most \S+\), (\S+) mV at ", item.get("text", ""))
+        found = re.match(r"(\S+) % \(at most (\S+)\), (\S+) mV at (.*)", item.get("text", ""))
         if not found:
             raise CannotRun(f"{path}: the item {item['name']} does not parse: {item.get('text')!r}")
-        drops[item["name"][5:]] = (number(found.group(1), path), number(found.group(2), path))
+        drops[item["name"][5:]] = (number(found.group(1), path), number(found.group(3), path),
+                                   number(found.group(2), path), found.group(4).strip())
     if not drops:
         raise CannotRun(f"{path} gives no drop of any supply net")
-    power = report.get("figures", {}).get("power_mw") or report.get("checks", {}).get("power", {}).get("figures", {}).get("power_mw")
-    return drops, power["value"] if isinstance(power, dict) else None
+    return drops, report
+
+
+def figure(report, name):
+    """A figure of the sign-off report, which holds it bare or as {value: ...} under its check."""
+    value = report.get("figures", {}).get(name)
+    if value is None:
+        for check in report.get("checks", {}).values():
+            value = check.get("figures", {}).get(name)
+            if value is not None:
+                break
+    value = value.get("value") if isinstance(value, dict) else value
+    return value if isinstance(value, (int, float)) else None
+
+
+def read_workload(folder, report):
+    """Power, activity and the workload's peak window of one level, each None where the run does not give it."""
+    power_check = report.get("checks", {}).get("power", {})
+    texts = {item.get("name"): item.get("text", "") for item in power_check.get("items", [])}
+    workload = {"power_mw": figure(report, "power_mw"), "macro_mw": figure(report, "macro_power_mw"),
+                "run_ns": figure(report, "workload_ns"), "run": None, "pins": None, "annotated": None,
+                "period_ns": None, "window_cycles": None}
+    found = re.search(r"on the run (\S+), mode (\S+), corner (\S+)", texts.get("total", ""))
+    if found:
+        workload["run"] = f"{found.group(1)}, mode {found.group(2)}, corner {found.group(3)}"
+
+    # Annotated pins, as the power script counted them
+    try:
+        with open(f"{folder}/power/power.log") as stream:
+            pins = re.search(r"^PINS (\d+)$", stream.read(), re.M)
+        with open(f"{folder}/power/unannotated.txt") as stream:
+            left = sum(1 for line in stream if line.strip())
+        if pins and int(pins.group(1)):
+            workload["pins"] = int(pins.group(1))
+            workload["annotated"] = 100.0 * (workload["pins"] - left) / workload["pins"]
+    except OSError:
+        pass
+
+    # Peak window: the cycles over which the run reports its ports' utilization
+    try:
+        with open(f"{folder}/activity/run.log") as stream:
+            log = stream.read()
+        period = re.search(r"^SIGNOFF clock clk_noc (\S+)", log, re.M)
+        cycles = [int(count) for count in re.findall(r"utilization.*\b(?:in|of) (\d+) cycles", log)]
+        if period and cycles:
+            workload["period_ns"] = float(period.group(1))
+            workload["window_cycles"] = max(cycles)
+    except OSError:
+        pass
+    return workload
 
 
 def read_currents(path, layers):
@@ -265,7 +348,7 @@ def read_currents(path, layers):
 # Current density
 
 def densities(rows, shapes, layers, net, path):
-    """Wire and via results, each as (share of its limit in %, text), worst first, and the currents left to cells."""
+    """Wire and via results, each as (share of its limit in %, text, fields), worst first, and the currents left to cells."""
     wires = []
     in_cells = []
     for layer0, point0, layer1, point1, amperes, text in rows:
@@ -310,7 +393,9 @@ def densities(rows, shapes, layers, net, path):
         if not limit:
             raise CannotRun(f"{layer0} has no DCCURRENTDENSITY entry for a {width:g} um wire")
         milliamps = POWER_SCALE * amperes * 1e3
-        wires.append((100.0 * milliamps / limit, f"wire {layer0} {text} {milliamps:.4g} mA on {width:.4g} um"))
+        wires.append((100.0 * milliamps / limit, f"wire {layer0} {text} {milliamps:.4g} mA on {width:.4g} um",
+                      {"layer": layer0, "width": width, "milliamps": milliamps, "limit": limit,
+                       "place": ((point0[0] + point1[0]) / 2.0, (point0[1] + point1[1]) / 2.0)}))
 
     vias = []
     for via in shapes.via_list:
@@ -322,10 +407,169 @@ def densities(rows, shapes, layers, net, path):
         milliamps = POWER_SCALE * via["current"] * 1e3 / via["cuts"]
         box = via["box"]
         vias.append((100.0 * milliamps / limit, f"via {via['cut']} ({box[0]:.4f}, {box[1]:.4f})-({box[2]:.4f}, {box[3]:.4f}) "
-                     f"{via['cuts']} cuts {milliamps:.4g} mA a cut"))
+                     f"{via['cuts']} cuts {milliamps:.4g} mA a cut",
+                     {"layer": via["cut"], "cuts": via["cuts"], "milliamps": milliamps, "limit": limit,
+                      "place": ((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0),
+                      "size": (box[2] - box[0], box[3] - box[1])}))
     wires.sort(key=lambda entry: -entry[0])
     vias.sort(key=lambda entry: -entry[0])
     return wires, vias, in_cells
+
+
+# Grid geometry
+
+def read_straps(path, nets):
+    """Strap groups of one level as {(layer, net, direction, width): (centre lines, lengths)}."""
+    groups = collections.defaultdict(lambda: (set(), []))
+    extent = [0.0, 0.0]
+    with open(path) as stream:
+        for line in stream:
+            fields = line.rstrip("\n").split("\t")
+            if fields[1] != "wire" or fields[0] not in nets:
+                continue
+            x0, y0, x1, y1 = (float(value) for value in fields[3:7])
+            extent = [max(extent[0], x1), max(extent[1], y1)]
+            across, along = sorted((x1 - x0, y1 - y0))
+            if along < STRAP_LENGTH_UM or along < STRAP_ASPECT * across:
+                continue
+            horizontal = x1 - x0 > y1 - y0
+            centres, lengths = groups[(fields[2], fields[0], "horizontal" if horizontal else "vertical", round(across, 3))]
+            centres.add(round((y0 + y1) / 2.0 if horizontal else (x0 + x1) / 2.0, 2))
+            lengths.append(along)
+    return groups, extent
+
+
+def strap_rows(groups, layers):
+    """One row per strap group in stack order: layer, net, direction, lines, width, usual pitch, length range."""
+    order = list(layers)
+    rows = []
+    for (layer, net, direction, width), (centres, lengths) in sorted(
+            groups.items(), key=lambda item: (order.index(item[0][0]) if item[0][0] in order else 99, item[0])):
+        lines = sorted(centres)
+        steps = collections.Counter(round(high - low, 2) for low, high in zip(lines, lines[1:]) if high - low > width)
+        step, count = steps.most_common(1)[0] if steps else (None, 0)
+        rows.append((layer, net, direction, len(lines), width, step if count > 1 else None, min(lengths), max(lengths)))
+    return rows
+
+
+def read_taps(path):
+    """{level: [(net, layer, x, y)]} from a sign-off configuration's power sources, the level named after the file."""
+    try:
+        with open(path, "rb") as stream:
+            config = tomllib.load(stream)
+    except (OSError, ValueError) as error:
+        raise CannotRun(f"cannot read the taps in {path}: {error}")
+    level = re.sub(r"\.toml$", "", path.rsplit("/", 1)[-1])
+    taps = []
+    for net, points in sorted(config.get("power", {}).get("sources", {}).items()):
+        for layer, x, y in points:
+            taps.append((net, layer, float(x), float(y)))
+    return {level: taps}
+
+
+# Figures file
+
+def rst_table(header, rows):
+    """A reStructuredText simple table."""
+    cells = [header] + [["" if cell is None else str(cell) for cell in row] for row in rows]
+    widths = [max(len(row[column]) for row in cells) for column in range(len(header))]
+    rule = " ".join("=" * width for width in widths)
+    lines = [rule, " ".join(cell.ljust(width) for cell, width in zip(header, widths)).rstrip(), rule]
+    lines += [" ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in cells[1:]]
+    return "\n".join(lines + [rule])
+
+
+def write_figures(arguments, levels, nets, total, worst, ranked, straps, taps, factor, stated, bounds):
+    """Every figure of the grid report, as the tables that it quotes."""
+    run = arguments.run or "not named"
+    sections = [f"Grid figures of the sign-off run {run}, written by tests/grid/grid_report.py (make grid-report). Do not edit.",
+                "\n".join(f"{name}: {os.path.abspath(folder)}" for name, folder, *_ in levels)
+                + f"\ntechnology LEF: {arguments.lef}"]
+
+    rows = []
+    for name, _, _, _, workload in levels:
+        window = None
+        if workload["window_cycles"] and workload["period_ns"]:
+            window = f"{workload['window_cycles']} cycles, {workload['window_cycles'] * workload['period_ns']:.0f} ns"
+        own = workload["power_mw"] - workload["macro_mw"] if workload["power_mw"] and workload["macro_mw"] is not None else None
+        rows.append((name, f"{workload['power_mw']:.1f}" if workload["power_mw"] else None,
+                     f"{workload['macro_mw']:.1f}" if workload["macro_mw"] is not None else None,
+                     f"{own:.1f}" if own is not None else None,
+                     workload["run"], f"{workload['annotated']:.1f}% of {workload['pins']:,}" if workload["pins"] else None,
+                     f"{workload['run_ns']:.0f}" if workload["run_ns"] else None, window,
+                     f"{bounds[name]:.2f}" if name in bounds else None))
+    sections.append("Workload power\n\n" + rst_table(
+        ["level", "power (mW)", "in macros (mW)", "outside macros (mW)", "workload", "pins annotated", "run (ns)", "peak window",
+         "window factor, at most"], rows))
+
+    rows = []
+    for name, _, _, drops, _ in levels:
+        for net in nets:
+            share, millivolts, limit, place = drops[net]
+            rows.append((name, net, f"{millivolts:.3g}", f"{share:.4f}", f"{POWER_SCALE * share:.4f}", f"{limit:g}",
+                         f"{POWER_SCALE * limit:g}", place))
+    sections.append("Static drop\n\n" + rst_table(
+        ["level", "rail", "drop (mV)", "drop (%)", "at 1.25 times (%)", "share (%)", "share at 1.25 times (%)",
+         "worst place"], rows))
+
+    rows = []
+    for net in nets:
+        bounded = sum(POWER_SCALE * level[3][net][0] * bounds[level[0]] for level in levels) if bounds else None
+        rows.append([net] + [f"{POWER_SCALE * level[3][net][0]:.4f}" for level in levels]
+                    + [f"{total[net]:.3f}", f"{DROP_LIMIT_PCT:g}", f"{bounded:.3f}" if bounded is not None else None])
+    sections.append("Drop per rail at 1.25 times power\n\n" + rst_table(
+        ["rail"] + [f"{level[0]} (%)" for level in levels] + ["sum (%)", "limit (%)", "sum at the window, at most (%)"],
+        rows))
+
+    for kind, title in (("wire", "Ten worst wires of each level at 1.25 times power"),
+                        ("via", "Ten worst vias of each level at 1.25 times power")):
+        rows = []
+        for name, *_ in levels:
+            for rank, (share_of_limit, _, fields, net) in enumerate(ranked.get((name, kind), []), 1):
+                size = f"{fields['width']:.3g}" if kind == "wire" else f"{fields['cuts']}, {fields['size'][0]:.3g} x {fields['size'][1]:.3g}"
+                rows.append((rank, name, net, fields["layer"], size, f"{fields['place'][0]:.1f}, {fields['place'][1]:.1f}",
+                             f"{fields['milliamps']:.4g}", f"{fields['limit']:.4g}", f"{share_of_limit:.1f}"))
+        if kind == "wire":
+            header = ["rank", "level", "rail", "layer", "width (um)", "place (um)", "current (mA)", "limit (mA)", "of limit (%)"]
+        else:
+            header = ["rank", "level", "rail", "cut layer", "cuts, size (um)", "place (um)", "current a cut (mA)",
+                      "limit a cut (mA)", "of limit (%)"]
+        sections.append(f"{title}\n\n" + rst_table(header, rows))
+
+    rows = [(f"limit at {LIMIT_TEMPERATURE_C:g} C, the process specification's", f"{worst['wire'][0]:.1f}",
+             f"{worst['via'][0]:.1f}", f"{DENSITY_SHARE_PCT:g}"),
+            (f"limit derated to {SLOW_CORNER_C:g} C (estimate)", f"{worst['wire'][0] / factor:.1f}",
+             f"{worst['via'][0] / factor:.1f}", f"{DENSITY_SHARE_PCT:g}")]
+    if bounds:
+        windowed = {kind: max(ranked[(name, kind)][0][0] * bounds[name] for name, *_ in levels) for kind in ("wire", "via")}
+        rows.append((f"limit at {LIMIT_TEMPERATURE_C:g} C, power of the peak window (estimate)",
+                     f"{windowed['wire']:.1f}", f"{windowed['via']:.1f}", f"{DENSITY_SHARE_PCT:g}"))
+        rows.append((f"limit derated to {SLOW_CORNER_C:g} C, power of the peak window (estimate)",
+                     f"{windowed['wire'] / factor:.1f}", f"{windowed['via'] / factor:.1f}", f"{DENSITY_SHARE_PCT:g}"))
+    lef_line = f"the technology LEF states a temperature: {stated[0]}" if stated else "the technology LEF states no temperature"
+    sections.append(f"Worst current density of both levels (wire on {worst['wire'][1]}, via on {worst['via'][1]})\n\n"
+                    + rst_table(["condition", "worst wire (%)", "worst via (%)", "at most (%)"], rows)
+                    + f"\n\n{lef_line}; derated limit {100.0 * factor:.1f}% of the stated one "
+                      f"(Black's law, n = {BLACK_EXPONENT:g}, {ACTIVATION_EV:g} eV)")
+
+    rows = []
+    for name, *_ in levels:
+        for layer, net, direction, lines, width, step, shortest, longest in straps[name][0]:
+            length = f"{longest:.0f}" if longest - shortest < 1.0 else f"{shortest:.0f} to {longest:.0f}"
+            rows.append((name, layer, net, direction, lines, f"{width:g}", f"{step:g}" if step else None, length))
+    sections.append("Straps\n\n" + rst_table(
+        ["level", "layer", "rail", "direction", "lines", "width (um)", "pitch (um)", "length (um)"], rows))
+
+    rows = []
+    for name, *_ in levels:
+        extent = straps[name][1]
+        for net, layer, x, y in taps.get(name, []):
+            rows.append((name, net, layer, f"{x:.2f}", f"{y:.2f}", "south" if y < extent[1] / 2.0 else "north"))
+    if rows:
+        sections.append("Taps\n\n" + rst_table(["level", "rail", "layer", "x (um)", "y (um)", "edge"], rows))
+
+    with open(arguments.figures, "w") as stream:
+        stream.write("\n\n".join(sections) + "\n")
 
 
 def main():
@@ -333,30 +577,51 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF with DCCURRENTDENSITY")
     parser.add_argument("--level", nargs=3, action="append", required=True, metavar=("NAME", "SIGNOFF_DIR", "SHAPES"),
                         help="a level's name, its sign-off output folder and its supply shapes")
+    parser.add_argument("--taps", help="sign-off configuration whose [power] sources are the level's taps")
+    parser.add_argument("--figures", help="file for every figure of the grid report, as tables")
+    parser.add_argument("--run", default="", help="name of the sign-off run, for the figures file")
     arguments = parser.parse_args()
+
+    # A figures file from an earlier run must not outlive a failed one.
+    if arguments.figures and os.path.exists(arguments.figures):
+        os.remove(arguments.figures)
 
     misses = []
     try:
         layers = read_lef(arguments.lef)
         levels = []
         for name, folder, shapes_path in arguments.level:
-            drops, power = read_drops(folder)
-            levels.append((name, folder, shapes_path, drops, power))
+            drops, report = read_drops(folder)
+            levels.append((name, folder, shapes_path, drops, read_workload(folder, report)))
         nets = sorted(levels[0][3])
         for name, _, _, drops, _ in levels:
             if sorted(drops) != nets:
                 raise CannotRun(f"{name} gives drops of {', '.join(sorted(drops))}, and {levels[0][0]} of {', '.join(nets)}")
+        taps = read_taps(arguments.taps) if arguments.taps else {}
 
         worst = {"wire": (0.0, ""), "via": (0.0, "")}
+        ranked = {}
+        straps = {}
         total = dict.fromkeys(nets, 0.0)
-        for name, folder, shapes_path, drops, power in levels:
+        for name, folder, shapes_path, drops, workload in levels:
             shapes = read_shapes(shapes_path, layers, nets)
+            power = workload["power_mw"]
             print(f"{name}: workload power {power:.4g} mW" if power else f"{name}: workload power not in the report")
+            if workload["run"]:
+                print(f"{name}: power of the run {workload['run']}")
+            if workload["annotated"] is not None:
+                print(f"{name}: activity annotated on {workload['annotated']:.4g}% of {workload['pins']} pins")
+            if workload["window_cycles"] and workload["run_ns"]:
+                window_ns = workload["window_cycles"] * workload["period_ns"]
+                print(f"{name}: activity averaged over the whole run of {workload['run_ns']:.6g} ns, of which the peak pattern "
+                      f"takes {workload['window_cycles']} cycles ({window_ns:.6g} ns); the peak window's power is at most "
+                      f"{workload['run_ns'] / window_ns:.3g} times the average")
             for net in nets:
-                share, millivolts = drops[net]
+                share, millivolts, limit, place = drops[net]
                 scaled = POWER_SCALE * share
                 total[net] += scaled
-                print(f"{name} {net}: drop {millivolts:.4g} mV ({share:.4g}%), {scaled:.4g}% at {POWER_SCALE:g} times power")
+                print(f"{name} {net}: drop {millivolts:.4g} mV ({share:.4g}%), {scaled:.4g}% at {POWER_SCALE:g} times power; "
+                      f"limit {limit:g}%, {POWER_SCALE * limit:g}% at {POWER_SCALE:g} times; worst at {place}")
                 stem = re.sub(r"[^\w.!-]", "_", net)
                 path = f"{folder}/ir/{stem}.current.csv"
                 wires, vias, in_cells = densities(read_currents(path, layers), shapes[net], layers, net, path)
@@ -369,27 +634,74 @@ def main():
                     print(f"{name} {net}: worst {results[0][1]}, {results[0][0]:.1f}% of its limit")
                     if results[0][0] > worst[kind][0]:
                         worst[kind] = (results[0][0], f"{name} {net}")
+                    ranked.setdefault((name, kind), []).extend(entry + (net,) for entry in results[:LISTED_WORST])
                     over = [entry for entry in results if entry[0] > DENSITY_SHARE_PCT]
-                    for share_of_limit, text in over[:LISTED_MISSES]:
+                    for share_of_limit, text, _ in over[:LISTED_MISSES]:
                         print(f"MISS {name} {net} {text}, {share_of_limit:.1f}% of its limit (at most {DENSITY_SHARE_PCT:g}%)")
                     if over:
                         misses.append(f"{name} {net}: {len(over)} {kind}{'s' if len(over) > 1 else ''} "
                                       f"over {DENSITY_SHARE_PCT:g}% of the limit")
+            for kind in ("wire", "via"):
+                ranked[(name, kind)] = sorted(ranked[(name, kind)], key=lambda entry: -entry[0])[:LISTED_WORST]
+                for rank, (share_of_limit, text, _, net) in enumerate(ranked[(name, kind)], 1):
+                    print(f"{name} {kind} {rank}: {net} {text}, {share_of_limit:.1f}% of its limit")
+            groups, extent = read_straps(shapes_path, nets)
+            straps[name] = (strap_rows(groups, layers), extent)
+            for layer, net, direction, lines, width, step, shortest, longest in straps[name][0]:
+                pitch = f"every {step:g} um" if step else "no repeated pitch"
+                print(f"{name} straps {layer} {net}: {lines} {direction} lines {width:g} um wide, {pitch}, "
+                      f"{shortest:.1f} to {longest:.1f} um long")
+            for net, layer, x, y in taps.get(name, []):
+                edge = "south" if y < extent[1] / 2.0 else "north"
+                print(f"{name} tap {net} {layer} ({x:.2f}, {y:.2f}) on the {edge} edge")
         for net in nets:
             parts = " + ".join(f"{POWER_SCALE * level[3][net][0]:.4g}%" for level in levels)
             print(f"{net}: {parts} = {total[net]:.4g}% of the supply (at most {DROP_LIMIT_PCT:g}%)")
             if total[net] > DROP_LIMIT_PCT:
                 print(f"MISS drop {net} {total[net]:.4g}% (at most {DROP_LIMIT_PCT:g}%)")
                 misses.append(f"drop on {net}")
-    except CannotRun as error:
+        # Peak window
+        # Power is averaged over the whole workload run, reset and table loading
+        # included, and no more energy than the run's can fall in the peak
+        # window. A level's currents include those of the levels before it, each
+        # at its own run's average, so its factor is the largest of them.
+        bounds = {}
+        factor_so_far = 1.0
+        for name, _, _, _, workload in levels:
+            if not (workload["window_cycles"] and workload["run_ns"]):
+                bounds = {}
+                print(f"{name}: the run log gives no peak window, so the drop is not bounded at the window's power")
+                break
+            factor_so_far = max(factor_so_far, workload["run_ns"] / (workload["window_cycles"] * workload["period_ns"]))
+            bounds[name] = factor_so_far
+        for net in nets if bounds else []:
+            bounded = sum(POWER_SCALE * level[3][net][0] * bounds[level[0]] for level in levels)
+            print(f"{net} at the peak window's power at most: {bounded:.4g}% of the supply (at most {DROP_LIMIT_PCT:g}%)")
+        for (name, kind), results in ranked.items() if bounds else []:
+            print(f"{name} worst {kind} at the peak window's power (estimate): {results[0][0] * bounds[name]:.1f}% of its limit")
+        stated = lef_temperatures(arguments.lef)
+    except (CannotRun, OSError) as error:
         print(f"GRID FAIL: cannot run: {error}")
         return 1
 
     print("limits: DCCURRENTDENSITY AVERAGE of the technology LEF, in mA per um of width and mA per cut; "
           "the kit's process specification states them for 11 years at 105 C")
+    if stated:
+        print(f"limits: the technology LEF states a temperature in {len(stated)} lines, the first: {stated[0]}")
+    else:
+        print("limits: the technology LEF states no temperature")
+    factor = derating()
+    print(f"limits at {SLOW_CORNER_C:g} C (estimate): {100.0 * factor:.1f}% of those at {LIMIT_TEMPERATURE_C:g} C, "
+          f"by Black's law with n = {BLACK_EXPONENT:g} and {ACTIVATION_EV:g} eV; the kit gives no derating rule")
+    for kind in ("wire", "via"):
+        print(f"worst {kind} at {SLOW_CORNER_C:g} C (estimate): {worst[kind][0] / factor:.1f}% of its derated limit "
+              f"(at most {DENSITY_SHARE_PCT:g}%)")
     drop_text = ", ".join(f"{net} {total[net]:.4g}%" for net in nets)
     figures = (f"drop {drop_text} of the supply (at most {DROP_LIMIT_PCT:g}%); worst wire {worst['wire'][0]:.1f}% "
                f"({worst['wire'][1]}) and via {worst['via'][0]:.1f}% ({worst['via'][1]}) of the limit (at most {DENSITY_SHARE_PCT:g}%)")
+    if arguments.figures:
+        write_figures(arguments, levels, nets, total, worst, ranked, straps, taps, factor, stated, bounds)
+        print(f"figures: {arguments.figures}")
     if misses:
         print(f"GRID FAIL: {'; '.join(misses)}; {figures}")
         return 1
