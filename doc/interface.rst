@@ -366,10 +366,13 @@ next request once ``cfg_ack`` is low. A request is taken only after two
 ``clk_cfg`` edges have sampled ``cfg_req`` high, so a request seen on one edge
 starts nothing. Reads have no side effects.
 
-A register access raises ``cfg_ack`` about 5 ``clk_cfg`` cycles plus 8 to 10
-``clk_noc`` cycles after the first edge that samples ``cfg_req`` high, which is 7
-to 9 ``clk_cfg`` cycles. Each crossing can take one more cycle of the receiving
-clock, so the master must follow the handshake and not count cycles. A table
+A register access raises ``cfg_ack`` 6 to 8 ``clk_cfg`` cycles after the first
+edge that samples ``cfg_req`` high. The request is raised toward clk_noc two
+``clk_cfg`` cycles after that edge, the clk_noc side answers 7 to 9 ``clk_noc``
+cycles later,
+and the acknowledge takes two or three ``clk_cfg`` cycles back. Each crossing can
+take one more cycle of the receiving clock, so the master must follow the
+handshake and not count cycles. A table
 access takes up to 16 ``clk_noc`` cycles more while the scrubber drains, and
 waits while BIST runs. The read data is registered once per access, in the
 cycle before the access is done, and held until the next access.
