@@ -369,13 +369,12 @@ starts nothing. Reads have no side effects.
 A register access raises ``cfg_ack`` 6 to 8 ``clk_cfg`` cycles after the first
 edge that samples ``cfg_req`` high. The request is raised toward clk_noc two
 ``clk_cfg`` cycles after that edge, the clk_noc side answers 7 to 9 ``clk_noc``
-cycles later,
-and the acknowledge takes two or three ``clk_cfg`` cycles back. Each crossing can
-take one more cycle of the receiving clock, so the master must follow the
-handshake and not count cycles. A table
-access takes up to 16 ``clk_noc`` cycles more while the scrubber drains, and
-waits while BIST runs. The read data is registered once per access, in the
-cycle before the access is done, and held until the next access.
+cycles later, and the acknowledge takes two or three ``clk_cfg`` cycles back.
+Each crossing can take one more cycle of the receiving clock, so the master must
+follow the handshake and not count cycles. A table access takes up to 16
+``clk_noc`` cycles more while the scrubber drains, and waits while BIST runs.
+The read data is registered once per access, in the cycle before the access is
+done, and held until the next access.
 
 While the clk_noc domain is in reset, a request waits and is carried out after
 the domain leaves reset. If the clk_noc domain is reset before it has carried out
