@@ -1,9 +1,8 @@
 // Register map of the configuration port on the clk_noc side. An access is
-// decoded in the cycle that it starts and executed in the next. Its read data
-// passes the event counters' two stages and is registered once, and the
-// access is done in the cycle after that. A table access is passed to the
-// table engine instead. The access state and the settings that steer the
-// fault map, heartbeat monitors and scrubber are triplicated.
+// decoded in the cycle that it starts and executed in the next, or passed to
+// the table engine. Read data passes the event counters' two stages, is
+// registered once, and the access is done in the cycle after that. The access
+// state and the settings that steer the network are triplicated.
 module noc_top_registers (
     input  wire        clk,
     input  wire        rst_n,
