@@ -488,19 +488,19 @@ def write_figures(arguments, levels, nets, total, worst, ranked, straps, taps, f
 
     rows = []
     for name, _, _, _, workload in levels:
-        window = None
-        if workload["window_cycles"] and workload["period_ns"]:
-            window = f"{workload['window_cycles']} cycles, {workload['window_cycles'] * workload['period_ns']:.0f} ns"
         own = workload["power_mw"] - workload["macro_mw"] if workload["power_mw"] and workload["macro_mw"] is not None else None
         rows.append((name, f"{workload['power_mw']:.1f}" if workload["power_mw"] else None,
                      f"{workload['macro_mw']:.1f}" if workload["macro_mw"] is not None else None,
                      f"{own:.1f}" if own is not None else None,
-                     workload["run"], f"{workload['annotated']:.1f}% of {workload['pins']:,}" if workload["pins"] else None,
-                     f"{workload['run_ns']:.0f}" if workload["run_ns"] else None, window,
+                     f"{workload['annotated']:.1f}% of {workload['pins']:,}" if workload["pins"] else None,
+                     f"{workload['run_ns']:,.0f}" if workload["run_ns"] else None,
+                     f"{workload['window_cycles']:,}, {workload['window_cycles'] * workload['period_ns']:,.0f} ns"
+                     if workload["window_cycles"] else None,
                      f"{bounds[name]:.2f}" if name in bounds else None))
+    runs = "\n".join(f"{name}: power of the run {workload['run'] or 'not in the report'}" for name, *_, workload in levels)
     sections.append("Workload power\n\n" + rst_table(
-        ["level", "power (mW)", "in macros (mW)", "outside macros (mW)", "workload", "pins annotated", "run (ns)", "peak window",
-         "window factor, at most"], rows))
+        ["level", "power (mW)", "in macros (mW)", "outside macros (mW)", "pins annotated", "run (ns)",
+         "peak pattern (cycles)", "window factor, at most"], rows) + "\n\n" + runs)
 
     rows = []
     for name, _, _, drops, _ in levels:
