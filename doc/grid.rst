@@ -151,7 +151,7 @@ Current density
 
 The limits are the LEF's DCCURRENTDENSITY values, in mA per um of width for
 wires and mA per cut for vias. A wire's width is taken across the merged metal
-of its net at the segment's middle. A via array's current is shared evenly by its
+of its net at the segment's middle. A via array's current is split evenly among its
 cuts. Segments that lie on a cell's own pin carry current inside the cell and are
 left out, because the library answers for them.
 

@@ -353,7 +353,7 @@ def densities(rows, shapes, layers, net, path):
     in_cells = []
     for layer0, point0, layer1, point1, amperes, text in rows:
         # The solver splits a large via array into cuts and merges near nodes, so
-        # its rows are summed back onto the array and shared evenly by its cuts.
+        # its rows are summed back onto the array and split evenly among its cuts.
         # An array drawn twice at one place counts once.
         if layer0 != layer1:
             cut = cut_between(layers, layer0, layer1)
