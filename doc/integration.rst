@@ -4,27 +4,47 @@ PEWAUKEE-NOC integration notes
 ``noc_top`` is delivered as one hard block with its four router partitions inside.
 These notes cover what the chip needs to provide around it and what it gets back.
 Pins, registers and timing at the pins are defined in the interface document
-(PEWAUKEE-NOC interface), and the design in the specification (PEWAUKEE-NOC plan).
+(*PEWAUKEE-NOC interface*), the design in the specification (*PEWAUKEE-NOC
+plan*), and the supply figures in *PEWAUKEE-NOC power grid report*.
 
 Views
 -----
 
-The hand-off views of both levels are listed below. ``make router-final`` writes
-the router's under ``build/noc_router`` (``final.gds``, ``final.v``, ``final.sdc``,
-``final_CORNER.spef``) and the router's abstract and Liberty for the top under
-``build/noc_top/router``; ``make top-backend`` writes the top's under
-``build/noc_top/handoff``.
+``make handoff RUN=NAME`` collects the views of both levels from the final
+databases of a build under ``build/handoff/noc_router`` and
+``build/handoff/noc_top``. It builds no layout itself and stops with the name of
+any final file that is missing. The router's abstract and Liberty are the files
+that the top was built with, so a chip that times the routers inside the top
+uses the same models as the top's own sign-off.
 
-========================= =====================================================
-view                      use
-========================= =====================================================
-GDS                       the block with its partitions merged
-LEF abstract              pins, blockages and the TopMetal2 supply pins
-Liberty, slow/typ/fast    timing at each corner, each written in its own session
-netlist                   the final Verilog netlist of each level
-SPEF                      parasitics of each level at each corner
-SDC                       the functional and scan shift constraints
-========================= =====================================================
+=============== =========================================== ==============================
+view            files in each level's folder                 made from
+=============== =========================================== ==============================
+GDS             ``LEVEL.gds``                                the streamed final layout, the
+                                                             routers' inside the top's
+LEF abstract    ``LEVEL.lef``                                the final database
+Liberty         ``LEVEL_slow.lib``, ``_typ.lib``,            the final database and its
+                ``_fast.lib``                                parasitics, one corner per
+                                                             session
+netlist         ``LEVEL.v``                                  the final netlist
+SPEF            ``LEVEL_slow.spef``, ``_typ.spef``,          the flow's extraction
+                ``_fast.spef``
+SDC             ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      the project's constraints of
+                                                             each mode
+clock latency   ``clock_latency_CORNER.rpt``                 the Liberty session
+=============== =========================================== ==============================
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast (1.32 V,
+-40 C). Each Liberty file is written in an openroad session that loads that
+corner alone, with the functional mode's constraints less their
+``set_driving_cell`` lines, because ``write_timing_model`` would otherwise add the
+clock port's driver to every arc. ``build/handoff/manifest.txt`` lists every file
+with its size, sha256, the file that it came from, the run name given as ``RUN``,
+and the commit of the checkout with whether it was clean.
+
+``make handoff`` was run on the final databases of router-p7 and top-p5, the
+layouts of sign-off run signoff-p1, and wrote 28 files. Its Liberty files and
+abstract of the top equal those that ``make top-views`` wrote, byte for byte.
 
 A figure that rests on an abstract or on the SRAMs' typical view is an estimate,
 and the run records say so.
@@ -34,57 +54,242 @@ Clocks
 
 ``clk_noc`` (135 MHz) enters on the west edge beside the band, and ``clk_cfg``
 (25 MHz) at the south-west corner with the configuration pins. The two are
-asynchronous. The block's clock tree reaches every register and SRAM clock pin
-within 5.1 ns of the ``clk_noc`` pin, with at most 0.8 ns of skew, so the cores
-and link controllers must balance their own port registers to the same insertion
-delay. Port budgets are 2.96 ns at the core ports and 3.7 ns at the link ports,
-input and output, counted from the mean clock arrival at the block's registers.
-The configuration port gets 45% of the ``clk_cfg`` period each way.
+asynchronous. The block's tree reaches every register and SRAM clock pin of both
+levels within 5.1 ns of the ``clk_noc`` pin, with at most 0.8 ns of skew.
 
-Resets
-------
+The core and link ports are timed from the mean clock arrival at the top's own
+registers, and the cores and link controllers balance their own port registers
+to that arrival. The table gives it at each corner, from the top's sign-off in
+run signoff-p1, with the spread of the routers' sinks and the latest sink of
+the die from the flat clock check of run flat-p1.
 
-Both resets are asserted asynchronously and released inside the block through
-voted synchronizers, so they may come straight from the chip's reset controller.
-``rst_noc_n`` must stay low for at least 4 ``clk_noc`` cycles and ``rst_cfg_n`` for
-at least 4 ``clk_cfg`` cycles. Either can be applied alone. A core or link
-controller that comes out of reset after the network simply raises its
-``peer_ready``, and the port comes up with a fresh credit exchange.
+.. table:: Clock arrival after the ``clk_noc`` pin (runs signoff-p1 and flat-p1)
 
-Start-up
---------
+   ======= ================= =================== =========================== ====================
+   corner  mean arrival (ns) routers' sinks (ns) latest sink of the die (ns) skew of the die (ns)
+   ======= ================= =================== =========================== ====================
+   slow    3.539             3.366 to 4.046      4.120                       0.581
+   typical 2.293             2.171 to 2.627      2.633                       0.332
+   fast    1.606             1.506 to 1.836      1.836                       0.216
+   ======= ================= =================== =========================== ====================
 
-After reset every route table holds whatever the SRAMs powered up with, and an
-entry is used only if its valid bit and check bits are good. Software must load
-all 20 tables before traffic is sent, through the TABLE addresses of the
-configuration port, and must mark every path that passes router (0,0) between
-its mesh ports as preference 1. The tables are all zeros (invalid) after a BIST
-run, so BIST is run before the tables are loaded, never after. Scrubbing is then
-enabled with CONTROL bit 0, and heartbeat monitoring with bit 1 once every core
-and link controller toggles its heartbeat.
+For ``clk_cfg`` the mean arrival is 1.517 ns at the slow corner, 0.958 ns at the
+typical and 0.647 ns at the fast one. The registers behind the core and link
+pins are the routers' own, reached through a buffer in the margin, and the top's
+registers hang on a branch balanced to the routers' sinks, so the mean arrival
+stands for both. Both modes give the same arrivals, because the clock gates pass
+the clock in both.
 
-Faults
-------
+Port budgets
+------------
 
-A dead port raises IRQ_STAT bit 0 (with IRQ_EN set, ``cfg_irq``). DEAD shows which
-ports are dead. A port comes back only by a DEAD_CLR write, after which the port
-runs its credit exchange again. Mesh link error counts are in LINKERR, and each
-router port's corrected, uncorrectable, discard and table-error counts in
-EVENTS.
+Each budget is the time that the outside may take, counted from the mean clock
+arrival above. For an input it is the external delay to the pin, and for an
+output the delay from the pin to the outside register, its setup included. The
+block closes its side with inputs driven by an ``sg13g2_buf_4`` and outputs
+loaded with 6 fF.
+
+.. list-table:: Port budgets of ``noc_top`` in the functional mode
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - ports
+     - clock
+     - input, max and min (ns)
+     - output, max and min (ns)
+   * - ``core0_*`` to ``core7_*``, heartbeats included
+     - clk_noc
+     - 2.96 and 0
+     - 2.96 and 0
+   * - ``link0_*`` to ``link3_*``, heartbeats included
+     - clk_noc
+     - 3.7 and 0
+     - 3.7 and 0
+   * - ``cfg_*``
+     - clk_cfg
+     - 18.0 and 0 (45% of the period)
+     - 18.0 and 0 (45% of the period)
+   * - ``scan_in[3:0]`` and ``scan_out[3:0]``
+     - clk_noc
+     - 3.7 and 0
+     - 0 and 0
+   * - ``scan_in[4]`` and ``scan_out[4]``
+     - clk_cfg
+     - 18.0 and 0
+     - 0 and 0
+   * - ``rst_noc_n``, ``rst_cfg_n``
+     - none
+     - at most 7.0 to the synchronizers, no hold check
+     -
+
+These are the functional mode's figures. In scan shift every clock runs at
+20 MHz and every port gets 20 ns of the 50 ns period on either side. A scan
+output shows only the last flop of its chain in the functional mode, which
+nothing outside samples, so it takes no outside budget there.
+
+Pins
+----
+
+All signal pins sit on the die edge. North and south pins are on Metal2 and are
+placed by x, west and east pins on Metal3 and are placed by y, from the die's
+south-west corner. The table gives the first and the last pin centre of each
+group on its edge. It is written from the top's final database (top-p5) by
+``make handoff-pins``.
+
+.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p5)
+
+   ================== ===== ==== ====== ========= =======
+   group              edge  pins layers from (um) to (um)
+   ================== ===== ==== ====== ========= =======
+   core4              north 94   Metal2 709.92    799.20
+   core5              north 94   Metal2 800.16    889.44
+   core7              north 94   Metal2 2231.04   2320.32
+   core6              north 94   Metal2 2321.28   2410.56
+   core0              south 94   Metal2 709.92    799.20
+   core1              south 94   Metal2 800.16    889.44
+   core3              south 94   Metal2 2231.04   2320.32
+   core2              south 94   Metal2 2321.28   2410.56
+   test               west  12   Metal3 513.24    646.80
+   configuration      west  86   Metal3 514.50    650.58
+   heartbeats         west  12   Metal3 529.62    649.32
+   link0              west  94   Metal3 661.92    779.10
+   clk_noc, rst_noc_n west  2    Metal3 1551.48   1669.92
+   link1              west  94   Metal3 2324.28   2441.46
+   link2              east  94   Metal3 661.92    779.10
+   link3              east  94   Metal3 2324.28   2441.46
+   ================== ===== ==== ====== ========= =======
+
+Each core and link group holds its port's 94 link signals. The heartbeats of all
+twelve cores and link controllers sit with the configuration and test pins at
+the south-west corner, interleaved with them. The configuration group holds the
+``cfg_`` pins with ``clk_cfg`` and ``rst_cfg_n``.
 
 Power
 -----
 
 Supply enters on TopMetal2 at six taps per rail, three on the north edge and
-three on the south edge. The chip grid must feed each tap. The block's grid is
-sized for 1.25 times the peak-workload power, with its static drop shared
-between the partitions (0.875%) and the top (1.125%) of the 2% budget. The
-figures, their runs and what is still open are in the README and in runs/.
+three on the south edge, at a sixth, a half and five sixths of the die width.
+Along each of these edges run two 8 um TopMetal2 buses over the full width, VSS
+outside and VDD inside, 5 um apart. Over the die, 4 um TopMetal2 straps run east
+to west in VSS and VDD pairs every 60 um. The chip grid must feed each tap on its
+bus, because the block's drop was analysed with the supply at those twelve
+points. The tap coordinates, the straps of both levels and the drop and current
+density at 1.25 times the peak workload's power are in *PEWAUKEE-NOC power grid
+report*, sections Grids, Static drop and Current density.
+
+The abstract closes every layer from Metal1 to TopMetal2 over the whole block, so
+the chip routes nothing across it. Its VDD and VSS pins are the TopMetal2 buses
+and straps, which reach the east and west edges as well. A chip line on TopMetal2
+that is wider than 5 um and runs beside a bus for more than 50 um must keep 5 um
+from it (the kit's rule TM2.bR).
+
+Reset and start-up
+------------------
+
+Both resets are asserted asynchronously and released inside the block through
+voted synchronizers, so they may come straight from the chip's reset controller.
+``rst_noc_n`` must stay low for at least 4 ``clk_noc`` cycles and ``rst_cfg_n`` for
+at least 4 ``clk_cfg`` cycles, with the clocks running. Either can be applied
+alone. A reset of the clk_noc domain keeps the tables, and one of the clk_cfg
+domain leaves the traffic alone. A core or link controller that comes out of
+reset after the network simply raises its ``peer_ready``, and the port comes up
+with a fresh credit exchange.
+
+After power-up the tables hold whatever the SRAMs powered up with, and an entry
+is used only if its valid bit and check bits are good. Software brings the block
+up as follows.
+
+1. Release both resets.
+2. Run BIST if it is wanted: write 1 to BIST bit 0 and wait for BIST bit 1 (done)
+   or IRQ_STAT bit 1. BIST bit 2 and BISTFAIL give the result. BIST takes about
+   10,300 ``clk_noc`` cycles, holds every router as in reset and leaves every
+   table all zeros, so it is never run after the tables are loaded.
+3. Load all 20 tables through the TABLE addresses, with every path that passes
+   router (0,0) between its mesh ports at preference 1.
+4. Enable scrubbing with CONTROL bit 0, and heartbeat monitoring with bit 1 once
+   every core and link controller toggles its heartbeat.
+
+The configuration port is a four-phase request and acknowledge handshake on
+``clk_cfg``. Its addresses fall into these ranges.
+
+=============== ==================================================================
+addresses       content
+=============== ==================================================================
+0x0000-0x0007   ID, CONTROL, BIST, IRQ_STAT, IRQ_EN, THRESH, HB_LIMIT, SCRUB
+0x0010-0x0013   DEAD, DEAD_SET, DEAD_CLR, BISTFAIL
+0x0020-0x0027   LINKERR, one error count per mesh direction
+0x0040-0x0053   EVENTS, the counts of each of the 20 router ports
+0x1000-0x23FF   TABLE, entry e of table g at 0x1000 + 256 g + e
+0x3000-0x43FF   RAWTABLE, the same entries written with their check bits as given
+=============== ==================================================================
+
+The fields, reset values and collision rules are in *PEWAUKEE-NOC interface*,
+sections Configuration port, Register map, Table engine and scrub, BIST and
+Resets, and the reset lengths are derived in *PEWAUKEE-NOC plan*, section
+Resets.
+
+Faults and upsets seen from outside
+-----------------------------------
+
+A single upset is corrected inside the block and is seen at most as a count.
+SEC-DED corrects flits and table entries, where the EVENTS and SCRUB counts show
+it, and every flow-control bit is triplicated and voted, which shows nothing at
+the pins. The exception is an upset in a VC's front copy of its stored route,
+which delays that head, and what queues behind it on its output, by one cycle.
+An upset in a single counter can mark a healthy port dead, and an upset in the
+clk_cfg half of the configuration handshake can repeat one access or lose the
+next (*PEWAUKEE-NOC interface*, section Upsets in the handshake). A flit that
+arrives with a double error leaves with ``poison`` set and its data as received,
+so the receiving core learns that the packet lost data, and a head with a double
+error is discarded with its packet and counted.
+
+A port is marked dead when its link errors reach THRESH, when its heartbeat stops
+for HB_LIMIT cycles, or by a DEAD_SET write. The block then raises IRQ_STAT bit 0
+(and ``cfg_irq`` with IRQ_EN bit 0 set), and DEAD shows the port by its global
+index. At a dead core or link port ``ready`` falls, the block ignores the flits
+that the peer presents, and packets routed to the port are discarded and
+counted. A packet that was open from the port is closed at its destination with
+a poisoned tail. A dead mesh link is dead at both of its routers. New packets go
+around it, and every destination stays reachable with any single mesh link dead,
+while a packet that was already past its last alternative is discarded. A port
+comes back only by a DEAD_CLR write, after which it runs its credit exchange
+again. The rules are in *PEWAUKEE-NOC interface*, sections Port up and down,
+Receiver errors and Fault map, and in *PEWAUKEE-NOC plan*, section Faults.
 
 Test
 ----
 
 Full scan with five chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` on ``clk_noc``,
 ``scan_in[4]`` and ``scan_out[4]`` on ``clk_cfg``. In shift, ``scan_en`` and
-``test_mode`` are held high and both clocks run at 20 MHz. Memory BIST is started
-by writing 1 to BIST bit 0 and takes about 10,300 ``clk_noc`` cycles.
+``test_mode`` are held high and both clocks run at 20 MHz. While ``test_mode`` is
+high, both reset pins act on their domains directly, so the tester controls
+reset release.
+
+Known limits and open items
+---------------------------
+
+The block is not signed off. Sign-off run signoff-p1 ended OPEN at both levels,
+and each item below stands in the project's list of open items with its figure.
+
+* Setup misses at the slow corner by 0.46 ns in the router and by 2.08 ns in
+  the top (313 endpoints, and 0.85 ns on ``scan_out[0]``), which flat timing of
+  both levels confirms at 2.078 ns, while hold and the fast corner pass.
+* In the router, 17 SRAM BIST inputs exceed the SRAM's slew limit and 7 SRAM
+  data outputs its load limit at the slow corner.
+* In the top, 88 pins exceed the slew limit and 23 the capacitance limit at the
+  slow corner, on nets whose repair buffers were moved far from their place.
+* The router's bench catches 25 of 30 mutants against the 26 required.
+* An upset in a VC's front route copy delays that head by one cycle at the pins.
+* The routed router fills 59.5% of its core against the floorplan's 56%, and
+  the top's east margin is 42.72 um against 20 um.
+* The supply figures rest on the power averaged over the whole workload run,
+  because the peak window's power alone was not measured, and the current
+  limits are rated at 105 C against the slow corner's 125 C, as *PEWAUKEE-NOC
+  power grid report*, section Peak window, explains.
+* The fast views pair the cells' -40 C library with the SRAM's -55 C one, the
+  only fast view of the SRAM in the kit.
+* The SDC files source the sign-off installation's ``sdc.tcl`` to find the
+  register nearest the mean clock arrival. A flow without it can take the
+  arrivals in the clock table as the reference instead.
+* ``make signoff`` has had each of its steps run, but not end to end from a
+  clean checkout.
