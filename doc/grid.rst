@@ -18,10 +18,9 @@ supply current density under 70% of the technology LEF's DC limit on every
 power wire and via, both at 1.25 times the power of the peak workload. The
 specification (*PEWAUKEE-NOC plan*, section Power grid) shares the drop out as
 0.875% for the partition and 1.125% for the top, which is 0.7% and 0.9% at the
-workload's own power.
-Sign-off holds each level to its share at the workload's power, and ``make
-grid-report`` scales both levels to 1.25 times, adds them per rail and measures
-the current density from sign-off's own current files.
+workload's own power. Sign-off holds each level to its share at the workload's
+power, and ``make grid-report`` scales both levels to 1.25 times, adds them per
+rail and measures the current density from sign-off's own current files.
 
 Every figure here comes from the sign-off run signoff-p1, on router-p7 and
 top-p5. ``make grid-report`` writes all of them to ``build/grid/grid_figures.txt``

@@ -549,8 +549,9 @@ def write_figures(arguments, levels, nets, total, worst, ranked, straps, taps, f
     lef_line = f"the technology LEF states a temperature: {stated[0]}" if stated else "the technology LEF states no temperature"
     sections.append(f"Worst current density of both levels (wire on {worst['wire'][1]}, via on {worst['via'][1]})\n\n"
                     + rst_table(["condition", "worst wire (%)", "worst via (%)", "at most (%)"], rows)
-                    + f"\n\n{lef_line}; derated limit {100.0 * factor:.1f}% of the stated one "
-                      f"(Black's law, n = {BLACK_EXPONENT:g}, {ACTIVATION_EV:g} eV)")
+                    + f"\n\n{lef_line}; the kit's process specification rates the limits for fewer than 0.01% "
+                      f"failures in 11 years at {LIMIT_TEMPERATURE_C:g} C; derated limit {100.0 * factor:.1f}% of the "
+                      f"stated one (Black's law, n = {BLACK_EXPONENT:g}, {ACTIVATION_EV:g} eV)")
 
     rows = []
     for name, *_ in levels:
