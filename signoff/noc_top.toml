@@ -21,6 +21,11 @@ lib = { slow = "$router/noc_router_slow.lib", typical = "$router/noc_router_typ.
 # Supply enters at three taps per rail on each of the north and south edge
 # buses (flow/noc_top/pdn.tcl writes them to build/noc_top/taps.txt).
 [power]
+# Power is taken over the workload's measured window (the bench prints its
+# start and end), where all 20 router ports stream and the scrubber reads
+# every table, not over the table loading before it.
+from_ns = 20203.0
+to_ns = 42450.0
 sources.VDD = [["TopMetal2", 517.20, 22.00], ["TopMetal2", 1551.60, 22.00], ["TopMetal2", 2586.00, 22.00], ["TopMetal2", 517.20, 3081.38], ["TopMetal2", 1551.60, 3081.38], ["TopMetal2", 2586.00, 3081.38]]
 sources.VSS = [["TopMetal2", 517.20, 9.00], ["TopMetal2", 1551.60, 9.00], ["TopMetal2", 2586.00, 9.00], ["TopMetal2", 517.20, 3094.38], ["TopMetal2", 1551.60, 3094.38], ["TopMetal2", 2586.00, 3094.38]]
 

@@ -5,7 +5,6 @@ read_db $build/9_cts.odb
 source flow/common/views.tcl
 source flow/common/kit.tcl
 source flow/noc_router/settings.tcl
-source flow/common/chains.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_router/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -38,10 +37,10 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
 estimate_parasitics -global_routing
+# Buffer chains are not removed here: remove_buffers on the globally routed
+# database crashes OpenROAD 26Q2 (signal 11 in grt::GlobalRouter::removeNet,
+# called from rsz::UnbufferMove::removeBuffer, router-p8).
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70
-remove_buffer_chains
-estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 70 -skip_buffering
 repair_timing -hold -hold_margin 0.03 -max_utilization 70
 global_route -start_incremental
 detailed_placement

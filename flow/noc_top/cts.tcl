@@ -303,6 +303,7 @@ set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+release_shift_setup
 estimate_parasitics -placement
 
 # Timing repair

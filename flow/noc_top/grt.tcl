@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+release_shift_setup
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Diodes at the router edges
@@ -104,6 +105,7 @@ legalize grt_3
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
 
 # Antennas
+release_corner_runs
 repair_antennas -iterations 5 -ratio_margin 10
 global_connect
 check_placement -verbose

@@ -94,3 +94,63 @@ proc legalize {stage} {
   puts [format "legalization %s: largest move %.1f um (%s), %d cells moved over %.0f um" $stage $worst $worst_cell $far $legal_warning]
   if {$far > 0} { puts "WARNING: $far cells moved over $legal_warning um in legalization $stage" }
 }
+
+# Maintenance request groups with the centre of the router pins that each one
+# drives, in the form of mesh_stages
+proc service_groups {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {![string match mnt_* [[$iterm getMTerm] getName]] || ![$iterm isInputSignal]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {![regexp {^(.*)\.u_(request|fields)\.} [[$driver getInst] getName] -> group]} continue
+      lassign [$iterm getAvgXY] found x y
+      dict lappend pins $group [list $x $y]
+    }
+  }
+  set groups {}
+  dict for {group points} $pins {
+    set count [llength $points]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double($count * $dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double($count * $dbu)}]
+    set flops {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![[$inst getMaster] isSequential]} continue
+      if {[string first $group.u_request. $name] == 0 || [string first $group.u_fields. $name] == 0} { lappend flops $inst }
+    }
+    dict set groups $group [list $x $y $count $flops]
+  }
+  return $groups
+}
+
+# Scan shift paths for hold repair
+# The flow times scan_en at both values, so the shift paths from one flop's Q
+# to the next one's scan input are also timed for setup at the clk_noc
+# period. Sign-off times them in shift mode only, at 50 ns, where the setup
+# check has room for any hold buffer. Their setup is left out here, so that
+# hold repair is not refused for the sake of a setup check that no mode makes.
+proc release_shift_setup {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set scan_input [$inst findITerm SCD]
+    if {$scan_input eq "NULL"} continue
+    lappend pins [get_pins [$scan_input getName]]
+  }
+  if {[llength $pins] > 0} { set_false_path -setup -to $pins }
+}
+
+# Corner runs released for antenna repair
+# The corner repeaters' nets are kept from the resizer, and antenna repair
+# must be able to put diodes on them once the timing repair is done.
+proc release_corner_runs {} {
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isDoNotTouch]} { $net setDoNotTouch 0 }
+  }
+}

@@ -7,16 +7,19 @@ source flow/common/kit.tcl
 read_sdc flow/noc_top/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
-# Mesh stages
+# Mesh stages and maintenance requests
 # Each stage's flops are packed in front of the router pins of its link and
 # locked through global placement, which then draws the stage's other cells
-# to them. Fences here made global placement fail (GPL-0301, GPL-0305).
+# to them. Fences here made global placement fail (GPL-0301, GPL-0305). The
+# table engine's request group for each router is packed the same way in
+# front of that router's maintenance pins, so that the request crosses the
+# band once, from the engine, and not once for each router.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set router [[ord::get_db] findMaster noc_router]
 set band_low [expr {[$router getHeight] / double($dbu) + 3.78 * round($port_margin / 3.78)}]
 set band_high [expr {[[$block getDieArea] yMax] / double($dbu) - $band_low}]
-set stages [mesh_stages]
+set stages [dict merge [mesh_stages] [service_groups]]
 dict for {stage place} $stages {
   lassign $place pin_x pin_y pin_count flops
   set area 0.0

@@ -32,6 +32,7 @@ set repeaters {}
 set pin_buffers {}
 set kept_nets {}
 set lane_slot 0
+set lane_count [llength [get_ports $corner_pins]]
 foreach port [get_ports $corner_pins] {
   set name [get_name $port]
   if {$name eq "clk_cfg"} continue
@@ -63,7 +64,9 @@ foreach port [get_ports $corner_pins] {
   # load of an input's net, and only the pin buffer of an output, whose driver
   # may also feed logic in the band. Each next one goes in front of the last.
   if {[$bterm getIoType] ne "INPUT"} { set stations [lreverse $stations] }
-  set x [expr {$lane_west + fmod($lane_slot * 4.8, $lane_east - $lane_west)}]
+  # each net takes its own x across the lane, so that the runs spread evenly
+  # over the margin's vertical tracks instead of sharing a few columns
+  set x [expr {$lane_west + ($lane_east - $lane_west) * $lane_slot / double($lane_count)}]
   incr lane_slot
   set index 0
   foreach y $stations {
