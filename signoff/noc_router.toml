@@ -9,6 +9,13 @@ gds = "build/noc_router/final.gds"
 [[macro]]
 name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 
+# Power is taken over the workload's measured window (the bench prints its
+# start and end), where every port streams and every table entry is read, not
+# over the table loading before it.
+[power]
+from_ns = 11164.0
+to_ns = 33388.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/noc_router/func.sdc"]

@@ -1426,6 +1426,8 @@ module noc_router_tb;
       tx_start[port] = tx_count[port];
       rx_start[port] = rx_count[port];
     end
+    if (random_packets)
+      $display("FIGURE workload_start_ns %0d", int'($realtime));
     for (int i = 0; i < window; i++) begin
       feed_pattern(random_packets);
       if (random_packets && i % 2 == 0)
@@ -1434,6 +1436,8 @@ module noc_router_tb;
             table_read(sel, i / 2);
       step();
     end
+    if (random_packets)
+      $display("FIGURE workload_end_ns %0d", int'($realtime));
     slowest = 100;
     for (int port = 0; port < PORTS; port++) begin
       int tx_flits;
