@@ -10,21 +10,60 @@ passed=0
 failed=0
 failures=()
 
-step() {
-    local name=$1
-    shift
+# Count one finished step and show the tail of its log if it failed
+finish() {
+    local name=$1 status=$2 seconds=$3
     local log=$LOG_DIR/$name.log
-    local start=$SECONDS
-    echo "== $name: $*"
-    if "$@" >"$log" 2>&1; then
+    if ((status == 0)); then
         passed=$((passed + 1))
-        echo "   pass ($((SECONDS - start)) s)"
+        echo "   $name: pass ($seconds s)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+        echo "   $name: FAIL ($seconds s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/   | /'
     fi
+}
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name: $*"
+    "$@" >"$LOG_DIR/$name.log" 2>&1
+    finish "$name" $? $((SECONDS - start))
+}
+
+# Steps that run side by side, each with its own log, until wait_steps
+# A step whose status file is missing was killed, and fails.
+background=()
+
+step_background() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "== $name (side by side): $*"
+    rm -f "$LOG_DIR/$name.status"
+    (
+        "$@" >"$LOG_DIR/$name.log" 2>&1
+        echo "$? $((SECONDS - start))" >"$LOG_DIR/$name.status"
+    ) &
+    background+=("$name $! $start")
+}
+
+wait_steps() {
+    local entry name pid start status seconds
+    for entry in "${background[@]}"; do
+        read -r name pid start <<<"$entry"
+        wait "$pid"
+        status=1
+        seconds=$((SECONDS - start))
+        if [[ -s $LOG_DIR/$name.status ]]; then
+            read -r status seconds <"$LOG_DIR/$name.status"
+        fi
+        finish "$name" "$status" "$seconds"
+    done
+    background=()
 }
 
 # must fail on its bad input
@@ -45,6 +84,7 @@ step_fails() {
 
 CI_STEPS_FILE=${CI_STEPS_FILE:-scripts/ci_steps.sh}
 source "$CI_STEPS_FILE"
+wait_steps
 
 echo
 echo "failed steps: ${failures[*]:-none}"

@@ -1,8 +1,12 @@
 # Steps of the landing checks, sourced by scripts/ci.sh
 
-# Lock, design, testbenches, mutants and coverage of both levels
-step router_function signoff run signoff/noc_router.toml --only lock,design,bench,mutants,coverage -j 12 --out build/ci/router_function
-step top_function signoff run signoff/noc_top.toml --only lock,design,bench,mutants,coverage -j 12 --out build/ci/top_function
+# Lock, design, testbenches, mutants and coverage of both levels, side by side
+FUNCTION_CHECKS=lock,design,bench,mutants,coverage
+step_background router_function signoff run signoff/noc_router.toml --only $FUNCTION_CHECKS \
+    -j "${ROUTER_FUNCTION_JOBS:-8}" --out build/ci/router_function
+step_background top_function signoff run signoff/noc_top.toml --only $FUNCTION_CHECKS \
+    -j "${TOP_FUNCTION_JOBS:-6}" --out build/ci/top_function
+wait_steps
 
 # Router through global placement, with its floorplan check
 step router_place make router-gpl
