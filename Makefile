@@ -5,6 +5,7 @@ SHELL := /bin/bash
 JOBS ?= 8
 export THREADS ?= 4
 
+include flow/common/hash.mk
 -include flow/noc_router/flow.mk
 -include flow/noc_top/flow.mk
 -include tests/upset/upset.mk
@@ -21,6 +22,7 @@ help:
 	@echo "make bench       both testbenches on the RTL through signoff"
 	@echo "make model       protocol models in Murphi (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, the sign-off command and own checks"
+	@echo "make hash-seed   stamps for a build made before stages were rebuilt by content (reruns nothing)"
 
 ci:
 	bash scripts/ci.sh

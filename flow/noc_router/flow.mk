@@ -10,6 +10,9 @@ ROUTER_OPENROAD := BUILD=$(ROUTER_BUILD) QT_QPA_PLATFORM=offscreen openroad -no_
 router_stage = $(ROUTER_OPENROAD) $(ROUTER_FLOW)/$(1).tcl > $(ROUTER_BUILD)/$(2).log 2>&1 \
   || { tail -n 20 $(ROUTER_BUILD)/$(2).log; exit 1; }
 
+# Inputs of a stage: outputs, inputs, variables besides the openroad command
+router_hash = $(call content_hash,$(ROUTER_BUILD),$(1),$(2),ROUTER_OPENROAD $(3))
+
 .PHONY: router-synth router-floorplan router-gpl router-place router-cts router-grt router-route router-final \
   router-ci router-floorplan-check router-floorplan-bad router-floorplan-final
 
@@ -33,56 +36,88 @@ router-grt: $(ROUTER_BUILD)/10_grt.odb
 
 router-route: $(ROUTER_BUILD)/11_route.odb
 
-router-final: $(ROUTER_BUILD)/final.gds
+router-final: $(ROUTER_BUILD)/final.gds $(ROUTER_BUILD)/final.png
 
 # Synthesis
-$(ROUTER_BUILD)/synth.v: $(ROUTER_RTL) $(ROUTER_FLOW)/config.mk $(ROUTER_FLOW)/func.sdc
+# ORFS judges its own results by date, so they are cleared first and a
+# changed input always gives a new netlist.
+ROUTER_ORFS := $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ROUTER_FLOW)/config.mk WORK_HOME=$(CURDIR)/$(ROUTER_BUILD)/orfs
+$(call content_hash,$(ROUTER_BUILD),synth.v,$(ROUTER_RTL) designs/noc_router.json $(ROUTER_FLOW)/config.mk \
+  $(ROUTER_FLOW)/func.sdc,FLOW_HOME)
+$(ROUTER_BUILD)/synth.v:
 	mkdir -p $(ROUTER_BUILD)
-	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(ROUTER_FLOW)/config.mk synth
+	$(MAKE) -f $(ROUTER_ORFS) clean_synth
+	$(MAKE) -f $(ROUTER_ORFS) synth
 	cp $(ROUTER_BUILD)/orfs/results/ihp-sg13g2/noc_router/base/1_2_yosys.v $@
 
 # Floorplan, tables, pins, scan and grid
-$(ROUTER_BUILD)/2_floorplan.odb: $(ROUTER_BUILD)/synth.v $(ROUTER_FLOW)/floorplan.tcl $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS)
+$(call router_hash,2_floorplan.odb,$(ROUTER_BUILD)/synth.v $(ROUTER_FLOW)/floorplan.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/2_floorplan.odb:
 	$(call router_stage,floorplan,2_floorplan)
 
-$(ROUTER_BUILD)/3_macros.odb: $(ROUTER_BUILD)/2_floorplan.odb $(ROUTER_FLOW)/macros.tcl $(ROUTER_SETTINGS)
+$(call router_hash,3_macros.odb,$(ROUTER_BUILD)/2_floorplan.odb $(ROUTER_FLOW)/macros.tcl $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/3_macros.odb:
 	$(call router_stage,macros,3_macros)
 
-$(ROUTER_BUILD)/4_pins.odb: $(ROUTER_BUILD)/3_macros.odb $(ROUTER_FLOW)/pins.tcl $(ROUTER_SETTINGS)
+$(call router_hash,4_pins.odb,$(ROUTER_BUILD)/3_macros.odb $(ROUTER_FLOW)/pins.tcl $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/4_pins.odb:
 	$(call router_stage,pins,4_pins)
 
-$(ROUTER_BUILD)/5_scan.odb: $(ROUTER_BUILD)/4_pins.odb $(ROUTER_FLOW)/scan.tcl $(ROUTER_SETTINGS)
+$(call router_hash,5_scan.odb,$(ROUTER_BUILD)/4_pins.odb $(ROUTER_FLOW)/scan.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/5_scan.odb:
 	$(call router_stage,scan,5_scan)
 
-$(ROUTER_BUILD)/6_pdn.odb: $(ROUTER_BUILD)/5_scan.odb $(ROUTER_FLOW)/pdn.tcl flow/common/grid.tcl $(ROUTER_SETTINGS)
+$(call router_hash,6_pdn.odb,$(ROUTER_BUILD)/5_scan.odb $(ROUTER_FLOW)/pdn.tcl flow/common/grid.tcl $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/6_pdn.odb:
 	$(call router_stage,pdn,6_pdn)
 
 # Placement
-$(ROUTER_BUILD)/7_gpl.odb: $(ROUTER_BUILD)/6_pdn.odb $(ROUTER_FLOW)/place.tcl $(ROUTER_SETTINGS)
+$(call router_hash,7_gpl.odb,$(ROUTER_BUILD)/6_pdn.odb $(ROUTER_FLOW)/place.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/7_gpl.odb:
 	$(call router_stage,place,7_gpl)
 
-$(ROUTER_BUILD)/8_placed.odb: $(ROUTER_BUILD)/7_gpl.odb $(ROUTER_FLOW)/repair.tcl $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS)
+$(call router_hash,8_placed.odb,$(ROUTER_BUILD)/7_gpl.odb $(ROUTER_FLOW)/repair.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/8_placed.odb:
 	$(call router_stage,repair,8_placed)
 
 # Clock tree, routing and final views
-$(ROUTER_BUILD)/9_cts.odb: $(ROUTER_BUILD)/8_placed.odb $(ROUTER_FLOW)/cts.tcl $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS)
+$(call router_hash,9_cts.odb,$(ROUTER_BUILD)/8_placed.odb $(ROUTER_FLOW)/cts.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/9_cts.odb:
 	$(call router_stage,cts,9_cts)
 
-$(ROUTER_BUILD)/10_grt.odb: $(ROUTER_BUILD)/9_cts.odb $(ROUTER_FLOW)/grt.tcl $(ROUTER_SETTINGS)
+$(call router_hash,10_grt.odb,$(ROUTER_BUILD)/9_cts.odb $(ROUTER_FLOW)/grt.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(ROUTER_BUILD)/10_grt.odb:
 	$(call router_stage,grt,10_grt)
 
-$(ROUTER_BUILD)/11_route.odb: $(ROUTER_BUILD)/10_grt.odb $(ROUTER_FLOW)/route.tcl $(ROUTER_SETTINGS)
+$(call router_hash,11_route.odb,$(ROUTER_BUILD)/10_grt.odb $(ROUTER_FLOW)/route.tcl $(ROUTER_SETTINGS), \
+  ROUTER_ROUTE_THREADS)
+$(ROUTER_BUILD)/11_route.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,route,11_route)
 
-$(ROUTER_BUILD)/11_eco.odb: $(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/antennas.tcl \
-  $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS)
+$(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/antennas.tcl \
+  $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
+$(ROUTER_BUILD)/11_eco.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco)
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,antennas,11_antennas)
 
-$(ROUTER_BUILD)/final.odb: $(ROUTER_BUILD)/11_eco.odb $(ROUTER_FLOW)/final.tcl $(ROUTER_SETTINGS)
+# The top's views of the router read the parasitics, and the stream reads the
+# DEF. final.v and final.sdc are written too, but left out here, so that the
+# netlist checks never start the flow.
+ROUTER_FINAL := final.odb final.def final_typ.spef final_slow.spef final_fast.spef
+$(call router_hash,$(ROUTER_FINAL),$(ROUTER_BUILD)/11_eco.odb $(ROUTER_FLOW)/final.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS))
+$(addprefix $(ROUTER_BUILD)/,$(ROUTER_FINAL)) &:
 	$(call router_stage,final,12_final)
 
-$(ROUTER_BUILD)/final.gds: $(ROUTER_BUILD)/final.odb flow/common/stream.py
+$(call content_hash,$(ROUTER_BUILD),final.gds,$(ROUTER_BUILD)/final.def flow/common/stream.py, \
+  SRAM_EMPTY_CELLS FLOW_HOME PDK_ROOT)
+$(ROUTER_BUILD)/final.gds:
 	$(PYTHON_EXE) flow/common/stream.py $(ROUTER_BUILD)/final.def $@ --top noc_router \
 	  --allow-empty '$(SRAM_EMPTY_CELLS)' \
 	  --lef $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef \
@@ -91,8 +126,13 @@ $(ROUTER_BUILD)/final.gds: $(ROUTER_BUILD)/final.odb flow/common/stream.py
 	  --gds $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
 	  --gds $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/RM_IHPSG13_2P_256x16_c2_bm_bist.gds \
 	  > $(ROUTER_BUILD)/12_stream.log 2>&1 || { tail -n 20 $(ROUTER_BUILD)/12_stream.log; exit 1; }
-	PICTURE_DB=$(ROUTER_BUILD)/final.odb PICTURE_RESOLUTION=1.5 PICTURE_PNG=$(ROUTER_BUILD)/final.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl > $(ROUTER_BUILD)/12_picture.log 2>&1
+
+# Picture of the routed cells and tables
+ROUTER_PICTURE := PICTURE_RESOLUTION=1.5 QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/picture.tcl
+$(call content_hash,$(ROUTER_BUILD),final.png,$(ROUTER_BUILD)/final.odb scripts/picture.tcl,ROUTER_PICTURE)
+$(ROUTER_BUILD)/final.png:
+	PICTURE_DB=$(ROUTER_BUILD)/final.odb PICTURE_PNG=$@ $(ROUTER_PICTURE) > $(ROUTER_BUILD)/12_picture.log 2>&1 \
+	  || { tail -n 20 $(ROUTER_BUILD)/12_picture.log; exit 1; }
 
 # Floorplan check, and the same check refusing a bad input
 router-floorplan-check: $(ROUTER_BUILD)/7_gpl.odb
