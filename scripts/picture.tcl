@@ -31,8 +31,10 @@ if {$area eq "band"} {
 
 # Display
 # Supply nets and fill would cover every cell, and signal wires most of them.
+# The two top metals carry only supply, which in a block's abstract are pins
+# and not nets, so they are hidden as layers.
 set hidden {Nets/Signal Nets/Power Nets/Ground Nets/Clock Nets/Reset {Nets/Tie off} Nets/Scan Nets/Analog
-  {Instances/Physical/Fill cell}}
+  {Instances/Physical/Fill cell} Layers/TopVia1 Layers/TopMetal1 Layers/TopVia2 Layers/TopMetal2}
 set arguments [list -resolution $::env(PICTURE_RESOLUTION) -area $area]
 foreach control $hidden {
   lappend arguments -display_option [list $control false]

@@ -17,6 +17,7 @@ config.produce_pins = False
 config.produce_labels = False
 config.produce_lef_labels = False
 
+# Editable, so that fill can be taken out
 view = pya.LayoutView(True)
 view.load_layout(def_file, options, False)
 layout = view.cellview(0).layout()
@@ -29,6 +30,15 @@ for inst in fill:
 
 view.max_hier()
 view.add_missing_layers()
+
+# The two top metals carry only supply, which in the router's abstract are pins.
+layers = view.begin_layers()
+while not layers.at_end():
+    name = layout.get_info(layers.current().layer_index()).name
+    if name.startswith(("TopMetal", "TopVia")):
+        layers.current().visible = False
+    layers.next()
+
 view.zoom_fit()
 view.save_image(out, 1600, 1600)
 
