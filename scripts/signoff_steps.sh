@@ -8,6 +8,9 @@ step top_build make top-backend
 step router_signoff signoff run signoff/noc_router.toml -j 8
 step top_signoff signoff run signoff/noc_top.toml -j 8
 
+# Hand-off views of both levels, with their manifest
+step handoff make handoff RUN=${RUN:-signoff}
+
 # Flat timing and the whole-die clock tree
 step flat_timing make flat-timing
 step flat_clock make flat-clock

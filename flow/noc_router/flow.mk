@@ -80,13 +80,13 @@ $(ROUTER_BUILD)/7_gpl.odb:
 	$(call router_stage,place,7_gpl)
 
 $(call router_hash,8_placed.odb,$(ROUTER_BUILD)/7_gpl.odb $(ROUTER_FLOW)/repair.tcl $(ROUTER_FLOW)/func.sdc \
-  $(ROUTER_SETTINGS))
+  flow/common/chains.tcl $(ROUTER_SETTINGS))
 $(ROUTER_BUILD)/8_placed.odb:
 	$(call router_stage,repair,8_placed)
 
 # Clock tree, routing and final views
 $(call router_hash,9_cts.odb,$(ROUTER_BUILD)/8_placed.odb $(ROUTER_FLOW)/cts.tcl $(ROUTER_FLOW)/func.sdc \
-  $(ROUTER_SETTINGS))
+  flow/common/chains.tcl $(ROUTER_SETTINGS))
 $(ROUTER_BUILD)/9_cts.odb:
 	$(call router_stage,cts,9_cts)
 
