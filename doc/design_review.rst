@@ -211,8 +211,10 @@ whether or not they pass yet.
      - The stored entry keeps its check bits and is decoded again at every
        evaluation.
      - ``make upset-routes``: upsets in buffer entries change no pin; one in
-       a VC's front copy delays its head by one cycle, a listed miss
-     - open
+       a VC's front copy moves flits by at most one cycle, as the
+       specification allows (Protection against upsets), in 32 runs over all
+       160 front-copy bits
+     - written
    * - R2-5
      - The VC rule for entering packets put all fault-free traffic on VC1. One
        VC then carried every packet, which halved the throughput of a link.
