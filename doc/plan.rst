@@ -643,6 +643,30 @@ of 3080.64 um with a band of 260.82 um and channels of 39.84 um (run top-p3). Th
 rest of this section keeps the plan's arithmetic, which those runs redo with the
 measured outline.
 
+The 46% is the starting point, and the flow adds cells that synthesis does not
+count. We hold the placed and the routed router to windows that follow from
+that growth, measured by cell class on run router-p8:
+
+=============================== ======== ===============================================
+step                            points   cause
+=============================== ======== ===============================================
+cells and tables at RTL freeze  46.0
+scan flops                      +4.7     every flop becomes a scan flop (49 to 64 um²)
+repair and port buffers         +4.6     long wires buffered to a 1.0 ns slew target
+tie cells                       +0.4     one tie cell for up to eight pins in a 20 um
+                                         square
+placed                          55.8     window 44% to 56%
+clock tree                      +3.3     sg13g2_buf_8 and buf_16 every 200 um
+repair after placement          +0.8     setup repair on the tree and global routes
+hold buffers and diodes         +0.3
+routed                          60.1     window 44% to 61%
+=============================== ======== ===============================================
+
+The routed window is the placed one's top (56%) plus what the later stages may
+add: 3.5 points for the tree, 1.0 for repair after placement and 0.5 for hold
+buffers and diodes. A router above it would mean that repair has run away,
+and the floorplan check then reports it.
+
 Inside the router (own frame) each table sits beside its input port's logic. The
 two core tables sit in the south corners with their pins facing north. The link
 table sits in the north-west corner with its pins facing south. The ``meshx``
@@ -685,6 +709,14 @@ edge and their port buffers at 20 um spread sideways until global routing
 overflowed. The band is sized for 45% of cells, because at 50% it overflowed
 around the mesh stages. The die that follows is 3103.20 x 3103.38 um with a band
 of 238.14 um, and the east margin takes the extra width (runs top-p4, top-p5).
+
+The outline is frozen at RTL freeze, and later runs keep it: the band stays at
+238.14 um and the die at 3103.20 x 3103.38 um. The die width then gives the east
+margin as 3103.20 - 60 - 2 x 1480.32 - 39.84 = 42.72 um, more than the 20 um that
+the port buffers need, and the floorplan check holds the layout to that figure.
+The configuration change after RTL freeze (triplicated settings and a request
+group for each router) raised the band's placed utilization from 43.8% to 50.2%
+(runs top-p6 and top-p7), which is the plan's 50%.
 
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
 a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires

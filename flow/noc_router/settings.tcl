@@ -6,10 +6,10 @@ set core_aspect [expr {1100.0 / 1170.0}]
 set core_space {3.78 4.80}
 # The windows follow the growth from the 46% of RTL freeze that the
 # specification derives (floorplan section): scan flops, port and repair
-# buffers and tie cells up to placement, and the clock tree, hold buffers and
-# antenna diodes after it.
+# buffers and tie cells up to placement, and the clock tree, later repair,
+# hold buffers and antenna diodes after it.
 set utilization_window {44.0 56.0}
-set routed_utilization_window {44.0 60.0}
+set routed_utilization_window {44.0 61.0}
 
 # Route tables
 set sram_halo 40.0

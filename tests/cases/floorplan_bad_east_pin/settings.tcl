@@ -5,7 +5,7 @@ set core_utilization 46
 set core_aspect [expr {1100.0 / 1170.0}]
 set core_space {3.78 4.80}
 set utilization_window {44.0 56.0}
-set routed_utilization_window {44.0 60.0}
+set routed_utilization_window {44.0 61.0}
 
 # Route tables
 set sram_halo 40.0
