@@ -96,8 +96,12 @@ foreach {y0 y1} [list 0.0 $band_low $band_high $die_height] {
 
 # Global placement
 # Placement is not timing driven, because its virtual repair stops on a
-# clock gate output here (RSZ-2008, wire step options empty).
-global_placement -routability_driven -density 0.55
+# clock gate output here (RSZ-2008, wire step options empty). The band holds
+# the top's cells at about 48% after the configuration change, and at a target
+# density of 0.55 the routability inflation drove the placer to diverge
+# (GPL-0305); at 0.65 it converges to 19% overflow and the legalizer does the
+# rest.
+global_placement -routability_driven -density 0.65
 dict for {stage place} $stages {
   foreach inst [lindex $place 3] { $inst setPlacementStatus PLACED }
 }

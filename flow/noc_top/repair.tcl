@@ -119,7 +119,7 @@ repair_design -slew_margin 20 -cap_margin 20
 # An incremental global placement puts the new buffers among the logic that
 # they serve, instead of leaving the legalizer to push them out of the rows
 # over the routers.
-global_placement -incremental -routability_driven -density 0.55
+global_placement -incremental -routability_driven -density 0.65
 legalize repair_design
 
 # Setup repair
