@@ -59,18 +59,19 @@ set_output_delay -min 0.0 {*}$cfg $cfg_outputs
 # Chains 0 to 3 shift on clk_noc and chain 4 on clk_cfg. In this mode a scan
 # output only shows the last flop of its chain, which nothing outside samples:
 # the tester reads the chains in shift mode, whose constraints give it 25 ns.
-# The outputs therefore take no budget outside here (an output delay of 0)
-# and stay timed to the pin within the period. The inputs keep half the period,
-# as the other ports do.
+# The outputs therefore keep only 0.74 ns outside, the allowance for a port
+# buffer and its wire that the router's constraints use, and stay timed to
+# the pin within the period. The inputs keep half the period, as the other
+# ports do.
 set noc_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
 set noc_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay -max 3.7 {*}$noc $noc_scan_inputs
 set_input_delay -min 0.0 {*}$noc $noc_scan_inputs
-set_output_delay -max 0.0 {*}$noc $noc_scan_outputs
+set_output_delay -max 0.74 {*}$noc $noc_scan_outputs
 set_output_delay -min 0.0 {*}$noc $noc_scan_outputs
 set_input_delay -max 18.0 {*}$cfg [get_ports {scan_in[4]}]
 set_input_delay -min 0.0 {*}$cfg [get_ports {scan_in[4]}]
-set_output_delay -max 0.0 {*}$cfg [get_ports {scan_out[4]}]
+set_output_delay -max 0.74 {*}$cfg [get_ports {scan_out[4]}]
 set_output_delay -min 0.0 {*}$cfg [get_ports {scan_out[4]}]
 
 # Resets

@@ -91,14 +91,19 @@ pin_access
 global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/10_congestion.rpt
 
 # Repair on routed parasitics
+# On top-p7's 100 worst endpoints the estimate here was 0.87 ns more
+# optimistic than the routed extraction (median; 0.50 to 1.51 ns), and loads
+# on the band's long wires came out up to half again their estimate. Repair
+# therefore aims 40% inside the slew and load limits and 0.9 ns beyond zero
+# setup slack.
 estimate_parasitics -global_routing
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin 40 -cap_margin 40
 global_route -start_incremental
 legalize grt_2
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.9 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize grt_3
