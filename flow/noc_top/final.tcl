@@ -2,7 +2,7 @@
 
 source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
-read_db $build/11_route.odb
+read_db $build/11_eco.odb
 source flow/common/kit.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc

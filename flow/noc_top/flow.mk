@@ -109,7 +109,13 @@ $(TOP_BUILD)/11_route.odb:
 # final.v and final.sdc are written too, but left out here, so that the
 # netlist checks never start the flow.
 TOP_FINAL := final.odb final.def final_typ.spef final_slow.spef final_fast.spef
-$(call top_hash,$(TOP_FINAL),$(TOP_BUILD)/11_route.odb $(TOP_FLOW)/final.tcl $(TOP_VIEWS))
+# Timing repair on the extracted routed database, and its routing
+TOP_ROUTE_THREADS := 8
+$(call top_hash,11_eco.odb,$(TOP_BUILD)/11_route.odb $(TOP_FLOW)/eco.tcl $(TOP_VIEWS),TOP_ROUTE_THREADS)
+$(TOP_BUILD)/11_eco.odb:
+	ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(call top_stage,eco,11_eco)
+
+$(call top_hash,$(TOP_FINAL),$(TOP_BUILD)/11_eco.odb $(TOP_FLOW)/final.tcl $(TOP_VIEWS))
 $(addprefix $(TOP_BUILD)/,$(TOP_FINAL)) &:
 	$(call top_stage,final,12_final)
 

@@ -1,0 +1,70 @@
+# noc_top timing repair on the routed database
+
+source flow/noc_top/load.tcl
+source flow/noc_top/settings.tcl
+read_db $build/11_route.odb
+source flow/common/kit.tcl
+set ::clock_tree_built 1
+read_sdc flow/noc_top/func.sdc
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+release_shift_setup
+set_propagated_clock [all_clocks]
+set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
+set_thread_count $::env(ROUTE_THREADS)
+
+# Extracted wires
+# The band's long wires came out about 0.9 ns slower routed than their
+# global-route estimates, and a margin at global routing did not reach the
+# worst of them (top-p8), so repair reads the extraction itself. As in the
+# router's ECO, it only resizes: a buffer that it added would have no
+# parasitics and be sized for no wire.
+set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+extract_parasitics -ext_model_file $rules
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $build/eco_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+write_spef $build/eco_fast.spef
+read_spef -corner slow $build/eco_slow.spef
+read_spef -corner fast $build/eco_fast.spef
+
+# Repair
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+remove_fillers
+global_route -start_incremental
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+legalize eco
+global_connect
+
+# Wires
+# Every signal net is routed again along the updated global routes, since the
+# detailed router stops on its own earlier wires when it reads them back.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+global_route -end_incremental
+
+# Detailed routing and antennas
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+set reports $build/reports
+detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  remove_fillers
+  repair_antennas -iterations 5 -ratio_margin 10
+  detailed_placement -max_displacement $legal_reach
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
+  incr rounds
+}
+check_antennas -report_file $reports/11_eco_antennas.rpt
+
+write_db $build/11_eco.odb
