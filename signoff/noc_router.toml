@@ -1,12 +1,6 @@
 include = "signoff/noc_router.limits.toml"
 design = "designs/noc_router.json"
 
-# The mutant check's equivalence proofs run on the flat router of 44,000
-# cells. At the default time-outs the proof that survivor 28 (arbiter copy 0)
-# changes no output was decided in one run and undecided in another under a
-# heavier load, so the time-outs are tripled.
-patience = 3
-
 [files]
 synth = "build/noc_router/synth.v"
 odb = "build/noc_router/final.odb"
