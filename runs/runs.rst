@@ -24,6 +24,12 @@ top-p4       top      detailed routing      -2.078    -163.8     0.026  0       
 top-p5       top      GDS                   -2.078    -163.5     0.009  0        20                  :doc:`top-p5`
 flat-p1      both     flat timing           -2.078               0.015                              :doc:`flat-p1`
 signoff-p1   both     sign-off, OPEN        -2.078               0.015           0                   :doc:`signoff-p1`
+router-p8    router   GDS, ECO              0.000     0.000      0.000  0        0     1,223,494    :doc:`router-p8`
+top-p6       top      global routing [3]    +0.063    0.000             0                            :doc:`top-p6`
+top-p7       top      GDS                   -1.436    -233.5     0.008  0        0     380,857 [2]  :doc:`top-p7`
+top-p8       top      GDS, ECO              -0.262    -2.513     0.033  0        0                   :doc:`top-p8`
+signoff-p2   both     sign-off [4]          -0.261               0.031           0                   :doc:`signoff-p2`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
-[1] Cells and SRAMs after synthesis. [2] The top's own cells, placed.
+[1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
+top-p5's netlist, WNS at placement. [4] The top's; the router's is +0.038 ns.
