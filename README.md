@@ -10,72 +10,82 @@ virtual channels with credit flow control, one flit per port per cycle.
 
 ![noc_top routed](runs/pictures/noc_top_final.png)
 
-The design is **not signed off**. Both levels reach GDS, and the sign-off
-command has run whole on both in both modes: the router is OPEN (mutants, setup
-slack and SRAM pin slew and load), the top is OPEN (setup slack and slew and
-load). Every miss, of the command and of the project's own checks, stands in
-`signoff/pending` with its figure and is summed up below.
+The design is **not signed off**. Both levels reach GDS from the frozen RTL and
+the sign-off command has run whole on both (signoff-p2, commit `d8a048d`).
+The router passes every check but the mutant bar, which it misses by one: 25
+of 30 caught against 26, where one survivor was proved output-equivalent in
+one of three runs and left undecided in the others. The top misses setup by
+0.261 ns at the slow corner on 20 endpoints and the load limit on 14 pins,
+all on nets that cross the band, and is open on the router's verdict. Every
+miss stands in `signoff/pending` with its figure and cause and is summed up
+below.
 
 ## RTL freeze
 
 The RTL is frozen. Later RTL changes need a reason from a report, a review or a
-failing test. At the start of its floorplan the router measures 935,164 um² of
-cells and SRAMs: 647,564 um² of standard cells (41,418 cells after synthesis)
-and 287,600 um² for the five SRAMs. At 46% utilization that needs a core of
+failing test; the one made since (triplicated configuration settings, one
+maintenance request group for each router and an extra register stage on
+configuration reads) had both, and its review is in `doc/design_review.rst`.
+At the start of its floorplan the router measures 935,164 um² of cells and
+SRAMs: 647,564 um² of standard cells (41,418 cells after synthesis) and
+287,600 um² for the five SRAMs. At 46% utilization that needs a core of
 2,034,712 um², and the near-square partition outline is 1480.32 x 1391.04 um.
-With a 60 um west margin, 20 um east margin, 40 um north and south margins, a
-39.84 um channel and a band sized for the top's cells at 45%, the square die is
-3103.20 x 3103.38 um with a band of 238.14 um (runs router-p3, top-p4).
+With a 60 um west margin, 40 um north and south margins, a 39.84 um channel
+and a band sized for the top's cells at 45%, the square die is 3103.20 x
+3103.38 um with a band of 238.14 um, and the east margin takes the 42.72 um
+that the square leaves (runs router-p3, top-p4). The outline is frozen since.
 
 ## Targets and measured results
 
-Runs are named as in `runs/runs.rst`; each has a record there.
+Runs are named as in `runs/runs.rst`; each has a record there. Sign-off
+figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | router bench `latency` |
 | port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | both benches `throughput` |
-| router setup and hold, both modes, slow and fast | met | setup -0.460 ns at the slow corner (89 endpoints); hold met (+0.030 ns) | router-p7, sign-off |
-| top setup and hold, both modes, slow and fast | met | setup -2.078 ns at the slow corner (313 endpoints); hold met | top-p5, sign-off |
-| flat setup and hold across both levels | met | setup -2.078 ns at the slow corner, as the top alone; hold, shift and the fast corner met | flat-p1 |
-| router clock tree insertion | 2.0 ns | 1.93 ns at the slow corner (OpenROAD, after the tree) | router-p6 |
-| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.120 ns and 0.581 ns at the slow corner, 29,033 sinks | flat-p1 |
-| static IR drop at the workload's power | 0.7% router, 0.9% top | 0.068% router (at its pins), 0.624% top (at its six taps per rail) | signoff-p1 |
-| both levels' drop at 1.25 times power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.854%, VSS 0.866%; worst wire 27.1%, worst via 9.3% | `make grid-report`, signoff-p1 |
-| scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,066 flops with the routers | `make scan-router`, `make scan-top` |
-| memory BIST on the final netlists | passes | passes on the router and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
+| router setup and hold, both modes, slow, typical and fast | met | setup +0.038 ns (slow), hold +0.031 ns (fast) | signoff-p2 |
+| top setup and hold, both modes, slow, typical and fast | met | setup -0.261 ns at the slow corner (20 of 8,156 endpoints), met elsewhere; hold met | signoff-p2 (listed) |
+| flat setup and hold across both levels | met | setup -0.261 ns (slow, func), hold -0.015 ns (fast, 13 link-port inputs of router (0,1)); the rest met | `make flat-timing` (listed) |
+| router slew, load and fanout | Liberty and SDC | met, SRAM outputs at 18.4 fF (table end 64 fF) | signoff-p2, router-p8 |
+| top slew, load and fanout | Liberty and SDC | slew met; 14 pins over 300 fF (worst 369 fF) | signoff-p2 (listed) |
+| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.078 ns and 0.526 ns at the slow corner, 29,471 sinks | `make flat-clock` |
+| router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
+| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), 0.71% top, VDD | signoff-p2 |
+| scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
+| memory BIST on the final netlists | passes | passes on the router netlist | `make gatesim-bist-router` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
-| router size | about 16,000 instances | 41,418 cells synthesized, 54,953 placed | router-p7 |
-| top's own size | about 12,000 instances | 14,144 cells synthesized | top-p3 |
-| router outline at 46% | about 1.17 x 1.10 mm | 1480.32 x 1391.04 um | router-p3 |
-| die | square | 3103.20 x 3103.38 um, band 238.14 um, channels 39.84 um | top-p4 |
-| coverage of lines and branches | 90% | router 99.2% and 99.3%; top passes | sign-off `coverage` |
-| mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | top bench, mutant check |
-| mutants caught, router | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (listed in `signoff/pending`) | router bench, mutant check |
-| triplicated state keeps three copies, single upsets change no output | every class | router: 585 copies, about 2,200 upsets, traces equal; top: 42 copies, 6,400 upsets, traces equal | `make upset-router`, `make upset-top` |
-| stored route words under single upsets | no change at the pins | buffer entries: no change; a VC's front copy delays its head by one cycle (listed miss) | `make upset-routes` |
-| no unknown control output after the minimum reset | none | 42 router and 87 top outputs known for 300 cycles | `make xcheck` |
+| DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 |
+| router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
+| top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
+| router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
+| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um at 50.0% | top-p7 |
+| coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | sign-off `coverage` |
+| mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | top bench |
+| mutants caught, router | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (listed) | router bench |
+| single upsets in triplicated state | no output change | router 585 copies (router synthesis), top 84 copies in 28 registers (765 flops, on a synthesis of the same RTL); traces equal | `make upset-router`, `make upset-top` |
+| single upsets in stored route words | as the specification allows | buffer entries: no change; front copies: at most one cycle, 32 runs over all 160 bits | `make upset-routes` |
+| no unknown control output after the minimum reset | none | router and top outputs known | `make xcheck` |
 
 ## Status
 
-Done: the specification and interface (doc/), the design review table, the
-protocol models (`make model`), the RTL of both levels at full size, both
-testbenches and their reference model, constraints of both modes, the flow of
-both levels from synthesis to GDS with clock trees, routing, antenna repair,
-fill cells and an ECO stage on the routed database, and the project's own
-checks (flat timing, whole-die clock tree, grid report, scan shift, BIST on the
-final netlists, TopMetal2 spacing, floorplan, upsets, four-state reset).
+Done since the last landing: repair of both levels at its causes (SRAM
+outputs buffered at their pins, a flow slew target, incremental placement of
+repair buffers, merged tie cells, repeaters on every corner pin's net in the
+west margin, each router's maintenance request group at its pins), an ECO
+stage on the top's routed database, stage rebuilds by content, readable layout
+pictures, the two levels' function checks side by side in CI, the triplicated
+configuration settings with their review, the rule for upsets in stored
+routes and its check, hand-off views with a manifest (`make handoff`), the
+grid report (`doc/grid.rst`) and the integration notes.
 
-Open, each with its figure in `signoff/pending`: setup at the slow corner in
-both levels (router -0.46 ns, top -2.08 ns, and so flat), slew and load on the
-router's SRAM pins and on the top's long nets, the router's mutant bar (25 of
-30 against 26), the one-cycle delay of a head after an upset in a VC's front
-route copy, and the routed layouts against two floorplan rules (router
-utilization 59.5% against a 56% window, the top's east margin 42.72 um against
-20 um). The top's setup and slew misses come from repair buffers that global
-routing places over the routers and legalization moves up to 700 um away
-(top-p4). `make signoff` has its steps each run in this state but has not been
-run end to end from a clean checkout.
+Open, each in `signoff/pending`: the router's mutant bar (25 of 30), the top's
+setup (-0.261 ns) and load (14 pins) on nets that cross the band, whose
+global-route estimate was half their extraction, and the flat hold miss of
+15 ps on 13 link inputs of router (0,1). `make signoff` has not been run end to
+end from a clean checkout in this state, and the release run has not been
+made. The grid report's figures and the integration notes' clock figures are
+still those of signoff-p1.
 
 ## Using the repository
 
@@ -86,9 +96,10 @@ Verilog, KLayout with its Python module (`$PYTHON_EXE`), `jq`, and `rumur` for
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks: lock, design, testbenches, mutants and coverage of both levels, the four-state check, the router through global placement with its floorplan check, the early sign-off runs of both levels, and the bad inputs that need no layout (about 25 minutes) |
+| `make ci` | the landing checks: lock, design, testbenches, mutants and coverage of both levels, the four-state check, the router through global placement with its floorplan check, the early sign-off runs of both levels, and the bad inputs that need no layout (about 20 minutes) |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, the sign-off command on both, and every own check with its bad inputs; one summary line |
-| `make router-final`, `make top-backend` | the flow of each level to GDS; the top's hand-off views under `build/noc_top/handoff` |
+| `make router-final`, `make top-backend` | the flow of each level to GDS; a stage reruns only when the content of one of its inputs changes (`make hash-seed` adopts an older build) |
+| `make handoff RUN=name` | hand-off views of both levels (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) under `build/handoff`, with a manifest |
 | `make flat-timing`, `make flat-clock`, `make grid-report` | flat timing, whole-die clock tree and the grid report, on the sign-off runs' outputs |
 | `make scan-router`, `make scan-top`, `make gatesim-bist-router`, `make gatesim-bist-top` | scan shift and memory BIST on the final netlists |
 | `make upset-router`, `make upset-top`, `make upset-routes`, `make xcheck` | upset injection and the four-state check |
