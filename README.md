@@ -59,7 +59,7 @@ figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
 | router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
-| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um at 50.0% | top-p7 |
+| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um, 50.0% placed and 55.6% routed against the check's 50% (listed) | top-p7, top-p8 |
 | coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | sign-off `coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | top bench |
 | mutants caught, router | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (listed) | router bench |
