@@ -55,7 +55,8 @@ it in this session.
 
 Own checks on these layouts: ``make scan-router`` and ``make scan-top`` pass
 (4 chains of 1,630 flops; 5 chains with 29,506 flops flat), ``make
-gatesim-bist-router`` passes, ``make flat-clock`` passes at every corner in
+gatesim-bist-router`` and ``make gatesim-bist-top`` pass (the routers held for 10,257
+cycles by BIST on the flat top), ``make flat-clock`` passes at every corner in
 both modes, the TopMetal2 spacing check finds no violation, and the router's floorplan
 check passes on its routed layout (60.1% in the 44-61% window). The top's
 floorplan check passes but for the band, which its cells fill to 55.6%

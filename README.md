@@ -53,7 +53,7 @@ figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
 | static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), 0.71% top, VDD | signoff-p2 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
-| memory BIST on the final netlists | passes | passes on the router netlist | `make gatesim-bist-router` |
+| memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
 | DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
