@@ -22,8 +22,8 @@ workload's own power. Sign-off holds each level to its share at the workload's
 power, and ``make grid-report`` scales both levels to 1.25 times, adds them per
 rail and measures the current density from sign-off's own current files.
 
-Every figure here comes from the sign-off run signoff-p1, on router-p7 and
-top-p5. ``make grid-report`` writes all of them to ``build/grid/grid_figures.txt``
+Every figure here comes from the sign-off run signoff-p2, on router-p8 and
+top-p8. ``make grid-report`` writes all of them to ``build/grid/grid_figures.txt``
 as the tables below, so a later run refreshes this report by copying them.
 
 Grids
@@ -32,7 +32,7 @@ Grids
 The table lists the supply straps as routed. A line is one strap centre, and the
 pitch is the usual distance between straps of one rail.
 
-.. table:: Supply straps of both levels (run signoff-p1)
+.. table:: Supply straps of both levels (run signoff-p2)
 
    ========== ========= ==== ========== ===== ========== ========== ===========
    level      layer     rail direction  lines width (um) pitch (um) length (um)
@@ -70,7 +70,7 @@ and an 8 um bus per rail along the north and south edges, VSS outside. The
 straps stay narrower than the 5 um at which the kit's wide-metal spacing rule
 TM2.bR starts, so the rule concerns only the buses.
 
-.. table:: Supply taps, from the top's sign-off configuration (run signoff-p1)
+.. table:: Supply taps, from the top's sign-off configuration (run signoff-p2)
 
    ======= ==== ========= ======= ======= =====
    level   rail layer     x (um)  y (um)  edge
@@ -102,13 +102,13 @@ activity is that of the bench's workload run on the same netlist, in Verilator
 without cell delays, so glitch power is left out. Every pin that the power check
 counts took its activity from the run.
 
-.. table:: Workload power and its activity (run signoff-p1)
+.. table:: Workload power and its activity (run signoff-p2)
 
    ========== ========== ============== =================== ================= ======== ===================== ======================
    level      power (mW) in macros (mW) outside macros (mW) pins annotated    run (ns) peak pattern (cycles) window factor, at most
    ========== ========== ============== =================== ================= ======== ===================== ======================
-   noc_router 74.6       3.5            71.1                100.0% of 174,567 33,825   3,000, 22,224 ns      1.52
-   noc_top    330.5      298.4          32.0                100.0% of 69,300  50,803   3,000, 22,221 ns      2.29
+   noc_router 84.8       4.0            80.8                100.0% of 174,730 22,224   3,000, 22,224 ns      1.00
+   noc_top    380.9      339.4          41.5                100.0% of 77,155  22,247   3,000, 22,221 ns      1.00
    ========== ========== ============== =================== ================= ======== ===================== ======================
 
 The router's macros are its five SRAMs. The top's macros are the four routers,
@@ -118,31 +118,31 @@ whole block's and its analysis carries the routers' current too.
 Static drop
 ===========
 
-.. table:: Static drop of each level at the workload's power and at 1.25 times (run signoff-p1)
+.. table:: Static drop of each level at the workload's power and at 1.25 times (run signoff-p2)
 
-   ========== ==== ========= ======== ================= ========= ======================= ============================================
+   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
    level      rail drop (mV) drop (%) at 1.25 times (%) share (%) share at 1.25 times (%) worst place
-   ========== ==== ========= ======== ================= ========= ======================= ============================================
-   noc_router VDD  0.709     0.0591   0.0739            0.7       0.875                   hold24986 (952.516, 1368.04)
-   noc_router VSS  0.823     0.0686   0.0857            0.7       0.875                   clkbuf_7_89__f_clk_noc_regs (803.28, 887.91)
-   noc_top    VDD  7.49      0.6241   0.7801            0.9       1.125                   clkbuf_6_53_0_clk_noc_regs (1676.4, 1591.89)
-   noc_top    VSS  7.49      0.6244   0.7805            0.9       1.125                   clk_balance_0 (1605.67, 1572.26)
-   ========== ==== ========= ======== ================= ========= ======================= ============================================
+   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
+   noc_router VDD  0.76      0.0633   0.0792            0.7       0.875                   g_output[2].u_output.tx_flit[4]$_DFF_PN0_ (14.452, 642.108)
+   noc_router VSS  0.653     0.0544   0.0680            0.7       0.875                   clkbuf_7_18__f_clk_noc_regs (723.6, 26.849)
+   noc_top    VDD  8.56      0.7135   0.8919            0.9       1.125                   clkbuf_6_38_0_clk_noc_regs (1827.6, 1659.93)
+   noc_top    VSS  9.04      0.7534   0.9418            0.9       1.125                   clkbuf_3_3__f_u_mesh_h0.clk_flit_ba (1495.92, 1497.27)
+   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
 
 The share is the level's limit at the workload's power. The router's drop is
 measured from its pins and the top's from its taps. At the top the worst places
 lie near the centre of the die, the furthest point from the taps on both edges.
 
-.. table:: Drop of both levels per rail at 1.25 times the workload's power (run signoff-p1)
+.. table:: Drop of both levels per rail at 1.25 times the workload's power (run signoff-p2)
 
    ==== ============== =========== ======= ========= ==============================
    rail noc_router (%) noc_top (%) sum (%) limit (%) sum at the window, at most (%)
    ==== ============== =========== ======= ========= ==============================
-   VDD  0.0739         0.7801      0.854   2         1.896
-   VSS  0.0857         0.7805      0.866   2         1.915
+   VDD  0.0792         0.8919      0.971   2         0.972
+   VSS  0.0680         0.9418      1.010   2         1.011
    ==== ============== =========== ======= ========= ==============================
 
-Both rails use less than half of the 2%. The last column is a bound that the
+Both rails use about half of the 2%. The last column is the bound that the
 section on the peak window explains.
 
 Current density
@@ -154,66 +154,68 @@ of its net at the segment's middle. A via array's current is split evenly among 
 cuts. Segments that lie on a cell's own pin carry current inside the cell and are
 left out, because the library answers for them.
 
-.. table:: The ten worst wires of each level at 1.25 times the workload's power (run signoff-p1)
+.. table:: The ten worst wires of each level at 1.25 times the workload's power (run signoff-p2)
 
-   ==== ========== ==== ========= ========== ============= ============ ========== ============
-   rank level      rail layer     width (um) place (um)    current (mA) limit (mA) of limit (%)
-   ==== ========== ==== ========= ========== ============= ============ ========== ============
-   1    noc_router VDD  Metal1    0.44       205.2, 1202.0 0.08663      0.44       19.7
-   2    noc_router VSS  Metal1    0.44       1302.2, 782.5 0.0791       0.44       18.0
-   3    noc_router VSS  Metal1    0.44       1305.7, 782.5 0.0791       0.44       18.0
-   4    noc_router VDD  Metal1    0.44       835.4, 30.2   0.07566      0.44       17.2
-   5    noc_router VDD  Metal1    0.44       707.5, 1224.7 0.07481      0.44       17.0
-   6    noc_router VSS  Metal1    0.44       237.0, 283.5  0.07449      0.44       16.9
-   7    noc_router VSS  Metal1    0.44       239.3, 283.5  0.07449      0.44       16.9
-   8    noc_router VSS  Metal1    0.44       235.2, 283.5  0.07443      0.44       16.9
-   9    noc_router VSS  Metal1    0.44       778.6, 49.1   0.07319      0.44       16.6
-   10   noc_router VDD  Metal1    0.44       832.0, 30.2   0.07254      0.44       16.5
-   1    noc_top    VSS  TopMetal2 8          1558.3, 9.0   34.7         128        27.1
-   2    noc_top    VDD  TopMetal2 8          500.0, 22.0   33.64        128        26.3
-   3    noc_top    VDD  TopMetal2 8          510.0, 22.0   33.64        128        26.3
-   4    noc_top    VDD  TopMetal2 8          2590.0, 22.0  31.91        128        24.9
-   5    noc_top    VDD  TopMetal2 8          2600.0, 22.0  31.91        128        24.9
-   6    noc_top    VSS  TopMetal2 8          2560.0, 9.0   31.21        128        24.4
-   7    noc_top    VSS  TopMetal2 8          2570.0, 9.0   31.21        128        24.4
-   8    noc_top    VSS  TopMetal2 8          2580.0, 9.0   31.21        128        24.4
-   9    noc_top    VSS  TopMetal2 8          510.0, 9.0    30.74        128        24.0
-   10   noc_top    VDD  TopMetal2 8          500.0, 3081.4 30.62        128        23.9
-   ==== ========== ==== ========= ========== ============= ============ ========== ============
+   ==== ========== ==== ========= ========== ============== ============ ========== ============
+   rank level      rail layer     width (um) place (um)     current (mA) limit (mA) of limit (%)
+   ==== ========== ==== ========= ========== ============== ============ ========== ============
+   1    noc_router VDD  Metal1    0.44       205.2, 1202.0  0.07985      0.44       18.1
+   2    noc_router VSS  Metal1    0.44       789.1, 888.3   0.07705      0.44       17.5
+   3    noc_router VSS  Metal1    0.44       793.0, 888.3   0.07625      0.44       17.3
+   4    noc_router VSS  Metal1    0.44       794.1, 888.3   0.07625      0.44       17.3
+   5    noc_router VSS  Metal1    0.44       795.1, 888.3   0.07625      0.44       17.3
+   6    noc_router VSS  Metal1    0.44       796.3, 888.3   0.07625      0.44       17.3
+   7    noc_router VSS  Metal1    0.44       237.0, 283.5   0.07415      0.44       16.9
+   8    noc_router VSS  Metal1    0.44       239.3, 283.5   0.07415      0.44       16.9
+   9    noc_router VSS  Metal1    0.44       235.2, 283.5   0.07408      0.44       16.8
+   10   noc_router VSS  Metal1    0.44       464.6, 669.1   0.0735       0.44       16.7
+   1    noc_top    VSS  Metal1    0.44       965.2, 1489.3  0.1533       0.44       34.8
+   2    noc_top    VSS  TopMetal2 8          1558.3, 9.0    39.99        128        31.2
+   3    noc_top    VSS  Metal1    0.44       1489.9, 1595.2 0.1371       0.44       31.2
+   4    noc_top    VSS  Metal1    0.44       961.7, 1489.3  0.1369       0.44       31.1
+   5    noc_top    VDD  TopMetal2 8          500.0, 22.0    38.76        128        30.3
+   6    noc_top    VDD  TopMetal2 8          510.0, 22.0    38.76        128        30.3
+   7    noc_top    VSS  Metal1    0.44       1628.5, 1481.8 0.1315       0.44       29.9
+   8    noc_top    VSS  Metal1    0.44       1631.2, 1481.8 0.1315       0.44       29.9
+   9    noc_top    VDD  TopMetal2 8          2590.0, 22.0   36.8         128        28.7
+   10   noc_top    VDD  TopMetal2 8          2600.0, 22.0   36.8         128        28.7
+   ==== ========== ==== ========= ========== ============== ============ ========== ============
 
-.. table:: The ten worst vias of each level at 1.25 times the workload's power (run signoff-p1)
+.. table:: The ten worst vias of each level at 1.25 times the workload's power (run signoff-p2)
 
    ==== ========== ==== ========= =============== ============== ================== ================ ============
    rank level      rail cut layer cuts, size (um) place (um)     current a cut (mA) limit a cut (mA) of limit (%)
    ==== ========== ==== ========= =============== ============== ================== ================ ============
-   1    noc_router VSS  Via3      14, 5.62 x 0.29 785.7, 26.5    0.008104           0.4              2.0
-   2    noc_router VSS  Via4      14, 5.62 x 0.29 785.7, 26.5    0.008103           0.4              2.0
-   3    noc_router VSS  Via1      14, 5.62 x 0.44 785.7, 26.5    0.008103           0.4              2.0
-   4    noc_router VSS  Via2      14, 5.62 x 0.29 785.7, 26.5    0.008102           0.4              2.0
-   5    noc_router VSS  Via3      14, 5.62 x 0.29 694.7, 26.5    0.007901           0.4              2.0
-   6    noc_router VSS  Via2      14, 5.62 x 0.29 694.7, 26.5    0.007901           0.4              2.0
-   7    noc_router VSS  Via4      14, 5.62 x 0.29 694.7, 26.5    0.0079             0.4              2.0
-   8    noc_router VSS  Via1      14, 5.62 x 0.44 694.7, 26.5    0.0079             0.4              2.0
-   9    noc_router VSS  Via4      14, 5.62 x 0.29 785.7, 49.1    0.00765            0.4              1.9
-   10   noc_router VSS  Via3      14, 5.62 x 0.29 785.7, 49.1    0.00765            0.4              1.9
-   1    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 9.0     0.9327             10               9.3
-   2    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 22.0   0.9257             10               9.3
-   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.8158             10               8.2
-   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.8041             10               8.0
-   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.7543             10               7.5
-   6    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.7131             10               7.1
-   7    noc_top    VSS  TopVia2   20, 10 x 8      2553.3, 9.0    0.7113             10               7.1
-   8    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 3094.4  0.6976             10               7.0
-   9    noc_top    VSS  TopVia2   10, 10 x 4      508.2, 93.0    0.6487             10               6.5
-   10   noc_top    VSS  TopVia2   20, 10 x 8      2628.3, 9.0    0.6403             10               6.4
+   1    noc_router VSS  Via3      14, 5.62 x 0.29 694.7, 26.5    0.008815           0.4              2.2
+   2    noc_router VSS  Via2      14, 5.62 x 0.29 694.7, 26.5    0.008815           0.4              2.2
+   3    noc_router VSS  Via4      14, 5.62 x 0.29 694.7, 26.5    0.008815           0.4              2.2
+   4    noc_router VSS  Via1      14, 5.62 x 0.44 694.7, 26.5    0.008814           0.4              2.2
+   5    noc_router VSS  Via1      14, 5.62 x 0.44 785.7, 26.5    0.008362           0.4              2.1
+   6    noc_router VSS  Via4      14, 5.62 x 0.29 785.7, 26.5    0.008361           0.4              2.1
+   7    noc_router VSS  Via3      14, 5.62 x 0.29 785.7, 26.5    0.008361           0.4              2.1
+   8    noc_router VSS  Via2      14, 5.62 x 0.29 785.7, 26.5    0.008361           0.4              2.1
+   9    noc_router VDD  Via1      14, 5.62 x 0.44 769.7, 22.7    0.007872           0.4              2.0
+   10   noc_router VDD  Via3      14, 5.62 x 0.29 769.7, 22.7    0.007871           0.4              2.0
+   1    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 9.0     1.075              10               10.7
+   2    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 22.0   1.067              10               10.7
+   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.9399             10               9.4
+   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.9266             10               9.3
+   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.8699             10               8.7
+   6    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.8207             10               8.2
+   7    noc_top    VSS  TopVia2   20, 10 x 8      2553.3, 9.0    0.8203             10               8.2
+   8    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 3094.4  0.803              10               8.0
+   9    noc_top    VSS  TopVia2   10, 10 x 4      508.2, 93.0    0.7474             10               7.5
+   10   noc_top    VSS  TopVia2   20, 10 x 8      2628.3, 9.0    0.7384             10               7.4
    ==== ========== ==== ========= =============== ============== ================== ================ ============
 
-At the top every one of the worst wires is an edge bus within 30 um of a tap,
-where the tap's whole current enters its bus, and the worst vias are the TopVia2
-arrays where the trunks next to the taps meet the buses. In the router the
-worst wires are Metal1 rails and the worst vias are the stacks from the rails up
-to the TopMetal1 straps, at about 2% of their limit. The worst figure of the
-block, 27.1% on the south VSS bus, leaves a wide margin at the LEF's limits.
+At the top the worst wires are now Metal1 rails in the band beside the
+mesh stages, together with the edge buses within
+30 um of a tap, where the tap's whole current enters its bus. The worst vias
+are the TopVia2 arrays where the trunks next to the taps meet the buses. In the
+router the worst wires are Metal1 rails and the worst vias are the stacks from
+the rails up to the TopMetal1 straps, at about 2% of their limit. The worst
+figure of the block, 34.8% on a VSS rail of the band, is half the target at the
+LEF's limits.
 
 Temperature of the limits
 -------------------------
@@ -228,51 +230,39 @@ for the SG13RH process, whose limits the kit does not contain.
 To see what is left at 125 C, we assume Black's law with a current exponent of 2
 and an activation energy of 0.9 eV, usual values for aluminium lines that the kit
 does not give. The limit for the same life at 125 C is then half the stated one,
-and the worst wire of the block uses 54.2% of it. That figure is an estimate.
+and the worst wire of the block uses 69.7% of it, just inside the 70%. That
+figure is an estimate.
 
-.. table:: Worst current density of the block against the limit (run signoff-p1)
+.. table:: Worst current density of the block against the limit (run signoff-p2)
 
    =========================================================== ============== ============= ===========
    condition                                                   worst wire (%) worst via (%) at most (%)
    =========================================================== ============== ============= ===========
-   limit at 105 C, the process specification's                 27.1           9.3           70
-   limit derated to 125 C (estimate)                           54.2           18.7          70
-   limit at 105 C, power of the peak window (estimate)         62.0           21.3          70
-   limit derated to 125 C, power of the peak window (estimate) 124.0          42.7          70
+   limit at 105 C, the process specification's                 34.8           10.7          70
+   limit derated to 125 C (estimate)                           69.7           21.5          70
+   limit at 105 C, power of the peak window (estimate)         34.9           10.8          70
+   limit derated to 125 C, power of the peak window (estimate) 69.8           21.5          70
    =========================================================== ============== ============= ===========
 
 Peak window
 ===========
 
-Sign-off averages the power over the whole workload run, because neither
-level's configuration gives it a window. Besides the peak pattern, which takes
-3,000 cycles (the window in the power table), the run covers the reset, the
-loading of the route tables, and the drain and the checks after the pattern.
-The window cannot hold more energy than the whole run, so its power is at most
-the average times the run's length over the window's, which is the window factor
-in the power table. The top's factor is the larger of its own and the router's,
-because its currents include the routers' at their own run's average.
+Both sign-off configurations take the power over the workload's measured window
+(``from_ns`` and ``to_ns`` in their power settings), the 3,000 cycles in which
+every port streams while the scrubber reads every table, and not over the whole
+run with its reset, table loading and drain. The window factor in the power
+table is therefore 1.00, and the figures above are those of the peak pattern
+itself. Before this (run signoff-p1), averaging over the whole run left a bound
+of up to 2.29 times on the top's power.
 
-Static drop is a sum of the sinks' currents through positive transfer
-resistances, so the drop at the window's power is at most the drop at the average
-times the factor. The last column of the per-rail table gives that bound, 1.915% on
-VSS, still within the 2%. For current density the same scaling is an estimate,
-because currents from different sinks can partly cancel in one wire. It gives
-62.0% on the worst wire at the LEF's limit, and 124.0% against the limit derated
-to 125 C.
-
-The grid therefore meets both targets at the power that sign-off measured, and
-keeps the drop target even at the bound. The current-density margin depends on
-two things that were not measured: the power of the peak window alone, and the
-limits at 125 C.
+The grid therefore meets both targets at the peak pattern's power. The
+current-density margin at 125 C rests on the derating assumption above.
 
 What was not checked
 ====================
 
 The following were not run:
 
-* a power run on the peak window alone, which needs a window in the power
-  settings of both sign-off configurations,
 * dynamic drop,
 * the drop at the slow corner's 1.08 V supply, since sign-off analyses the drop
   at the typical corner's 1.20 V,
