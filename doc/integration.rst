@@ -73,6 +73,11 @@ the die from the flat clock check of run flat-p1.
    fast    1.606             1.506 to 1.836      1.836                       0.216
    ======= ================= =================== =========================== ====================
 
+The flat clock check on the layouts of run signoff-p2 (router-p8 and top-p8)
+gives a latest sink of 4.078, 2.602 and 1.782 ns and a skew of 0.526, 0.309 and
+0.184 ns at the slow, typical and fast corners, within 0.1 ns of the table; the
+table's other columns were not measured again on those layouts.
+
 For ``clk_cfg`` the mean arrival is 1.517 ns at the slow corner, 0.958 ns at the
 typical and 0.647 ns at the fast one. The registers behind the core and link
 pins are the routers' own, reached through a buffer in the margin, and the top's
@@ -268,24 +273,25 @@ reset release.
 Known limits and open items
 ---------------------------
 
-The block is not signed off. Sign-off run signoff-p1 ended OPEN at both levels,
-and each item below stands in the project's list of open items with its figure.
+The block is not signed off. In sign-off run signoff-p2 the router passed
+every check but the mutant bar, and the top missed setup and the load limit on
+a few nets, and so its check of the router's level. Each item below stands in
+the project's list of open items with its figure.
 
-* Setup misses at the slow corner by 0.46 ns in the router and by 2.08 ns in
-  the top (313 endpoints, and 0.85 ns on ``scan_out[0]``), which flat timing of
-  both levels confirms at 2.078 ns, while hold and the fast corner pass.
-* In the router, 17 SRAM BIST inputs exceed the SRAM's slew limit and 7 SRAM
-  data outputs its load limit at the slow corner.
-* In the top, 88 pins exceed the slew limit and 23 the capacitance limit at the
-  slow corner, on nets whose repair buffers were moved far from their place.
-* The router's bench catches 25 of 30 mutants against the 26 required.
-* An upset in a VC's front route copy delays that head by one cycle at the pins.
-* The routed router fills 59.5% of its core against the floorplan's 56%, and
-  the top's east margin is 42.72 um against 20 um.
-* The supply figures rest on the power averaged over the whole workload run,
-  because the peak window's power alone was not measured, and the current
-  limits are rated at 105 C against the slow corner's 125 C, as *PEWAUKEE-NOC
-  power grid report*, section Peak window, explains.
+* The router's bench catches 25 of 30 mutants against the 26 required; the
+  survivors sit behind SEC-DED or a vote, and one was proved output-equivalent
+  in one run of three.
+* The top misses setup at the slow corner by 0.261 ns on 20 endpoints, and 14
+  pins exceed the 300 fF load limit, all on nets that cross the band from the
+  configuration registers and the table engine.
+* Flat timing of both levels shows hold 15 ps short at the fast corner on 13
+  inputs of router (0,1)'s link port, which the top alone does not see. A
+  chip-level hold margin of 15 ps on ``link1_rx_flit`` covers it until it is
+  repaired.
+* The routed top fills 55.6% of its band against the floorplan check's 50%.
+* The current limits are rated at 105 C against the slow corner's 125 C; at an
+  estimated 125 C limit the worst wire uses 69.7% against 70%, as *PEWAUKEE-NOC
+  power grid report*, section Temperature of the limits, explains.
 * The fast views pair the cells' -40 C library with the SRAM's -55 C one, the
   only fast view of the SRAM in the kit.
 * The SDC files source the sign-off installation's ``sdc.tcl`` to find the
