@@ -52,6 +52,7 @@ figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
 | whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.078 ns and 0.526 ns at the slow corner, 29,471 sinks | `make flat-clock` |
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
 | static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), 0.71% top, VDD | signoff-p2 |
+| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.971%, VSS 1.010%; worst wire 34.8%, worst via 10.7% (69.7% and 21.5% of an estimated 125 C limit) | `make grid-report`, signoff-p2 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
@@ -84,8 +85,8 @@ setup (-0.261 ns) and load (14 pins) on nets that cross the band, whose
 global-route estimate was half their extraction, and the flat hold miss of
 15 ps on 13 link inputs of router (0,1). `make signoff` has not been run end to
 end from a clean checkout in this state, and the release run has not been
-made. The grid report's figures and the integration notes' clock figures are
-still those of signoff-p1.
+made. The integration notes' clock table is still that of signoff-p1, with
+the flat clock figures of signoff-p2 beside it.
 
 ## Using the repository
 
