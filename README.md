@@ -16,9 +16,11 @@ The router passes every check but the mutant bar, which it misses by one: 25
 of 30 caught against 26, where one survivor was proved output-equivalent in
 one of three runs and left undecided in the others. The top misses setup by
 0.261 ns at the slow corner on 20 endpoints and the load limit on 14 pins,
-all on nets that cross the band, and is open on the router's verdict. Every
-miss stands in `signoff/pending` with its figure and cause and is summed up
-below.
+all on nets that cross the band. The verdicts of that run were FAIL at both
+levels: the router's because its mutant row had been taken out of
+`signoff/pending` for the run (it is back), and the top's because its level
+check reads the router's verdict. Every miss stands in `signoff/pending` with
+its figure and cause and is summed up below.
 
 ## RTL freeze
 
