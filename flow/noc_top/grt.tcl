@@ -110,7 +110,7 @@ legalize grt_3
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
 
 # Antennas
-# Diodes only: jumpers on the corner runs crowded the west margin, and the
+# Diodes only: in top-p6 antenna repair inserted 12 jumpers and the
 # incremental routing after them stopped on congestion (GRT-0232).
 release_corner_runs
 repair_antennas -iterations 5 -ratio_margin 10 -diode_only
