@@ -17,18 +17,18 @@ noc_router,synth_cells,43942
 noc_router,timed_endpoints,40718
 noc_router,wire_length_um,2.77146e+06
 noc_top,bench_port_throughput_pct,100
-noc_top,bench_workload_end_ns,40768
-noc_top,bench_workload_start_ns,18523
-noc_top,cell_area_um2,389893
+noc_top,bench_workload_end_ns,42450
+noc_top,bench_workload_start_ns,20203
+noc_top,cell_area_um2,431054
 noc_top,core_area_um2,9.63041e+06
 noc_top,die_area_um2,9.63041e+06
-noc_top,excepted_endpoints,4640
+noc_top,excepted_endpoints,5524
 noc_top,exceptions,16
-noc_top,hold_slack_ns,0.01538
+noc_top,hold_slack_ns,0.026423
 noc_top,max_delays_ns,27
 noc_top,period_ns,7.407
-noc_top,power_mw,330.459
-noc_top,setup_slack_ns,-2.07753
-noc_top,synth_cells,15439
-noc_top,timed_endpoints,20050
-noc_top,wire_length_um,2.1293e+06
+noc_top,power_mw,380.855
+noc_top,setup_slack_ns,-0.2613
+noc_top,synth_cells,17664
+noc_top,timed_endpoints,22688
+noc_top,wire_length_um,1.72987e+06
