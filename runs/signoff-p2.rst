@@ -18,7 +18,15 @@ Router (third run)::
    PASS  drc          3 of 3 items passed
    SIGNOFF FAIL noc_router (not signed off): 28 passed; failed: mutants
 
-With its row in ``signoff/pending`` that miss reads as open. The second run
+A fourth run on the same layout, with the mutant row in ``signoff/pending``,
+ended::
+
+   OPEN  mutants      1 of 2 items passed
+   PASS  record       19 of 19 items passed
+   SIGNOFF OPEN noc_router (not signed off): 29 passed; open: mutants
+
+The top's run below read the third run's verdict, so its level check failed;
+it was not run again. The second run
 had proved survivor 28 output-equivalent and caught 26 of 30; the third, with
 the time-outs tripled, left it undecided again, so the longer time-outs were
 dropped.

@@ -16,10 +16,10 @@ The router passes every check but the mutant bar, which it misses by one: 25
 of 30 caught against 26, where one survivor was proved output-equivalent in
 one of three runs and left undecided in the others. The top misses setup by
 0.261 ns at the slow corner on 20 endpoints and the load limit on 14 pins,
-all on nets that cross the band. The verdicts of that run were FAIL at both
-levels: the router's because its mutant row had been taken out of
-`signoff/pending` for the run (it is back), and the top's because its level
-check reads the router's verdict. Every miss stands in `signoff/pending` with
+all on nets that cross the band. The router's last run ends SIGNOFF OPEN on
+the mutant bar alone. The top's run ended FAIL on its level check, which read
+an earlier router run made while the mutant row was out of `signoff/pending`,
+and open on setup and load. Every miss stands in `signoff/pending` with
 its figure and cause and is summed up below.
 
 ## RTL freeze
