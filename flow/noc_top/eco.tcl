@@ -4,6 +4,7 @@ source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
 read_db $build/11_route.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -16,7 +17,7 @@ set_thread_count $::env(ROUTE_THREADS)
 # Extracted wires
 # The band's long wires came out about 0.9 ns slower routed than their
 # global-route estimates, and a margin at global routing did not reach the
-# worst of them (top-p8), so repair reads the extraction itself. As in the
+# worst of them (top-p8, before layer_rc.tcl), so repair reads the extraction itself. As in the
 # router's ECO, it only resizes: a buffer that it added would have no
 # parasitics and be sized for no wire.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules

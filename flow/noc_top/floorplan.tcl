@@ -6,6 +6,7 @@ source flow/noc_top/settings.tcl
 read_verilog $build/synth.v
 link_design noc_top
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 read_sdc flow/noc_top/func.sdc
 
 # Synthesis buffers

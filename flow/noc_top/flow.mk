@@ -14,7 +14,7 @@ top_stage = $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
 # Inputs of a stage: outputs, inputs, variables besides the openroad command
 top_hash = $(call content_hash,$(TOP_BUILD),$(1),$(2),TOP_OPENROAD $(3))
 
-.PHONY: top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad \
+.PHONY: top-layer-rc top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad \
   top-floorplan-check top-floorplan-bad top-floorplan-final top-cts top-route top-final top-views top-backend
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -56,7 +56,7 @@ $(addprefix $(TOP_BUILD)/,$(TOP_ROUTER_VIEWS)) &:
 # Each stage also draws its picture with picture.py, which is left out of the
 # inputs, so that a new picture.py alone reruns no stage.
 TOP_VIEWS := $(addprefix $(TOP_BUILD)/,$(TOP_ROUTER_VIEWS)) $(TOP_FLOW)/load.tcl $(TOP_FLOW)/settings.tcl \
-  $(TOP_FLOW)/func.sdc flow/common/views.tcl flow/common/kit.tcl
+  $(TOP_FLOW)/func.sdc flow/common/views.tcl flow/common/kit.tcl $(TOP_FLOW)/layer_rc.tcl
 
 $(call top_hash,2_floorplan.odb,$(TOP_BUILD)/synth.v $(TOP_FLOW)/floorplan.tcl $(TOP_VIEWS))
 $(TOP_BUILD)/2_floorplan.odb:
@@ -172,6 +172,14 @@ $(addprefix $(TOP_BUILD)/,$(TOP_HANDOFF)) &:
 	for corner in slow fast typ; do cp $(TOP_BUILD)/final_$$corner.spef $(TOP_BUILD)/handoff/noc_top_$$corner.spef; done
 
 # TopMetal2 wide-metal spacing
+# Wire RC by layer, fitted again to a routed top and its sign-off extraction
+# (writes the committed flow/noc_top/layer_rc.tcl; LAYER_RC_RUN names the run)
+TOP_SPEF := build/signoff/noc_top/parasitics
+top-layer-rc:
+	$(PYTHON_EXE) scripts/layer_rc_fit.py $(TOP_BUILD)/final.def $(TOP_SPEF)/typ_1p20V_25C.spef \
+	  --run $(LAYER_RC_RUN) --corner slow=$(TOP_SPEF)/slow_1p08V_125C.spef \
+	  --corner fast=$(TOP_SPEF)/fast_1p32V_m40C.spef --out $(TOP_FLOW)/layer_rc.tcl
+
 top-tm2-check: $(TOP_BUILD)/final.odb
 	LAYOUT=$< openroad -exit -no_init $(TOP_FLOW)/tm2_spacing.tcl
 

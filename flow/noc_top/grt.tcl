@@ -4,6 +4,7 @@ source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
 read_db $build/9_cts.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
 unset_case_analysis [get_ports scan_en]
@@ -92,18 +93,20 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 
 # Repair on routed parasitics
 # On top-p7's 100 worst endpoints the estimate here was 0.87 ns more
-# optimistic than the routed extraction (median; 0.50 to 1.51 ns), and loads
-# on the band's long wires came out up to half again their estimate. Repair
-# therefore aims 40% inside the slew and load limits and 0.9 ns beyond zero
+# optimistic than the routed extraction (median; 0.50 to 1.51 ns). The cause
+# was the kit's Metal5 capacitance, 0.086 fF/um against 0.204 fF/um
+# extracted on the top (layer_rc.tcl), with 78% of the long nets' wire on
+# Metal5. With the fitted values the estimate keeps the margins that the
+# router's repair uses: 20% inside the slew and load limits and 0.3 ns of
 # setup slack.
 estimate_parasitics -global_routing
-repair_design -slew_margin 40 -cap_margin 40
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize grt_2
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0.9 -repair_tns 100
+repair_timing -setup -setup_margin 0.3 -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize grt_3

@@ -3,6 +3,7 @@
 source flow/noc_top/load.tcl
 read_db $build/final.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
 read_spef -corner slow $build/final_slow.spef

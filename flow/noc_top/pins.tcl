@@ -4,6 +4,7 @@ source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
 read_db $build/3_macros.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

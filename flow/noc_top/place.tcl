@@ -4,6 +4,7 @@ source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
 read_db $build/6_pdn.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 read_sdc flow/noc_top/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 

@@ -3,6 +3,7 @@
 source flow/noc_top/load.tcl
 read_db $build/4_pins.odb
 source flow/common/kit.tcl
+source flow/noc_top/layer_rc.tcl
 read_sdc flow/noc_top/func.sdc
 
 # Scan flops

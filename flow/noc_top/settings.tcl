@@ -98,7 +98,12 @@ set insertion_limit 5.1
 set skew_limit 0.8
 
 # Timing repair after the tree and after global routing
-set hold_margin 0.03
+# Flat timing of top-p8 (both levels' netlists and parasitics) read hold on
+# the core and link inputs into the routers 41 ps worse than the top did
+# through the router's timing view (-0.015 ns against +0.026 ns on
+# link1_rx_flit[6]), so the top keeps that gap and the 30 ps that the router
+# keeps for itself. 93 of 11,251 fast-corner endpoints were under 80 ps.
+set hold_margin 0.08
 
 # Antennas
 # A net into or out of a router that spans more than this (half perimeter,
