@@ -1,12 +1,27 @@
 # Steps of make signoff, sourced by scripts/ci.sh
+# Steps side by side never run two makes at once, since make's content stamps
+# are checked through shared files.
 
-# Both levels from a clean checkout to GDS and hand-off views
+# The router from a clean checkout to GDS
 step router_build make router-final
-step top_build make top-backend
 
-# The sign-off command on both levels
-step router_signoff signoff run signoff/noc_router.toml -j 8
-step top_signoff signoff run signoff/noc_top.toml -j 8
+# The top's layout side by side with the router's sign-off run, which reads
+# only the router's build (8 and 6 threads on 15 cores)
+step_background top_build make top-backend
+step_background router_signoff signoff run signoff/noc_router.toml -j 6
+wait_steps
+
+# The top's sign-off run, which reads the router's verdict, side by side with
+# the router's own checks, upsets and four-state reset
+step_background top_signoff signoff run signoff/noc_top.toml -j 8
+step scan_router make scan-router
+step gatesim_bist_router make gatesim-bist-router
+step router_floorplan make router-floorplan-final
+step upset_router make upset-router
+step upset_routes make upset-routes
+step upset_top make upset-top
+step xcheck make xcheck
+wait_steps
 
 # Hand-off views of both levels, with their manifest
 step handoff make handoff RUN=${RUN:-signoff}
@@ -18,22 +33,13 @@ step flat_clock make flat-clock
 # Power grid of both levels
 step grid_report make grid-report
 
-# Scan chains and memory BIST on the final netlists
-step scan_router make scan-router
+# Scan chains and memory BIST on the top's final netlist
 step scan_top make scan-top
-step gatesim_bist_router make gatesim-bist-router
 step gatesim_bist_top make gatesim-bist-top
 
 # Layout rules of our own
 step top_tm2 make top-tm2-check
-step router_floorplan make router-floorplan-final
 step top_floorplan make top-floorplan-final
-
-# Upsets and four-state reset
-step upset_router make upset-router
-step upset_top make upset-top
-step upset_routes make upset-routes
-step xcheck make xcheck
 
 # Bad inputs of the checks that need the final layouts
 step flat_timing_bad make flat-timing-bad
