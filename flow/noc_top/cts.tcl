@@ -309,6 +309,7 @@ estimate_parasitics -placement
 
 # Timing repair
 repair_timing -setup -repair_tns 100
+router_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize cts_4
 check_placement -verbose

@@ -37,6 +37,7 @@ set_global_routing_layer_adjustment Metal5 0.15
 remove_fillers
 global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+router_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 legalize eco
 global_connect

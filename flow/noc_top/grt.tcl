@@ -100,6 +100,8 @@ global_route -congestion_iterations 100 -verbose -congestion_report_file $report
 # router's repair uses: 20% inside the slew and load limits and 0.3 ns of
 # setup slack.
 estimate_parasitics -global_routing
+set cfg_clock_load [expr {1e15 * [[get_nets clk_cfg] wire_capacitance [sta::find_scene slow] max]}]
+puts [format "clk_cfg port net after global routing: %.0f fF of wire at the slow corner" $cfg_clock_load]
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize grt_2
@@ -107,6 +109,7 @@ global_route -end_incremental -congestion_report_file $reports/10_congestion_des
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
+router_hold_margin
 repair_timing -hold -hold_margin $hold_margin
 global_route -start_incremental
 legalize grt_3

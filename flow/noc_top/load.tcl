@@ -10,6 +10,17 @@ if {[[ord::get_db] findMaster noc_router] eq "NULL"} {
 read_liberty -corner slow $views/noc_router_slow.lib
 read_liberty -corner fast $views/noc_router_fast.lib
 
+# Hold uncertainty at the routers' clock pins, for the flow's repair only
+proc router_hold_margin {} {
+  global router_hold_uncertainty
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} { lappend pins [get_pins [$inst getName]/clk_noc] }
+  }
+  if {[llength $pins] != 4} { error "router_hold_margin: [llength $pins] router clock pins, 4 expected" }
+  set_clock_uncertainty -hold $router_hold_uncertainty $pins
+}
+
 # Stage outputs: database, slow-corner timing and a picture
 proc finish_stage {name} {
   global build views

@@ -98,12 +98,20 @@ set insertion_limit 5.1
 set skew_limit 0.8
 
 # Timing repair after the tree and after global routing
+set hold_margin 0.03
+
+# Hold at the routers' inputs
 # Flat timing of top-p8 (both levels' netlists and parasitics) read hold on
 # the core and link inputs into the routers 41 ps worse than the top did
 # through the router's timing view (-0.015 ns against +0.026 ns on
-# link1_rx_flit[6]), so the top keeps that gap and the 30 ps that the router
-# keeps for itself. 93 of 11,251 fast-corner endpoints were under 80 ps.
-set hold_margin 0.08
+# link1_rx_flit[6]). The flow's repair therefore times the routers' captures
+# with a hold uncertainty of the constraints' 0.05 ns plus 0.05 ns, set on the
+# routers' clock pins; sign-off reads the constraints alone. A margin of
+# 0.08 ns on every endpoint (top-p9's first try) put hold buffers for the
+# configuration inputs into the west margin, whose vertical tracks the
+# corner pins' nets already fill, and global routing then took clk_cfg round
+# by the south edge and the channel (3 mm for 1 mm) and overflowed.
+set router_hold_uncertainty 0.10
 
 # Antennas
 # A net into or out of a router that spans more than this (half perimeter,
