@@ -718,6 +718,31 @@ The configuration change after RTL freeze (triplicated settings and a request
 group for each router) raised the band's placed utilization from 43.8% to 50.2%
 (runs top-p6 and top-p7), which is the plan's 50%.
 
+The band is held to windows as the partition is. Placed, it may hold its
+sizing figure of 45% plus 5 points for the scan flops and the port and repair
+buffers beyond the estimate, up to 50%. Routed, it may hold 6 points more,
+for what the later stages add. Measured by cell class on run top-p8
+(``scripts/band_classes.tcl``):
+
+=============================== ======== ===============================================
+step                            points   cause
+=============================== ======== ===============================================
+placed                          50.0     window to 50%
+clock tree                      +5.3     886 cells: the top's 3,426 flops at the kit's
+                                         fanout of 8, the trunk and H buffers and the
+                                         delay cells that balance the top's registers
+                                         to the routers' sinks
+hold buffers                    +0.2     84 delay cells
+repair after placement          +0.1     upsizing at global routing and in the ECO
+routed                          55.6     window to 56%
+=============================== ======== ===============================================
+
+The routed window is the placed one's top (50%) plus 5.5 points for the
+tree, which follows from the flop count and the fanout limit and not from
+repair, and 0.5 for hold buffers and repair after placement. A band above
+56% would mean that repair after placement has run away, and the floorplan
+check on the routed top then reports it.
+
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
 a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires
 use 46%, leaving room for port buffers and trunk vias. A 20 um margin would give

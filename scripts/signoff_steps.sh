@@ -48,3 +48,5 @@ step grid_report_bad make grid-report-bad
 step scan_bad make scan-bad
 step gatesim_bad make gatesim-bad
 step top_tm2_bad make top-tm2-check-bad
+step top_floorplan_bad make top-floorplan-bad
+step top_floorplan_final_bad make top-floorplan-final-bad

@@ -110,10 +110,19 @@ report channel [expr {$channel > 0 && $channel <= 40.0 && $channel_width <= 40.0
   [format "%.2f um wide (at most 40), %d cells in it" $channel $channel_cells]
 
 # Band
+# Placed, the band may hold its sizing figure plus 5 points (scan flops and
+# port and repair buffers beyond the estimate). Routed, it may hold 6 points
+# more: the top's clock tree, hold buffers and the repair after placement
+# (the derivation is in the plan, section Floorplan, Die). FLOORPLAN_STAGE
+# says which layout this is.
+set stage [expr {[info exists ::env(FLOORPLAN_STAGE)] ? $::env(FLOORPLAN_STAGE) : "placed"}]
+if {$stage ni {placed routed}} { error "FLOORPLAN_STAGE must be placed or routed, not $stage" }
+set band_limit [expr {100.0 * $band_utilization + 5.0 + ($stage eq "routed" ? 6.0 : 0.0)}]
 set band [microns [expr {$band_high - $band_low}]]
 set band_utilization_pct [expr {100.0 * $band_area / ($die_width * $band)}]
-report band [expr {$band_utilization_pct <= 100.0 * $band_utilization + 5.0 && $band >= 200.0}] \
-  [format "%.2f um high, %.1f%% of it in cells (target %.0f%%)" $band $band_utilization_pct [expr {100.0 * $band_utilization}]]
+report band [expr {$band_utilization_pct <= $band_limit && $band >= 200.0}] \
+  [format "%.2f um high, %.1f%% of it in cells (sized for %.0f%%, %s window to %.0f%%)" $band $band_utilization_pct \
+    [expr {100.0 * $band_utilization}] $stage $band_limit]
 
 # Pin sides
 set core_south_x [microns [$die xMax]]

@@ -14,7 +14,7 @@ top_stage = $(TOP_OPENROAD) $(TOP_FLOW)/$(1).tcl > $(TOP_BUILD)/$(2).log 2>&1 \
 # Inputs of a stage: outputs, inputs, variables besides the openroad command
 top_hash = $(call content_hash,$(TOP_BUILD),$(1),$(2),TOP_OPENROAD $(3))
 
-.PHONY: top-layer-rc top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad \
+.PHONY: top-layer-rc top-floorplan-final-bad top-synth top-abstract top-floorplan top-place top-tm2-check top-tm2-check-bad \
   top-floorplan-check top-floorplan-bad top-floorplan-final top-cts top-route top-final top-views top-backend
 
 top-synth: $(TOP_BUILD)/synth.v
@@ -197,8 +197,15 @@ top-floorplan-check: $(TOP_BUILD)/8_placed.odb
 
 # The same check on the routed layout
 top-floorplan-final: $(TOP_BUILD)/final.odb
-	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_FLOW)/settings.tcl \
+	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_FLOW)/settings.tcl FLOORPLAN_STAGE=routed \
 	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl
+
+# The routed window refusing a routed band sized for 5 points less
+top-floorplan-final-bad: $(TOP_BUILD)/final.odb
+	sed 's/^set band_utilization .*/set band_utilization 0.40/' $(TOP_FLOW)/settings.tcl > $(TOP_BUILD)/floorplan_bad_band.tcl
+	! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_BUILD)/floorplan_bad_band.tcl FLOORPLAN_STAGE=routed \
+	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl > $(TOP_BUILD)/floorplan_bad_band.log 2>&1
+	grep "^FAIL band " $(TOP_BUILD)/floorplan_bad_band.log
 
 # Each bad settings copy must fail on the check that its expected.txt names.
 top-floorplan-bad: $(TOP_BUILD)/8_placed.odb
