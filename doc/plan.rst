@@ -722,7 +722,7 @@ The band is held to windows as the partition is. Placed, it may hold its
 sizing figure of 45% plus 5 points for the scan flops and the port and repair
 buffers beyond the estimate, up to 50%. Routed, it may hold 6 points more,
 for what the later stages add. Measured by cell class on run top-p8
-(``scripts/band_classes.tcl``):
+(``scripts/area_classes.tcl`` with AREA_REGION=band):
 
 =============================== ======== ===============================================
 step                            points   cause
