@@ -34,23 +34,37 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15
+proc cell_masters {} {
+  set masters {}
+  foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+  return $masters
+}
+set before [cell_masters]
 remove_fillers
-global_route -start_incremental
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 router_hold_margin
 repair_timing -hold -hold_margin $hold_margin
+if {[cell_masters] eq $before} {
+  puts "eco: repair changed no cell, so the routed wires stand"
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  write_db $build/11_eco.odb
+  exit
+}
 legalize eco
 global_connect
 
 # Wires
-# Every signal net is routed again along the updated global routes, since the
-# detailed router stops on its own earlier wires when it reads them back.
+# Every signal net is routed again, since the detailed router stops on its own
+# earlier wires when it reads them back. Global routing then starts afresh as
+# at the global-routing stage: with every net open, an incremental run
+# (-end_incremental) stopped on congestion (GRT-0232) in top-p9's first ECO.
 foreach net [[ord::get_db_block] getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
+global_route -congestion_iterations 100 -verbose
 
 # Detailed routing and antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
