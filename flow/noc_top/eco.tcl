@@ -42,8 +42,10 @@ proc cell_masters {} {
 set before [cell_masters]
 remove_fillers
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+# Hold is repaired to zero here, with the routers' extra uncertainty; the
+# margin was spent at global routing.
 router_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin 0.0
 if {[cell_masters] eq $before} {
   puts "eco: repair changed no cell, so the routed wires stand"
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
@@ -65,6 +67,12 @@ foreach net [[ord::get_db_block] getNets] {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 global_route -congestion_iterations 100 -verbose
+# In top-p9 this routing took clk_cfg round the die (3 mm for 1 mm), which
+# cost 0.8 ns of hold; such a database stops here.
+estimate_parasitics -global_routing
+set cfg_clock_load [expr {1e15 * [[get_nets clk_cfg] wire_capacitance [sta::find_scene slow] max]}]
+puts [format "clk_cfg port net after global routing: %.0f fF of wire at the slow corner" $cfg_clock_load]
+if {$cfg_clock_load > 500.0} { error "eco: global routing took clk_cfg round the die ($cfg_clock_load fF)" }
 
 # Detailed routing and antennas
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -107,10 +107,14 @@ global_route -start_incremental
 legalize grt_2
 global_route -end_incremental -congestion_report_file $reports/10_congestion_design.rpt
 
+# Hold is repaired 0.05 ns beyond zero here: in top-p9 the routed extraction
+# read hold 0.02 ns below this stage's estimate (+0.011 ns against +0.031
+# ns at a margin of 0.03 ns), and the routed database should need no ECO
+# for hold, since an ECO that changes cells routes every net again.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.3 -repair_tns 100
 router_hold_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin [expr {$hold_margin + 0.02}]
 global_route -start_incremental
 legalize grt_3
 global_route -end_incremental -congestion_report_file $reports/10_congestion_timing.rpt
@@ -120,6 +124,16 @@ global_route -end_incremental -congestion_report_file $reports/10_congestion_tim
 # incremental routing after them stopped on congestion (GRT-0232).
 release_corner_runs
 repair_antennas -iterations 5 -ratio_margin 10 -diode_only
+global_connect
+
+# Fanout after the diodes
+# A diode is a load, and in top-p9 four diodes on the event counters' clock
+# gate enable took its buffer to a fanout of 11 against 8.
+estimate_parasitics -global_routing
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+legalize grt_4
+global_route -end_incremental -congestion_report_file $reports/10_congestion_fanout.rpt
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/10_antennas.rpt
