@@ -39,8 +39,8 @@ proc cell_masters {} {
   foreach inst [[ord::get_db_block] getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
   return $masters
 }
-set before [cell_masters]
 remove_fillers
+set before [cell_masters]
 repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
 # Hold is repaired to zero here, with the routers' extra uncertainty; the
 # margin was spent at global routing.
