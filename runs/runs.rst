@@ -29,7 +29,9 @@ top-p6       top      global routing [3]    +0.063    0.000             0       
 top-p7       top      GDS                   -1.436    -233.5     0.008  0        0     380,857 [2]  :doc:`top-p7`
 top-p8       top      GDS, ECO              -0.262    -2.513     0.033  0        0                   :doc:`top-p8`
 signoff-p2   both     sign-off [4]          -0.261               0.031           0                   :doc:`signoff-p2`
+top-p9       top      GDS, ECO              +0.218    0.000      0.041  0        0     413,866 [5]  :doc:`top-p9`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
 top-p5's netlist, WNS at placement. [4] The top's; the router's is +0.038 ns.
+[5] The top's cells in its band, routed (56.0% of it).

@@ -46,11 +46,12 @@ repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_
 # margin was spent at global routing.
 router_hold_margin
 repair_timing -hold -hold_margin 0.0
+# A repair that changed no cell leaves the routed database as it was written:
+# this session's extraction has dropped the wires' patches (min-area fills),
+# so it is not written (in top-p9 that left 20,795 Metal2 area violations).
 if {[cell_masters] eq $before} {
-  puts "eco: repair changed no cell, so the routed wires stand"
-  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-  global_connect
-  write_db $build/11_eco.odb
+  puts "eco: repair changed no cell, so the routed database stands"
+  file copy -force $build/11_route.odb $build/11_eco.odb
   exit
 }
 legalize eco
