@@ -274,21 +274,19 @@ Known limits and open items
 ---------------------------
 
 The block is not signed off. In sign-off run signoff-p2 the router passed
-every check but the mutant bar, and the top missed setup and the load limit on
-a few nets, and so its check of the router's level. Each item below stands in
-the project's list of open items with its figure.
+every check but the mutant bar, and in signoff-p3 the top passed every check
+but its check of the router's level, which stays open while the router's is.
+The first two items below stand in the project's list of open items with their figures.
 
 * The router's bench catches 25 of 30 mutants against the 26 required; the
   survivors sit behind SEC-DED or a vote, and one was proved output-equivalent
   in one run of three.
-* The top misses setup at the slow corner by 0.261 ns on 20 endpoints, and 14
-  pins exceed the 300 fF load limit, all on nets that cross the band from the
-  configuration registers and the table engine.
-* Flat timing of both levels shows hold 15 ps short at the fast corner on 13
-  inputs of router (0,1)'s link port, which the top alone does not see. A
-  chip-level hold margin of 15 ps on ``link1_rx_flit`` covers it until it is
-  repaired.
-* The routed top fills 55.6% of its band against the floorplan check's 50%.
+* The routed top fills 56.0% of its band against the floorplan check's
+  window to 56%, and 50.4% placed against 50%.
+* Flat timing of both levels (signoff-p2's router and signoff-p3's top) meets
+  setup and hold in both modes; the top's flow keeps 0.05 ns of extra hold
+  at the routers' inputs, because the top timed through the router's view read
+  those paths 41 ps better than flat timing did (signoff-p2).
 * The current limits are rated at 105 C against the slow corner's 125 C; at an
   estimated 125 C limit the worst wire uses 69.7% against 70%, as *PEWAUKEE-NOC
   power grid report*, section Temperature of the limits, explains.
@@ -298,4 +296,4 @@ the project's list of open items with its figure.
   register nearest the mean clock arrival. A flow without it can take the
   arrivals in the clock table as the reference instead.
 * ``make signoff`` has had each of its steps run, but not end to end from a
-  clean checkout.
+  clean checkout of the landed commit.

@@ -30,6 +30,7 @@ top-p7       top      GDS                   -1.436    -233.5     0.008  0       
 top-p8       top      GDS, ECO              -0.262    -2.513     0.033  0        0                   :doc:`top-p8`
 signoff-p2   both     sign-off [4]          -0.261               0.031           0                   :doc:`signoff-p2`
 top-p9       top      GDS, ECO              +0.218    0.000      0.041  0        0     413,866 [5]  :doc:`top-p9`
+signoff-p3   top      sign-off, OPEN        +0.218               0.034           0                   :doc:`signoff-p3`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on

@@ -11,16 +11,17 @@ virtual channels with credit flow control, one flit per port per cycle.
 ![noc_top routed](runs/pictures/noc_top_final.png)
 
 The design is **not signed off**. Both levels reach GDS from the frozen RTL and
-the sign-off command has run whole on both (signoff-p2, commit `d8a048d`).
-The router passes every check but the mutant bar, which it misses by one: 25
-of 30 caught against 26, where one survivor was proved output-equivalent in
-one of three runs and left undecided in the others. The top misses setup by
-0.261 ns at the slow corner on 20 endpoints and the load limit on 14 pins,
-all on nets that cross the band. The router's last run ends SIGNOFF OPEN on
-the mutant bar alone. The top's run ended FAIL on its level check, which read
-an earlier router run made while the mutant row was out of `signoff/pending`,
-and open on setup and load. Every miss stands in `signoff/pending` with
-its figure and cause and is summed up below.
+the sign-off command has run whole on both: the router in signoff-p2 (router-p8,
+commit `d8a048d`) and the top in signoff-p3 (top-p9, commit `bc7d8bc`). The
+router passes every check but the mutant bar, which it misses by one (25 of 30
+caught against 26) and ends SIGNOFF OPEN. The top now meets setup (+0.218 ns)
+and hold (+0.034 ns) at every corner in both modes and every slew, load and
+fanout limit, after its wire model was fitted to its own extraction (the kit's
+Metal5 capacitance was 0.43 of the extracted value); its run ends SIGNOFF OPEN,
+open only on its level check, which is open because the router is. The top's
+band misses the floorplan check's windows by 0.4 and 0.004 points. `make signoff`
+has not completed from a clean checkout and no release run was made. Every miss
+stands in `signoff/pending` with its figure and cause and is summed up below.
 
 ## RTL freeze
 
@@ -40,29 +41,31 @@ that the square leaves (runs router-p3, top-p4). The outline is frozen since.
 ## Targets and measured results
 
 Runs are named as in `runs/runs.rst`; each has a record there. Sign-off
-figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
+figures are the router's from signoff-p2 (router-p8, commit `d8a048d`) and the
+top's from signoff-p3 (top-p9, commit `bc7d8bc`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | router bench `latency` |
 | port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | both benches `throughput` |
 | router setup and hold, both modes, slow, typical and fast | met | setup +0.038 ns (slow), hold +0.031 ns (fast) | signoff-p2 |
-| top setup and hold, both modes, slow, typical and fast | met | setup -0.261 ns at the slow corner (20 of 8,156 endpoints), met elsewhere; hold met | signoff-p2 (listed) |
-| flat setup and hold across both levels | met | setup -0.261 ns (slow, func), hold -0.015 ns (fast, 13 link-port inputs of router (0,1)); the rest met | `make flat-timing` (listed) |
+| top setup and hold, both modes, slow, typical and fast | met | setup +0.218 ns (slow), hold +0.034 ns (fast) | signoff-p3 |
+| flat setup and hold across both levels | met | setup +0.038 ns (slow), hold +0.034 ns (fast), both modes | `make flat-timing` on signoff-p2 and signoff-p3 |
 | router slew, load and fanout | Liberty and SDC | met, SRAM outputs at 18.4 fF (table end 64 fF) | signoff-p2, router-p8 |
-| top slew, load and fanout | Liberty and SDC | slew met; 14 pins over 300 fF (worst 369 fF) | signoff-p2 (listed) |
-| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 4.078 ns and 0.526 ns at the slow corner, 29,471 sinks | `make flat-clock` |
+| top slew, load and fanout | Liberty and SDC | met | signoff-p3 |
+| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.966 ns and 0.501 ns at the slow corner, 29,471 sinks | `make flat-clock` on signoff-p2 and signoff-p3 |
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
-| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), 0.71% top, VDD | signoff-p2 |
+| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW, signoff-p2), top 0.712% VDD and 0.721% VSS (381.0 mW, signoff-p3) | signoff-p2, signoff-p3 |
 | both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.971%, VSS 1.010%; worst wire 34.8%, worst via 10.7% (69.7% and 21.5% of an estimated 125 C limit) | `make grid-report`, signoff-p2 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
-| DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 |
+| DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 (router), signoff-p3 (top) |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
 | router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
-| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um, 50.0% placed and 55.6% routed against the check's 50% (listed) | top-p7, top-p8 |
+| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um | top-p9 |
+| band utilization, placed and routed | windows to 50% and 56% | 50.4% and 56.0% (listed) | top-p9 |
 | coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | sign-off `coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | top bench |
 | mutants caught, router | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (listed) | router bench |
@@ -72,23 +75,24 @@ figures are from signoff-p2 (router-p8 and top-p8 after its ECO).
 
 ## Status
 
-Done since the last landing: repair of both levels at its causes (SRAM
-outputs buffered at their pins, a flow slew target, incremental placement of
-repair buffers, merged tie cells, repeaters on every corner pin's net in the
-west margin, each router's maintenance request group at its pins), an ECO
-stage on the top's routed database, stage rebuilds by content, readable layout
-pictures, the two levels' function checks side by side in CI, the triplicated
-configuration settings with their review, the rule for upsets in stored
-routes and its check, hand-off views with a manifest (`make handoff`), the
-grid report (`doc/grid.rst`) and the integration notes.
+Done since the last landing: the top's wire model fitted by layer to its own
+extraction (`flow/noc_top/layer_rc.tcl`, generated by
+`scripts/layer_rc_fit.py`), which closed the top's setup and load misses; hold
+repair with 0.05 ns more at the routers' captures, which closed the flat hold
+miss; an ECO that leaves an unchanged routed database as it is; a routed
+window for the band, derived in the plan; and `make signoff` reordered to run
+the top's layout beside the router's sign-off run (runs top-p9, signoff-p3).
 
-Open, each in `signoff/pending`: the router's mutant bar (25 of 30), the top's
-setup (-0.261 ns) and load (14 pins) on nets that cross the band, whose
-global-route estimate was half their extraction, and the flat hold miss of
-15 ps on 13 link inputs of router (0,1). `make signoff` has not been run end to
-end from a clean checkout in this state, and the release run has not been
-made. The integration notes' clock table is still that of signoff-p1, with
-the flat clock figures of signoff-p2 beside it.
+Open, each in `signoff/pending`: the router's mutant bar (25 of 30), and the
+band's utilization (50.4% placed and 56.0% routed against windows to 50% and
+56%). `make signoff` was started three times from a clean checkout in this
+session, and each start was stopped when the top's flow, run beside it, showed a
+fault that was then fixed (a global-routing overflow from hold buffers in the
+west margin, an ECO that rerouted every net and took `clk_cfg` round the die,
+and an ECO database written without its min-area patches); it has not run to
+its end on the landed commit, and no release run (`signoff run --release`) was
+made. `doc/grid.rst` carries the grid figures of signoff-p2 (top-p8), and the
+integration notes' clock table is still that of signoff-p1.
 
 ## Using the repository
 
