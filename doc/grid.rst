@@ -26,6 +26,16 @@ Every figure here comes from the sign-off run signoff-p2, on router-p8 and
 top-p8. ``make grid-report`` writes all of them to ``build/grid/grid_figures.txt``
 as the tables below, so a later run refreshes this report by copying them.
 
+The top was rebuilt as top-p9 after these tables were taken. ``make grid-report``
+on signoff-p2's router and signoff-p3's top gives, at 1.25 times the workload's
+power (the top at 381.0 mW): drop VDD 0.9696% and VSS 0.9693% of the supply
+(at most 2%); the top's own drop 0.712% VDD and 0.721% VSS at the workload's
+power (at most 0.9%); the worst wire at 35.9% (the top's VSS, Metal1) and the
+worst via at 10.8% (the top's VSS, TopVia2) of the LEF's limit. At the
+estimated 125 C limit the worst wire reaches 71.9% of the derated limit,
+over the 70% bar: that estimate is a miss on top-p9. The tables below are
+still signoff-p2's and have not been copied again.
+
 Grids
 =====
 

@@ -288,8 +288,9 @@ The first two items below stand in the project's list of open items with their f
   at the routers' inputs, because the top timed through the router's view read
   those paths 41 ps better than flat timing did (signoff-p2).
 * The current limits are rated at 105 C against the slow corner's 125 C; at an
-  estimated 125 C limit the worst wire uses 69.7% against 70%, as *PEWAUKEE-NOC
-  power grid report*, section Temperature of the limits, explains.
+  estimated 125 C limit the worst wire uses 71.9% against 70% on top-p9
+  (69.7% on top-p8), as *PEWAUKEE-NOC power grid report*, section Temperature
+  of the limits, explains.
 * The fast views pair the cells' -40 C library with the SRAM's -55 C one, the
   only fast view of the SRAM in the kit.
 * The SDC files source the sign-off installation's ``sdc.tcl`` to find the

@@ -56,7 +56,7 @@ top's from signoff-p3 (top-p9, commit `bc7d8bc`).
 | whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.966 ns and 0.501 ns at the slow corner, 29,471 sinks | `make flat-clock` on signoff-p2 and signoff-p3 |
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
 | static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW, signoff-p2), top 0.712% VDD and 0.721% VSS (381.0 mW, signoff-p3) | signoff-p2, signoff-p3 |
-| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.971%, VSS 1.010%; worst wire 34.8%, worst via 10.7% (69.7% and 21.5% of an estimated 125 C limit) | `make grid-report`, signoff-p2 |
+| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.970%, VSS 0.969%; worst wire 35.9%, worst via 10.8% of the LEF limit; at an estimated 125 C limit the worst wire is at 71.9% (listed in the integration notes) | `make grid-report` on signoff-p2 and signoff-p3 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
@@ -91,8 +91,9 @@ fault that was then fixed (a global-routing overflow from hold buffers in the
 west margin, an ECO that rerouted every net and took `clk_cfg` round the die,
 and an ECO database written without its min-area patches); it has not run to
 its end on the landed commit, and no release run (`signoff run --release`) was
-made. `doc/grid.rst` carries the grid figures of signoff-p2 (top-p8), and the
-integration notes' clock table is still that of signoff-p1.
+made. The tables of `doc/grid.rst` carry the grid figures of signoff-p2 (top-p8),
+with the summary of signoff-p3 ahead of them, and the integration notes' clock
+table is still that of signoff-p1.
 
 ## Using the repository
 
