@@ -42,9 +42,12 @@ clock port's driver to every arc. ``build/handoff/manifest.txt`` lists every fil
 with its size, sha256, the file that it came from, the run name given as ``RUN``,
 and the commit of the checkout with whether it was clean.
 
-``make handoff`` was run on the final databases of router-p7 and top-p5, the
-layouts of sign-off run signoff-p1, and wrote 28 files. Its Liberty files and
-abstract of the top equal those that ``make top-views`` wrote, byte for byte.
+``make handoff RUN=top-p9`` was run on the final databases of router-p8 and
+top-p9, the layouts of sign-off runs signoff-p2 and signoff-p3, and wrote 28
+files (at commit ``977a6ae``). Before that it ran on router-p7 and top-p5
+(signoff-p1), where its Liberty files and abstract of the top equalled those
+that ``make top-views`` wrote, byte for byte; that was not compared again on
+top-p9.
 
 A figure that rests on an abstract or on the SRAMs' typical view is an estimate,
 and the run records say so.
