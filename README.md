@@ -85,12 +85,13 @@ the top's layout beside the router's sign-off run (runs top-p9, signoff-p3).
 
 Open, each in `signoff/pending`: the router's mutant bar (25 of 30), and the
 band's utilization (50.4% placed and 56.0% routed against windows to 50% and
-56%). `make signoff` was started three times from a clean checkout in this
+56%). `make signoff` was started five times from a clean checkout in this
 session, and each start was stopped when the top's flow, run beside it, showed a
 fault that was then fixed (a global-routing overflow from hold buffers in the
 west margin, an ECO that rerouted every net and took `clk_cfg` round the die,
-and an ECO database written without its min-area patches); it has not run to
-its end on the landed commit, and no release run (`signoff run --release`) was
+and an ECO database written without its min-area patches); the last reached
+the router's sign-off step (the router's build passed in 4,263 s). It has not
+run to its end on the landed commit, and no release run (`signoff run --release`) was
 made. The tables of `doc/grid.rst` carry the grid figures of signoff-p2 (top-p8),
 with the summary of signoff-p3 ahead of them, and the integration notes' clock
 table is still that of signoff-p1.
