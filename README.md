@@ -85,8 +85,8 @@ the top's layout beside the router's sign-off run (runs top-p9, signoff-p3).
 
 Open, each in `signoff/pending`: the router's mutant bar (25 of 30), and the
 band's utilization (50.4% placed and 56.0% routed against windows to 50% and
-56%). `make signoff` was started five times from a clean checkout in this
-session, and each start was stopped when the top's flow, run beside it, showed a
+56%). `make signoff` was started five times from a clean checkout of the
+commits of top-p9, and each start was stopped when the top's flow, run beside it, showed a
 fault that was then fixed (a global-routing overflow from hold buffers in the
 west margin, an ECO that rerouted every net and took `clk_cfg` round the die,
 and an ECO database written without its min-area patches); the last reached
