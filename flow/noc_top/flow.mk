@@ -82,7 +82,7 @@ $(call top_hash,7_gpl.odb,$(TOP_BUILD)/6_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_VIE
 $(TOP_BUILD)/7_gpl.odb:
 	$(call top_stage,place,7_gpl)
 
-$(call top_hash,8_placed.odb,$(TOP_BUILD)/7_gpl.odb $(TOP_FLOW)/repair.tcl $(TOP_VIEWS))
+$(call top_hash,8_placed.odb,$(TOP_BUILD)/7_gpl.odb $(TOP_FLOW)/repair.tcl flow/common/ties.tcl $(TOP_VIEWS))
 $(TOP_BUILD)/8_placed.odb:
 	$(call top_stage,repair,8_placed)
 

@@ -5,6 +5,7 @@ source flow/noc_top/settings.tcl
 read_db $build/7_gpl.odb
 source flow/common/kit.tcl
 source flow/noc_top/layer_rc.tcl
+source flow/common/ties.tcl
 read_sdc flow/noc_top/func.sdc
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
@@ -107,8 +108,12 @@ puts "corner repeaters: [llength $repeaters] on [expr {$lane_slot}] nets, [dict 
 # Tie cells
 # Flops without a reset in the RTL have their reset pin tied high, and one tie
 # cell per net leaves slews of tens of ns that repair_design does not touch.
+# repair_tie_fanout puts one tie cell beside every pin, and pins in the same
+# 20 um square then share one, up to eight, as in the router: one cell per pin
+# filled 1.2 points of the band in top-p9.
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
+merge_ties {sg13g2_tiehi sg13g2_tielo} 20 8
 
 # Electrical repair
 # The flow aims 20% inside every slew and load limit, so that the margin
