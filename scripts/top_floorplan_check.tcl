@@ -200,10 +200,14 @@ foreach bterm [$block getBTerms] {
     foreach box [$bpin getBoxes] { set top_level [expr {max($top_level, [[$box getTechLayer] getRoutingLevel])}] }
   }
 }
+# Each point of a routed wire lies on the decoder's current layer.
+set decoder [odb::dbWireDecoder]
+set wire_points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT $odb::dbWireDecoder_RECT]
 foreach net [$block getNets] {
   if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-  foreach shape [[$net getWire] getShapes] {
-    if {![$shape isVia]} { set top_level [expr {max($top_level, [[$shape getTechLayer] getRoutingLevel])}] }
+  $decoder begin [$net getWire]
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $wire_points} { set top_level [expr {max($top_level, [[$decoder getLayer] getRoutingLevel])}] }
   }
 }
 report signal_layers [expr {$low_level >= $metal1 && $high_level <= $metal5 && $top_level <= $metal5}] \

@@ -206,6 +206,7 @@ top-floorplan-final-bad: $(TOP_BUILD)/final.odb
 	! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_BUILD)/floorplan_bad_band.tcl FLOORPLAN_STAGE=routed \
 	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl > $(TOP_BUILD)/floorplan_bad_band.log 2>&1
 	grep "^FAIL band " $(TOP_BUILD)/floorplan_bad_band.log
+	grep -q "^top floorplan check: [0-9]* failed" $(TOP_BUILD)/floorplan_bad_band.log
 
 # Each bad settings copy must fail on the check that its expected.txt names.
 top-floorplan-bad: $(TOP_BUILD)/8_placed.odb
@@ -214,5 +215,6 @@ top-floorplan-bad: $(TOP_BUILD)/8_placed.odb
 	  ! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$$case/settings.tcl \
 	    openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl > $$log 2>&1 || exit 1; \
 	  grep -q "^$$(cat $$case/expected.txt) " $$log || exit 1; \
+	  grep -q "^top floorplan check: [0-9]* failed" $$log || exit 1; \
 	  echo "$$case: $$(grep "^$$(cat $$case/expected.txt) " $$log)"; \
 	done
