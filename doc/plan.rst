@@ -721,20 +721,24 @@ group for each router) raised the band's placed utilization from 43.8% to 50.2%
 The band is held to windows as the partition is. Placed, it may hold its
 sizing figure of 45% plus 5 points for the scan flops and the port and repair
 buffers beyond the estimate, up to 50%. Routed, it may hold 6 points more,
-for what the later stages add. Measured by cell class on run top-p8
+for what the later stages add. Measured by cell class on run top-p10
 (``scripts/area_classes.tcl`` with AREA_REGION=band):
 
 =============================== ======== ===============================================
 step                            points   cause
 =============================== ======== ===============================================
-placed                          50.0     window to 50%
+placed                          49.6     window to 50%; of it, tie cells 0.44 (453
+                                         cells, one for up to eight pins in a 20 um
+                                         square, as in the router; 1.20 points with
+                                         one cell per pin in top-p9) and repair
+                                         buffers 2.86
 clock tree                      +5.3     886 cells: the top's 3,426 flops at the kit's
                                          fanout of 8, the trunk and H buffers and the
                                          delay cells that balance the top's registers
                                          to the routers' sinks
-hold buffers                    +0.2     84 delay cells
-repair after placement          +0.1     upsizing at global routing and in the ECO
-routed                          55.6     window to 56%
+hold buffers                    +0.2     78 delay cells
+repair after placement          +0.1     buffers and upsizing at global routing
+routed                          55.3     window to 56%
 =============================== ======== ===============================================
 
 The routed window is the placed one's top (50%) plus 5.5 points for the

@@ -31,8 +31,10 @@ top-p8       top      GDS, ECO              -0.262    -2.513     0.033  0       
 signoff-p2   both     sign-off [4]          -0.261               0.031           0                   :doc:`signoff-p2`
 top-p9       top      GDS, ECO              +0.218    0.000      0.041  0        0     413,866 [5]  :doc:`top-p9`
 signoff-p3   top      sign-off, OPEN        +0.218               0.034           0                   :doc:`signoff-p3`
+top-p10      top      GDS                   +0.056    0.000      0.046  0        0     408,374 [5]  :doc:`top-p10`
+signoff-p4   top      sign-off, OPEN        +0.056               0.043           0                   :doc:`signoff-p4`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
 top-p5's netlist, WNS at placement. [4] The top's; the router's is +0.038 ns.
-[5] The top's cells in its band, routed (56.0% of it).
+[5] The top's cells in its band, routed (56.0% of it in top-p9, 55.3% in top-p10).
