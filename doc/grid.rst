@@ -22,19 +22,10 @@ workload's own power. Sign-off holds each level to its share at the workload's
 power, and ``make grid-report`` scales both levels to 1.25 times, adds them per
 rail and measures the current density from sign-off's own current files.
 
-Every figure here comes from the sign-off run signoff-p2, on router-p8 and
-top-p8. ``make grid-report`` writes all of them to ``build/grid/grid_figures.txt``
-as the tables below, so a later run refreshes this report by copying them.
-
-The top was rebuilt as top-p9 after these tables were taken. ``make grid-report``
-on signoff-p2's router and signoff-p3's top gives, at 1.25 times the workload's
-power (the top at 381.0 mW): drop VDD 0.9696% and VSS 0.9693% of the supply
-(at most 2%); the top's own drop 0.712% VDD and 0.721% VSS at the workload's
-power (at most 0.9%); the worst wire at 35.9% (the top's VSS, Metal1) and the
-worst via at 10.8% (the top's VSS, TopVia2) of the LEF's limit. At the
-estimated 125 C limit the worst wire reaches 71.9% of the derated limit,
-over the 70% bar: that estimate is a miss on top-p9. The tables below are
-still signoff-p2's and have not been copied again.
+Every figure here comes from the sign-off runs signoff-p2 (the router, on
+router-p8) and signoff-p4 (the top, on top-p10). ``make grid-report`` writes all
+of them to ``build/grid/grid_figures.txt`` as the tables below, so a later run
+refreshes this report by copying them.
 
 Grids
 =====
@@ -42,7 +33,7 @@ Grids
 The table lists the supply straps as routed. A line is one strap centre, and the
 pitch is the usual distance between straps of one rail.
 
-.. table:: Supply straps of both levels (run signoff-p2)
+.. table:: Supply straps of both levels (runs signoff-p2 and signoff-p4)
 
    ========== ========= ==== ========== ===== ========== ========== ===========
    level      layer     rail direction  lines width (um) pitch (um) length (um)
@@ -80,7 +71,7 @@ and an 8 um bus per rail along the north and south edges, VSS outside. The
 straps stay narrower than the 5 um at which the kit's wide-metal spacing rule
 TM2.bR starts, so the rule concerns only the buses.
 
-.. table:: Supply taps, from the top's sign-off configuration (run signoff-p2)
+.. table:: Supply taps, from the top's sign-off configuration (runs signoff-p2 and signoff-p4)
 
    ======= ==== ========= ======= ======= =====
    level   rail layer     x (um)  y (um)  edge
@@ -112,13 +103,13 @@ activity is that of the bench's workload run on the same netlist, in Verilator
 without cell delays, so glitch power is left out. Every pin that the power check
 counts took its activity from the run.
 
-.. table:: Workload power and its activity (run signoff-p2)
+.. table:: Workload power and its activity (runs signoff-p2 and signoff-p4)
 
    ========== ========== ============== =================== ================= ======== ===================== ======================
    level      power (mW) in macros (mW) outside macros (mW) pins annotated    run (ns) peak pattern (cycles) window factor, at most
    ========== ========== ============== =================== ================= ======== ===================== ======================
    noc_router 84.8       4.0            80.8                100.0% of 174,730 22,224   3,000, 22,224 ns      1.00
-   noc_top    380.9      339.4          41.5                100.0% of 77,155  22,247   3,000, 22,221 ns      1.00
+   noc_top    380.9      339.4          41.5                100.0% of 76,796  22,247   3,000, 22,221 ns      1.00
    ========== ========== ============== =================== ================= ======== ===================== ======================
 
 The router's macros are its five SRAMs. The top's macros are the four routers,
@@ -128,28 +119,28 @@ whole block's and its analysis carries the routers' current too.
 Static drop
 ===========
 
-.. table:: Static drop of each level at the workload's power and at 1.25 times (run signoff-p2)
+.. table:: Static drop of each level at the workload's power and at 1.25 times (runs signoff-p2 and signoff-p4)
 
    ========== ==== ========= ======== ================= ========= ======================= ===========================================================
    level      rail drop (mV) drop (%) at 1.25 times (%) share (%) share at 1.25 times (%) worst place
    ========== ==== ========= ======== ================= ========= ======================= ===========================================================
    noc_router VDD  0.76      0.0633   0.0792            0.7       0.875                   g_output[2].u_output.tx_flit[4]$_DFF_PN0_ (14.452, 642.108)
    noc_router VSS  0.653     0.0544   0.0680            0.7       0.875                   clkbuf_7_18__f_clk_noc_regs (723.6, 26.849)
-   noc_top    VDD  8.56      0.7135   0.8919            0.9       1.125                   clkbuf_6_38_0_clk_noc_regs (1827.6, 1659.93)
-   noc_top    VSS  9.04      0.7534   0.9418            0.9       1.125                   clkbuf_3_3__f_u_mesh_h0.clk_flit_ba (1495.92, 1497.27)
+   noc_top    VDD  8.54      0.7119   0.8899            0.9       1.125                   clkbuf_6_38_0_clk_noc_regs (1828.08, 1659.93)
+   noc_top    VSS  8.62      0.7184   0.8980            0.9       1.125                   clkbuf_6_37_0_clk_noc_regs (1609.68, 1609.89)
    ========== ==== ========= ======== ================= ========= ======================= ===========================================================
 
 The share is the level's limit at the workload's power. The router's drop is
 measured from its pins and the top's from its taps. At the top the worst places
 lie near the centre of the die, the furthest point from the taps on both edges.
 
-.. table:: Drop of both levels per rail at 1.25 times the workload's power (run signoff-p2)
+.. table:: Drop of both levels per rail at 1.25 times the workload's power (runs signoff-p2 and signoff-p4)
 
    ==== ============== =========== ======= ========= ==============================
    rail noc_router (%) noc_top (%) sum (%) limit (%) sum at the window, at most (%)
    ==== ============== =========== ======= ========= ==============================
-   VDD  0.0792         0.8919      0.971   2         0.972
-   VSS  0.0680         0.9418      1.010   2         1.011
+   VDD  0.0792         0.8899      0.969   2         0.970
+   VSS  0.0680         0.8980      0.966   2         0.967
    ==== ============== =========== ======= ========= ==============================
 
 Both rails use about half of the 2%. The last column is the bound that the
@@ -164,7 +155,7 @@ of its net at the segment's middle. A via array's current is split evenly among 
 cuts. Segments that lie on a cell's own pin carry current inside the cell and are
 left out, because the library answers for them.
 
-.. table:: The ten worst wires of each level at 1.25 times the workload's power (run signoff-p2)
+.. table:: The ten worst wires of each level at 1.25 times the workload's power (runs signoff-p2 and signoff-p4)
 
    ==== ========== ==== ========= ========== ============== ============ ========== ============
    rank level      rail layer     width (um) place (um)     current (mA) limit (mA) of limit (%)
@@ -179,19 +170,19 @@ left out, because the library answers for them.
    8    noc_router VSS  Metal1    0.44       239.3, 283.5   0.07415      0.44       16.9
    9    noc_router VSS  Metal1    0.44       235.2, 283.5   0.07408      0.44       16.8
    10   noc_router VSS  Metal1    0.44       464.6, 669.1   0.0735       0.44       16.7
-   1    noc_top    VSS  Metal1    0.44       965.2, 1489.3  0.1533       0.44       34.8
-   2    noc_top    VSS  TopMetal2 8          1558.3, 9.0    39.99        128        31.2
-   3    noc_top    VSS  Metal1    0.44       1489.9, 1595.2 0.1371       0.44       31.2
-   4    noc_top    VSS  Metal1    0.44       961.7, 1489.3  0.1369       0.44       31.1
-   5    noc_top    VDD  TopMetal2 8          500.0, 22.0    38.76        128        30.3
-   6    noc_top    VDD  TopMetal2 8          510.0, 22.0    38.76        128        30.3
-   7    noc_top    VSS  Metal1    0.44       1628.5, 1481.8 0.1315       0.44       29.9
-   8    noc_top    VSS  Metal1    0.44       1631.2, 1481.8 0.1315       0.44       29.9
-   9    noc_top    VDD  TopMetal2 8          2590.0, 22.0   36.8         128        28.7
-   10   noc_top    VDD  TopMetal2 8          2600.0, 22.0   36.8         128        28.7
+   1    noc_top    VSS  Metal1    0.44       962.4, 1489.3  0.1551       0.44       35.3
+   2    noc_top    VSS  Metal1    0.44       964.9, 1489.3  0.1551       0.44       35.3
+   3    noc_top    VSS  TopMetal2 8          1558.3, 9.0    39.99        128        31.2
+   4    noc_top    VDD  TopMetal2 8          500.0, 22.0    38.76        128        30.3
+   5    noc_top    VDD  TopMetal2 8          510.0, 22.0    38.76        128        30.3
+   6    noc_top    VDD  TopMetal2 8          2590.0, 22.0   36.8         128        28.7
+   7    noc_top    VDD  TopMetal2 8          2600.0, 22.0   36.8         128        28.7
+   8    noc_top    VSS  Metal1    0.44       1488.8, 1595.2 0.1254       0.44       28.5
+   9    noc_top    VSS  TopMetal2 8          2560.0, 9.0    36.01        128        28.1
+   10   noc_top    VSS  TopMetal2 8          2570.0, 9.0    36.01        128        28.1
    ==== ========== ==== ========= ========== ============== ============ ========== ============
 
-.. table:: The ten worst vias of each level at 1.25 times the workload's power (run signoff-p2)
+.. table:: The ten worst vias of each level at 1.25 times the workload's power (runs signoff-p2 and signoff-p4)
 
    ==== ========== ==== ========= =============== ============== ================== ================ ============
    rank level      rail cut layer cuts, size (um) place (um)     current a cut (mA) limit a cut (mA) of limit (%)
@@ -208,24 +199,23 @@ left out, because the library answers for them.
    10   noc_router VDD  Via3      14, 5.62 x 0.29 769.7, 22.7    0.007871           0.4              2.0
    1    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 9.0     1.075              10               10.7
    2    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 22.0   1.067              10               10.7
-   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.9399             10               9.4
-   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.9266             10               9.3
-   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.8699             10               8.7
-   6    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.8207             10               8.2
+   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.94               10               9.4
+   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.9267             10               9.3
+   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.87               10               8.7
+   6    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.8208             10               8.2
    7    noc_top    VSS  TopVia2   20, 10 x 8      2553.3, 9.0    0.8203             10               8.2
    8    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 3094.4  0.803              10               8.0
    9    noc_top    VSS  TopVia2   10, 10 x 4      508.2, 93.0    0.7474             10               7.5
    10   noc_top    VSS  TopVia2   20, 10 x 8      2628.3, 9.0    0.7384             10               7.4
    ==== ========== ==== ========= =============== ============== ================== ================ ============
 
-At the top the worst wires are now Metal1 rails in the band beside the
-mesh stages, together with the edge buses within
-30 um of a tap, where the tap's whole current enters its bus. The worst vias
-are the TopVia2 arrays where the trunks next to the taps meet the buses. In the
-router the worst wires are Metal1 rails and the worst vias are the stacks from
-the rails up to the TopMetal1 straps, at about 2% of their limit. The worst
-figure of the block, 34.8% on a VSS rail of the band, is half the target at the
-LEF's limits.
+At the top the worst wires are Metal1 rails in the band beside the mesh
+stages, together with the edge buses within 30 um of a tap, where the tap's
+whole current enters its bus. The worst vias are the TopVia2 arrays where the
+trunks next to the taps meet the buses. In the router the worst wires are
+Metal1 rails and the worst vias are the stacks from the rails up to the
+TopMetal1 straps, at about 2% of their limit. The worst figure of the block,
+35.3% on a VSS rail of the band, is half the target at the LEF's limits.
 
 Temperature of the limits
 -------------------------
@@ -240,18 +230,21 @@ for the SG13RH process, whose limits the kit does not contain.
 To see what is left at 125 C, we assume Black's law with a current exponent of 2
 and an activation energy of 0.9 eV, usual values for aluminium lines that the kit
 does not give. The limit for the same life at 125 C is then half the stated one,
-and the worst wire of the block uses 69.7% of it, just inside the 70%. That
-figure is an estimate.
+and the worst wire of the block uses 70.5% of it, over the 70%. That figure is
+an estimate, and it is listed as a miss: the rail at (962.4, 1489.3) um in the
+band carries 0.155 mA at 1.25 times the workload's power on a 0.44 um Metal1
+rail (signoff-p4; 69.7% on top-p8 in signoff-p2, 71.9% on top-p9 in
+signoff-p3).
 
-.. table:: Worst current density of the block against the limit (run signoff-p2)
+.. table:: Worst current density of the block against the limit (runs signoff-p2 and signoff-p4)
 
    =========================================================== ============== ============= ===========
    condition                                                   worst wire (%) worst via (%) at most (%)
    =========================================================== ============== ============= ===========
-   limit at 105 C, the process specification's                 34.8           10.7          70
-   limit derated to 125 C (estimate)                           69.7           21.5          70
-   limit at 105 C, power of the peak window (estimate)         34.9           10.8          70
-   limit derated to 125 C, power of the peak window (estimate) 69.8           21.5          70
+   limit at 105 C, the process specification's                 35.3           10.7          70
+   limit derated to 125 C (estimate)                           70.5           21.5          70
+   limit at 105 C, power of the peak window (estimate)         35.3           10.8          70
+   limit derated to 125 C, power of the peak window (estimate) 70.6           21.5          70
    =========================================================== ============== ============= ===========
 
 Peak window
@@ -265,8 +258,9 @@ table is therefore 1.00, and the figures above are those of the peak pattern
 itself. Before this (run signoff-p1), averaging over the whole run left a bound
 of up to 2.29 times on the top's power.
 
-The grid therefore meets both targets at the peak pattern's power. The
-current-density margin at 125 C rests on the derating assumption above.
+The grid therefore meets both targets at the peak pattern's power at the LEF's
+limits. At limits derated to 125 C, an estimate that the kit gives no rule
+for, the worst wire exceeds 70% by 0.5 points.
 
 What was not checked
 ====================

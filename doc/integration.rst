@@ -42,12 +42,12 @@ clock port's driver to every arc. ``build/handoff/manifest.txt`` lists every fil
 with its size, sha256, the file that it came from, the run name given as ``RUN``,
 and the commit of the checkout with whether it was clean.
 
-``make handoff RUN=top-p9`` was run on the final databases of router-p8 and
-top-p9, the layouts of sign-off runs signoff-p2 and signoff-p3, and wrote 28
-files (at commit ``977a6ae``). Before that it ran on router-p7 and top-p5
-(signoff-p1), where its Liberty files and abstract of the top equalled those
-that ``make top-views`` wrote, byte for byte; that was not compared again on
-top-p9.
+``make handoff RUN=top-p10`` was run on the final databases of router-p8 and
+top-p10, the layouts of sign-off runs signoff-p2 and signoff-p4, and wrote 28
+files (at commit ``1e39db3``, its manifest noting run records not yet
+committed). Before that it ran on router-p7 and top-p5 (signoff-p1), where its
+Liberty files and abstract of the top equalled those that ``make top-views``
+wrote, byte for byte; that was not compared again later.
 
 A figure that rests on an abstract or on the SRAMs' typical view is an estimate,
 and the run records say so.
@@ -63,26 +63,26 @@ levels within 5.1 ns of the ``clk_noc`` pin, with at most 0.8 ns of skew.
 The core and link ports are timed from the mean clock arrival at the top's own
 registers, and the cores and link controllers balance their own port registers
 to that arrival. The table gives it at each corner, from the top's sign-off in
-run signoff-p1, with the spread of the routers' sinks and the latest sink of
-the die from the flat clock check of run flat-p1.
+run signoff-p4 (top-p10), with the latest sink and the skew of the whole die
+from the flat clock check (``make flat-clock``) on the layouts of runs
+signoff-p2 (router-p8) and signoff-p4.
 
-.. table:: Clock arrival after the ``clk_noc`` pin (runs signoff-p1 and flat-p1)
+.. table:: Clock arrival after the ``clk_noc`` pin (runs signoff-p4 and signoff-p2)
 
-   ======= ================= =================== =========================== ====================
-   corner  mean arrival (ns) routers' sinks (ns) latest sink of the die (ns) skew of the die (ns)
-   ======= ================= =================== =========================== ====================
-   slow    3.539             3.366 to 4.046      4.120                       0.581
-   typical 2.293             2.171 to 2.627      2.633                       0.332
-   fast    1.606             1.506 to 1.836      1.836                       0.216
-   ======= ================= =================== =========================== ====================
+   ======= ================= =========================== ====================
+   corner  mean arrival (ns) latest sink of the die (ns) skew of the die (ns)
+   ======= ================= =========================== ====================
+   slow    3.437             3.918                       0.473
+   typical 2.204             2.496                       0.240
+   fast    1.529             1.722                       0.159
+   ======= ================= =========================== ====================
 
-The flat clock check on the layouts of run signoff-p2 (router-p8 and top-p8)
-gives a latest sink of 4.078, 2.602 and 1.782 ns and a skew of 0.526, 0.309 and
-0.184 ns at the slow, typical and fast corners, within 0.1 ns of the table; the
-table's other columns were not measured again on those layouts.
+The latest sink is a mesh-stage register in the band at the slow and typical
+corners and a route table's clock pin in router (0,0) at the fast corner.
 
-For ``clk_cfg`` the mean arrival is 1.517 ns at the slow corner, 0.958 ns at the
-typical and 0.647 ns at the fast one. The registers behind the core and link
+For ``clk_cfg`` the mean arrival is 1.196 ns at the slow corner, 0.765 ns at the
+typical and 0.520 ns at the fast one (signoff-p4); its 91 sinks spread by
+0.071 ns at the slow corner. The registers behind the core and link
 pins are the routers' own, reached through a buffer in the margin, and the top's
 registers hang on a branch balanced to the routers' sinks, so the mean arrival
 stands for both. Both modes give the same arrivals, because the clock gates pass
@@ -277,23 +277,23 @@ Known limits and open items
 ---------------------------
 
 The block is not signed off. In sign-off run signoff-p2 the router passed
-every check but the mutant bar, and in signoff-p3 the top passed every check
+every check but the mutant bar, and in signoff-p4 the top passed every check
 but its check of the router's level, which stays open while the router's is.
-The first two items below stand in the project's list of open items with their figures.
+The first item below stands in the project's list of open items with its
+figures.
 
 * The router's bench catches 25 of 30 mutants against the 26 required; the
   survivors sit behind SEC-DED or a vote, and one was proved output-equivalent
   in one run of three.
-* The routed top fills 56.0% of its band against the floorplan check's
-  window to 56%, and 50.4% placed against 50%.
-* Flat timing of both levels (signoff-p2's router and signoff-p3's top) meets
-  setup and hold in both modes; the top's flow keeps 0.05 ns of extra hold
-  at the routers' inputs, because the top timed through the router's view read
-  those paths 41 ps better than flat timing did (signoff-p2).
+* Flat timing of both levels (signoff-p2's router and signoff-p4's top) meets
+  setup (+0.038 ns) and hold (+0.042 ns) in both modes; the top's flow keeps
+  0.05 ns of extra hold at the routers' inputs, because the top timed through
+  the router's view read those paths 41 ps better than flat timing did
+  (signoff-p2).
 * The current limits are rated at 105 C against the slow corner's 125 C; at an
-  estimated 125 C limit the worst wire uses 71.9% against 70% on top-p9
-  (69.7% on top-p8), as *PEWAUKEE-NOC power grid report*, section Temperature
-  of the limits, explains.
+  estimated 125 C limit the worst wire uses 70.5% against 70% on top-p10
+  (69.7% on top-p8, 71.9% on top-p9), as *PEWAUKEE-NOC power grid report*,
+  section Temperature of the limits, explains.
 * The fast views pair the cells' -40 C library with the SRAM's -55 C one, the
   only fast view of the SRAM in the kit.
 * The SDC files source the sign-off installation's ``sdc.tcl`` to find the
