@@ -12,16 +12,15 @@ virtual channels with credit flow control, one flit per port per cycle.
 
 The design is **not signed off**. Both levels reach GDS from the frozen RTL and
 the sign-off command has run whole on both: the router in signoff-p2 (router-p8,
-commit `d8a048d`) and the top in signoff-p3 (top-p9, commit `bc7d8bc`). The
+commit `d8a048d`) and the top in signoff-p4 (top-p10, commit `1e39db3`). The
 router passes every check but the mutant bar, which it misses by one (25 of 30
-caught against 26) and ends SIGNOFF OPEN. The top now meets setup (+0.218 ns)
-and hold (+0.034 ns) at every corner in both modes and every slew, load and
-fanout limit, after its wire model was fitted to its own extraction (the kit's
-Metal5 capacitance was 0.43 of the extracted value); its run ends SIGNOFF OPEN,
-open only on its level check, which is open because the router is. The top's
-band misses the floorplan check's windows by 0.4 and 0.004 points. `make signoff`
-has not completed from a clean checkout and no release run was made. Every miss
-stands in `signoff/pending` with its figure and cause and is summed up below.
+caught against 26) and ends SIGNOFF OPEN. The top meets setup (+0.056 ns) and
+hold (+0.043 ns) at every corner in both modes and every slew, load and fanout
+limit; its run ends SIGNOFF OPEN, open only on its level check, which is open
+because the router is. Every own check passes on these layouts but one
+estimate: at a current limit derated to 125 C, which the kit gives no rule
+for, the worst supply wire uses 70.5% against 70%. The router's mutant bar is
+the one row in `signoff/pending`.
 
 ## RTL freeze
 
@@ -42,30 +41,30 @@ that the square leaves (runs router-p3, top-p4). The outline is frozen since.
 
 Runs are named as in `runs/runs.rst`; each has a record there. Sign-off
 figures are the router's from signoff-p2 (router-p8, commit `d8a048d`) and the
-top's from signoff-p3 (top-p9, commit `bc7d8bc`).
+top's from signoff-p4 (top-p10, commit `1e39db3`).
 
 | target | limit | measured | run |
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | router bench `latency` |
 | port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | both benches `throughput` |
 | router setup and hold, both modes, slow, typical and fast | met | setup +0.038 ns (slow), hold +0.031 ns (fast) | signoff-p2 |
-| top setup and hold, both modes, slow, typical and fast | met | setup +0.218 ns (slow), hold +0.034 ns (fast) | signoff-p3 |
-| flat setup and hold across both levels | met | setup +0.038 ns (slow), hold +0.034 ns (fast), both modes | `make flat-timing` on signoff-p2 and signoff-p3 |
+| top setup and hold, both modes, slow, typical and fast | met | setup +0.056 ns (slow), hold +0.043 ns (fast) | signoff-p4 |
+| flat setup and hold across both levels | met | setup +0.038 ns (slow), hold +0.042 ns (fast), both modes | `make flat-timing` on signoff-p2 and signoff-p4 |
 | router slew, load and fanout | Liberty and SDC | met, SRAM outputs at 18.4 fF (table end 64 fF) | signoff-p2, router-p8 |
-| top slew, load and fanout | Liberty and SDC | met | signoff-p3 |
-| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.966 ns and 0.501 ns at the slow corner, 29,471 sinks | `make flat-clock` on signoff-p2 and signoff-p3 |
+| top slew, load and fanout | Liberty and SDC | met | signoff-p4 |
+| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.918 ns and 0.473 ns at the slow corner, 29,471 sinks | `make flat-clock` on signoff-p2 and signoff-p4 |
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
-| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW, signoff-p2), top 0.712% VDD and 0.721% VSS (381.0 mW, signoff-p3) | signoff-p2, signoff-p3 |
-| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.970%, VSS 0.969%; worst wire 35.9%, worst via 10.8% of the LEF limit; at an estimated 125 C limit the worst wire is at 71.9% (listed in the integration notes) | `make grid-report` on signoff-p2 and signoff-p3 |
+| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW, signoff-p2), top 0.712% VDD and 0.718% VSS (380.9 mW, signoff-p4) | signoff-p2, signoff-p4 |
+| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.969%, VSS 0.966%; worst wire 35.3%, worst via 10.7% of the LEF limit; at an estimated 125 C limit the worst wire is at 70.5% (a miss, in the grid report and integration notes) | `make grid-report` on signoff-p2 and signoff-p4 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` |
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
-| DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 (router), signoff-p3 (top) |
+| DRC, LVS, antennas, routing | clean | clean at both levels | signoff-p2 (router), signoff-p4 (top) |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
 | router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
-| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um | top-p9 |
-| band utilization, placed and routed | windows to 50% and 56% | 50.4% and 56.0% (listed) | top-p9 |
+| die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um | top-p10 |
+| band utilization, placed and routed | windows to 50% and 56% | 49.6% and 55.3% | top-p10 |
 | coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | sign-off `coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | top bench |
 | mutants caught, router | 26 of 30, 14 of 20 | 25 of 30, 19 of 20 (listed) | router bench |
@@ -75,26 +74,18 @@ top's from signoff-p3 (top-p9, commit `bc7d8bc`).
 
 ## Status
 
-Done since the last landing: the top's wire model fitted by layer to its own
-extraction (`flow/noc_top/layer_rc.tcl`, generated by
-`scripts/layer_rc_fit.py`), which closed the top's setup and load misses; hold
-repair with 0.05 ns more at the routers' captures, which closed the flat hold
-miss; an ECO that leaves an unchanged routed database as it is; a routed
-window for the band, derived in the plan; and `make signoff` reordered to run
-the top's layout beside the router's sign-off run (runs top-p9, signoff-p3).
+Done since the last landing: the top merges its tie cells as the router does
+(one for up to eight pins in a 20 um square), which brought the band inside
+both of the plan's windows (top-p10); the top's floorplan check reads routed
+wires' layers through the wire decoder, where it had stopped on every routed
+top, and its bad inputs now need the check's own failure line; the grid
+report's tables and the integration notes' clock table carry the figures of
+signoff-p2 and signoff-p4.
 
-Open, each in `signoff/pending`: the router's mutant bar (25 of 30), and the
-band's utilization (50.4% placed and 56.0% routed against windows to 50% and
-56%). `make signoff` was started five times from a clean checkout of the
-commits of top-p9, and each start was stopped when the top's flow, run beside it, showed a
-fault that was then fixed (a global-routing overflow from hold buffers in the
-west margin, an ECO that rerouted every net and took `clk_cfg` round the die,
-and an ECO database written without its min-area patches); the last reached
-the router's sign-off step (the router's build passed in 4,263 s). It has not
-run to its end on the landed commit, and no release run (`signoff run --release`) was
-made. The tables of `doc/grid.rst` carry the grid figures of signoff-p2 (top-p8),
-with the summary of signoff-p3 ahead of them, and the integration notes' clock
-table is still that of signoff-p1.
+Open: the router's mutant bar (25 of 30), in `signoff/pending`; the worst
+supply wire's 70.5% of a current limit derated to 125 C (an estimate, in the
+grid report). `make signoff` has not yet run to its end from a clean
+checkout, and no release run (`signoff run --release`) was made.
 
 ## Using the repository
 
