@@ -9,6 +9,7 @@ include flow/common/hash.mk
 -include flow/noc_router/flow.mk
 -include flow/noc_top/flow.mk
 -include tests/upset/upset.mk
+-include tests/survivor/survivor.mk
 -include tests/xcheck/xcheck.mk
 -include tests/flat/flat.mk
 -include tests/grid/grid.mk

@@ -21,6 +21,7 @@ step upset_router make upset-router
 step upset_routes make upset-routes
 step upset_top make upset-top
 step xcheck make xcheck
+step survivor make survivor
 wait_steps
 
 # Hand-off views of both levels, with their manifest
@@ -50,3 +51,4 @@ step gatesim_bad make gatesim-bad
 step top_tm2_bad make top-tm2-check-bad
 step top_floorplan_bad make top-floorplan-bad
 step top_floorplan_final_bad make top-floorplan-final-bad
+step survivor_bad make survivor-bad
