@@ -52,6 +52,10 @@ repair_timing -hold -hold_margin 0.0
 if {[cell_masters] eq $before} {
   puts "eco: repair changed no cell, so the routed database stands"
   file copy -force $build/11_route.odb $build/11_eco.odb
+  # file copy keeps the routed database's date, which is older than this
+  # stage's stamp, so the copy is dated now: otherwise make runs the stage
+  # again on every build.
+  file mtime $build/11_eco.odb [clock seconds]
   exit
 }
 legalize eco
