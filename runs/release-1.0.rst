@@ -113,6 +113,30 @@ leaves it undecided scores 25 of 30 and ends OPEN on the ``tool:`` row, and
 ``0df950c`` on, were run on the same RTL in a working build before that commit
 and gave the figures above.
 
+make signoff on a restored build at the release commit
+------------------------------------------------------
+
+``make signoff RUN=release-1.0-restored`` then ran at commit ``b0ce72a`` (the
+release's records on top of ``0df950c``) on a copy of the build above. Nothing
+of the router's flow reran and the top's reran only its ECO stage (its step took
+27 s with the TopMetal2 check; the same database: the copy that an unchanged ECO
+writes kept the routed database's date, fixed in ``71591f5``). Its sign-off
+steps:
+
+=========================== ======= ======== ================================================
+step                        result  seconds  note
+=========================== ======= ======== ================================================
+router_signoff              pass    2,313    SIGNOFF PASS noc_router: 30 passed (survivor 28
+                                             decided again)
+top_signoff                 pass    1,037    SIGNOFF PASS noc_top: 31 passed
+scan_router                 pass    595
+gatesim_bist_router         pass    290
+router_floorplan            pass    55
+=========================== ======= ======== ================================================
+
+The later steps of that run had not ended when this record was written and
+are not recorded here; its summary line was not seen.
+
 Figures of the release
 ----------------------
 

@@ -95,7 +95,11 @@ check, whose verdict on survivor 28 varies from run to run; the worst supply
 wire's 70.5% of a current limit derated to 125 C (an estimate). The release's
 `make signoff` ran at `1e39db3`, before the mutant row was rewritten, so its
 own summary line shows the two sign-off steps failed on that row and on the
-recorded figures; no clean `make signoff` has run at `0df950c` itself.
+recorded figures. A `make signoff` at `b0ce72a` on a copy of that build reran
+no stage but the top's ECO (a file date, fixed in `71591f5`) and ended SIGNOFF
+PASS at both levels in its sign-off steps; its later steps had not ended when
+the record was written. No `make signoff` from a clean checkout has run at the
+release commit itself.
 
 ## Using the repository
 
