@@ -7,11 +7,17 @@ set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set sram_master RM_IHPSG13_2P_256x16_c2_bm_bist
 
 # Physical views
-# A database read before this already holds them.
+# A database read before this already holds them. SRAM_LEF names a run-time
+# copy of the SRAM's LEF whose antenna gate areas leave room for the SRAM's
+# own metal (flow/noc_router/sram_lef.py).
 if {[[ord::get_db] getTech] eq "NULL"} {
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
-  read_lef $sram_dir/lef/$sram_master.lef
+  if {[info exists ::env(SRAM_LEF)]} {
+    read_lef $::env(SRAM_LEF)
+  } else {
+    read_lef $sram_dir/lef/$sram_master.lef
+  }
 }
 
 # Corners

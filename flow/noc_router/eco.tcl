@@ -22,6 +22,10 @@ set_thread_count $::env(ROUTE_THREADS)
 # and the SRAM pins' slew and load are left to the placement's repair. The
 # resizer crashed (signal 11) in its buffer removal and last gasp on this
 # database, so both are skipped.
+# Every net is routed again after the repair (below), and that routing moves
+# the slack: in router-p9 the repair left its worst endpoint at +0.010 ns and
+# the routing after it read the same endpoint at -0.113 ns. Setup repair
+# therefore aims 0.2 ns beyond zero slack, as at global routing.
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
@@ -37,7 +41,7 @@ foreach {layer adjustment} $routing_adjustments {
 }
 remove_fillers
 global_route -start_incremental
-repair_timing -setup -repair_tns 100 -max_utilization 75 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 75 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
 detailed_placement
 global_connect

@@ -50,11 +50,20 @@ $(ROUTER_BUILD)/synth.v:
 	$(MAKE) -f $(ROUTER_ORFS) synth
 	cp $(ROUTER_BUILD)/orfs/results/ihp-sg13g2/noc_router/base/1_2_yosys.v $@
 
+# SRAM view for the router's antenna repair: the kit's LEF with each input's
+# gate area reduced by the ratio that the SRAM's own metal on it uses. The
+# stream and the sign-off command read the kit's LEF.
+ROUTER_SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x16_c2_bm_bist.lef
+$(call content_hash,$(ROUTER_BUILD),sram_antenna.lef,$(ROUTER_FLOW)/sram_lef.py $(ROUTER_SRAM_LEF))
+$(ROUTER_BUILD)/sram_antenna.lef:
+	mkdir -p $(ROUTER_BUILD)
+	python3 $(ROUTER_FLOW)/sram_lef.py $(ROUTER_SRAM_LEF) $@
+
 # Floorplan, tables, pins, scan and grid
-$(call router_hash,2_floorplan.odb,$(ROUTER_BUILD)/synth.v $(ROUTER_FLOW)/floorplan.tcl $(ROUTER_FLOW)/func.sdc \
-  $(ROUTER_SETTINGS))
+$(call router_hash,2_floorplan.odb,$(ROUTER_BUILD)/synth.v $(ROUTER_BUILD)/sram_antenna.lef $(ROUTER_FLOW)/floorplan.tcl \
+  $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS))
 $(ROUTER_BUILD)/2_floorplan.odb:
-	$(call router_stage,floorplan,2_floorplan)
+	SRAM_LEF=$(ROUTER_BUILD)/sram_antenna.lef $(call router_stage,floorplan,2_floorplan)
 
 $(call router_hash,3_macros.odb,$(ROUTER_BUILD)/2_floorplan.odb $(ROUTER_FLOW)/macros.tcl $(ROUTER_SETTINGS))
 $(ROUTER_BUILD)/3_macros.odb:

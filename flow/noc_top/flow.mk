@@ -44,7 +44,8 @@ $(TOP_BUILD)/synth.v:
 TOP_ROUTER_SPEF := $(wildcard $(addprefix $(basename $(ROUTER_ODB))_,slow.spef fast.spef typ.spef))
 TOP_ROUTER_INPUTS := $(abspath $(ROUTER_ODB) $(TOP_ROUTER_SPEF))
 TOP_ROUTER_VIEWS := router/noc_router.lef router/noc_router_slow.lib router/noc_router_fast.lib router/noc_router_typ.lib
-$(call top_hash,$(TOP_ROUTER_VIEWS),$(TOP_ROUTER_INPUTS) $(TOP_FLOW)/router_views.tcl flow/noc_router/func.sdc,ROUTER_ODB)
+$(call top_hash,$(TOP_ROUTER_VIEWS),$(TOP_ROUTER_INPUTS) $(TOP_FLOW)/router_views.tcl $(TOP_FLOW)/router_antenna.py \
+  flow/noc_router/func.sdc,ROUTER_ODB)
 $(addprefix $(TOP_BUILD)/,$(TOP_ROUTER_VIEWS)) &:
 	mkdir -p $(TOP_BUILD)
 	for corner in slow fast typ; do \

@@ -13,10 +13,11 @@ release_shift_setup
 set_routing_layers -signal [join $signal_layers -] -clock [join $signal_layers -]
 
 # Diodes at the router edges
-# The router's abstract carries no antenna values, so check_antennas cannot
-# see a long top wire that ends on a router gate or starts at a router driver.
-# A diode goes beside each router input pin and beside each gate that a router
-# output drives, on every net that spans more than the diode span. Shorter
+# The router's abstract gives each input a gate area (router_views.tcl) but
+# its outputs no diffusion, so check_antennas cannot see a long top wire that
+# starts at a router driver. A diode goes beside each router input pin and
+# beside each gate that a router output drives, on every net that spans more
+# than the diode span. Shorter
 # nets (the core ports' straight runs across the margins) stay under the
 # kit's antenna ratio without one, and the south margin by the configuration
 # pins has no room for their diodes.
