@@ -9,6 +9,91 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_thread_count $::env(ROUTE_THREADS)
 
 set reports $build/reports
+set block [ord::get_db_block]
+
+# Largest cumulative metal ratio at one pin of a net, over the metal layers
+# where no diffusion protects it (OpenROAD's required ratio is the plain
+# limit there).
+proc unprotected_ratio {net pin_name} {
+  global reports
+  set report_file $reports/11_antennas_net.rpt
+  check_antennas -net [$net getName] -verbose -report_file $report_file
+  set report [open $report_file]
+  set lines [split [read $report] \n]
+  close $report
+  set ratio 0.0
+  set at_pin 0
+  set metal 0
+  set previous ""
+  foreach line $lines {
+    set text [string trim $line]
+    if {[string match "Pin:*" $text]} {
+      set at_pin [expr {[lindex $text 1] eq $pin_name}]
+    } elseif {[string match "Layer:*" $text]} {
+      set metal [string match *Metal* [lindex $text 1]]
+    } elseif {$at_pin && $metal && [string match "Required ratio:*(Cumulative area)" $text]
+              && [string match "Cumulative area ratio:*" $previous] && [lindex $text 2] <= $::antenna_limit} {
+      set ratio [expr {max($ratio, [lindex $previous 3])}]
+    }
+    set previous $text
+  }
+  return $ratio
+}
+
+# Diodes at SRAM inputs near the limit
+# The kit's deck takes a layer's cumulative ratio over all the lower metal of
+# the part that the layer joins, where OpenROAD adds each lower layer's
+# partial ratio as it stood when that layer was etched. In router-p9 the
+# deck, with each diode counted from the layer that joins it
+# (tests/antenna/strict.py), read meshx's A_ADDR[7] at 224.4, where
+# OpenROAD read 176 on the SRAM LEF's reduced gate area (186 on the real one
+# with the pin's own metal) and left it, under its repair threshold of 180.
+# Each SRAM input whose net reads over 150 on an unprotected layer gets a
+# diode beside its pin, placed while every other cell stays locked.
+set ::antenna_limit 200.0
+set sram_ratio_limit 150.0
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+remove_fillers
+set fixed {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend fixed $inst
+  }
+}
+global_route -start_incremental
+set sram_diodes 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin_name [$inst getName]/[[$iterm getMTerm] getName]
+    set ratio [unprotected_ratio $net $pin_name]
+    if {$ratio <= $sram_ratio_limit} continue
+    lassign [$iterm getAvgXY] found x y
+    set diode [odb::dbInst_create $block $diode_master sram_diode_$sram_diodes]
+    $diode setLocation $x $y
+    $diode setPlacementStatus PLACED
+    [$diode findITerm A] connect $net
+    puts [format "SRAM input %s on %s: cumulative ratio %.1f, diode sram_diode_%d" \
+      $pin_name [$net getName] $ratio $sram_diodes]
+    incr sram_diodes
+  }
+}
+puts "diodes beside SRAM inputs over $sram_ratio_limit: $sram_diodes"
+detailed_placement
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+check_placement -verbose
+global_connect
+global_route -end_incremental
+file delete $reports/11_antennas_net.rpt
+
+# Antennas, and the diodes' own wires
+filler_placement {sg13g2_fill_1 sg13g2_fill_2}
+global_connect
+detailed_route -output_drc $reports/11_eco_drc.rpt -droute_end_iter 64 -verbose 1
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
   remove_fillers

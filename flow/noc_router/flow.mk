@@ -109,10 +109,14 @@ $(call router_hash,11_route.odb,$(ROUTER_BUILD)/10_grt.odb $(ROUTER_FLOW)/route.
 $(ROUTER_BUILD)/11_route.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,route,11_route)
 
-$(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/antennas.tcl \
-  $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
-$(ROUTER_BUILD)/11_eco.odb:
+$(call router_hash,11_eco_routed.odb,$(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/func.sdc \
+  $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
+$(ROUTER_BUILD)/11_eco_routed.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco)
+
+$(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_eco_routed.odb $(ROUTER_FLOW)/antennas.tcl $(ROUTER_SETTINGS), \
+  ROUTER_ROUTE_THREADS)
+$(ROUTER_BUILD)/11_eco.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,antennas,11_antennas)
 
 # The top's views of the router read the parasitics, and the stream reads the

@@ -44,8 +44,8 @@ $(TOP_BUILD)/synth.v:
 TOP_ROUTER_SPEF := $(wildcard $(addprefix $(basename $(ROUTER_ODB))_,slow.spef fast.spef typ.spef))
 TOP_ROUTER_INPUTS := $(abspath $(ROUTER_ODB) $(TOP_ROUTER_SPEF))
 TOP_ROUTER_VIEWS := router/noc_router.lef router/noc_router_slow.lib router/noc_router_fast.lib router/noc_router_typ.lib
-$(call top_hash,$(TOP_ROUTER_VIEWS),$(TOP_ROUTER_INPUTS) $(TOP_FLOW)/router_views.tcl $(TOP_FLOW)/router_antenna.py \
-  flow/noc_router/func.sdc,ROUTER_ODB)
+$(call top_hash,$(TOP_ROUTER_VIEWS),$(TOP_ROUTER_INPUTS) $(TOP_FLOW)/router_views.tcl flow/common/abstract_antenna.tcl \
+  flow/common/abstract_antenna.py flow/noc_router/func.sdc,ROUTER_ODB)
 $(addprefix $(TOP_BUILD)/,$(TOP_ROUTER_VIEWS)) &:
 	mkdir -p $(TOP_BUILD)
 	for corner in slow fast typ; do \
@@ -161,7 +161,8 @@ $(TOP_BUILD)/final_paths.png:
 # Hand-off views, one corner per session
 # final.v and final.sdc come from the same session as final.odb.
 TOP_HANDOFF := $(addprefix handoff/noc_top,.lef _slow.lib _fast.lib _typ.lib .v .sdc _slow.spef _fast.spef _typ.spef)
-$(call top_hash,$(TOP_HANDOFF),$(addprefix $(TOP_BUILD)/,$(TOP_FINAL)) $(TOP_FLOW)/handoff.tcl $(TOP_VIEWS))
+$(call top_hash,$(TOP_HANDOFF),$(addprefix $(TOP_BUILD)/,$(TOP_FINAL)) $(TOP_FLOW)/handoff.tcl flow/common/abstract_antenna.tcl \
+  flow/common/abstract_antenna.py $(TOP_VIEWS))
 $(addprefix $(TOP_BUILD)/,$(TOP_HANDOFF)) &:
 	mkdir -p $(TOP_BUILD)/handoff
 	for corner in slow fast typ; do \

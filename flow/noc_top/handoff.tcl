@@ -47,7 +47,12 @@ write_timing_model -library_name noc_top_$corner $handoff/noc_top_$corner.lib
 report_clock_latency > $handoff/clock_latency_$corner.rpt
 
 # Abstract
+# Each input pin gets the antenna gate area that the top's own wire and
+# gates on its net leave free (flow/common/abstract_antenna.tcl).
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $handoff/noc_top.lef
+  source flow/common/abstract_antenna.tcl
+  abstract_antennas $handoff/noc_top.lef $handoff [list $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef $views/noc_router.lef]
 }
 file delete $sdc_copy

@@ -83,48 +83,7 @@ if {$corner eq "slow"} {
   file delete $views/noc_router_full.lef
 
   # Antenna values of the inputs
-  # The abstract has none, so the top's antenna check would see no gate at a
-  # router input. Each input's net is checked here on the routed router, and
-  # flow/noc_top/router_antenna.py gives the pin the gate area that leaves
-  # the router's own largest cumulative ratio free.
-  set block [ord::get_db_block]
-  set net_report $views/antenna_net.rpt
-  set inputs [open $views/antenna_inputs.txt w]
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
-    set net [$bterm getNet]
-    if {$net eq "NULL"} continue
-    set terms {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend terms [[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]
-      }
-    }
-    if {$terms eq {}} continue
-    check_antennas -net [$net getName] -verbose -report_file $net_report
-    set ratio 0.0
-    set metal 0
-    set previous ""
-    set report [open $net_report]
-    foreach line [split [read $report] \n] {
-      set words [string map {: ""} [string trim $line]]
-      if {[lindex $words 0] eq "Layer"} {
-        set metal [string match *Metal* [lindex $words 1]]
-      } elseif {$metal && [string match "Required ratio * (Cumulative area)" $words]
-                && [string match "Cumulative area ratio *" $previous]} {
-        set ratio [expr {max($ratio, [lindex $previous 3])}]
-      }
-      set previous $words
-    }
-    close $report
-    puts $inputs "[$bterm getName] $ratio [join $terms]"
-  }
-  close $inputs
-  file delete $net_report
-  set lefs [list $platform_dir/lef/sg13g2_tech.lef $platform_dir/lef/sg13g2_stdcell.lef \
-    $sram_dir/lef/$sram_master.lef]
-  file rename -force $views/noc_router.lef $views/noc_router_plain.lef
-  puts [exec python3 flow/noc_top/router_antenna.py $views/antenna_inputs.txt $views/noc_router_plain.lef \
-    $views/noc_router.lef $views/antenna_inputs.rpt {*}$lefs]
-  file delete $views/noc_router_plain.lef
+  source flow/common/abstract_antenna.tcl
+  abstract_antennas $views/noc_router.lef $views [list $platform_dir/lef/sg13g2_tech.lef \
+    $platform_dir/lef/sg13g2_stdcell.lef $sram_dir/lef/$sram_master.lef]
 }

@@ -1,24 +1,24 @@
 #!/usr/bin/env python3
-"""Antenna values for the router's abstract, so that the top's antenna check
-and repair see the gates behind each router input.
+"""Antenna values for a block's abstract, so that the antenna check and repair
+at the next level up see the gates behind each input.
 
-OpenROAD's write_abstract_lef gives the router's pins no antenna values, so a
-long top wire that ends on a router input passes the top's check while the
-drawn gate inside the router breaks the rule. flow/noc_top/router_views.tcl
-runs OpenROAD's antenna check on each input's net in the routed router and
-lists the net's largest cumulative metal ratio r (over its gates and layers)
-with the input pins of the cells on the net. Each input pin then gets
+OpenROAD's write_abstract_lef gives a block's pins no antenna values, so a
+long wire outside that ends on an input passes the outer check while the
+drawn gate inside breaks the rule. flow/common/abstract_antenna.tcl runs
+OpenROAD's antenna check on each input's net in the routed block and lists
+the net's largest cumulative metal ratio r (over its gates and layers) with
+the input pins of the cells on the net. Each input pin then gets
 
     ANTENNAGATEAREA g * (200 - r) / 200
 
 where g is the smallest gate area among those cells' pins (from their LEFs),
-so that a ratio of 200 on the top's wire over that area leaves r for the
-router's own wire. Outputs get no values: the top places its own diode beside
-each gate that a router output drives.
+so that a ratio of 200 on the outer wire over that area leaves r for the
+block's own wire. Outputs get no values, so a level that uses the abstract
+counts no diffusion at the block's outputs.
 
-Usage: router_antenna.py INPUTS ABSTRACT_LEF OUT_LEF REPORT CELL_LEF...
-INPUTS has one line per router input: pin, r, then master/pin of each cell
-input on its net.
+Usage: abstract_antenna.py INPUTS ABSTRACT_LEF OUT_LEF REPORT CELL_LEF...
+INPUTS has one line per input: pin, r, then master/pin of each cell input
+on its net.
 """
 
 import sys
@@ -83,14 +83,14 @@ def main():
                 continue
             gate = min(gates)
             if ratio >= LIMIT:
-                raise SystemExit(f"router input {port}: its own ratio {ratio:.1f} leaves nothing of {LIMIT}")
+                raise SystemExit(f"input {port}: the block's own ratio {ratio:.1f} leaves nothing of {LIMIT}")
             scaled = gate * (LIMIT - ratio) / LIMIT
             values[port] = scaled
             rows.append((ratio, port, gate, scaled))
     if not values:
-        raise SystemExit(f"{inputs_path}: no router input with a gate")
+        raise SystemExit(f"{inputs_path}: no input with a gate")
 
-    out = ["# Antenna values added by flow/noc_top/router_antenna.py\n"]
+    out = ["# Antenna values added by flow/common/abstract_antenna.py\n"]
     pin = None
     done = 0
     with open(lef_in) as handle:
@@ -111,10 +111,10 @@ def main():
         handle.writelines(out)
     rows.sort(reverse=True)
     with open(report_path, "w") as handle:
-        handle.write("# router input            gate um2  router ratio  gate area given um2\n")
+        handle.write("# input                    gate um2   own ratio  gate area given um2\n")
         for ratio, port, gate, scaled in rows:
             handle.write(f"{port:24s} {gate:9.4f} {ratio:13.2f} {scaled:20.6f}\n")
-    print(f"antenna values on {done} router inputs; largest router ratio {rows[0][0]:.1f} ({rows[0][1]})")
+    print(f"antenna values on {done} inputs; largest own ratio {rows[0][0]:.1f} ({rows[0][1]})")
 
 
 if __name__ == "__main__":
