@@ -112,7 +112,8 @@ $(ROUTER_BUILD)/11_route.odb:
 $(call router_hash,11_eco_routed.odb,$(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/func.sdc \
   $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
 $(ROUTER_BUILD)/11_eco_routed.odb:
-	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco)
+	ECO_IN=11_route.odb ECO_OUT=11_eco_1.odb ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco_1)
+	ECO_IN=11_eco_1.odb ECO_OUT=11_eco_routed.odb ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco_2)
 
 $(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_eco_routed.odb $(ROUTER_FLOW)/antennas.tcl $(ROUTER_SETTINGS), \
   ROUTER_ROUTE_THREADS)
