@@ -63,7 +63,7 @@ The router's abstract gives each input pin an antenna gate area, which
 ``write_abstract_lef`` leaves out: the smallest gate area among the cells that
 the pin's net reaches inside the router, times (200 - r) / 200, where r is the
 largest cumulative metal ratio that OpenROAD's antenna check reads on that
-net inside the router (``flow/noc_top/router_antenna.py``, with a table of
+net inside the router (``flow/common/abstract_antenna.tcl``, with a table of
 every input in ``antenna_inputs.rpt`` beside the abstract). A wire outside
 the pin that stays under the kit's ratio of 200 over that area keeps the
 router's gate under the limit. The outputs carry no diffusion area, so the
@@ -71,6 +71,12 @@ top places a diode beside each gate that a router output drives over a long
 wire. The router's flow reads the SRAM's LEF with each input's gate area
 reduced in the same way by the pin's own metal (``flow/noc_router/sram_lef.py``),
 because OpenROAD's antenna repair counts none of that metal.
+
+The top's own abstract (``noc_top.lef``) gives its inputs antenna gate areas
+in the same way, from the top's routed database, and its outputs no
+diffusion area, so a long chip wire from a top output into a gate needs its
+own diode. Release 1.0's hand-off predates this and carries no antenna values
+in either abstract.
 
 Clocks
 ------

@@ -29,20 +29,30 @@ command's exit status, which is 0 for SIGNOFF OPEN too: that run left the
 router's survivor 28 undecided (25 of 30 mutants), so both levels ended
 SIGNOFF OPEN on the `tool:` row alone, with every other check passed.
 
+The flow at the head of this repository no longer rebuilds release 1.0's
+router. Since commit `089ade1` it builds router-p9 (`runs/router-p9.rst`),
+which repairs the antenna misses of antenna-p1 at their cause and misses
+setup by 0.054 ns. Release 1.0 rebuilds from a clean checkout of commit
+`988b775` with `make signoff RUN=release-1.0`.
+
 What stays open:
+- router-p9 misses setup by 0.054 ns at the slow corner (12 endpoints, TNS
+  -0.256 ns): the voted fault map to port 1's front-word register, through
+  two nand3_1 gates that have no larger size, which the ECO's full reroute
+  took back below zero in every trial. The router, and so the top, are not
+  signed off on the head's flow, and no top has been built on router-p9's
+  views yet;
 - the mutant check decides the router's survivor 28 (behind a vote) in some
-  runs and not in others on the same RTL and bench (1 of 4 runs at
+  runs and not in others on the same RTL and bench (1 of 5 runs since
   `988b775`), so the router scores 26 of 30 (the bar) or 25; it stands as a
   `tool:` row in `signoff/pending`, with `make survivor` as the own check in
   its place;
-- an own antenna check that counts each diode only from the layer that joins
-  it fails at both levels (antenna-p1, `runs/antenna-p1.rst`): 10 gates
-  inside the router's SRAMs read up to 275.0 against 200, because OpenROAD's
-  antenna repair adds none of the SRAM inputs' own metal from their LEF, and
-  one router input at the top reads 315.3, because its diode beside the pin
-  is joined only on Metal5 and the router's abstract has no antenna values.
-  The sign-off command and the kit's own deck pass both layouts. The fixes
-  change both layouts and are not made;
+- the antenna misses of antenna-p1 on release 1.0's layouts: 10 gates inside
+  the router's SRAMs read up to 275.0 against 200, and one router input at
+  the top 315.3, by an own check that counts each diode only from the layer
+  that joins it (the sign-off command and the kit's own deck pass both).
+  router-p9 passes that check, and a trial top on router-p8 with the
+  router's new abstract no longer has the top-level gate (antenna-p2);
 - the worst supply wire uses 70.5% of a current limit derated to 125 C, an
   estimate that the kit gives no rule for (70% is the target at the LEF's
   limit, where it uses 35.3%).
@@ -86,7 +96,7 @@ equal signoff-p2's for the router and signoff-p4's for the top.
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` in release-1.0 |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
 | DRC, LVS, antennas, routing (the sign-off command) | clean | clean at both levels | release-1.0 |
-| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | a miss: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input | antenna-p1 |
+| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | release 1.0 misses: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input (antenna-p1); router-p9 passes, a trial top on router-p8 has only router-p8's SRAM gates (antenna-p2) | antenna-p1, antenna-p2 |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
 | router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
@@ -101,17 +111,17 @@ equal signoff-p2's for the router and signoff-p4's for the top.
 
 ## Status
 
-Done since the last landing: a clean `make signoff` at `988b775` (above);
-the mutant `tool:` row tried again four times (survivor 28 decided in one);
-the router merges its tie cells through `flow/common/ties.tcl`, as the top
-does (the same decisions: the placed database is unchanged); the own antenna
-check with its three cases, in `make signoff` and the landing checks; and
-the router views' clock-to-output range at each corner in the integration
-notes, each view written in an openroad session of its own.
+Done since the last landing: the antenna misses' fixes at their cause. The
+router's flow reads a run-time copy of the SRAM's LEF whose input gate areas
+leave room for each pin's own metal (`flow/noc_router/sram_lef.py`), and its
+antenna stage puts a diode beside each SRAM input that reads over 150; the
+router's abstract and the top's hand-off abstract give each input the gate
+area that the block's own wire leaves free (`flow/common/abstract_antenna.tcl`).
+The router's ECO runs twice, each round in a session of its own. The
+mutant `tool:` row was tried once more (a survivor).
 
-Open: the `tool:` row, the antenna misses of antenna-p1 and the 125 C
-estimate, as listed above. No `make signoff` has run since the antenna steps
-came in; on the release layouts they fail.
+Open: router-p9's setup miss, the `tool:` row, release 1.0's antenna misses
+and the 125 C estimate, as listed above.
 
 ## Using the repository
 
