@@ -37,6 +37,8 @@ release-1.0  both     sign-off, PASS [6]    +0.038               0.031          
 antenna-p1   both     own antenna check [7]                                                          :doc:`antenna-p1`
 router-p9    router   GDS, ECO              -0.054    -0.256     0.000  0        0                   :doc:`router-p9`
 antenna-p2   both     own antenna check [8]                                                          :doc:`antenna-p2`
+signoff-p5   router   sign-off, FAIL        -0.054               0.032           0                   :doc:`signoff-p5`
+top-p11      top      GDS                   +0.171    0.000      0.040  0        0                   :doc:`top-p11`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on

@@ -1,0 +1,40 @@
+top-p11: the top on router-p9's views, with antenna values in the abstract
+=========================================================================
+
+The top's flow is top-p10's but for the router's abstract, which now gives
+each router input the antenna gate area that the router's own wire leaves
+free (``flow/common/abstract_antenna.tcl``), and the comment in
+``flow/noc_top/grt.tcl`` that says so. ``make top-backend`` at commit
+``089ade1`` (4 threads, detailed routing at 8) rebuilt every stage from the
+floorplan on router-p9's views.
+
+Result
+------
+
+Flow figures, the slow corner for setup and the fast one for hold; top-p10's
+are those of release-1.0's clean ``make signoff`` at ``988b775``:
+
+=============================== ==================== ====================
+figure                          top-p10              top-p11
+=============================== ==================== ====================
+global routing WNS / hold       +0.143 / +0.051 ns   +0.201 / +0.054 ns
+antenna violations found at     21, 21 diodes        21, 24 diodes
+global routing, then repaired
+after detailed routing          8, 8 diodes, then    11, 11 diodes, then
+                                none                 none
+routed, extracted WNS / hold    +0.056 / +0.046 ns   +0.171 / +0.040 ns
+slew, load, fanout              met                  met (no violator listed)
+TopMetal2 spacing (TM2.bR)      0 of 104 shapes      0 of 104 shapes
+=============================== ==================== ====================
+
+The router's table of its inputs (``build/noc_top/router/antenna_inputs.rpt``)
+reads its own cumulative ratio up to 173.5 (``core0_rx_flit[29]``), so those
+inputs take a gate area of 0.014 um2 and a diode wherever the top's wire is
+longer than a few micrometres. The top's hand-off abstract carries the same
+values for the top's own inputs (up to 21.3, ``core4_rx_flit[11]``).
+
+The stricter antenna reading and the sign-off command's run on this layout
+are in antenna-p2 and signoff-p5 where they finished; the top cannot be
+signed off while the router misses setup (router-p9).
+
+.. image:: pictures/top-p11_final.png

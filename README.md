@@ -39,9 +39,10 @@ What stays open:
 - router-p9 misses setup by 0.054 ns at the slow corner (12 endpoints, TNS
   -0.256 ns): the voted fault map to port 1's front-word register, through
   two nand3_1 gates that have no larger size, which the ECO's full reroute
-  took back below zero in every trial. The router, and so the top, are not
-  signed off on the head's flow, and no top has been built on router-p9's
-  views yet;
+  took back below zero in every trial. The router is not signed off on the
+  head's flow (signoff-p5: SIGNOFF FAIL on that slack alone, with the
+  mutant row open), and so neither is the top, which meets its own timing on
+  router-p9's views in the flow's figures (top-p11, +0.171 ns setup);
 - the mutant check decides the router's survivor 28 (behind a vote) in some
   runs and not in others on the same RTL and bench (1 of 5 runs since
   `988b775`), so the router scores 26 of 30 (the bar) or 25; it stands as a
