@@ -33,8 +33,17 @@ inputs take a gate area of 0.014 um2 and a diode wherever the top's wire is
 longer than a few micrometres. The top's hand-off abstract carries the same
 values for the top's own inputs (up to 21.3, ``core4_rx_flit[11]``).
 
-The stricter antenna reading and the sign-off command's run on this layout
-are in antenna-p2 and signoff-p5 where they finished; the top cannot be
-signed off while the router misses setup (router-p9).
+Own checks on router-p9 and this layout, in the working build:
+
+- ``make router-floorplan-final``: all passed, 60.1% of the core routed
+  (window 44% to 61%); ``make top-floorplan-final``: all passed, the band
+  55.3% in cells (window to 56%).
+- ``make flat-timing`` (both levels flat, both modes): setup fails at the
+  slow corner in func, -0.054 ns on 48 endpoints, router-p9's path in each of
+  the four routers; hold is met, +0.036 ns at the fast corner; the shift
+  mode passes.
+
+The top cannot be signed off while the router misses setup (router-p9,
+signoff-p5).
 
 .. image:: pictures/top-p11_final.png
