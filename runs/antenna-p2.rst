@@ -12,6 +12,7 @@ antenna-p1), with 4 threads, on:
   with reduced gate areas, two ECO rounds, 13 diodes beside SRAM inputs):
   10 min;
 - the first trial of router-p9 (the reduced gate areas alone): 10 min;
+- top-p11's final GDS (with router-p9's inside);
 - a trial top (``build/top_try``, 20 min): the top's flow at commit
   ``35a8080`` with router-p8's database, parasitics and GDS, so with the
   router's abstract carrying the antenna gate areas of its inputs
@@ -44,4 +45,6 @@ that the layer joins, where OpenROAD adds each lower layer's partial ratio as
 it stood, and the net of meshx's ``A_ADDR[7]`` read 176 in OpenROAD on the
 reduced area, under its repair threshold of 180.
 
-Not run here: the stricter reading on a top built with router-p9's views.
+top-p11, the top built on router-p9's views with the same abstract values
+(4 threads, 24 min beside other runs), passes as well: no gate of either
+level is over the limit.

@@ -38,7 +38,7 @@ antenna-p1   both     own antenna check [7]                                     
 router-p9    router   GDS, ECO              -0.054    -0.256     0.000  0        0                   :doc:`router-p9`
 antenna-p2   both     own antenna check [8]                                                          :doc:`antenna-p2`
 signoff-p5   router   sign-off, FAIL        -0.054               0.032           0                   :doc:`signoff-p5`
-top-p11      top      GDS                   +0.171    0.000      0.040  0        0                   :doc:`top-p11`
+top-p11      top      GDS, sign-off FAIL    +0.171    0.000      0.036  0        0                   :doc:`top-p11`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -50,5 +50,5 @@ A second clean ``make signoff`` at ``988b775`` rebuilt the same layouts and ende
 SIGNOFF OPEN at both levels on the mutant ``tool:`` row alone (25 of 30).
 [7] Antenna ratios with each diode counted from the layer that joins it, on router-p8
 and top-p10: both fail (router 275.0, top 315.3, against 200).
-[8] On router-p9 (passes) and on a trial top built on router-p8 with the router's abstract
-carrying antenna gate areas (only router-p8's own SRAM gates remain, 275.0).
+[8] On router-p9 and top-p11 (both pass), and on a trial top built on router-p8 with the
+router's abstract carrying antenna gate areas (only router-p8's own SRAM gates remain, 275.0).

@@ -43,7 +43,23 @@ Own checks on router-p9 and this layout, in the working build:
   the four routers; hold is met, +0.036 ns at the fast corner; the shift
   mode passes.
 
-The top cannot be signed off while the router misses setup (router-p9,
-signoff-p5).
+- ``tests/antenna/strict.py`` on the final GDS: passes (antenna-p2).
+
+The sign-off command ran whole on this layout (``signoff run
+signoff/noc_top.toml -j 6``, commit ``847bb62``, same build)::
+
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  lvs          10 of 10 items passed
+   PASS  drc          3 of 3 items passed
+   FAIL  levels       0 of 1 items passed
+   SIGNOFF FAIL noc_top (not signed off): 30 passed; failed: levels; not applicable: frozen, rebuilt, faults
+
+Its figures: setup +0.171 ns, hold +0.036 ns, 380.88 mW over the window.
+The level check fails because the router's run (signoff-p5) says FAIL: the
+top cannot be signed off while the router misses setup.
 
 .. image:: pictures/top-p11_final.png

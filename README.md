@@ -41,8 +41,9 @@ What stays open:
   two nand3_1 gates that have no larger size, which the ECO's full reroute
   took back below zero in every trial. The router is not signed off on the
   head's flow (signoff-p5: SIGNOFF FAIL on that slack alone, with the
-  mutant row open), and so neither is the top, which meets its own timing on
-  router-p9's views in the flow's figures (top-p11, +0.171 ns setup);
+  mutant row open), and so neither is the top: on router-p9's views it
+  passes every check of its own (top-p11, setup +0.171 ns, hold +0.036 ns)
+  and fails only the level check that follows the router;
 - the mutant check decides the router's survivor 28 (behind a vote) in some
   runs and not in others on the same RTL and bench (1 of 5 runs since
   `988b775`), so the router scores 26 of 30 (the bar) or 25; it stands as a
@@ -52,8 +53,7 @@ What stays open:
   the router's SRAMs read up to 275.0 against 200, and one router input at
   the top 315.3, by an own check that counts each diode only from the layer
   that joins it (the sign-off command and the kit's own deck pass both).
-  router-p9 passes that check, and a trial top on router-p8 with the
-  router's new abstract no longer has the top-level gate (antenna-p2);
+  router-p9 and top-p11 pass that check (antenna-p2);
 - the worst supply wire uses 70.5% of a current limit derated to 125 C, an
   estimate that the kit gives no rule for (70% is the target at the LEF's
   limit, where it uses 35.3%).
@@ -97,7 +97,7 @@ equal signoff-p2's for the router and signoff-p4's for the top.
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` in release-1.0 |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
 | DRC, LVS, antennas, routing (the sign-off command) | clean | clean at both levels | release-1.0 |
-| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | release 1.0 misses: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input (antenna-p1); router-p9 passes, a trial top on router-p8 has only router-p8's SRAM gates (antenna-p2) | antenna-p1, antenna-p2 |
+| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | release 1.0 misses: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input (antenna-p1); router-p9 and top-p11 pass (antenna-p2) | antenna-p1, antenna-p2 |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
 | router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1% | router-p8 |
