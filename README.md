@@ -45,7 +45,7 @@ What stays open:
   passes every check of its own (top-p11, setup +0.171 ns, hold +0.036 ns)
   and fails only the level check that follows the router;
 - the mutant check decides the router's survivor 28 (behind a vote) in some
-  runs and not in others on the same RTL and bench (1 of 5 runs since
+  runs and not in others on the same RTL and bench (1 of 6 runs since
   `988b775`), so the router scores 26 of 30 (the bar) or 25; it stands as a
   `tool:` row in `signoff/pending`, with `make survivor` as the own check in
   its place;
