@@ -406,10 +406,11 @@ whether or not they pass yet.
        copies of a bit sit side by side. In router-p9 each of the five leaf
        buffers already carried all three copies of at least one bit.
      - serious
-     - Not fixed in this layout: grouping the flops by copy, one buffer for
-       each copy, would confine an event at that level to one copy. The plan
-       states that the clock tree is outside the vote's cover.
-     - none
+     - Fixed in the flow after router-p10: the partition's clock tree step
+       groups the flops by copy, one buffer for each copy's seven flops, so
+       that an event at that level reaches one copy. The tree above the
+       early buffers is still shared, as the plan states.
+     - the clock tree step's log, which names each buffer's copy (router-p11)
      - open
    * - R4-6
      - Hold from the early flops is tightest on the scan path to the next

@@ -823,7 +823,9 @@ the longest paths of the router, from the voted map through route
 computation and the allocator to an input unit's front word. Their own
 inputs come straight from the pins and keep about 2.3 ns to spare at the
 slow corner. The partition's flow hangs them on three buffers of their own,
-fed from three levels above their leaf buffers. At the slow corner, without
+one for each copy, fed from three levels above their leaf buffers, so that
+a single event on one of those buffers reaches one copy of a bit, which the
+vote corrects (design review, case R4-5). At the slow corner, without
 the OCV derate, they are clocked at 1.45 ns against a mean of 1.68 ns over
 the partition's registers (0.93 against 1.08 ns typical, 0.64 against 0.74
 ns fast), about 0.25 ns before the front-word registers that their paths

@@ -48,10 +48,14 @@ proc unprotected_ratio {net pin_name} {
 # (tests/antenna/strict.py), read meshx's A_ADDR[7] at 224.4, where
 # OpenROAD read 176 on the SRAM LEF's reduced gate area (186 on the real one
 # with the pin's own metal) and left it, under its repair threshold of 180.
-# Each SRAM input whose net reads over 150 on an unprotected layer gets a
-# diode beside its pin, placed while every other cell stays locked.
+# In router-p10, with a diode at each input over 150, the deck read meshx's
+# A_ADDR[2] at 201.8 where OpenROAD read 111.1 on the routed database: the
+# two differ by up to 1.82 times. Each SRAM input whose net reads over 75 on
+# an unprotected layer (34 inputs of router-p10's 900) gets a diode beside its
+# pin, which leaves the deck under 137 at that factor, placed while every
+# other cell stays locked.
 set ::antenna_limit 200.0
-set sram_ratio_limit 150.0
+set sram_ratio_limit 75.0
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 remove_fillers
 set fixed {}

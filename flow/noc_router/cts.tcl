@@ -79,14 +79,21 @@ foreach cell [get_cells -hier *] {
     set feed [[[clock_driver $feed] findITerm A] getNet]
   }
   lassign [$inst getLocation] x y
-  dict lappend early [$feed getName] [list $x $y $inst]
+  regexp {^g_fault\[(\d+)\]} $name -> copy
+  dict lappend early [list [$feed getName] $copy] [list $x $y $inst]
 }
 if {[dict size $early] == 0} { error "early clock: no flop matches $early_clock_flops" }
-# Under each feeding net, the flops are taken west to east in groups of
-# up to eight, the kit's fanout limit, with one buffer at each group's centre.
+# Under each feeding net, each copy's flops are taken west to east in groups
+# of up to eight, the kit's fanout limit, with one buffer at each group's
+# centre. Grouped by copy, a single event on one early buffer reaches one
+# copy of a fault-map bit, which the vote corrects; grouped by position, as
+# in router-p10, each buffer carried all three copies of some bits (design
+# review R4-5).
 set early_master [[ord::get_db] findMaster sg13g2_buf_16]
 set group 0
-dict for {feed_name flops} $early {
+set feeds {}
+dict for {key flops} $early {
+  lassign $key feed_name copy
   set feed [$block findNet $feed_name]
   set flops [lsort -integer -index 0 $flops]
   set groups [expr {([llength $flops] + 7) / 8}]
@@ -112,10 +119,13 @@ dict for {feed_name flops} $early {
       $clk disconnect
       $clk connect $net
     }
-    puts "early clock: $count flops onto early_clkbuf_$group, fed from $feed_name"
+    puts "early clock: $count flops of copy $copy onto early_clkbuf_$group, fed from $feed_name"
     incr group
   }
-  set loads [expr {[llength [$feed getITerms]] - 1}]
+  if {$feed_name ni $feeds} { lappend feeds $feed_name }
+}
+foreach feed_name $feeds {
+  set loads [expr {[llength [[$block findNet $feed_name] getITerms]] - 1}]
   puts "early clock: $feed_name drives $loads cells"
   if {$loads > 8} { error "early clock: $feed_name now drives $loads cells, over the fanout limit of 8" }
 }
