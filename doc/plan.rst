@@ -750,7 +750,12 @@ check on the routed top then reports it.
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
 a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires
 use 46%, leaving room for port buffers and trunk vias. A 20 um margin would give
-only 83 tracks. For the same reason no signal may use the channels. The 2 x 94
+only 83 tracks. For the same reason no signal may use the channels.
+Each of those wires has a buf_4 repeater at the band's edge and every 450 um
+below it, placed by the flow before any repair. A wire whose hop from its
+pin buffer to the lowest repeater would be longer than 300 um gets one more
+repeater 250 um from the pin buffer: a buf_4 input reaches the kit's antenna
+ratio of 200 with about 315 um of minimum-width wire on one layer. The 2 x 94
 ``meshx`` wires of a row would need more than the 166 tracks of a 40 um channel.
 
 Configuration and test pins are at the south-west corner. ``clk_noc`` and

@@ -34,6 +34,7 @@ set repeaters {}
 set pin_buffers {}
 set kept_nets {}
 set lane_slot 0
+set antenna_repeaters 0
 set lane_count [llength [get_ports $corner_pins]]
 foreach port [get_ports $corner_pins] {
   set name [get_name $port]
@@ -61,6 +62,12 @@ foreach port [get_ports $corner_pins] {
   set stations [list [expr {$band_low + $partition_halo}]]
   for {set y [expr {$band_low - $repeater_pitch}]} {$y > $pin_y + 0.5 * $repeater_pitch} {set y [expr {$y - $repeater_pitch}]} {
     lappend stations $y
+  }
+  # A hop from the pin buffer longer than the antenna hop gets one more
+  # repeater at the antenna station's distance from the pin buffer.
+  if {[lindex $stations end] - $pin_y > $antenna_hop} {
+    lappend stations [expr {$pin_y + $antenna_station}]
+    incr antenna_repeaters
   }
   # The first repeater goes in front of the loads that the run reaches: every
   # load of an input's net, and only the pin buffer of an output, whose driver
@@ -103,7 +110,8 @@ foreach repeater $repeaters {
 legalize corner_repeaters
 foreach repeater $repeaters { [$block findInst $repeater] setPlacementStatus FIRM }
 set_dont_touch [get_nets [dict keys $kept_nets]]
-puts "corner repeaters: [llength $repeaters] on [expr {$lane_slot}] nets, [dict size $kept_nets] nets kept from repair"
+puts "corner repeaters: [llength $repeaters] on [expr {$lane_slot}] nets, $antenna_repeaters of them for the antenna hop,\
+  [dict size $kept_nets] nets kept from repair"
 
 # Tie cells
 # Flops without a reset in the RTL have their reset pin tied high, and one tie

@@ -81,6 +81,20 @@ set legal_warning 50.0
 set repeater_cell sg13g2_buf_4
 set repeater_pitch 450.0
 set repeater_lane {6.0 54.0}
+# The pitch leaves the hop between the pin buffer and the first repeater
+# anywhere from 0.5 to 1.5 pitches long, while a buf_4 input (0.3146 um2 of
+# gate) reaches the kit's antenna ratio of 200 with about 315 um of 0.2 um
+# wire on one layer. In top-p12 one such hop (net11, cfg_addr[4], 363 um of
+# Metal2) read 236.99, and the diodes that repair added after detailed
+# routing, 11 to 22 um away in the block of repeaters at that station, did
+# not join the Metal2 piece at the gate. A pin whose hop would be longer than
+# antenna_hop (a ratio of 190 on one layer) gets one more repeater at
+# antenna_station from its pin buffer (159). The pins lie at different
+# heights, so those repeaters follow the pins up the margin instead of
+# forming one more block, and the hop above them (50 to 425 um) meets a
+# block whose other hops are 450 um, as before.
+set antenna_hop 300.0
+set antenna_station 250.0
 
 # Clock tree
 # The H to the router pins has a buffer every trunk step along the band. The
