@@ -3,6 +3,9 @@
 # level up would see no gate behind an input. Each input's net is checked on
 # the loaded routed database, and flow/common/abstract_antenna.py gives the
 # pin the gate area that leaves the block's own largest cumulative ratio free.
+# A layer where a diode inside the block protects the gates (OpenROAD's
+# required ratio is then above the plain limit of 200) adds nothing: the
+# top's wire on the pin joins the same diode.
 # lef: the abstract, rewritten in place; folder: where the table of inputs
 # and the report go; cell_lefs: LEFs with the gate areas of the cells inside.
 proc abstract_antennas {lef folder cell_lefs} {
@@ -30,7 +33,7 @@ proc abstract_antennas {lef folder cell_lefs} {
       if {[lindex $words 0] eq "Layer"} {
         set metal [string match *Metal* [lindex $words 1]]
       } elseif {$metal && [string match "Required ratio * (Cumulative area)" $words]
-                && [string match "Cumulative area ratio *" $previous]} {
+                && [lindex $words 2] <= 200.0 && [string match "Cumulative area ratio *" $previous]} {
         set ratio [expr {max($ratio, [lindex $previous 3])}]
       }
       set previous $words

@@ -87,6 +87,40 @@ foreach inst [$block getInsts] {
   }
 }
 puts "diodes beside SRAM inputs over $sram_ratio_limit: $sram_diodes"
+
+# Diodes at input ports with long wires inside
+# The abstract gives each input the gate area that the partition's own
+# largest cumulative ratio leaves free (flow/common/abstract_antenna.tcl),
+# and OpenROAD at the top adds the top's wire on any layer to that one
+# figure. In router-p11, meshy_rx_flit[34] ran 105 um on Metal3 and Metal4 to
+# its hold buffer (187.1 at Metal4), which left the top 12.9 of 200, and in
+# top-p13 both routers whose input the top reaches by a Metal2 stub over the
+# channel failed its antenna check (303.2 and 255.4). Each input port whose
+# net reads over this on an unprotected layer gets a diode beside its pin
+# inside the partition, which protects the gates behind it, so that its
+# abstract leaves the top the whole ratio.
+set port_ratio_limit 100.0
+set port_diodes 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} continue
+  set net [$bterm getNet]
+  if {$net eq "NULL"} continue
+  set ratio 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set ratio [expr {max($ratio, [unprotected_ratio $net $pin_name])}]
+  }
+  if {$ratio <= $port_ratio_limit} continue
+  set box [$bterm getBBox]
+  set diode [odb::dbInst_create $block $diode_master port_diode_$port_diodes]
+  $diode setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $diode setPlacementStatus PLACED
+  [$diode findITerm A] connect $net
+  puts [format "input port %s: cumulative ratio %.1f, diode port_diode_%d" [$bterm getName] $ratio $port_diodes]
+  incr port_diodes
+}
+puts "diodes beside input ports over $port_ratio_limit: $port_diodes"
 detailed_placement
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 check_placement -verbose
