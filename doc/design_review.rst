@@ -410,8 +410,9 @@ whether or not they pass yet.
        groups the flops by copy, one buffer for each copy's seven flops, so
        that an event at that level reaches one copy. The tree above the
        early buffers is still shared, as the plan states.
-     - the clock tree step's log, which names each buffer's copy (router-p11)
-     - open
+     - the clock tree step's log, which names each buffer's copy, and the
+       final database's sinks of each early buffer (router-p11, router-p12)
+     - written
    * - R4-6
      - Hold from the early flops is tightest on the scan path to the next
        chain flop (+0.043 ns at the fast corner in both modes), and the

@@ -41,8 +41,8 @@ Result
 ``make router-final`` from a clean checkout of commit ``e2d0b92`` with
 ``build/`` empty built the router in 72 min (4 threads, detailed routing at
 8); ``make signoff`` then continued in the same checkout at ``0f395cb``,
-which changes no input of the router's stages (signoff-p8). Flow figures at
-the slow corner:
+which changes no input of the router's stages. Flow figures at the slow
+corner:
 
 =============================== ====================== ======================
 figure                          router-p10             router-p11
@@ -54,11 +54,11 @@ ECO round 1, extracted after    +0.059 ns, hold +0.025 +0.053 ns, hold +0.027
 nets routed again by the ECO    301 and 10 changed,    233 of 61 changed
                                 about 1,200 at pins    cells, 1,087 at pins
 SRAM diodes                     11                     40
-OpenROAD's diodes at global     as recorded            121 and 4, then 32 and
-routing, then after detailed                           2
-routing
 detailed-route violations       0                      0
 =============================== ====================== ======================
+
+OpenROAD's antenna repair added 121 and 4 diodes at global routing and 32
+and 2 after detailed routing.
 
 The clock tree step's log and the final database name each early buffer's
 sinks: ``early_clkbuf_0`` clocks ``g_fault[0].u_copy/q[0..6]``,
@@ -70,6 +70,31 @@ The own strict antenna check on this GDS (``tests/antenna/strict.py``, 2
 threads, run on the build of this checkout as soon as the GDS was written):
 no gate over the limit, ANTENNA-STRICT PASS.
 
-SIGNOFF_FIGURES
+The router's sign-off run in that ``make signoff`` (6 threads, 53 min):
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 2229 s
+   PASS  drc          3 of 3 items passed, 3175 s
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail excepted_endpoints: 5508, recorded as 5512 (within 0.02)
+   SIGNOFF FAIL noc_router (not signed off): 27 passed; failed: record; open: mutants
+
+Every check of the layout passed: setup +0.045 ns at the slow corner, hold
++0.036 ns at the fast one, 83.5 mW, port skew 0.228 ns, clock skew 0.303 ns,
+utilisation 59.7%, no DRC violation. The mutant check left survivor 28
+undecided again (25 of 30), under its ``tool:`` row. The record check failed
+on the count of excepted endpoints, which is back to router-p9's 5,508: the
+repair diode on the ``pos_x`` and ``pos_y`` fan-out that router-p10 had is
+not in this layout. The figures were not recorded on this layout, since
+router-p12 (the next record) changed it before the top was signed off.
+
+``make signoff`` was stopped after this step: the top built on this
+router's views (top-p13) failed its antenna check on one router input, and
+the router was changed again (router-p12). The top's sign-off, the own
+checks after it and the survivor check of the netlist chain did not run in
+this ``make signoff``; the chain's ``upset-router``, ``upset-routes``,
+``upset-top`` and ``xcheck`` passed.
 
 .. image:: pictures/router-p11_final.png

@@ -64,7 +64,38 @@ Change
 Result
 ------
 
-TOP_RESULT
+``make signoff`` from a clean checkout built the router at ``e2d0b92``
+(router-p11) and this top at ``0f395cb`` on its views, in 48 min (4
+threads, detailed routing at 8). Flow figures, the slow corner for setup
+and the fast one for hold:
+
+=============================== ==================== ====================
+figure                          top-p12              top-p13
+=============================== ==================== ====================
+router views                    router-p10           router-p11
+margin repeaters                202                  303 (101 for the
+                                                     antenna hop)
+global routing WNS / hold       +0.185 / +0.053 ns   +0.195 / +0.051 ns
+routed, extracted WNS / hold    +0.094 / +0.040 ns   +0.100 / +0.032 ns
+antenna violations after        8, then 1, 1 and 1   7, then 3, 2 and 2
+detailed routing, by round
+=============================== ==================== ====================
+
+No margin net is left with an antenna violation. Two other nets were:
+``meshy_rx_flit[34]`` into router (0,0) and ``net5224`` into router (1,1),
+both on the routers' ``meshy_rx_flit[34]`` input, reading 303.17 and 255.39
+against 200 on a Metal2 stub at the pin, with five and nine repair diodes
+within 15 um, none joined to the Metal2 stub at the pin. The nine on
+``net5224`` also took its driver, ``fanout5229``, to a fanout of 10 against
+8. The router's abstract gives that input a gate area of 0.007032 um²,
+which leaves the top a ratio of 12.9: inside the router the pin runs 105 um
+on Metal3 and Metal4 to its hold buffer (187.12 at Metal4), and OpenROAD
+adds the top's wire on any layer to that one figure. The cause is inside the
+router, and router-p12 removes it. The ECO changed no cell, so the routed
+database stands as the final one.
+
+``make signoff`` was stopped before the top's sign-off run, so this layout
+has no sign-off figures; it was not signed off.
 
 .. image:: pictures/top-p13_final.png
 
