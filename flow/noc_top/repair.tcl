@@ -35,6 +35,7 @@ set pin_buffers {}
 set kept_nets {}
 set lane_slot 0
 set antenna_repeaters 0
+set long_hop_repeaters 0
 set lane_count [llength [get_ports $corner_pins]]
 foreach port [get_ports $corner_pins] {
   set name [get_name $port]
@@ -73,21 +74,44 @@ foreach port [get_ports $corner_pins] {
   # load of an input's net, and only the pin buffer of an output, whose driver
   # may also feed logic in the band. Each next one goes in front of the last.
   if {[$bterm getIoType] ne "INPUT"} { set stations [lreverse $stations] }
+  # Each repeater's hop in: from the station below it on an input's run (the
+  # pin buffer below the lowest), from the station above it on an output's
+  # (the band's own driver above the highest, a hop in the band). A repeater
+  # at the end of a hop longer than the antenna hop is a buf_8, whose input
+  # takes the kit's ratio of 200 at about 725 um of wire.
+  set cells {}
+  set count [llength $stations]
+  for {set k 0} {$k < $count} {incr k} {
+    set y [lindex $stations $k]
+    if {[$bterm getIoType] eq "INPUT"} {
+      set from [expr {$k + 1 < $count ? [lindex $stations [expr {$k + 1}]] : $pin_y}]
+      set hop [expr {$y - $from}]
+    } else {
+      set from [expr {$k + 1 < $count ? [lindex $stations [expr {$k + 1}]] : $y}]
+      set hop [expr {$from - $y}]
+    }
+    if {$hop > $antenna_hop} {
+      lappend cells $long_hop_cell
+      incr long_hop_repeaters
+    } else {
+      lappend cells $repeater_cell
+    }
+  }
   # each net takes its own x across the lane, so that the runs spread evenly
   # over the margin's vertical tracks instead of sharing a few columns
   set x [expr {$lane_west + ($lane_east - $lane_west) * $lane_slot / double($lane_count)}]
   incr lane_slot
   set index 0
-  foreach y $stations {
+  foreach y $stations cell $cells {
     set repeater "corner_repeater_${name}_$index"
     regsub -all {[][]} $repeater _ repeater
     set load_pins {}
     foreach load $loads { lappend load_pins [get_pins $load] }
-    insert_buffer -load_pins $load_pins -buffer_cell $repeater_cell -location [list $x $y] \
+    insert_buffer -load_pins $load_pins -buffer_cell $cell -location [list $x $y] \
       -buffer_name $repeater -net_name ${repeater}_net
     set first_load [$block findITerm [lindex $loads 0]]
     set inst [[[$first_load getNet] getFirstOutput] getInst]
-    if {[[$inst getMaster] getName] ne $repeater_cell || ![string match ${repeater}* [$inst getName]]} {
+    if {[[$inst getMaster] getName] ne $cell || ![string match ${repeater}* [$inst getName]]} {
       error "no repeater in front of [lindex $loads 0] on $name"
     }
     lappend repeaters [$inst getName]
@@ -111,6 +135,7 @@ legalize corner_repeaters
 foreach repeater $repeaters { [$block findInst $repeater] setPlacementStatus FIRM }
 set_dont_touch [get_nets [dict keys $kept_nets]]
 puts "corner repeaters: [llength $repeaters] on [expr {$lane_slot}] nets, $antenna_repeaters of them for the antenna hop,\
+  $long_hop_repeaters at the end of a hop over $antenna_hop um ($long_hop_cell),\
   [dict size $kept_nets] nets kept from repair"
 
 # Tie cells

@@ -95,6 +95,15 @@ set repeater_lane {6.0 54.0}
 # block whose other hops are 450 um, as before.
 set antenna_hop 300.0
 set antenna_station 250.0
+# The hops between stations are 450 um and more (the band-edge repeater
+# stands the partition halo above the band's edge), and the diodes that
+# repair adds in the blocks of repeaters at a station may join the wire
+# above the gate's layer: in top-p14's first build the hop from the band's
+# edge down to the 994 um station of cfg_irq[2], an output, read 254.92 at
+# the lower repeater's input. A repeater at the end of a hop longer than
+# antenna_hop is this cell, whose input (0.7254 um2 of gate) takes a ratio
+# of 200 at about 725 um of 0.2 um wire.
+set long_hop_cell sg13g2_buf_8
 
 # Clock tree
 # The H to the router pins has a buffer every trunk step along the band. The
