@@ -50,6 +50,25 @@ its diode, which protects only the layers from the one that joins it), which
 leaves the top 98.6 of 200. The antenna stage, the final views, the GDS
 and the picture took 13 min.
 
-ROUTER_P12_SIGNOFF
+The router's sign-off run on this layout (6 threads, 42 min, with
+``--record``, since the layout's figures moved from those recorded for
+router-p10), side by side with the top's build:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 2136 s
+           note: nothing fails under the pending row noc_router:mutants in signoff 1.6d: remove the row if its fault is mended
+   PASS  drc          3 of 3 items passed, 2490 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS noc_router: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Setup +0.045 ns at the slow corner, hold +0.036 ns at the fast one, 83.5 mW,
+port skew 0.228 ns, clock skew 0.303 ns, utilisation 59.7%, no DRC
+violation, 5,508 excepted endpoints. The mutant check decided survivor 28
+this time (proved equivalent, 26 of 30), as it did in 1 of the 9 runs
+before since ``988b775``: its ``tool:`` row in ``signoff/pending`` stays,
+since the next run may leave it undecided again. The record check was not
+applicable in a run with ``--record``; the recorded figures are committed in
+``runs/signoff.csv``.
 
 .. image:: pictures/router-p12_final.png
