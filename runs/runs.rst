@@ -43,6 +43,10 @@ router-p10   router   GDS, ECO              +0.059    0.000      0.032  0       
 top-p12      top      GDS                   +0.094    0.000      0.040  0        0                   :doc:`top-p12`
 signoff-p6   both     sign-off, FAIL [9]    +0.057               0.031           0                   :doc:`signoff-p6`
 signoff-p7   both     sign-off, OPEN/FAIL   +0.057               0.031           0                   :doc:`signoff-p7`
+router-p11   router   GDS, sign-off FAIL    +0.053    0.000      0.027  0        0                  :doc:`router-p11`
+top-p13      top      GDS                   +0.100    0.000      0.032  0        0                  :doc:`top-p13`
+router-p12   router   GDS, sign-off PASS    +0.045               0.036           0                  :doc:`router-p12`
+top-p14      top      GDS, sign-off PASS    +0.089               0.042  0        0                  :doc:`top-p14`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on

@@ -19,16 +19,16 @@ noc_router,wire_length_um,2.7611e+06
 noc_top,bench_port_throughput_pct,100
 noc_top,bench_workload_end_ns,42450
 noc_top,bench_workload_start_ns,20203
-noc_top,cell_area_um2,429452
+noc_top,cell_area_um2,431795
 noc_top,core_area_um2,9.63041e+06
 noc_top,die_area_um2,9.63041e+06
 noc_top,excepted_endpoints,5524
 noc_top,exceptions,16
-noc_top,hold_slack_ns,0.04313
+noc_top,hold_slack_ns,0.041912
 noc_top,max_delays_ns,27
 noc_top,period_ns,7.407
-noc_top,power_mw,380.89
-noc_top,setup_slack_ns,0.056073
+noc_top,power_mw,375.686
+noc_top,setup_slack_ns,0.08861
 noc_top,synth_cells,17664
 noc_top,timed_endpoints,22688
-noc_top,wire_length_um,1.72984e+06
+noc_top,wire_length_um,1.73025e+06
