@@ -46,7 +46,8 @@ signoff-p7   both     sign-off, OPEN/FAIL   +0.057               0.031          
 router-p11   router   GDS, sign-off FAIL    +0.053    0.000      0.027  0        0                  :doc:`router-p11`
 top-p13      top      GDS                   +0.100    0.000      0.032  0        0                  :doc:`top-p13`
 router-p12   router   GDS, sign-off PASS    +0.045               0.036           0                  :doc:`router-p12`
-top-p14      top      GDS, sign-off PASS    +0.089               0.042  0        0                  :doc:`top-p14`
+top-p14      top      GDS, sign-off PASS    +0.089               0.031  0        0                  :doc:`top-p14`
+signoff-p8   both     sign-off, PASS [10]   +0.045               0.036           0                  :doc:`signoff-p8`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -68,3 +69,7 @@ level check. The figures are the router's; the top's are setup +0.094 ns and hol
 ``c32e3aa`` (signoff-p7) on the same layouts: router SIGNOFF OPEN on the mutant row
 alone, top SIGNOFF FAIL on that antenna net alone; the own strict antenna check fails
 at both levels (router 201.8, top 237.6).
+[10] Both levels SIGNOFF PASS on router-p12 and top-p14, with ``--record`` (the figures
+are the router's; the top's are setup +0.089 ns and hold +0.042 ns), and every own
+check passed. The router's stages through the ECO come from a clean checkout of
+``e2d0b92``; the rest ran in a copy of that build at ``a8d7f28`` and ``cf7079d``.

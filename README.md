@@ -31,43 +31,42 @@ SIGNOFF OPEN on the `tool:` row alone, with every other check passed.
 
 The flow at the head of this repository no longer rebuilds release 1.0's
 layouts; release 1.0 rebuilds from a clean checkout of commit `988b775` with
-`make signoff RUN=release-1.0`. The head builds router-p10 and top-p12.
-`make signoff` from a clean checkout of commit `a610e35` (signoff-p6) built
-both, and the router's sign-off reads setup +0.057 ns and hold +0.031 ns
-with every check of its layout passed: it clocks the fault map's copies
-early and repairs on the routed layout without rerouting what it did not
-change (`runs/router-p10.rst`). That run's router failed only its record
-check, on one more excepted pin (a repair diode), recorded again since; its
-top failed on one antenna net and on the level check. The sign-off steps
-were run again at commit `c32e3aa` on the same layouts (below).
+`make signoff RUN=release-1.0`. The head builds router-p12 and top-p14
+(`runs/router-p12.rst`, `runs/top-p14.rst`):
+- the router clocks the fault map's three copies early, each copy on an
+  early buffer of its own (design review R4-5), and puts diodes beside SRAM
+  inputs and input ports whose nets read high inside, so that its abstract
+  leaves the top the antenna ratio;
+- the top's west-margin runs get one more repeater near each pin and a
+  buf_8 at the end of each long hop, at the cause of top-p12's antenna net.
+
+Router-p12's stages through the ECO come from `make router-final` on a clean
+checkout of `e2d0b92` with `build/` empty (router-p11); its antenna stage,
+the top and the sign-off steps ran in a copy of that build at `a8d7f28` and
+`cf7079d` (signoff-p8), with the sign-off command run with `--record`,
+since the layouts' figures moved. The router ends **SIGNOFF PASS** (28
+passed: setup +0.045 ns, hold +0.036 ns, 83.5 mW), and so does the top
+(**SIGNOFF PASS**, 29 passed, antenna and levels included: setup +0.089 ns,
+hold +0.042 ns, 375.7 mW). Every own check that ran on these layouts passed
+(`runs/signoff-p8.rst`). No single `make signoff` from an empty build has
+yet run the head's flow end to end: that run is still to be made before
+these layouts count as a release.
 
 What stays open:
-- the top fails its antenna check on one net of the west margin (net11, a
-  configuration address bit: 363 um of Metal2 into a margin repeater, ratio
-  236.99 against 200), which the flow's diodes did not mend
-  (`runs/top-p12.rst`). Spreading the repeaters to 250 um segments stopped
-  global routing on congestion where their rows lined up, and was reverted.
-  The top is therefore not signed off on the head's flow;
-- the own strict antenna check fails on the head's layouts: router-p10 at
-  201.8 on two gates inside meshx's SRAM, which the antenna stage's SRAM
-  diodes (for inputs that OpenROAD reads over 150) did not cover, and the
-  top's net11 at 237.6 (`runs/signoff-p7.rst`);
-- a single event on one of the router's early clock buffers reaches all
-  three copies of a fault-map bit, because the flow groups those flops by
-  position (design review R4-5, no worse than router-p9's leaf buffers);
-  grouping them by copy is the fix, not yet made;
 - the mutant check decides the router's survivor 28 (behind a vote) in some
-  runs and not in others on the same RTL and bench (1 of 9 runs since
-  `988b775`), so the router scores 26 of 30 (the bar) or 25; it stands as a
-  `tool:` row in `signoff/pending`, with `make survivor` as the own check in
-  its place;
+  runs and not in others on the same RTL and bench (decided in 2 of 11 runs
+  since `988b775`, the last of them router-p12's sign-off run), so the router
+  scores 26 of 30 (the bar) or 25; it stands as a `tool:` row in
+  `signoff/pending`, with `make survivor` as the own check in its place;
 - the antenna misses of antenna-p1 on release 1.0's layouts: 10 gates inside
   the router's SRAMs read up to 275.0 against 200, and one router input at
   the top 315.3, by an own check that counts each diode only from the layer
   that joins it (the sign-off command and the kit's own deck pass both);
 - the worst supply wire uses 70.5% of a current limit derated to 125 C, an
   estimate that the kit gives no rule for (70% is the target at the LEF's
-  limit, where it uses 35.3%).
+  limit, where it uses 35.2% on the head's layouts and 35.3% on release
+  1.0's);
+- `clk_cfg` enters the top as an unbuffered port net.
 
 ## RTL freeze
 
@@ -90,32 +89,32 @@ Runs are named as in `runs/runs.rst`; each has a record there. Sign-off
 figures are those of release-1.0 (`signoff run --release` at commit `0df950c`
 on the layouts of `make signoff` from a clean checkout of `1e39db3`), which
 equal signoff-p2's for the router and signoff-p4's for the top. Where the
-head's layouts (router-p10 and top-p12, run signoff-p7 at commit `c32e3aa`)
-differ, the row gives their figure too.
+head's layouts (router-p12 and top-p14, run signoff-p8 at commits `a8d7f28`
+and `cf7079d`) differ, the row gives their figure too.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | router bench `latency` |
 | port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | both benches `throughput` |
-| router setup and hold, both modes, slow, typical and fast | met | setup +0.038 ns (slow), hold +0.031 ns (fast); router-p10: +0.057 ns and +0.031 ns | release-1.0, signoff-p7 |
-| top setup and hold, both modes, slow, typical and fast | met | setup +0.056 ns (slow), hold +0.043 ns (fast); top-p12: +0.094 ns and +0.041 ns | release-1.0, signoff-p7 |
-| flat setup and hold across both levels | met | setup +0.038 ns (slow), hold +0.042 ns (fast), both modes; head: +0.089 ns and +0.036 ns | `make flat-timing` in release-1.0 and signoff-p7 |
+| router setup and hold, both modes, slow, typical and fast | met | setup +0.038 ns (slow), hold +0.031 ns (fast); router-p12: +0.045 ns and +0.036 ns | release-1.0, signoff-p8 |
+| top setup and hold, both modes, slow, typical and fast | met | setup +0.056 ns (slow), hold +0.043 ns (fast); top-p14: +0.089 ns and +0.042 ns | release-1.0, signoff-p8 |
+| flat setup and hold across both levels | met | setup +0.038 ns (slow), hold +0.042 ns (fast), both modes; head: +0.089 ns and +0.042 ns | `make flat-timing` in release-1.0 and signoff-p8 |
 | router slew, load and fanout | Liberty and SDC | met, SRAM outputs at 18.4 fF (table end 64 fF) | release-1.0 (router-p8) |
 | top slew, load and fanout | Liberty and SDC | met | release-1.0 |
-| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.918 ns and 0.473 ns at the slow corner, 29,471 sinks; head: 3.835 ns and 0.447 ns | `make flat-clock` in release-1.0 and signoff-p7 |
+| whole-die clock insertion and skew, flat | 5.1 ns and 0.8 ns | 3.918 ns and 0.473 ns at the slow corner, 29,471 sinks; head: 3.892 ns and 0.498 ns | `make flat-clock` in release-1.0 and signoff-p8 |
 | router clock tree insertion | 2.0 ns | 1.94 ns at the slow corner (flow, after the tree) | router-p8 |
-| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), top 0.712% VDD and 0.718% VSS (380.9 mW, the whole block); head: 0.063% (83.6 mW), 0.704% and 0.709% (375.8 mW) | release-1.0, signoff-p7 |
-| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.969%, VSS 0.966%; worst wire 35.3%, worst via 10.7% of the LEF limit; at an estimated 125 C limit the worst wire is at 70.5% (a miss, in the grid report and integration notes); head: 0.958% and 0.961%, wire 35.1%, 70.2% at 125 C (a miss) | `make grid-report` in release-1.0 and signoff-p7 |
+| static IR drop at the workload window's power | 0.7% router, 0.9% top | 0.063% router (84.8 mW), top 0.712% VDD and 0.718% VSS (380.9 mW, the whole block); head: 0.063% (83.5 mW), top 0.710% (375.7 mW) | release-1.0, signoff-p8 |
+| both levels' drop at 1.25 times the window's power, and current density | 2% per rail, 70% of the LEF limit | VDD 0.969%, VSS 0.966%; worst wire 35.3%, worst via 10.7% of the LEF limit; at an estimated 125 C limit the worst wire is at 70.5% (a miss, in the grid report and integration notes); head: 0.958% and 0.957%, wire 35.2%, 70.5% at 125 C (a miss) | `make grid-report` in release-1.0 and signoff-p8 |
 | scan chains flushed on the final netlists | every chain | router 4 chains of 1,630 flops; top 5 chains, 29,506 flops with the routers | `make scan-router`, `make scan-top` in release-1.0 |
 | memory BIST on the final netlists | passes | passes on the router netlist and on the flat top with four router netlists | `make gatesim-bist-router`, `make gatesim-bist-top` in release-1.0 |
 | TopMetal2 wide-metal spacing (TM2.bR) | none | 0 violations on 104 shapes of the routed top | `make top-tm2-check` |
-| DRC, LVS, antennas, routing (the sign-off command) | clean | clean at both levels; head: clean but for one antenna net of the top (236.99 against 200) | release-1.0, signoff-p7 |
-| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | release 1.0 misses: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input (antenna-p1); router-p9 and top-p11 pass (antenna-p2); the head misses: router-p10 201.8 at two gates inside meshx's SRAM, top-p12 237.6 on net11 | antenna-p1, antenna-p2, signoff-p7 |
+| DRC, LVS, antennas, routing (the sign-off command) | clean | clean at both levels; head: clean at both levels | release-1.0, signoff-p8 |
+| antenna ratio with each diode counted from the layer that joins it (own check, `tests/antenna/strict.py`) | 200 (the kit's Ant.b) | release 1.0 misses: router 275.0 at 10 gates inside its SRAMs, top 315.3 at one router input (antenna-p1); router-p9 and top-p11 pass (antenna-p2); the head: router-p12 and top-p14 pass | antenna-p1, antenna-p2, signoff-p8 |
 | router size | about 16,000 instances | 41,418 cells synthesized | router-p3 |
 | top's own size | about 12,000 instances | 21,155 cells placed after the configuration change | top-p7 |
-| router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1%; router-p10 routed 59.7% | router-p8, signoff-p7 |
+| router utilization, placed and routed | windows of 44-56% and 44-61% | 55.8% and 60.1%; router-p12 routed 59.7% | router-p8, signoff-p8 |
 | die | square, frozen | 3103.20 x 3103.38 um, band 238.14 um | top-p10 |
-| band utilization, placed and routed | windows to 50% and 56% | 49.6% and 55.3% | top-p10 |
+| band utilization, placed and routed | windows to 50% and 56% | 49.6% and 55.3%; top-p14 routed 55.2% | top-p10, signoff-p8 |
 | coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | sign-off `coverage` |
 | mutants caught, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | top bench |
 | mutants caught, router | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 in release-1.0; 25 of 30 in runs that leave survivor 28 undecided (a `tool:` row) | router bench |
@@ -125,24 +124,26 @@ differ, the row gives their figure too.
 
 ## Status
 
-Done since the last landing: router-p9's setup miss is closed at its cause.
-The fault map's 21 copy flops, which started the router's worst paths and
-have 2.3 ns to spare at their own inputs, are clocked from three levels up
-the tree (`flow/noc_router/cts.tcl`, the plan's clock section, design review
-R4-1 to R4-6). The router's ECO extracts in a session of its own, sizes
-without pin swaps and routes again only the nets that it changed and those
-on ports and SRAM pins, so its figure holds after routing (+0.062 ns read,
-+0.059 ns routed). `make signoff` runs the netlist-only checks in a chain
-beside the layouts. The hand-off lists the top abstract's antenna tables.
+Done since the last landing, each at its cause:
+- the early clock buffers carry one copy each of the fault map, so that one
+  event on one of them reaches one copy (design review R4-5, router-p11);
+- the router's own strict antenna miss inside meshx's SRAM (201.8) is gone:
+  SRAM inputs get a diode where OpenROAD reads over 75 in place of 150, since
+  the two readings differed by up to 1.82 times (router-p11);
+- the top's antenna net in the west margin is gone: a margin run gets one
+  more repeater 250 um from its pin buffer where that hop would exceed 300
+  um, and a buf_8 at the end of each hop over 300 um (top-p13, top-p14); a
+  diode beside every margin gate before global routing overflowed it, and
+  was not kept;
+- a router input whose wire inside read 187.1 left the top 12.9 of the
+  antenna ratio and failed top-p13 at two routers: inputs over 100 inside
+  get a diode beside their pin, and the abstract counts only unprotected
+  layers (router-p12).
 
-The sign-off steps ran again on these layouts at `c32e3aa` (signoff-p7):
-the router ends SIGNOFF OPEN on the mutant `tool:` row alone, and the top
-SIGNOFF FAIL on its one antenna net alone, with flat timing, the whole-die
-clock, the grid report, scan and BIST gate simulation passing.
-
-Open: the top's antenna net, the strict antenna check at both levels, the
-early clock buffers' common copies, the `tool:` row, release 1.0's antenna
-misses and the 125 C estimate, as listed above.
+Both levels of the head sign off on these layouts (signoff-p8): router-p12
+SIGNOFF PASS, top-p14 SIGNOFF PASS. Open: the clean `make signoff` of the
+head's flow from an empty build, the `tool:` row, release 1.0's antenna
+misses, the 125 C estimate and `clk_cfg`'s port net, as listed above.
 
 ## Using the repository
 
