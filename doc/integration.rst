@@ -330,4 +330,8 @@ The first item below stands in the project's list of open items as a
 * ``make signoff`` ran end to end from a clean checkout of ``1e39db3`` (run
   release-1.0: 25 steps passed, and its two sign-off steps failed on that
   commit's stale mutant row and recorded figures); it has not run at
-  ``0df950c``, which changed neither the flow nor the design.
+  ``0df950c``, which changed neither the flow nor the design. On the head's
+  flow it ran end to end from a clean checkout of ``6908962`` (run
+  signoff-p9: 33 steps passed, router-p12 and top-p14 rebuilt byte for byte
+  in their databases and netlists), where both levels ended SIGNOFF OPEN on
+  the router's mutant ``tool:`` row alone.

@@ -48,6 +48,7 @@ top-p13      top      GDS                   +0.100    0.000      0.032  0       
 router-p12   router   GDS, sign-off PASS    +0.045               0.036           0                  :doc:`router-p12`
 top-p14      top      GDS, sign-off PASS    +0.089               0.031  0        0                  :doc:`top-p14`
 signoff-p8   both     sign-off, PASS [10]   +0.045               0.036           0                  :doc:`signoff-p8`
+signoff-p9   both     sign-off, OPEN [11]   +0.045               0.036           0                  :doc:`signoff-p9`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -73,3 +74,8 @@ at both levels (router 201.8, top 237.6).
 are the router's; the top's are setup +0.089 ns and hold +0.042 ns), and every own
 check passed. The router's stages through the ECO come from a clean checkout of
 ``e2d0b92``; the rest ran in a copy of that build at ``a8d7f28`` and ``cf7079d``.
+[11] ``make signoff`` from a clean checkout of ``6908962`` with ``build/`` empty (198 min,
+33 steps passed): router-p12 and top-p14 rebuilt byte for byte in their databases and
+netlists. The router is SIGNOFF OPEN on the mutant ``tool:`` row alone (survivor 28
+undecided, 25 of 30), and the top SIGNOFF OPEN on its level check alone, which follows the
+router's verdict; every own check and bad input passed.

@@ -151,9 +151,13 @@ def main():
         first = min(gate["rules"], key=rule_order)
         print(f"{gate['ratio']:8.1f}  {float(x):9.2f}  {float(y):9.2f}  {gate['cell']:<10}  {first}")
     over = len(rows)
-    worst = rows[0]["ratio"] if rows else 0.0
-    print(f"gate shapes over their rule's limit: {over}; worst cumulative ratio {worst:.1f} "
-          f"(Ant.b limit {limits.get('Ant.b_Metal1', float('nan')):.0f})")
+    limit = f"Ant.b limit {limits.get('Ant.b_Metal1', float('nan')):.0f}"
+    if rows:
+        print(f"gate shapes over their rule's limit: {over}; worst cumulative ratio "
+              f"{rows[0]['ratio']:.1f} ({limit})")
+    else:
+        # the deck lists only gates over their limit, so no ratio is read here
+        print(f"gate shapes over their rule's limit: 0; the deck lists no gate ({limit})")
     if over:
         print("ANTENNA-STRICT FAIL")
         return 1

@@ -48,16 +48,29 @@ since the layouts' figures moved. The router ends **SIGNOFF PASS** (28
 passed: setup +0.045 ns, hold +0.036 ns, 83.5 mW), and so does the top
 (**SIGNOFF PASS**, 29 passed, antenna and levels included: setup +0.089 ns,
 hold +0.042 ns, 375.7 mW). Every own check that ran on these layouts passed
-(`runs/signoff-p8.rst`). No single `make signoff` from an empty build has
-yet run the head's flow end to end: that run is still to be made before
-these layouts count as a release.
+(`runs/signoff-p8.rst`).
+
+`make signoff` then ran end to end from a clean checkout of `6908962` with
+`build/` empty (run signoff-p9, `runs/signoff-p9.rst`, 198 min, 33 steps
+passed and none failed). It rebuilt router-p12 and top-p14 byte for byte in
+their databases and netlists, every own check and bad input passed, and the
+record check found the figures of signoff-p8 at both levels. In that run
+the mutant check left survivor 28 undecided, so the router ended **SIGNOFF
+OPEN** on its `tool:` row alone (25 of 30) and the top **SIGNOFF OPEN** on
+its level check alone, which follows the router's verdict. The head's
+layouts have had no `signoff run --release`: a release allows nothing open,
+and the router's `tool:` row leaves it open in most runs.
 
 What stays open:
 - the mutant check decides the router's survivor 28 (behind a vote) in some
-  runs and not in others on the same RTL and bench (decided in 2 of 11 runs
-  since `988b775`, the last of them router-p12's sign-off run), so the router
-  scores 26 of 30 (the bar) or 25; it stands as a `tool:` row in
-  `signoff/pending`, with `make survivor` as the own check in its place;
+  runs and not in others on the same RTL and bench (decided in 2 of 12 runs
+  since `988b775`: router-p12's sign-off run in signoff-p8, and not in
+  signoff-p9), so the router scores 26 of 30 (the bar) or 25; it stands as
+  a `tool:` row in `signoff/pending`, with `make survivor` as the own check
+  in its place. A bench run that upsets another copy of the arbiter cannot
+  answer it: the check simulates a flat netlist whose internal nets are
+  renamed, so a bench drives only the pins, which feed the three copies
+  alike;
 - the antenna misses of antenna-p1 on release 1.0's layouts: 10 gates inside
   the router's SRAMs read up to 275.0 against 200, and one router input at
   the top 315.3, by an own check that counts each diode only from the layer
@@ -124,26 +137,19 @@ and `cf7079d`) differ, the row gives their figure too.
 
 ## Status
 
-Done since the last landing, each at its cause:
-- the early clock buffers carry one copy each of the fault map, so that one
-  event on one of them reaches one copy (design review R4-5, router-p11);
-- the router's own strict antenna miss inside meshx's SRAM (201.8) is gone:
-  SRAM inputs get a diode where OpenROAD reads over 75 in place of 150, since
-  the two readings differed by up to 1.82 times (router-p11);
-- the top's antenna net in the west margin is gone: a margin run gets one
-  more repeater 250 um from its pin buffer where that hop would exceed 300
-  um, and a buf_8 at the end of each hop over 300 um (top-p13, top-p14); a
-  diode beside every margin gate before global routing overflowed it, and
-  was not kept;
-- a router input whose wire inside read 187.1 left the top 12.9 of the
-  antenna ratio and failed top-p13 at two routers: inputs over 100 inside
-  get a diode beside their pin, and the abstract counts only unprotected
-  layers (router-p12).
+Done since the last landing:
+- `make signoff` ran the head's flow end to end from a clean checkout with
+  `build/` empty (signoff-p9): both layouts rebuilt byte for byte, 33 steps
+  passed, the router SIGNOFF OPEN on the mutant `tool:` row alone and the
+  top SIGNOFF OPEN on the level check that follows it;
+- the mutant `tool:` row was tried again in that run (a survivor, its proof
+  ending at its conflict limit), and its row says why a bench cannot reach
+  the survivor;
+- the own strict antenna check no longer prints a worst ratio of 0.0 where
+  the deck listed no gate: it says that none was listed.
 
-Both levels of the head sign off on these layouts (signoff-p8): router-p12
-SIGNOFF PASS, top-p14 SIGNOFF PASS. Open: the clean `make signoff` of the
-head's flow from an empty build, the `tool:` row, release 1.0's antenna
-misses, the 125 C estimate and `clk_cfg`'s port net, as listed above.
+Open: the `tool:` row, release 1.0's antenna misses, the 125 C estimate and
+`clk_cfg`'s port net, as listed above.
 
 ## Using the repository
 
