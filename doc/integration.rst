@@ -114,6 +114,12 @@ registers hang on a branch balanced to the routers' sinks, so the mean arrival
 stands for both. Both modes give the same arrivals, because the clock gates pass
 the clock in both.
 
+The ``clk_cfg`` pin has no buffer of its own: it drives the root buffer of its
+tree and the first buffer of its balancing delay (both ``sg13g2_buf_16``, 15.9
+fF of input each at the slow corner) over 0.232 pF of extracted wire at the slow
+corner (signoff-p9), which the outside driver carries. Sign-off times that pin
+with an ``sg13g2_buf_4`` driver.
+
 Port budgets
 ------------
 

@@ -79,7 +79,9 @@ What stays open:
   estimate that the kit gives no rule for (70% is the target at the LEF's
   limit, where it uses 35.2% on the head's layouts and 35.3% on release
   1.0's);
-- `clk_cfg` enters the top as an unbuffered port net.
+- `clk_cfg` enters the top as an unbuffered port net: its pin drives two
+  buf_16 inputs over 0.232 pF of extracted wire at the slow corner, as the
+  integration notes give it to the outside driver.
 
 ## RTL freeze
 
