@@ -79,7 +79,8 @@
       "+test=resets",
       "+test=bist",
       "+test=revive",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

@@ -303,7 +303,14 @@ or tail flit sampled at edge ``t`` appears in the cycle after edge ``t+3``, or i
 the cycle after the flit ahead of it in its packet, whichever is later. A body
 flit that follows its head by one or two cycles therefore waits behind it, and
 only one that follows by three cycles or more takes four. A buffer entry's credit pulse
-leaves on ``P_rx_credit`` in the cycle after the edge that grants the flit.
+leaves on ``P_rx_credit`` in the cycle after the edge that grants the flit. A head
+without contention is granted at edge ``t+4``, so its pulse leaves in the cycle
+after edge ``t+4``, one cycle before the head itself appears on ``P_tx``.
+
+A sender that uses each credit in the cycle after its pulse therefore reuses an
+entry every six cycles, so one VC alone carries at most ``DEPTH`` flits (five) in
+six cycles on a core or link port. A port needs both VCs to carry one flit per
+cycle.
 
 Upsets in stored routes
 ~~~~~~~~~~~~~~~~~~~~~~~

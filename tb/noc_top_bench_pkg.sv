@@ -128,6 +128,7 @@ package noc_top_bench_pkg;
     bit          cut;
     bit          truncated;
     int          arrival_vc;
+    int          arrival_cycle;
 
     function new(int id, int source, int vc, int dest, int length);
       this.id = id;
@@ -184,6 +185,10 @@ package noc_top_bench_pkg;
 
   class IdFifo;
     int items [$];
+
+    function void push(int item);
+      items.push_back(item);
+    endfunction
   endclass
 
 endpackage

@@ -195,6 +195,8 @@ module noc_top_tb;
   bit    heartbeat_stop [BENCH_PORTS];
   int    credit_return_percent = 100;
   bit    credit_hold [BENCH_PORTS];
+  bit    credit_watch = 1'b0;
+  IdFifo credit_log [BENCH_PORTS][2];
 
   // Traffic sources
   int    stream_dest [BENCH_PORTS];
@@ -380,6 +382,7 @@ module noc_top_tb;
     check_order(packet);
     packet.arrived = 1'b1;
     packet.arrival_vc = vc;
+    packet.arrival_cycle = cycle;
     packet.received = 1;
     if (tail) begin
       if (packet.length != 1)
@@ -597,6 +600,8 @@ module noc_top_tb;
         end else begin
           credits[port][v]++;
           announced[port][v]++;
+          if (credit_watch)
+            credit_log[port][v].push(cycle);
           if (credits[port][v] > DEPTH)
             fail($sformatf("%s: %0d credits on VC%0d, more than DEPTH", port_name(port), credits[port][v], v));
         end
@@ -1129,6 +1134,7 @@ module noc_top_tb;
       received_count[port] = 0;
       for (int vc = 0; vc < 2; vc++) begin
         vc_queue[port][vc] = new;
+        credit_log[port][vc] = new;
         credits[port][vc] = 0;
         owed[port][vc] = 0;
         dut_credits[port][vc] = 0;
@@ -2380,6 +2386,190 @@ module noc_top_tb;
     check_linkerr_zero("random");
   endtask
 
+  // One-VC streams to the router's own ports
+
+  localparam int STREAM_PACKETS = 40;
+  localparam int HEAD_LATENCY = 6;
+  localparam int CREDIT_LATENCY = 5;
+
+  int stream_count = 0;
+  int stream_heads = 0;
+
+  // Variant 1 keeps the local output at preference 3 and adds mesh outputs
+  // below it, which the head must never take. Away from (0,0) a ring path
+  // back to the same router passes (0,0) between its mesh ports, so there
+  // the rules allow preference 1 only.
+  function automatic logic [10:0] stream_entry(int router, int in_port, int dest, int variant, int choice);
+    logic [10:0] data;
+    data = route_prefs(router, in_port, dest);
+    if (variant == 0)
+      return data;
+    if (router == 0) begin
+      data[2*MESHX +: 2] = choice == 0 ? 2'd2 : 2'd1;
+      data[2*MESHY +: 2] = choice == 0 ? 2'd1 : 2'd2;
+    end else begin
+      data[2*MESHX +: 2] = 2'd1;
+      data[2*MESHY +: 2] = 2'd1;
+    end
+    return data;
+  endfunction
+
+  function automatic int stream_output(int in_port, int choice);
+    int outputs [3][2] = '{'{CORE1, LINK}, '{CORE0, LINK}, '{CORE0, CORE1}};
+    return outputs[in_port][choice];
+  endfunction
+
+  task automatic load_stream_entries(int variant);
+    logic [10:0] data;
+    route_t      route;
+    route_t      reference;
+    string       problem;
+    int          g;
+    int          dest;
+    for (int router = 0; router < ROUTERS; router++)
+      for (int in_port = CORE0; in_port <= LINK; in_port++)
+        for (int choice = 0; choice < 2; choice++) begin
+          g = global_port(router, in_port);
+          dest = port_dest(router, stream_output(in_port, choice));
+          data = stream_entry(router, in_port, dest, variant, choice);
+          problem = entry_rule_error(router, in_port, dest, data);
+          if (problem != "")
+            fail($sformatf("bench: entry %0d of table %0d (%h) breaks the table rules: %s", dest, g, data, problem));
+          for (int vc = 0; vc < 2; vc++) begin
+            route = route_choice(router, in_port, vc[0], data, '0, '0);
+            reference = route_choice(router, in_port, vc[0], route_prefs(router, in_port, dest), '0, '0);
+            if (route.discard || route.port != reference.port || route.vc != reference.vc)
+              fail($sformatf("bench: entry %0d of table %0d (%h) changes the route of VC%0d", dest, g, data, vc));
+          end
+          cfg_write(ADDR_TABLE + 16'(256 * g + dest), {21'b0, data});
+          loaded[g][dest] = 1'b1;
+        end
+  endtask
+
+  // Each head must leave six cycles after it was presented, and the credit
+  // pulse of its entry must come one cycle earlier. The bench sends in the
+  // cycle after a pulse, so a credit is used again every six cycles and one
+  // VC alone carries DEPTH heads in six cycles, never one in every cycle.
+  function automatic void check_stream(PacketFifo stream, int source, int vc, string what);
+    Packet packet;
+    IdFifo pulses;
+    int    missing;
+    int    late;
+    int    first_late;
+    int    first_latency;
+    int    off_credit;
+    int    first_credit;
+    int    slow;
+    pulses = credit_log[source][vc];
+    missing = 0;
+    late = 0;
+    off_credit = 0;
+    slow = 0;
+    first_late = -1;
+    first_latency = 0;
+    first_credit = -1;
+    foreach (stream.items[i]) begin
+      packet = stream.items[i];
+      if (!packet.arrived) begin
+        missing++;
+        continue;
+      end
+      if (packet.arrival_cycle - packet.head_cycle != HEAD_LATENCY) begin
+        if (late == 0) begin
+          first_late = i;
+          first_latency = packet.arrival_cycle - packet.head_cycle;
+        end
+        late++;
+      end
+      if (i >= pulses.items.size() || pulses.items[i] != packet.head_cycle + CREDIT_LATENCY) begin
+        if (off_credit == 0)
+          first_credit = i;
+        off_credit++;
+      end
+      if (i >= DEPTH && stream.items[i - DEPTH].arrived
+          && packet.arrival_cycle - stream.items[i - DEPTH].arrival_cycle != HEAD_LATENCY)
+        slow++;
+    end
+    if (missing > 0)
+      fail($sformatf("%s: %0d of %0d heads never left", what, missing, stream.size()));
+    if (late > 0)
+      fail($sformatf("%s: %0d of %0d heads did not leave %0d cycles after they were presented (head %0d took %0d)",
+                     what, late, stream.size(), HEAD_LATENCY, first_late, first_latency));
+    if (off_credit > 0 || pulses.items.size() != stream.size())
+      fail($sformatf("%s: %0d credit pulses for %0d heads, %0d not %0d cycles after their head (first at head %0d)",
+                     what, pulses.items.size(), stream.size(), off_credit, CREDIT_LATENCY, first_credit));
+    if (credit_log[source][1 - vc].items.size() != 0)
+      fail($sformatf("%s: %0d credit pulses on the idle VC%0d", what, credit_log[source][1 - vc].items.size(),
+                     1 - vc));
+    if (slow > 0)
+      fail($sformatf("%s: %0d heads left more than %0d cycles after the head %0d places ahead", what, slow,
+                     HEAD_LATENCY, DEPTH));
+    pulses.items.delete();
+    credit_log[source][1 - vc].items.delete();
+    stream_count++;
+    stream_heads += stream.size();
+  endfunction
+
+  // One stream at each router at once. The routers share nothing while the
+  // mesh is idle, so each stream meets no contention.
+  task automatic run_stream_round(int in_port, int choice, int vc, int variant);
+    PacketFifo stream [ROUTERS];
+    int source;
+    int dest;
+    int start;
+    bit finished;
+    for (int router = 0; router < ROUTERS; router++) begin
+      source = bench_port(router, in_port);
+      dest = port_dest(router, stream_output(in_port, choice));
+      stream[router] = new;
+      for (int i = 0; i < STREAM_PACKETS; i++)
+        stream[router].push(make_packet(source, vc, dest, 1));
+    end
+
+    start = cycle;
+    finished = 1'b0;
+    while (!finished && cycle < start + 20 * STREAM_PACKETS) begin
+      wait_cycles(1);
+      finished = 1'b1;
+      for (int router = 0; router < ROUTERS; router++)
+        foreach (stream[router].items[i])
+          if (!stream[router].items[i].done)
+            finished = 1'b0;
+    end
+    wait_cycles(2);
+
+    for (int router = 0; router < ROUTERS; router++)
+      check_stream(stream[router], bench_port(router, in_port), vc,
+                   $sformatf("%s VC%0d to %0d, table variant %0d", router_port_name(router, in_port), vc,
+                             port_dest(router, stream_output(in_port, choice)), variant));
+  endtask
+
+  task automatic run_latency();
+    load_stream_entries(0);
+    for (int port = 0; port < BENCH_PORTS; port++)
+      for (int vc = 0; vc < 2; vc++)
+        if (credits[port][vc] != DEPTH)
+          fail($sformatf("%s holds %0d credits on VC%0d before the streams", port_name(port), credits[port][vc],
+                         vc));
+    take_baseline();
+    credit_watch = 1'b1;
+
+    for (int variant = 0; variant < 2; variant++) begin
+      if (variant == 1)
+        load_stream_entries(1);
+      for (int in_port = CORE0; in_port <= LINK; in_port++)
+        for (int choice = 0; choice < 2; choice++)
+          for (int vc = 0; vc < 2; vc++)
+            run_stream_round(in_port, choice, vc, variant);
+    end
+    credit_watch = 1'b0;
+
+    $display("latency: %0d one-VC streams of single-flit packets, %0d heads checked for %0d cycles from rx to tx",
+             stream_count, stream_heads, HEAD_LATENCY);
+    check_events_quiet("latency");
+    check_linkerr_zero("latency");
+  endtask
+
   // Watchdog
   initial begin
     #2ms;
@@ -2407,7 +2597,7 @@ module noc_top_tb;
     start_bench();
     run_go = 1'b1;
     if (!(test_name inside {"throughput", "workload", "reach", "faults", "config", "resets", "bist", "revive",
-                            "random"})) begin
+                            "random", "latency"})) begin
       fail($sformatf("unknown test %s", test_name));
       finish_bench();
     end
@@ -2484,6 +2674,14 @@ module noc_top_tb;
     wait (run_go);
     if (test_name == "random") begin
       run_random();
+      finish_bench();
+    end
+  end
+
+  initial begin
+    wait (run_go);
+    if (test_name == "latency") begin
+      run_latency();
       finish_bench();
     end
   end
