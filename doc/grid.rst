@@ -230,8 +230,9 @@ for the SG13RH process, whose limits the kit does not contain.
 To see what is left at 125 C, we assume Black's law with a current exponent of 2
 and an activation energy of 0.9 eV, usual values for aluminium lines that the kit
 does not give. The limit for the same life at 125 C is then half the stated one,
-and the worst wire of the block uses 70.5% of it, over the 70%. That figure is
-an estimate, and it is listed as a miss: the rail at (962.4, 1489.3) um in the
+and the worst wire of the block uses 70.5% of it, over 70%. That figure is our
+own estimate and not a requirement, since the requirement is 70% of the LEF's
+limit, which the block meets at 35.3%. It stays listed as an open item: the rail at (962.4, 1489.3) um in the
 band carries 0.155 mA at 1.25 times the workload's power on a 0.44 um Metal1
 rail (signoff-p4; 69.7% on top-p8 in signoff-p2, 71.9% on top-p9 in
 signoff-p3).
@@ -260,7 +261,7 @@ of up to 2.29 times on the top's power.
 
 The grid therefore meets both targets at the peak pattern's power at the LEF's
 limits. At limits derated to 125 C, an estimate that the kit gives no rule
-for, the worst wire exceeds 70% by 0.5 points.
+for and that no requirement sets, the worst wire exceeds 70% by 0.5 points.
 
 What was not checked
 ====================

@@ -1025,6 +1025,11 @@ configuration port. Each run ends with ``BENCH PASS`` or fails.
        the network's release.
    * - ``random``
      - Random traffic with random dead-link changes, checked end to end.
+   * - ``latency``
+     - At every router, each core and link input streams single-flit packets
+       on one VC alone to the router's own ports, under two versions of the
+       tables. Every head must leave six cycles after it was presented, and
+       its credit pulse must come one cycle earlier.
 
 The peak pattern keeps all 20 router ports at one flit per cycle. At each router
 one port streams to each mesh neighbour and one stays local, and the mesh
@@ -1061,6 +1066,14 @@ static drop and current density at 1.25 times peak power, the TopMetal2 spacing
 rule TM2.bR, and the floorplan check. The floorplan check holds the placed
 design to its utilization, halos, pin sides, macro orientations, scan chains and
 routing layers. Each of these fails when it cannot run.
+
+The mutant check proves a survivor harmless only within a fixed CPU-time
+limit, so a survivor that sits behind a vote or behind SEC-DED on a stored
+word, where no pin can reach it, may stay a survivor on a slow machine. For
+each such survivor of either level the project runs the benches on the RTL
+with the survivor's change beside the RTL as it is, and every output pin must
+match in every cycle of every run (``make survivor``). A related change that
+defeats the protection must show at the pins (``make survivor-bad``).
 
 .. include:: protocol.rst
 

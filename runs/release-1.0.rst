@@ -4,6 +4,18 @@ release-1.0: the release run
 ``make signoff`` once from a clean checkout, and ``signoff run --release`` at
 both levels on the layouts that it built.
 
+Release 1.0 is router-p8 and top-p10, released at commit ``0df950c``. The
+flow at later commits builds other layouts, so release 1.0 rebuilds from a
+clean checkout of commit ``988b775`` (``0df950c``'s design, and its flow with
+the router's tie merging moved into a script of its own that takes the same
+decisions) with ``build/`` empty::
+
+   git checkout 988b775
+   make signoff RUN=release-1.0
+
+That command rebuilt router-p8 and top-p10 byte for byte in their DEF and
+netlists (the last section below).
+
 make signoff from a clean checkout
 ----------------------------------
 

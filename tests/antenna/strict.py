@@ -1,14 +1,25 @@
 #!/usr/bin/env python3
 """Antenna ratios with each diode counted only from the layer that joins it.
 
-The kit's antenna deck flags a gate by the ratio of all the metal on its net,
-and treats the net as protected when any diffusion is on it, even when only a
-higher metal joins that diffusion to the gate. While the lower layers are
-etched, such a gate has no protection. This check writes a copy of the kit's
-deck into the build folder (the kit's file is read, not changed or kept in the
-project) in which a diode counts at a layer only when the layers up to it join
-it to the gate, runs it on a GDS, and lists every gate whose ratio exceeds the
-rule's limit.
+Why this check exists: the kit's rule (SG13G2 Layout Rules, section 7.1
+Antenna Rules) takes the ratio layer by layer over the net as it stands when
+that layer is etched, and a gate counts as protected (Ant.e and Ant.f in place
+of Ant.b and Ant.d) only by a diode already joined at that layer. The kit's
+antenna deck instead protects a gate at every layer as soon as any diode is on
+its net, and the sign-off command's antenna check passes the same cases: it
+passed release 1.0's layouts, where this check reads 275.0 in the router and
+315.3 at the top (run antenna-p1), and the deck passes the late-diode case of
+``make antenna-strict-bad``, whose diode is joined only through Metal3 above a
+long Metal2 wire. So this check stands in for that part of the rule, as the
+smallest own check where the sign-off command cannot serve. It is not a second
+copy of the command's check. It applies the limits without a diode (Ant.b,
+Ant.d) with each gate that a diode protects at a layer reading zero there, and
+does not apply the far higher limits with a diode (Ant.e, Ant.f).
+
+It writes a copy of the kit's deck into the build folder (the kit's file is
+read, not changed or kept in the project) in which a diode counts at a layer
+only when the layers up to it join it to the gate, runs it on a GDS, and lists
+every gate whose ratio exceeds the rule's limit.
 
 Usage: strict.py --gds FILE --top CELL --out DIR [--threads N]
 Exit 0 when no gate exceeds the limit, 1 when one does, 2 when the check could

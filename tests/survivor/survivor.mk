@@ -1,76 +1,65 @@
-# Side-by-side bench runs of one mutant that the sign-off command's proof
-# leaves undecided in some runs: arbiter copy 0 of the router's allocator with
-# bit 0 of the constant in 'last - 5'd1' inverted for output 3 (rtl/noc_arbiter.v,
-# after_last). The router's RTL with that change in copy 0 alone and the RTL as
-# it is run every bench run of the router's design file under the pin recorder
-# of the upset check, and every output pin must match in every cycle. The bad
-# input makes the same change in all three copies, which must show at the pins.
+# Masked survivors of the mutant check, beside the unchanged design
 
 SURVIVOR_BUILD := build/survivor
-SURVIVOR_RTL := $(shell jq -r '.files[]' designs/noc_router.json)
-SURVIVOR_RUNS := $(shell jq -r '.bench.plusargs | keys[]' designs/noc_router.json)
-SURVIVOR_VERILATOR := verilator --binary --timing -j $(UPSET_JOBS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-  -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -DFUNCTIONAL --top-module upset_record -Itests/upset
+SURVIVOR_TOOL := python3 tests/survivor/survivor.py
+SURVIVOR_LEVELS := noc_router noc_top
+SURVIVOR_SOURCES := $(sort $(foreach level,$(SURVIVOR_LEVELS),$(shell jq -r '.files[], .bench.files[]' designs/$(level).json)))
 
 .PHONY: survivor survivor-bad
 
-survivor: $(SURVIVOR_BUILD)/copy0.pass
-survivor-bad: $(SURVIVOR_BUILD)/all_copies.refused
+survivor: $(foreach level,$(SURVIVOR_LEVELS),$(SURVIVOR_BUILD)/$(level)/stand-in.pass)
+survivor-bad: $(foreach level,$(SURVIVOR_LEVELS),$(SURVIVOR_BUILD)/$(level)/bad.pass)
 
-# RTL variants: the mutated arbiter as a module of its own, and the allocator
-# instantiating it in copy 0 (copy0) or in every copy (all_copies)
-$(SURVIVOR_BUILD)/%/rtl.done: $(SURVIVOR_RTL) tests/survivor/mutate.sh
-	rm -rf $(SURVIVOR_BUILD)/$*
+# Variants and their instances
+# Each variant renames the modules from the level's top down to the changed
+# one, so that it sits beside the dut, and takes its inputs from the dut's pins.
+$(SURVIVOR_BUILD)/%/variants.txt: designs/%.json tests/survivor/survivors.txt tests/survivor/survivor.py $(SURVIVOR_SOURCES)
+	rm -rf $(SURVIVOR_BUILD)/$*/variants
 	mkdir -p $(SURVIVOR_BUILD)/$*
-	bash tests/survivor/mutate.sh $* $(SURVIVOR_BUILD)/$* $(SURVIVOR_RTL)
-	touch $@
+	jq -r '.files[]' $< > $(SURVIVOR_BUILD)/$*/rtl.txt
+	$(SURVIVOR_TOOL) variants --table tests/survivor/survivors.txt --level $* --files $(SURVIVOR_BUILD)/$*/rtl.txt \
+	  --bench-top survivor_$* --out $(SURVIVOR_BUILD)/$*/variants
+	cp $(SURVIVOR_BUILD)/$*/variants/variants.txt $@
 
-$(SURVIVOR_BUILD)/asis/upset_record: $(SURVIVOR_RTL) $(UPSET_BENCH) tests/upset/upset_record.sv tests/upset/upset_pins.vh
-	mkdir -p $(SURVIVOR_BUILD)/asis
-	$(SURVIVOR_VERILATOR) --Mdir $(SURVIVOR_BUILD)/asis/obj -o upset_record \
-	  $(UPSET_SRAM) $(UPSET_CELLS) $(SURVIVOR_RTL) $(UPSET_BENCH) tests/upset/upset_record.sv \
-	  > $(SURVIVOR_BUILD)/asis/build.log 2>&1 || { tail -n 20 $(SURVIVOR_BUILD)/asis/build.log; exit 1; }
-	cp $(SURVIVOR_BUILD)/asis/obj/upset_record $@
-
-$(SURVIVOR_BUILD)/copy0/upset_record $(SURVIVOR_BUILD)/all_copies/upset_record: $(SURVIVOR_BUILD)/%/upset_record: \
-  $(SURVIVOR_BUILD)/%/rtl.done $(UPSET_BENCH) tests/upset/upset_record.sv tests/upset/upset_pins.vh
-	$(SURVIVOR_VERILATOR) --Mdir $(SURVIVOR_BUILD)/$*/obj -o upset_record \
-	  $(UPSET_SRAM) $(UPSET_CELLS) $$(cat $(SURVIVOR_BUILD)/$*/files.txt) $(UPSET_BENCH) tests/upset/upset_record.sv \
+# The bench's own defines and timescale, as the sign-off command builds it
+$(SURVIVOR_BUILD)/%/survivor_bench: $(SURVIVOR_BUILD)/%/variants.txt tests/survivor/survivor_%.sv \
+  tests/survivor/verilated_bench.mk
+	rm -rf $(SURVIVOR_BUILD)/$*/obj
+	verilator --cc --exe --main --timing \
+	  --timescale $$(jq -r '.bench.timescale // "1ns/1ps"' designs/$*.json) \
+	  -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -Wno-PINMISSING \
+	  $$(jq -r '(.defines // []) + (.bench.defines // []) | .[] | "-D" + .' designs/$*.json) \
+	  --top-module survivor_$* --Mdir $(SURVIVOR_BUILD)/$*/obj -o survivor_bench -I$(SURVIVOR_BUILD)/$*/variants \
+	  $(UPSET_SRAM) $(UPSET_CELLS) $$(cat $(SURVIVOR_BUILD)/$*/rtl.txt) $$(cat $(SURVIVOR_BUILD)/$*/variants/files.txt) \
+	  $$(jq -r '.bench.files[]' designs/$*.json) tests/survivor/survivor_$*.sv \
 	  > $(SURVIVOR_BUILD)/$*/build.log 2>&1 || { tail -n 20 $(SURVIVOR_BUILD)/$*/build.log; exit 1; }
-	cp $(SURVIVOR_BUILD)/$*/obj/upset_record $@
+	$(MAKE) -C $(SURVIVOR_BUILD)/$*/obj -f $(CURDIR)/tests/survivor/verilated_bench.mk -j $(UPSET_JOBS) \
+	  MODEL=Vsurvivor_$* survivor_bench >> $(SURVIVOR_BUILD)/$*/build.log 2>&1 \
+	  || { tail -n 20 $(SURVIVOR_BUILD)/$*/build.log; exit 1; }
+	cp $(SURVIVOR_BUILD)/$*/obj/survivor_bench $@
 
-# Every bench run of the design file on one variant; the bench must pass
-$(SURVIVOR_BUILD)/%/traces.done: $(SURVIVOR_BUILD)/%/upset_record
-	for run in $(SURVIVOR_RUNS); do \
-	  args=$$(jq -r ".bench.plusargs[$$run]" designs/noc_router.json); \
-	  $< $$args +stimulus=$(SURVIVOR_BUILD)/$*/run$$run.stimulus +trace=$(SURVIVOR_BUILD)/$*/run$$run.trace \
-	    > $(SURVIVOR_BUILD)/$*/run$$run.log 2>&1; \
-	  grep -q '^BENCH PASS' $(SURVIVOR_BUILD)/$*/run$$run.log && ! grep -q 'BENCH FAIL' $(SURVIVOR_BUILD)/$*/run$$run.log \
-	    || { echo "survivor: bench run $$run ($$args) did not pass on $*"; exit 1; }; \
-	done
+# Every bench run of the design file, side by side, with the first clock's
+# period added last as the sign-off command does. A run that fails is kept in
+# its log, and the reports refuse it.
+$(SURVIVOR_BUILD)/%/runs.done: $(SURVIVOR_BUILD)/%/survivor_bench designs/%.json
+	rm -rf $(SURVIVOR_BUILD)/$*/runs
+	mkdir -p $(SURVIVOR_BUILD)/$*/runs
+	period=$$(jq -r '.clocks[0].period_ns' designs/$*.json); export period; \
+	jq -r '.bench.plusargs | to_entries[] | "\(.key) \(.value)"' designs/$*.json \
+	  | xargs -P $(UPSET_JOBS) -L 1 sh -c 'log=$(SURVIVOR_BUILD)/$*/runs/run$$0.log; \
+	    echo "SURVIVOR ARGS $$*" > $$log; \
+	    $(SURVIVOR_BUILD)/$*/survivor_bench "$$@" +period_ns=$$period >> $$log 2>&1; \
+	    echo "SURVIVOR EXIT $$?" >> $$log'
 	touch $@
 
-# Copy 0 alone: every run's output trace equals the unmutated one
-$(SURVIVOR_BUILD)/copy0.pass: $(SURVIVOR_BUILD)/asis/traces.done $(SURVIVOR_BUILD)/copy0/traces.done
-	cycles=0; \
-	for run in $(SURVIVOR_RUNS); do \
-	  $(UPSET_TOOL) compare $(SURVIVOR_BUILD)/asis/run$$run.trace $(SURVIVOR_BUILD)/copy0/run$$run.trace || exit 1; \
-	  cycles=$$((cycles + $$(wc -l < $(SURVIVOR_BUILD)/asis/run$$run.trace))); \
-	done; \
-	echo "SURVIVOR PASS arbiter copy 0 mutant: outputs equal in every cycle of $(words $(SURVIVOR_RUNS)) bench runs ($$cycles cycles)"
+$(SURVIVOR_BUILD)/%/stand-in.pass: $(SURVIVOR_BUILD)/%/runs.done
+	$(SURVIVOR_TOOL) report --variants $(SURVIVOR_BUILD)/$*/variants.txt --kind stand-in \
+	  --runs $$(jq '.bench.plusargs | length' designs/$*.json) $(SURVIVOR_BUILD)/$*/runs/*.log
 	touch $@
 
-# All three copies: some run's outputs differ, or the bench fails
-$(SURVIVOR_BUILD)/all_copies.refused: $(SURVIVOR_BUILD)/asis/traces.done $(SURVIVOR_BUILD)/all_copies/upset_record
-	differ=0; \
-	for run in $(SURVIVOR_RUNS); do \
-	  args=$$(jq -r ".bench.plusargs[$$run]" designs/noc_router.json); \
-	  $(SURVIVOR_BUILD)/all_copies/upset_record $$args +stimulus=$(SURVIVOR_BUILD)/all_copies/run$$run.stimulus \
-	    +trace=$(SURVIVOR_BUILD)/all_copies/run$$run.trace > $(SURVIVOR_BUILD)/all_copies/run$$run.log 2>&1; \
-	  if ! $(UPSET_TOOL) compare $(SURVIVOR_BUILD)/asis/run$$run.trace $(SURVIVOR_BUILD)/all_copies/run$$run.trace > /dev/null; then \
-	    differ=$$((differ + 1)); \
-	  fi; \
-	done; \
-	echo "survivor bad input: outputs differ in $$differ of $(words $(SURVIVOR_RUNS)) runs with the change in all three copies"; \
-	test $$differ -gt 0
+$(SURVIVOR_BUILD)/%/bad.pass: $(SURVIVOR_BUILD)/%/runs.done
+	$(SURVIVOR_TOOL) report --variants $(SURVIVOR_BUILD)/$*/variants.txt --kind bad \
+	  --runs $$(jq '.bench.plusargs | length' designs/$*.json) $(SURVIVOR_BUILD)/$*/runs/*.log
 	touch $@
+
+.PRECIOUS: $(SURVIVOR_BUILD)/%/variants.txt $(SURVIVOR_BUILD)/%/survivor_bench $(SURVIVOR_BUILD)/%/runs.done
