@@ -308,36 +308,41 @@ reset release.
 Known limits and open items
 ---------------------------
 
-Release 1.0 is signed off at both levels: ``signoff run --release`` ended
-SIGNOFF PASS at the router and at the top (run release-1.0), on the layouts of
-router-p8 and top-p10 as ``make signoff`` rebuilt them from a clean checkout.
-The first item below stands in the project's list of open items as a
-``tool:`` row.
+Release 1.1 (router-p12 and top-p14, run release-1.1) carries these open
+items. The first stands in the project's list of open items as a ``tool:``
+row at each level.
 
-* The router's mutant check decides survivor 28 (arbiter copy 0, behind the
-  vote) in some runs and leaves it undecided at its CPU limit in others, so
-  the same design scores 26 of 30 (the bar, as in release-1.0) or 25 of 30.
-  ``make survivor`` stands in: with that change in copy 0 the router's outputs
-  equal the unmodified router's in every cycle of all 11 bench runs.
-* Flat timing of both levels (release-1.0, as signoff-p2 and signoff-p4) meets
-  setup (+0.038 ns) and hold (+0.042 ns) in both modes; the top's flow keeps
-  0.05 ns of extra hold at the routers' inputs, because the top timed through
-  the router's view read those paths 41 ps better than flat timing did
-  (signoff-p2).
-* The current limits are rated at 105 C against the slow corner's 125 C; at an
-  estimated 125 C limit the worst wire uses 70.5% against 70% on top-p10
-  (69.7% on top-p8, 71.9% on top-p9), as *PEWAUKEE-NOC power grid report*,
-  section Temperature of the limits, explains.
+* The sign-off command's mutant check proves a survivor harmless only within
+  a fixed CPU-time limit, so the same design scores by machine. The router
+  catches 25 of 30 by simulation on the build machine (26 is the bar) and 24
+  on a machine about 2.8 times slower; the top catches 28 of 30 and would
+  catch 26 there. Every survivor left is masked from the pins by a vote or by
+  SEC-DED, and ``make survivor`` stands in for each (``runs/mutants.rst``).
+* ``clk_cfg`` enters as a port net with no buffer of its own. The pin drives
+  two ``sg13g2_buf_16`` inputs (15.9 fF each) over 0.232 pF of extracted wire at
+  the slow corner (signoff-p9), which the outside driver must carry (see
+  Clocks above).
+* The current limits of the technology LEF are rated at 105 C, against the
+  slow corner's 125 C. At 1.25 times the workload's power the worst supply wire
+  uses 35.2% of the LEF's limit, so the requirement of 70% is met. At a limit
+  derated to 125 C, our own estimate that no requirement or kit rule sets, it
+  uses 70.5% (*PEWAUKEE-NOC power grid report*, section Temperature of the
+  limits).
+* At the top's first legalization in global routing, the antenna diodes that
+  the flow places at the routers' pins move up to 80.3 um
+  (``router_diode_822``; 59 cells over 50 um), against the flow's aim of 50 um.
+  The routed layout passes sign-off, and every later legalization stays under
+  50 um (top-p14).
+* Flat timing of both levels meets setup (+0.089 ns) and hold (+0.042 ns) in
+  both modes (signoff-p9). The top's flow keeps 0.05 ns of extra hold at the
+  routers' inputs, because the top timed through the router's view read those
+  paths 41 ps better than flat timing did (signoff-p2).
 * The fast views pair the cells' -40 C library with the SRAM's -55 C one, the
   only fast view of the SRAM in the kit.
 * The SDC files source the sign-off installation's ``sdc.tcl`` to find the
   register nearest the mean clock arrival. A flow without it can take the
   arrivals in the clock table as the reference instead.
-* ``make signoff`` ran end to end from a clean checkout of ``1e39db3`` (run
-  release-1.0: 25 steps passed, and its two sign-off steps failed on that
-  commit's stale mutant row and recorded figures); it has not run at
-  ``0df950c``, which changed neither the flow nor the design. On the head's
-  flow it ran end to end from a clean checkout of ``6908962`` (run
-  signoff-p9: 33 steps passed, router-p12 and top-p14 rebuilt byte for byte
-  in their databases and netlists), where both levels ended SIGNOFF OPEN on
-  the router's mutant ``tool:`` row alone.
+* Release 1.0 (router-p8, top-p10) fails the stricter antenna reading
+  (router 275.0 inside its SRAMs, top 315.3 at a router input, run
+  antenna-p1), which release 1.1 passes. It still rebuilds from a clean
+  checkout of ``988b775`` with ``make signoff RUN=release-1.0``.
