@@ -162,6 +162,9 @@ bench.
    make signoff from a clean checkout (signoff-p9)     ``6908962``    survivor        25
    make signoff on a machine about 2.8 times slower    ``d151d92``    survivor        24
    the check alone, 4 threads                          ``d151d92``    survivor        25
+   ``make ci`` from a clean checkout                   ``8571eee``    survivor        25
+   make signoff from a clean checkout (signoff-p10)    ``d151d92``    survivor        25
+   release 1.1, ``--release``                          ``d2130d2``    survivor        25
    =================================================== ============== =============== ============
 
 Before ``988b775`` the proof ended in time in release 1.0's ``make signoff``
