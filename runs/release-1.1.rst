@@ -85,8 +85,9 @@ their manifest::
    handoff_manifest: 30 views in build/handoff/manifest.txt
 
 The manifest gives ``noc_top/antenna_inputs.rpt`` the kind "clock latency
-report", since it names a kind by the file's extension; the file is the
-table of the top's input antenna values.
+report", since it named a kind by the file's extension; the file is the
+table of the top's input antenna values. The manifest script now names both
+antenna files by their own kind (the views themselves are unchanged).
 
 Verdict
 -------

@@ -20,6 +20,8 @@ KINDS = [
     ("_fast.spef", "SPEF fast"),
     ("_func.sdc", "SDC func"),
     ("_shift.sdc", "SDC shift"),
+    ("antenna_inputs.rpt", "antenna table of the inputs"),
+    ("antenna_inputs.txt", "antenna values of the inputs"),
     (".rpt", "clock latency report"),
 ]
 
