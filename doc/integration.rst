@@ -40,21 +40,20 @@ corner alone, with the functional mode's constraints less their
 ``set_driving_cell`` lines, because ``write_timing_model`` would otherwise add the
 clock port's driver to every arc. With several corners loaded in one session
 the fast view would take the slow corner's clock-to-output and hide hold misses
-at the top; in the router's views of release-1.0 the clock-to-output arcs run
-0.816 to 1.238 ns in the fast Liberty, 1.188 to 1.906 ns in the typical one and
-1.834 to 3.028 ns in the slow one (the first value of each arc's table, 286
-arcs). ``build/handoff/manifest.txt`` lists every file
+at the top; in the router's views of release-1.1 the clock-to-output arcs run
+0.818 to 1.259 ns in the fast Liberty, 1.190 to 1.942 ns in the typical one and
+1.833 to 3.089 ns in the slow one (the first rise value of each arc's table,
+286 arcs). ``build/handoff/manifest.txt`` lists every file
 with its size, sha256, the file that it came from, the run name given as ``RUN``,
 and the commit of the checkout with whether it was clean.
 
-``make signoff RUN=release-1.0`` built the views from a clean checkout of commit
-``1e39db3``: 28 files, from the final databases of router-p8 and top-p10 as that
-run rebuilt them, with a manifest naming release-1.0, the commit and a clean
-tree. ``make handoff RUN=top-p10`` had written the same 28 views in the working
-build before; their checksums are equal but for the two GDS files, which were
-not compared further. Before that it ran on router-p7 and top-p5 (signoff-p1),
-where its Liberty files and abstract of the top equalled those that ``make top-
-views`` wrote, byte for byte; that was not compared again later.
+Release 1.1's views come from ``make handoff RUN=release-1.1`` at commit
+``d2130d2``: 30 files, from the final databases of router-p12 and top-p14 as
+``make signoff`` rebuilt them from a clean checkout (run signoff-p10), with a
+manifest naming release-1.1, the commit and a clean tree. Beside release 1.0's
+28 views they hold the table and the values of the top's input antenna gate
+areas. Release 1.0's 28 views came from ``make signoff RUN=release-1.0`` at
+``1e39db3`` on router-p8 and top-p10.
 
 A figure that rests on an abstract or on the SRAMs' typical view is an estimate,
 and the run records say so.
@@ -89,26 +88,26 @@ levels within 5.1 ns of the ``clk_noc`` pin, with at most 0.8 ns of skew.
 The core and link ports are timed from the mean clock arrival at the top's own
 registers, and the cores and link controllers balance their own port registers
 to that arrival. The table gives it at each corner, from the top's sign-off in
-run signoff-p4 (top-p10), with the latest sink and the skew of the whole die
-from the flat clock check (``make flat-clock``) on the layouts of runs
-signoff-p2 (router-p8) and signoff-p4.
+run release-1.1 (top-p14), with the latest sink and the skew of the whole die
+from the flat clock check (``make flat-clock``) on the same layouts in run
+signoff-p10.
 
-.. table:: Clock arrival after the ``clk_noc`` pin (runs signoff-p4 and signoff-p2)
+.. table:: Clock arrival after the ``clk_noc`` pin (runs release-1.1 and signoff-p10)
 
    ======= ================= =========================== ====================
    corner  mean arrival (ns) latest sink of the die (ns) skew of the die (ns)
    ======= ================= =========================== ====================
-   slow    3.437             3.918                       0.473
-   typical 2.204             2.496                       0.240
-   fast    1.529             1.722                       0.159
+   slow    3.447             3.892                       0.498
+   typical 2.218             2.503                       0.278
+   fast    1.536             1.754                       0.202
    ======= ================= =========================== ====================
 
-The latest sink is a mesh-stage register in the band at the slow and typical
-corners and a route table's clock pin in router (0,0) at the fast corner.
+The latest sink is a mesh-stage register in the band at the slow corner and a
+route table's clock pin in router (0,0) at the typical and fast corners.
 
-For ``clk_cfg`` the mean arrival is 1.196 ns at the slow corner, 0.765 ns at the
-typical and 0.520 ns at the fast one (signoff-p4); its 91 sinks spread by
-0.071 ns at the slow corner. The registers behind the core and link
+For ``clk_cfg`` the mean arrival is 1.297 ns at the slow corner, 0.826 ns at the
+typical and 0.559 ns at the fast one (release-1.1); its 91 sinks spread by
+0.100 ns at the slow corner. The registers behind the core and link
 pins are the routers' own, reached through a buffer in the margin, and the top's
 registers hang on a branch balanced to the routers' sinks, so the mean arrival
 stands for both. Both modes give the same arrivals, because the clock gates pass
@@ -334,7 +333,7 @@ row at each level.
   The routed layout passes sign-off, and every later legalization stays under
   50 um (top-p14).
 * Flat timing of both levels meets setup (+0.089 ns) and hold (+0.042 ns) in
-  both modes (signoff-p9). The top's flow keeps 0.05 ns of extra hold at the
+  both modes (signoff-p10). The top's flow keeps 0.05 ns of extra hold at the
   routers' inputs, because the top timed through the router's view read those
   paths 41 ps better than flat timing did (signoff-p2).
 * The fast views pair the cells' -40 C library with the SRAM's -55 C one, the

@@ -49,6 +49,8 @@ router-p12   router   GDS, sign-off PASS    +0.045               0.036          
 top-p14      top      GDS, sign-off PASS    +0.089               0.031  0        0                  :doc:`top-p14`
 signoff-p8   both     sign-off, PASS [10]   +0.045               0.036           0                  :doc:`signoff-p8`
 signoff-p9   both     sign-off, OPEN [11]   +0.045               0.036           0                  :doc:`signoff-p9`
+signoff-p10  both     sign-off, OPEN [12]   +0.045               0.036           0                  :doc:`signoff-p10`
+release-1.1  both     sign-off, FAIL [13]   +0.045               0.036           0                  :doc:`release-1.1`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -79,3 +81,11 @@ check passed. The router's stages through the ECO come from a clean checkout of
 netlists. The router is SIGNOFF OPEN on the mutant ``tool:`` row alone (survivor 28
 undecided, 25 of 30), and the top SIGNOFF OPEN on its level check alone, which follows the
 router's verdict; every own check and bad input passed.
+[12] ``make signoff`` from a clean checkout of ``d151d92`` with ``build/`` empty: router-p12
+and top-p14 rebuilt byte for byte again. The router is SIGNOFF OPEN on the mutant ``tool:``
+row alone (25 of 30) and the top on its level check alone; the top's own mutant check, on
+the bench before its latency run, caught 27 of 30.
+[13] ``signoff run --release`` at ``d2130d2`` on signoff-p10's layouts: the router FAIL on
+the mutant check alone (25 of 30, the ``tool:`` row), the top FAIL on its level check alone
+(its own checks all passed, mutants 28 of 30); the top's setup is +0.089 ns and hold
++0.042 ns. The mutant check's survivors and its runs are in :doc:`mutants`.

@@ -12,49 +12,49 @@ virtual channels with credit flow control, one flit per port per cycle.
 
 ## Targets and measured results
 
-Release 1.1 is router-p12 and top-p14. `make signoff` rebuilt both layouts
-byte for byte from clean checkouts of `6908962` (run signoff-p9) and
-`d151d92` (run signoff-p10). The sign-off command's figures below are those of
-run signoff-p8 on the same layouts (commits `a8d7f28` and `cf7079d`), the own
-checks' those of signoff-p9, and the mutant and coverage figures those of
-`make ci` at `8571eee`. Runs are described in `runs/`.
+Release 1.1 is router-p12 and top-p14, released at commit `d2130d2` (run
+release-1.1). `make signoff` from a clean checkout of `d151d92` built both
+layouts (run signoff-p10, byte for byte as in signoff-p9) and ran the own
+checks; `signoff run --release` then ran at `d2130d2` on those layouts. Runs
+are described in `runs/`.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| header latency, router pins to pins | 6 cycles | 6 cycles | signoff-p8 |
-| port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | signoff-p8 |
-| router setup and hold, both modes, all corners | met | setup +0.045 ns (slow), hold +0.036 ns (fast) | signoff-p8, `a8d7f28` |
-| top setup and hold, both modes, all corners | met | setup +0.089 ns, hold +0.042 ns | signoff-p8, `cf7079d` |
-| flat setup and hold across both levels | met | setup +0.089 ns, hold +0.042 ns | `make flat-timing`, signoff-p9, `6908962` |
-| slew, load and fanout, both levels | Liberty and SDC | met | signoff-p8 |
-| whole-die clock insertion and skew | 5.1 ns, 0.8 ns | 3.892 ns and 0.498 ns at the slow corner | `make flat-clock`, signoff-p9 |
-| static IR drop at the workload's power | 0.7% router, 0.9% top | router 0.063% (83.5 mW), top 0.710% (375.7 mW) | signoff-p8 |
-| drop of both levels at 1.25 times that power | 2% per rail | VDD 0.958%, VSS 0.957% | `make grid-report`, signoff-p9 |
-| current density at 1.25 times that power | 70% of the LEF limit | worst wire 35.2%, worst via 10.6% | `make grid-report`, signoff-p9 |
-| scan chains flushed on the final netlists | every chain | router 4 chains, top 5 chains with the routers | `make scan-router`, `make scan-top`, signoff-p9 |
-| memory BIST on the final netlists | passes | passes at both levels | `make gatesim-bist-router`, `-top`, signoff-p9 |
-| DRC, LVS, antennas and routing | clean | clean at both levels | signoff-p8 |
-| antenna ratio, diodes counted from the layer that joins them | 200 (Ant.b) | no gate over the limit at either level | `make antenna-strict`, signoff-p9 |
-| TopMetal2 wide-metal spacing (TM2.bR) | none | 0 of 104 shapes | `make top-tm2-check`, signoff-p9 |
-| router and band utilization, routed | to 61% and 56% | 59.7% and 55.2% | floorplan checks, signoff-p8 |
-| coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | `make ci`, `8571eee` |
-| mutants caught, router | 26 of 30, 14 of 20 | 25 of 30 (9 proved equivalent), 19 of 20 | `make ci`, `8571eee` |
-| mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | `make ci`, `8571eee` |
-| single upsets in voted state and stored route words | as the specification allows | outputs unchanged; a front route copy at most one cycle late | `make upset-router`, `upset-top`, `upset-routes`, signoff-p9 |
+| header latency, router pins to pins | 6 cycles | 6 cycles | release-1.1, `d2130d2` |
+| port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | release-1.1, `d2130d2` |
+| router setup and hold, both modes, all corners | met | setup +0.045 ns (slow), hold +0.036 ns (fast) | release-1.1, `d2130d2` |
+| top setup and hold, both modes, all corners | met | setup +0.089 ns, hold +0.042 ns | release-1.1, `d2130d2` |
+| flat setup and hold across both levels | met | setup +0.089 ns, hold +0.042 ns | `make flat-timing`, signoff-p10, `d151d92` |
+| slew, load and fanout, both levels | Liberty and SDC | met | release-1.1, `d2130d2` |
+| whole-die clock insertion and skew | 5.1 ns, 0.8 ns | 3.892 ns and 0.498 ns at the slow corner | `make flat-clock`, signoff-p10, `d151d92` |
+| static IR drop at the workload's power | 0.7% router, 0.9% top | router 0.063% (83.5 mW), top 0.710% on its worse rail (375.7 mW) | release-1.1, `d2130d2` |
+| drop of both levels at 1.25 times that power | 2% per rail | VDD 0.958%, VSS 0.957% | `make grid-report`, signoff-p10, `d151d92` |
+| current density at 1.25 times that power | 70% of the LEF limit | worst wire 35.2%, worst via 10.6% | `make grid-report`, signoff-p10, `d151d92` |
+| scan chains flushed on the final netlists | every chain | router 4 chains, top 5 chains with the routers | `make scan-router`, `make scan-top`, signoff-p10, `d151d92` |
+| memory BIST on the final netlists | passes | passes at both levels | `make gatesim-bist-router`, `-top`, signoff-p10, `d151d92` |
+| DRC, LVS, antennas and routing | clean | clean at both levels | release-1.1, `d2130d2` |
+| antenna ratio, diodes counted from the layer that joins them | 200 (Ant.b) | no gate over the limit at either level | `make antenna-strict`, signoff-p10, `d151d92` |
+| TopMetal2 wide-metal spacing (TM2.bR) | none | 0 of 104 shapes | `make top-tm2-check`, signoff-p10, `d151d92` |
+| router and band utilization, routed | to 61% and 56% | 59.6% and 55.2% | floorplan checks, signoff-p10, `d151d92` |
+| coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.9% and 98.1% | release-1.1, `d2130d2` |
+| mutants caught, router | 26 of 30, 14 of 20 | 25 of 30 (9 proved equivalent), 19 of 20: a miss, see Status | release-1.1, `d2130d2` |
+| mutants caught, top | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | release-1.1, `d2130d2` |
+| masked survivors beside the unchanged design | outputs equal; bad inputs differ | 10 of 10 equal, 10 of 10 bad inputs differ | `make survivor`, `make survivor-bad`, `d2130d2` |
+| single upsets in voted state and stored route words | as the specification allows | outputs unchanged; a front route copy at most one cycle late | `make upset-router`, `upset-top`, `upset-routes`, signoff-p10, `d151d92` |
 
 ## Status
 
-Release 1.1 is made at this commit from router-p12 and top-p14, with
-`signoff run --release` at each level on the layouts of signoff-p10 and the
-hand-off views of that build (`runs/release-1.1.rst`). Both levels pass every
-check of the sign-off command but one: the router's mutant check catches 25
-of 30 by simulation, under the bar of 26, and the top's level check follows
-the router's verdict. That check counts a survivor out only when its proof
-ends within a fixed CPU-time limit, which depends on the run and the machine
-(both levels passed in signoff-p8, where it did). Every survivor left is
-masked from the pins by a vote or by SEC-DED. The `tool:` rows
-in `signoff/pending` give the cause, and `make survivor` stands in with a bad
-input for each (`runs/mutants.rst`).
+Release 1.1 is signed off on every check of the sign-off command but one.
+Its `--release` runs ended SIGNOFF FAIL at `noc_router` on the mutant check
+alone (25 of 30 caught by simulation, against 26; 29 checks passed) and SIGNOFF
+FAIL at `noc_top` on its level check alone, which follows the router (30
+passed, its own mutant check at 28 of 30). The check counts a survivor out only
+when its proof ends within a fixed CPU-time limit, which depends on the run and
+the machine (both levels passed in signoff-p8, where it did). Every survivor
+left is masked from the pins by a vote or by SEC-DED. The `tool:` rows in
+`signoff/pending` give the cause, and `make survivor` stands in with a bad
+input for each (`runs/mutants.rst`). The figures above come from commits
+`d151d92` and `d2130d2`, which build the same layouts.
 
 The sign-off command's antenna check and the kit's deck count a diode for
 every layer of its net, even where only a higher metal joins it, which the
