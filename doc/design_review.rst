@@ -13,7 +13,9 @@ scrubber in three copies, leaves the clk_cfg half of the configuration handshake
 single, gives each router its own maintenance request group, and registers the
 configuration read data for one more cycle. The early clock of the router's
 fault-map copies (*PEWAUKEE-NOC plan*, section Clock tree) had one review of
-the changed plan and the flow, and its cases are R4-1 to R4-6. Where a case
+the changed plan and the flow, and its cases are R4-1 to R4-6. The parity
+bits of the link error and heartbeat counts (release 1.2) had one review of
+the changed plan and its RTL patch, and its cases are R5-1 to R5-5. Where a case
 did not apply to the RTL as it stood, the row gives the line that shows it.
 
 A run named in the column covered by is a run of the router testbench (router)
@@ -260,13 +262,16 @@ whether or not they pass yet.
        link dead at both routers. An upset in bit 23 of a heartbeat count does
        the same to a core or link-controller port. Only DEAD_CLR revives it.
      - serious
-     - None in this change. Three counter and comparator domains feeding the
-       three fault-map copies add about 700 flops with their adders and
-       comparators, roughly a quarter of the top's own cells (estimate), to a
-       band sized at RTL freeze for 45%. The case stays open, and software
-       revives such a port with DEAD_CLR.
-     - none
-     - open
+     - Release 1.2 (a change made as an ECO of the released top): each count
+       carries an even parity bit, and a count whose parity is wrong reaches
+       no limit and restarts from zero. The heartbeat pin is sampled through
+       three registers. Release 1.1 is built without it. Cases R5-1 to R5-5
+       are the review of this change.
+     - ``make counter-upsets`` (every flop, every cycle of a window, with
+       the bounds), ``make eco-upset-top`` (system run test=counters, every
+       counter flop), system run test=counters; the released RTL is the bad
+       input of both upset targets
+     - written
    * - R3-4
      - The clk_noc request synchronizer was a single flop pair. An upset of
        its output made a new rising edge, and the held access ran again, for
@@ -424,6 +429,62 @@ whether or not they pass yet.
      - sign-off ``slack`` on router-p10
      - written
 
+   * - R5-1
+     - The parity bits and their trees add about 10,600 um2 to a band of
+       739,000 um2, so the routed band would read about 56.6%, over the
+       window of 56% that the floorplan check allows it, and the placed band
+       about 51.1%, over 50%. The plan gave no band figure after the change.
+     - moderate
+     - The plan and the integration notes give the ECO's cells and band
+       figure, measured on its layout. The window stands as the release's
+       floorplan target, and the ECO's layout is reported against it as a
+       miss with its cause: the growth is the function, not runaway repair.
+     - the floorplan check on the ECO's placed database (eco-p1)
+     - written
+   * - R5-2
+     - An upset of the second heartbeat pin register in the cycle in which it
+       takes a toggle hides that toggle. With HB_LIMIT = 4096 (its reset
+       value) and a core that toggles every 3,000 cycles, the count runs on
+       from the toggle before and marks the core dead 1,096 cycles later.
+     - moderate
+     - The pin is sampled through three registers, and the count restarts
+       while either neighbouring pair differs, so a toggle is seen in two
+       cycles and one upset cannot hide it. A pin that toggles every cycle
+       still restarts the count every cycle.
+     - ``make counter-upsets`` (pin registers in the cycles next to a
+       toggle), ``make eco-upset-top`` (pin registers hit in toggle cycles)
+     - written
+   * - R5-3
+     - With THRESH = 4 and an error in every cycle, an upset of bit 0 in the
+       cycle in which the count reaches 4 loses that cycle's error too, and
+       the link is marked after 10 errors instead of 5, THRESH + 1 more.
+     - minor
+     - The interface states THRESH + 1 more errors.
+     - ``make counter-upsets`` (bound of each flop kind, seen to fail one
+       error tighter)
+     - written
+   * - R5-4
+     - A THRESH or HB_LIMIT written below a running count marks the port in
+       the next cycle. An upset of that count in the cycle in which the new
+       limit takes effect restarts it, and the port is marked only when the
+       count reaches the new limit again.
+     - minor
+     - The register map and the fault map section of the interface state
+       the exception.
+     - ``make counter-upsets`` (limit written below a running count, with a
+       flip in every cycle around the write)
+     - written
+   * - R5-5
+     - The integration notes still said that one counter upset can mark a
+       healthy port dead, the heartbeat comment gave one HB_LIMIT as the
+       worst delay where HB_LIMIT + 1 cycles is measured, and the plan's gate
+       counts did not add up to the synthesized cost.
+     - minor
+     - Text corrected, with the cost of each counter synthesized alone and of
+       the flat top.
+     - none
+     - written
+
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the
 sizes of both codes, the acyclic channel graphs of both VCs with and without a
@@ -431,3 +492,15 @@ single dead link, the port sides in all four orientations, pin counts against
 edge lengths, the partition area at 46% and the square die, the port budgets of
 2.96 ns, 3.7 ns and 18 ns, and the split of the 2% drop into 0.7% and 0.9% at
 the workload's own power.
+
+The review of the parity change also worked these cases and found them sound:
+the parity update over every 24-bit and 8-bit count (a SAT proof, which failed
+as it should on a wrong update), every flop of a healthy heartbeat monitor
+upset in every cycle around two toggles, a clear, an enable edge and a limit
+write, the worst delay of a stopped heartbeat (HB_LIMIT + 1 cycles), every
+flop of a healthy link, DEAD_SET, DEAD_CLR, enable and reset loading zero into
+both count and parity, THRESH = 0 and HB_LIMIT = 0, and the readings of
+LINKERR, IRQ_STAT, DEAD and the event counters after an upset. It also timed
+the released paths that the change lengthens and found no violation there,
+with the caveat that the new cells' placement had to be timed again.
+

@@ -275,7 +275,9 @@ SEC-DED corrects flits and table entries, where the EVENTS and SCRUB counts show
 it, and every flow-control bit is triplicated and voted, which shows nothing at
 the pins. The exception is an upset in a VC's front copy of its stored route,
 which delays that head, and what queues behind it on its output, by one cycle.
-An upset in a single counter can mark a healthy port dead, and an upset in the
+From release 1.2, an upset in a link error or heartbeat counter restarts that
+count and can only delay a real failure (in release 1.1 it can mark a healthy
+port dead). An upset in the
 clk_cfg half of the configuration handshake can repeat one access or lose the
 next (*PEWAUKEE-NOC interface*, section Upsets in the handshake). A flit that
 arrives with a double error leaves with ``poison`` set and its data as received,

@@ -485,14 +485,16 @@ count that reaches THRESH is ignored in the cycle in which a DEAD_SET or DEAD_CL
 write names that port. THRESH = 0, or HB_LIMIT = 0 with heartbeats enabled, marks
 the ports dead at once, because a count reaches the limit when it is equal or
 greater. In the same way, a THRESH or HB_LIMIT written below a running count
-marks that port dead in the next cycle. The heartbeat counters stay at zero
+marks that port dead in the next cycle, unless an upset hits that count in the
+same cycle (see Fault map). The heartbeat counters stay at zero
 while heartbeats are disabled, so enabling them starts every count from zero.
 
 CONTROL, IRQ_EN, THRESH and HB_LIMIT are held in three copies, each written by
 the same write and read through a bitwise vote. A copy that is not written
 reloads the vote in every cycle, so one upset in a copy is outvoted at once and
-gone after the next edge, and a read returns the voted value. The link error,
-event and heartbeat counters and IRQ_STAT are single. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
+gone after the next edge, and a read returns the voted value. The link error
+and heartbeat counters are single, each with a parity bit (see Fault map). The
+event counters and IRQ_STAT are single. Mesh direction ``l`` is numbered ``2*link + d`` with links H0,
 H1, V0, V1 as 0 to 3, and ``d`` = 0 for the direction from the lower router index
 to the higher one.
 
@@ -511,7 +513,49 @@ Link errors are counted by the checker in each mesh stage on flits that are
 valid and not poisoned and have a nonzero syndrome. Heartbeat monitors, while
 enabled, count cycles since the last change of ``coreN_heartbeat`` or
 ``linkN_heartbeat`` (a toggle), and mark the port dead when the count reaches
-HB_LIMIT.
+HB_LIMIT. After a toggle the count reads zero until three cycles after the pin
+changed, and then counts on. A core or link port whose heartbeat stops drops
+``ready`` no earlier than HB_LIMIT and no later than HB_LIMIT + 6 cycles after
+its last toggle reached the pin.
+
+Each link error count and heartbeat count carries an even parity bit. A count
+whose parity is wrong, because an upset has hit the count or its parity bit,
+reaches no limit in that cycle, and at the next edge the count and its parity
+bit restart from zero. A heartbeat monitor samples its pin through three
+registers and restarts its count while either neighbouring pair of them
+differs, so a toggle restarts the count in two consecutive cycles and is seen
+even if one of the three registers is upset. One upset in any of these flops therefore never marks a
+port dead. Its outcome is listed below, where a real failure is a heartbeat
+that has stopped or a link whose errors go on.
+
+======================= ================================================================
+upset in                outcome
+======================= ================================================================
+heartbeat count or      The count restarts from zero at the next edge. A real failure
+its parity bit          is marked dead at most HB_LIMIT + 1 cycles later than without
+                        the upset.
+heartbeat pin register  It adds a toggle, which restarts the count, or delays the
+                        restart of a real toggle by one cycle. A real failure is
+                        marked dead at most HB_LIMIT + 2 cycles later than without the
+                        upset.
+link error count or     The count restarts from zero at the next edge, and the errors
+its parity bit          counted before the upset are lost, with an error that arrives
+                        in the cycle of the upset. A real failure is marked dead after
+                        at most THRESH + 1 more errors than without the upset.
+======================= ================================================================
+
+The same holds after a THRESH or HB_LIMIT write below a running count. Such a
+write marks the port dead in the next cycle, but if an upset hits that count
+in the cycle in which the new limit takes effect, the count restarts instead,
+and the port is marked only when it reaches the new limit again.
+
+After such an upset, LINKERR reads the new count from zero. A read that samples
+the count in the cycle of the upset returns the damaged value once. A count
+restarted by its parity raises no interrupt, changes no DEAD bit and is counted
+in no event counter, so software sees it only as a LINKERR that has dropped or
+a timeout that comes late. Release 1.1 lacks the parity bits and samples the
+heartbeat pin through two registers, and there one upset in a count can mark a
+healthy port dead.
 
 Table engine and scrub
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -453,13 +453,30 @@ into 0 marked every mesh port dead at once. The copies reload their vote in
 every cycle, so upsets cannot pile up in them until two copies agree on a wrong
 value.
 
-The error, event and heartbeat counters, their comparators and IRQ_STAT are
-single. An upset in one of them can change a count, and in a link error count or
-a heartbeat counter it can mark a healthy port dead (for example bit 7 of a link
-error count, which then reads 128 or more against a THRESH of 4). Software
-revives the port with DEAD_CLR. Triplicating the counters and comparators into
-three fault-map domains would take roughly a quarter of the top's own cells
-(estimate), which the band cannot hold.
+Each link error count and each heartbeat count carries an even parity bit, which
+is written with every change of the count. A count whose parity is wrong reaches
+no limit, and at the next edge it restarts from zero with its parity bit. A
+heartbeat pin is sampled through three registers, and a toggle restarts the
+count while it lies between either neighbouring pair, for two cycles. With two
+registers, an upset of the second in the cycle in which it took a toggle would
+hide that toggle, and a core whose toggles came more than HB_LIMIT / 2 cycles
+apart would be marked dead. One upset in a count, in its parity bit or in a
+heartbeat pin register therefore never marks a port dead. It can only delay a
+real failure, as given in *PEWAUKEE-NOC interface*, section Fault map. The event
+counters and IRQ_STAT stay single, because an upset there changes a reading but
+marks no port dead.
+
+The parity bit is the cheapest design that meets this rule. Synthesized alone, a
+heartbeat monitor grows by two flops and about 47 gates (186 to 235 cells) and a
+link error counter by one flop and about 20 gates, 756 cells in all. Two copies
+that must both reach the limit would add a second incrementer and comparator to
+each counter, and three voted copies two of them. In the flat synthesis of the
+top, the change adds 980 cells (13,443 to 14,423 cells of the top's own logic
+outside the kept copy and voter modules) and 11,800 um2 of cell area, 3.9% of
+the top's own 305,000 um2. The cells that the change adds to the routed top and
+the band's utilization after it are given in *PEWAUKEE-NOC integration notes*.
+Release 1.1 was built without the parity bits, so there one upset in a count can
+mark a healthy port dead until software revives it with DEAD_CLR.
 
 The clk_noc half of the configuration handshake is triplicated, so an upset
 there can neither start an access nor repeat one, and the write strobes act only
@@ -584,14 +601,15 @@ Top units
    * - mesh stage
      - One register each way on each of the four mesh links, for flit,
        control, credits and ready. Control, credits and ready are triplicated.
-       A SEC-DED checker on each direction feeds the link error counters.
+       A SEC-DED checker on each direction feeds the link error counters,
+       whose counts carry a parity bit each.
    * - fault map
      - 20 triplicated dead bits, set by link errors at the threshold,
        heartbeat timeouts or configuration, cleared only by configuration.
        It drives ``fault_dead`` and ``fault_far`` of the four routers.
    * - heartbeat
      - One timeout counter for each core and link controller, restarted by
-       each toggle of its heartbeat input.
+       each toggle of its heartbeat input and by a parity error of its count.
    * - table engine
      - Configuration reads and writes of the 20 tables, and a scrubber that
        reads every entry and writes corrected ones back, through one

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Structure check, injection targets and trace comparison for the triplicated registers and stored route words of a netlist."""
+"""Structure check, injection targets and trace comparison for the triplicated registers, stored route words and counter flops of a netlist."""
 
 import argparse
 import re
@@ -592,6 +592,167 @@ def command_compare(options):
     return 0
 
 
+# Link error and heartbeat counts of the top, with their parity bits and the
+# heartbeat pin registers
+COUNTER_FLOP = re.compile(r"^(?:u_fault_map\.g_direction\[(\d+)\]\.(count\[\d+\]|count_parity)"
+                          r"|g_heartbeat\[(\d+)\]\.u_monitor\.(count\[\d+\]|count_parity|heartbeat_q|heartbeat_last))"
+                          r"(?:\$\S*)?$")
+COUNTER_CLASSES = [
+    ("link error counts", 64),
+    ("link error parity", 8),
+    ("heartbeat counts", 288),
+    ("heartbeat parity", 12),
+    ("heartbeat pin registers", 24),
+]
+MONITORS = 12
+
+
+def counter_class(direction, heartbeat, field):
+    if direction is not None:
+        return "link error parity" if field == "count_parity" else "link error counts"
+    if field == "count_parity":
+        return "heartbeat parity"
+    if field.startswith("heartbeat_"):
+        return "heartbeat pin registers"
+    return "heartbeat counts"
+
+
+def command_counters(options):
+    modules = read_netlist(options.netlist, options.top)
+    body = modules[options.top]
+    targets = []
+    pins = {}
+    for instance in body["instances"]:
+        match = COUNTER_FLOP.match(instance["name"])
+        if not match or not FLOP.match(instance["cell"]):
+            continue
+        direction, direction_field, heartbeat, heartbeat_field = match.groups()
+        field = direction_field or heartbeat_field
+        label = counter_class(direction, heartbeat, field)
+        net = instance["pins"].get("Q", "").strip()
+        if not net:
+            sys.exit(f"UPSET FAIL flop {instance['name']} has no Q net")
+        monitor = -1 if heartbeat is None else int(heartbeat)
+        name = re.sub(r"\$\S*$", "", instance["name"])
+        targets.append((name, label, monitor, net))
+        if field.startswith("heartbeat_"):
+            pins[(monitor, field)] = net
+
+    # Parity flops are required only where the netlist must have them
+    failures = []
+    for label, count in COUNTER_CLASSES:
+        found = sum(1 for target in targets if target[1] == label)
+        wanted = count if options.parity or "parity" not in label else 0
+        if found != wanted:
+            failures.append(f"{found} flops of class {label}, expected {wanted}")
+    for monitor in range(MONITORS):
+        for field in ("heartbeat_q", "heartbeat_last"):
+            if (monitor, field) not in pins:
+                failures.append(f"monitor {monitor} has no {field} flop")
+    if failures:
+        for failure in failures:
+            print(f"UPSET FAIL {failure}")
+        return 1
+
+    labels = [label for label, _ in COUNTER_CLASSES if any(target[1] == label for target in targets)]
+    def natural(name):
+        return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
+
+    targets.sort(key=lambda target: (labels.index(target[1]), natural(target[0])))
+    path = options.path
+    with open(options.include, "w") as handle:
+        handle.write("// Generated from the netlist\n\n")
+        handle.write(f"localparam integer TARGETS = {len(targets)};\n")
+        handle.write(f"localparam integer CLASSES = {len(labels)};\n")
+        handle.write(f"localparam integer PIN_CLASS = {labels.index('heartbeat pin registers')};\n\n")
+        handle.write(f"`define UPSET_MAIN_CLOCK {options.clock}\n\n")
+        handle.write("task target_info(input integer target, output integer class_index, output integer monitor);\n")
+        handle.write("    case (target)\n")
+        for index, (_, label, monitor, _) in enumerate(targets):
+            handle.write(f"        {index}: begin class_index = {labels.index(label)}; monitor = {monitor}; end\n")
+        handle.write("        default: begin class_index = 0; monitor = -1; end\n")
+        handle.write("    endcase\nendtask\n\n")
+        handle.write("task target_read(input integer target, output value);\n    case (target)\n")
+        for index, (_, _, _, net) in enumerate(targets):
+            handle.write(f"        {index}: value = {path}.{net} ;\n")
+        handle.write("    endcase\nendtask\n\n")
+        handle.write("task target_force(input integer target, input value);\n    case (target)\n")
+        for index, (_, _, _, net) in enumerate(targets):
+            handle.write(f"        {index}: if (value) force {path}.{net}  = 1'b1; else force {path}.{net}  = 1'b0;\n")
+        handle.write("    endcase\nendtask\n\n")
+        handle.write("task target_release(input integer target);\n    case (target)\n")
+        for index, (_, _, _, net) in enumerate(targets):
+            handle.write(f"        {index}: release {path}.{net} ;\n")
+        handle.write("    endcase\nendtask\n\n")
+        handle.write("// A toggle is being detected while the two pin registers differ\n")
+        handle.write("task monitor_toggled(input integer monitor, output toggled);\n    case (monitor)\n")
+        for monitor in range(MONITORS):
+            handle.write(f"        {monitor}: toggled = {path}.{pins[(monitor, 'heartbeat_q')]}  ^ "
+                         f"{path}.{pins[(monitor, 'heartbeat_last')]} ;\n")
+        handle.write("        default: toggled = 1'b0;\n")
+        handle.write("    endcase\nendtask\n\n")
+        handle.write("function [8*32-1:0] class_name(input integer class_index);\n    case (class_index)\n")
+        for index, label in enumerate(labels):
+            handle.write(f"        {index}: class_name = \"{label}\";\n")
+        handle.write("        default: class_name = \"none\";\n")
+        handle.write("    endcase\nendfunction\n\n")
+        handle.write("function [8*64-1:0] target_name(input integer target);\n    case (target)\n")
+        for index, (name, _, _, _) in enumerate(targets):
+            handle.write(f"        {index}: target_name = \"{name}\";\n")
+        handle.write("        default: target_name = \"none\";\n")
+        handle.write("    endcase\nendfunction\n")
+    with open(options.list, "w") as handle:
+        for index, label in enumerate(labels):
+            handle.write(f"class {index} {label} {sum(1 for target in targets if target[1] == label)}\n")
+        for index, (name, label, monitor, net) in enumerate(targets):
+            handle.write(f"target {index} {name} {net} {label}\n")
+    print(f"{len(targets)} counter flops in {len(labels)} classes")
+    return 0
+
+
+# Top output layout of upset_top_pins.vh: twelve ports of 47 bits, each ending
+# in ready, above 39 bits of configuration and scan pins
+TOP_PORT_NAMES = [f"core{k}" for k in range(8)] + [f"link{k}" for k in range(4)]
+TOP_PORT_BITS = 47
+TOP_SERVICE_BITS = 39
+COUNTER_UPSET = re.compile(r"^cycle (\d+) time (\d+) ns target \d+ (\S+)")
+
+
+def command_died(options):
+    """Ports whose ready falls in the candidate while it stays high in the reference, the first one named
+    with the last upset before it."""
+    reference = [line.split() for line in read_trace(options.reference) if line.startswith("n ")]
+    candidate = [line.split() for line in read_trace(options.candidate) if line.startswith("n ")]
+    first_fall = {}
+    for edge, (left, right) in enumerate(zip(reference, candidate), start=1):
+        if left[2] == right[2]:
+            continue
+        before = int(left[2], 16)
+        after = int(right[2], 16)
+        for index, name in enumerate(TOP_PORT_NAMES):
+            bit = TOP_SERVICE_BITS + (11 - index) * TOP_PORT_BITS
+            if name not in first_fall and (before >> bit) & 1 and not (after >> bit) & 1:
+                first_fall[name] = (edge, int(left[1]) // 1000)
+    if not first_fall:
+        print(f"UPSET DIED NONE no ready pin falls in {options.candidate} where it stays high in {options.reference}")
+        return 1
+
+    name, (edge, time_ns) = min(first_fall.items(), key=lambda item: item[1])
+    print(f"UPSET DIED {name} ready fell first, at {time_ns} ns (clk_noc edge {edge}), where the clean replay "
+          f"keeps it high")
+    last = None
+    with open(options.log) as handle:
+        for line in handle:
+            match = COUNTER_UPSET.match(line)
+            if match and int(match.group(2)) <= time_ns:
+                last = line.strip()
+    if last:
+        print(f"  last upset before it: {last}")
+    print(f"  {len(first_fall)} of {len(TOP_PORT_NAMES)} ports fell: "
+          + ", ".join(f"{port} at {first_fall[port][1]} ns" for port in sorted(first_fall, key=first_fall.get)))
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -626,10 +787,22 @@ def main():
     flagged.add_argument("reference")
     flagged.add_argument("candidate")
     flagged.add_argument("--log", required=True)
+    counters = commands.add_parser("counters")
+    counters.add_argument("netlist")
+    counters.add_argument("--top", default="noc_top")
+    counters.add_argument("--path", default="upset_top_replay.dut")
+    counters.add_argument("--clock", default="upset_top_replay.clk_noc")
+    counters.add_argument("--parity", action="store_true")
+    counters.add_argument("--include", required=True)
+    counters.add_argument("--list", required=True)
+    died = commands.add_parser("died")
+    died.add_argument("reference")
+    died.add_argument("candidate")
+    died.add_argument("--log", required=True)
     options = parser.parse_args()
     handler = {"check": command_check, "targets": command_targets, "routes": command_routes,
                "compare": command_compare, "coverage": command_coverage, "delivered": command_delivered,
-               "flagged": command_flagged}[options.command]
+               "flagged": command_flagged, "counters": command_counters, "died": command_died}[options.command]
     sys.exit(handler(options))
 
 
