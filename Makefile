@@ -8,7 +8,10 @@ export THREADS ?= 4
 include flow/common/hash.mk
 -include flow/noc_router/flow.mk
 -include flow/noc_top/flow.mk
+-include flow/noc_top_eco/eco.mk
 -include tests/upset/upset.mk
+-include tests/upset/upset_eco.mk
+-include tests/counters/counters.mk
 -include tests/survivor/survivor.mk
 -include tests/xcheck/xcheck.mk
 -include tests/flat/flat.mk

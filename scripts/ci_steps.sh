@@ -8,8 +8,15 @@ step_background top_function signoff run signoff/noc_top.toml --only $FUNCTION_C
     -j "${TOP_FUNCTION_JOBS:-6}" --out build/ci/top_function
 wait_steps
 
+# The release 1.2 ECO's patched sources: lock, design and testbench, then its
+# counter upset runs beside the router's placement
+step eco_src make eco-src
+step eco_function signoff run signoff/noc_top_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
+step_background counter_upsets make counter-upsets counter-upsets-bad
+
 # Router through global placement, with its floorplan check
 step router_place make router-gpl
+wait_steps
 step router_floorplan make router-floorplan-check
 step router_floorplan_bad make router-floorplan-bad
 step top_tm2_bad make top-tm2-check-bad

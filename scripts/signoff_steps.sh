@@ -76,3 +76,17 @@ step top_tm2_bad make top-tm2-check-bad
 step top_floorplan_bad make top-floorplan-bad
 step top_floorplan_final_bad make top-floorplan-final-bad
 step antenna_bad make antenna-strict-bad
+
+# Release 1.2: the ECO on the released top's database, its sign-off run and
+# the project's own checks on its layout and netlists
+step eco_build make eco-backend
+step eco_signoff signoff run signoff/noc_top_eco.toml -j 8
+step eco_flat_timing make eco-flat-timing
+step eco_flat_clock make eco-flat-clock
+step eco_grid_report make eco-grid-report
+step eco_scan_top make eco-scan-top
+step eco_gatesim_bist_top make eco-gatesim-bist-top
+step eco_upset_top make eco-upset-top
+step eco_upset_top_bad make eco-upset-top-bad
+step counter_upsets make counter-upsets
+step counter_upsets_bad make counter-upsets-bad
