@@ -51,6 +51,8 @@ signoff-p8   both     sign-off, PASS [10]   +0.045               0.036          
 signoff-p9   both     sign-off, OPEN [11]   +0.045               0.036           0                  :doc:`signoff-p9`
 signoff-p10  both     sign-off, OPEN [12]   +0.045               0.036           0                  :doc:`signoff-p10`
 release-1.1  both     sign-off, FAIL [13]   +0.045               0.036           0                  :doc:`release-1.1`
+eco-p1       top      GDS, ECO, FAIL [14]   +0.026    0.000      0.045  0        0     447,820      :doc:`eco-p1`
+eco-p2       top      GDS, ECO, FAIL [15]   +0.005    0.000      0.042  0        0     448,672      :doc:`eco-p2`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -89,3 +91,11 @@ the bench before its latency run, caught 27 of 30.
 the mutant check alone (25 of 30, the ``tool:`` row), the top FAIL on its level check alone
 (its own checks all passed, mutants 28 of 30); the top's setup is +0.089 ns and hold
 +0.042 ns. The mutant check's survivors and its runs are in :doc:`mutants`.
+[14] The counter parity ECO of release 1.2 on top-p14's database; slack and area from its
+sign-off run, which failed on min-area patches that the repair stage's extraction had
+dropped (routing, DRC), on twelve sinks at two clock leaves (electrical) and on the level
+check.
+[15] The same ECO with a leaf buffer of its own for each counter's new registers and the
+database written before extraction; its sign-off run failed on the level check alone, which
+reads the router's release run (FAIL on the mutant ``tool:`` row).
+

@@ -86,6 +86,7 @@ step eco_flat_clock make eco-flat-clock
 step eco_grid_report make eco-grid-report
 step eco_scan_top make eco-scan-top
 step eco_gatesim_bist_top make eco-gatesim-bist-top
+step eco_floorplan make eco-floorplan-final
 step eco_upset_top make eco-upset-top
 step eco_upset_top_bad make eco-upset-top-bad
 step counter_upsets make counter-upsets

@@ -95,7 +95,7 @@ start = "build/noc_top/final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 reason = "the old counter logic left without a load is removed, and released gates sized up for the new paths are legalized with the new cells"
 
-# The change's own counts in eco-p1: the cones of 413 changed register inputs
+# The change's own counts in eco-p2: the cones of 413 changed register inputs
 # and 32 new registers, their repair and diodes; the detailed router rerouted
 # the patch's nets and the neighbours that it moved aside.
 [[goal]]
@@ -104,4 +104,4 @@ max = 2600
 
 [[goal]]
 figure = "nets_rerouted"
-max = 20500
+max = 6500

@@ -115,7 +115,7 @@ $(ECO_BUILD)/final.gds:
 	  > $(ECO_BUILD)/12_stream.log 2>&1 || { tail -n 20 $(ECO_BUILD)/12_stream.log; exit 1; }
 
 # Pictures: the whole die, and the band where the new cells went
-ECO_PICTURE := QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(ECO_FLOW)/picture.tcl
+ECO_PICTURE := PICTURE_RESOLUTION=1 QT_QPA_PLATFORM=offscreen openroad -gui -no_init -exit $(ECO_FLOW)/picture.tcl
 $(call content_hash,$(ECO_BUILD),final.png,$(ECO_BUILD)/final.odb scripts/picture.tcl,TOP_DIE_PICTURE TOP_PICTURE)
 $(ECO_BUILD)/final.png:
 	PICTURE_DB=$(ECO_BUILD)/final.odb PICTURE_PNG=$@ $(TOP_DIE_PICTURE) $(TOP_PICTURE) \
@@ -124,7 +124,7 @@ $(ECO_BUILD)/final.png:
 $(call content_hash,$(ECO_BUILD),final_eco.png,$(ECO_BUILD)/final.odb $(ECO_BUILD)/added_cells.txt \
   $(ECO_FLOW)/picture.tcl scripts/picture.tcl,ECO_PICTURE)
 $(ECO_BUILD)/final_eco.png:
-	BUILD=$(ECO_BUILD) PICTURE_PNG=$@ PICTURE_RESOLUTION=0.5 $(ECO_PICTURE) \
+	BUILD=$(ECO_BUILD) PICTURE_PNG=$@ $(ECO_PICTURE) \
 	  > $(ECO_BUILD)/12_picture_eco.log 2>&1 || { tail -n 20 $(ECO_BUILD)/12_picture_eco.log; exit 1; }
 
 # Hand-off views, one corner per session, with the release's script
@@ -156,3 +156,9 @@ ECO_CHECKS := FLAT_TOP_OUT=$(ECO_SIGNOFF) FLAT_BUILD=$(ECO_BUILD)/flat GRID_TOP=
 .PHONY: eco-frozen eco-flat-timing eco-flat-clock eco-grid-report eco-scan-top eco-gatesim-bist-top
 eco-flat-timing eco-flat-clock eco-grid-report eco-scan-top eco-gatesim-bist-top:
 	$(MAKE) $(ECO_CHECKS) $(patsubst eco-%,%,$@)
+
+# The routed floorplan check on the ECO's layout, with the release's settings
+.PHONY: eco-floorplan-final
+eco-floorplan-final: $(ECO_BUILD)/final.odb
+	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_FLOW)/settings.tcl FLOORPLAN_STAGE=routed \
+	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl

@@ -91,8 +91,39 @@ foreach cell $eco_cells {
   }
 }
 
-# Registers: clock and scan enable from a released register beside each, and
-# each new register joins the scan chain right after that register
+# Registers: scan enable from a released register beside each, and each new
+# register joins the scan chain right after that register. The tree gives a
+# leaf buffer eight sinks, the kit's fanout limit, so the new registers of one
+# counter get a leaf buffer of their own: a copy of a sibling's leaf buffer on
+# the same branch, chosen where that branch has room for one more buffer.
+proc sink_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} { incr count }
+  }
+  return $count
+}
+set clock_leaves {}
+proc clock_leaf {group siblings} {
+  global block clock_leaves
+  if {[dict exists $clock_leaves $group]} { return [dict get $clock_leaves $group] }
+  foreach name $siblings {
+    set leaf_net [[[$block findInst $name] findITerm CLK] getNet]
+    set driver [[$leaf_net getFirstOutput] getInst]
+    set branch [[$driver findITerm A] getNet]
+    if {[sink_count $branch] >= 8} continue
+    set index [dict size $clock_leaves]
+    set buffer [odb::dbInst_create $block [$driver getMaster] eco_clock_$index]
+    set net [odb::dbNet_create $block eco_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $branch
+    [$buffer findITerm X] connect $net
+    dict set ::touched [$branch getName] 1
+    dict set clock_leaves $group $net
+    return $net
+  }
+  error "eco: no clock branch with room beside $group"
+}
 set stitched {}
 foreach register $eco_registers {
   lassign $register name master siblings connections
@@ -109,11 +140,12 @@ foreach register $eco_registers {
       if {[[$load getMTerm] getName] eq "SCD" && [$load getInst] ne $sibling} { lappend next $load }
     }
     if {[llength $next] != 1 || [lsearch $stitched $sibling_name] >= 0} continue
-    foreach pin {CLK SCE} {
-      set net [[$sibling findITerm $pin] getNet]
-      [$inst findITerm $pin] connect $net
-      dict set touched [$net getName] 1
-    }
+    set net [[$sibling findITerm SCE] getNet]
+    [$inst findITerm SCE] connect $net
+    dict set touched [$net getName] 1
+    set net [clock_leaf [regsub {\.[^.]*$} $name {}] $siblings]
+    [$inst findITerm CLK] connect $net
+    dict set touched [$net getName] 1
     [$inst findITerm SCD] connect $output
     dict set touched [$output getName] 1
     set chain_net [odb::dbNet_create $block eco_scan_[llength $stitched]]
@@ -232,6 +264,7 @@ set out [open $build/added_cells.txt w]
 foreach cell $eco_cells { puts $out [lindex $cell 0] }
 foreach register $eco_registers { puts $out [lindex $register 0] }
 for {set index 0} {$index < $tie_count} {incr index} { puts $out eco_tie_$index }
+for {set index 0} {$index < [dict size $clock_leaves]} {incr index} { puts $out eco_clock_$index }
 close $out
 set out [open $build/removed_cells.txt w]
 puts $out [join [lsort $removed] \n]

@@ -46,7 +46,7 @@ for {set round 0} {$round < 150} {incr round} {
     set ys {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
       if {[llength [$net getITerms]] > 40} continue
       foreach other [$net getITerms] {
         if {[$other getInst] eq $inst} continue

@@ -67,6 +67,10 @@ while {[llength [set nets [antenna_nets $reports/4_antennas_$round.rpt]]] > 0 &&
 set left [llength [antenna_nets $reports/4_antennas.rpt]]
 puts "eco repair: $diodes_added diodes in $round rounds, $left nets over the antenna limit"
 
+# The database is written ahead of the extraction below, which drops the
+# wires' patches (min-area fills).
+write_db $build/11_eco.odb
+
 # Timing on the extracted wires, both modes' paths
 set ::clock_tree_built 1
 read_sdc flow/noc_top/func.sdc
@@ -90,5 +94,3 @@ report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -digits
   -fields {fanout capacitance slew} > $reports/4_setup.rpt
 report_checks -path_delay min -group_path_count 5 -endpoint_path_count 1 -digits 3 > $reports/4_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_electrical.rpt
-
-write_db $build/11_eco.odb

@@ -595,7 +595,8 @@ def command_compare(options):
 # Link error and heartbeat counts of the top, with their parity bits and the
 # heartbeat pin registers
 COUNTER_FLOP = re.compile(r"^(?:u_fault_map\.g_direction\[(\d+)\]\.(count\[\d+\]|count_parity)"
-                          r"|g_heartbeat\[(\d+)\]\.u_monitor\.(count\[\d+\]|count_parity|heartbeat_q|heartbeat_last))"
+                          r"|g_heartbeat\[(\d+)\]\.u_monitor\.(count\[\d+\]|count_parity|heartbeat_q|heartbeat_last"
+                          r"|heartbeat_earlier))"
                           r"(?:\$\S*)?$")
 COUNTER_CLASSES = [
     ("link error counts", 64),
@@ -604,6 +605,8 @@ COUNTER_CLASSES = [
     ("heartbeat parity", 12),
     ("heartbeat pin registers", 24),
 ]
+# The patched monitor samples its pin through a third register
+PATCHED_PIN_REGISTERS = 36
 MONITORS = 12
 
 
@@ -643,10 +646,13 @@ def command_counters(options):
     for label, count in COUNTER_CLASSES:
         found = sum(1 for target in targets if target[1] == label)
         wanted = count if options.parity or "parity" not in label else 0
+        if options.parity and label == "heartbeat pin registers":
+            wanted = PATCHED_PIN_REGISTERS
         if found != wanted:
             failures.append(f"{found} flops of class {label}, expected {wanted}")
+    pin_fields = ("heartbeat_q", "heartbeat_last") + (("heartbeat_earlier",) if options.parity else ())
     for monitor in range(MONITORS):
-        for field in ("heartbeat_q", "heartbeat_last"):
+        for field in pin_fields:
             if (monitor, field) not in pins:
                 failures.append(f"monitor {monitor} has no {field} flop")
     if failures:
@@ -684,11 +690,16 @@ def command_counters(options):
         for index, (_, _, _, net) in enumerate(targets):
             handle.write(f"        {index}: release {path}.{net} ;\n")
         handle.write("    endcase\nendtask\n\n")
-        handle.write("// A toggle is being detected while the two pin registers differ\n")
+        handle.write("// A toggle is being detected while neighbouring pin registers differ\n")
         handle.write("task monitor_toggled(input integer monitor, output toggled);\n    case (monitor)\n")
         for monitor in range(MONITORS):
-            handle.write(f"        {monitor}: toggled = {path}.{pins[(monitor, 'heartbeat_q')]}  ^ "
-                         f"{path}.{pins[(monitor, 'heartbeat_last')]} ;\n")
+            first = f"{path}.{pins[(monitor, 'heartbeat_q')]} "
+            second = f"{path}.{pins[(monitor, 'heartbeat_last')]} "
+            if (monitor, "heartbeat_earlier") in pins:
+                third = f"{path}.{pins[(monitor, 'heartbeat_earlier')]} "
+                handle.write(f"        {monitor}: toggled = ({first} ^ {second}) | ({second} ^ {third});\n")
+            else:
+                handle.write(f"        {monitor}: toggled = {first} ^ {second};\n")
         handle.write("        default: toggled = 1'b0;\n")
         handle.write("    endcase\nendtask\n\n")
         handle.write("function [8*32-1:0] class_name(input integer class_index);\n    case (class_index)\n")
