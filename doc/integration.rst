@@ -47,6 +47,14 @@ at the top; in the router's views of release-1.1 the clock-to-output arcs run
 with its size, sha256, the file that it came from, the run name given as ``RUN``,
 and the commit of the checkout with whether it was clean.
 
+Release 1.2's views come from ``make handoff RUN=release-1.2
+HANDOFF_TOP=build/noc_top_eco HANDOFF_DIR=build/handoff-1.2``: the router's
+views are release 1.1's, and the top's come from the ECO's final database
+(eco-p2, *PEWAUKEE-NOC plan*, section Protection against upsets). The top's ports, pin shapes,
+pin order and outline are release 1.1's, which the ECO's frozen check holds,
+so a chip built around release 1.1 takes release 1.2 without a change at the
+boundary. Its Liberty views and parasitics are new.
+
 Release 1.1's views come from ``make handoff RUN=release-1.1`` at commit
 ``d2130d2``: 30 files, from the final databases of router-p12 and top-p14 as
 ``make signoff`` rebuilt them from a clean checkout (run signoff-p10), with a
@@ -308,6 +316,16 @@ reset release.
 
 Known limits and open items
 ---------------------------
+
+Release 1.2 (router-p12 and eco-p2, run release-1.2) is release 1.1 with the
+counter parity ECO. It adds 2,589 cells to the top and removes 1,356, so the
+top's own cell area grows from 431,795 to 448,672 um2 and the band reads 57.5%
+in cells on the routed layout, over the routed window of 56% that the
+floorplan check sets; that window was set to catch runaway repair, and this
+growth is the function (design review R5-1). Its setup slack is +0.005 ns at
+the slow corner, on a released path from ``u_registers.table_addr[4]`` to the
+event counters' read stage, against +0.089 ns in release 1.1. The other items
+of release 1.1 below stand for release 1.2 as well.
 
 Release 1.1 (router-p12 and top-p14, run release-1.1) carries these open
 items. The first stands in the project's list of open items as a ``tool:``
