@@ -436,10 +436,11 @@ whether or not they pass yet.
        about 51.1%, over 50%. The plan gave no band figure after the change.
      - moderate
      - The plan and the integration notes give the ECO's cells and band
-       figure, measured on its layout. The window stands as the release's
-       floorplan target, and the ECO's layout is reported against it as a
-       miss with its cause: the growth is the function, not runaway repair.
-     - the floorplan check on the ECO's placed database (eco-p1)
+       figure, measured on its layout: 57.5% routed. The window stands as
+       the release's floorplan target, and the ECO's layout is reported
+       against it as a miss with its cause: the growth is the function, not
+       runaway repair.
+     - ``make eco-floorplan-final`` (eco-p2), a listed miss
      - written
    * - R5-2
      - An upset of the second heartbeat pin register in the cycle in which it

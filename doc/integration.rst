@@ -48,8 +48,10 @@ with its size, sha256, the file that it came from, the run name given as ``RUN``
 and the commit of the checkout with whether it was clean.
 
 Release 1.2's views come from ``make handoff RUN=release-1.2
-HANDOFF_TOP=build/noc_top_eco HANDOFF_DIR=build/handoff-1.2``: the router's
-views are release 1.1's, and the top's come from the ECO's final database
+HANDOFF_TOP=build/noc_top_eco HANDOFF_ROUTER_VIEWS=build/noc_top/router
+HANDOFF_DIR=build/handoff-1.2`` at the release commit (``make eco-handoff``
+gives the same views in ``build/handoff-eco``): 30 files, of which the
+router's are release 1.1's, and the top's come from the ECO's final database
 (eco-p2, *PEWAUKEE-NOC plan*, section Protection against upsets). The top's ports, pin shapes,
 pin order and outline are release 1.1's, which the ECO's frozen check holds,
 so a chip built around release 1.1 takes release 1.2 without a change at the

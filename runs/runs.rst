@@ -53,6 +53,7 @@ signoff-p10  both     sign-off, OPEN [12]   +0.045               0.036          
 release-1.1  both     sign-off, FAIL [13]   +0.045               0.036           0                  :doc:`release-1.1`
 eco-p1       top      GDS, ECO, FAIL [14]   +0.026    0.000      0.045  0        0     447,820      :doc:`eco-p1`
 eco-p2       top      GDS, ECO, FAIL [15]   +0.005    0.000      0.042  0        0     448,672      :doc:`eco-p2`
+release-1.2  top      sign-off, FAIL [16]   +0.005               0.042           0                  :doc:`release-1.2`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -98,4 +99,7 @@ check.
 [15] The same ECO with a leaf buffer of its own for each counter's new registers and the
 database written before extraction; its sign-off run failed on the level check alone, which
 reads the router's release run (FAIL on the mutant ``tool:`` row).
+[16] ``signoff run --release`` at ``4321eeb`` on eco-p2: FAIL on the level check alone,
+which follows the router's release run (release-1.1); the top's 31 other checks passed,
+mutants 29 of 30.
 

@@ -81,6 +81,7 @@ step antenna_bad make antenna-strict-bad
 # the project's own checks on its layout and netlists
 step eco_build make eco-backend
 step eco_signoff signoff run signoff/noc_top_eco.toml -j 8
+step eco_handoff make eco-handoff RUN=${RUN:-signoff}
 step eco_flat_timing make eco-flat-timing
 step eco_flat_clock make eco-flat-clock
 step eco_grid_report make eco-grid-report

@@ -162,3 +162,10 @@ eco-flat-timing eco-flat-clock eco-grid-report eco-scan-top eco-gatesim-bist-top
 eco-floorplan-final: $(ECO_BUILD)/final.odb
 	FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=$(TOP_FLOW)/settings.tcl FLOORPLAN_STAGE=routed \
 	  openroad -no_init -threads 4 -exit scripts/top_floorplan_check.tcl
+
+# Hand-off views of release 1.2: the router's are the release's, with the
+# abstract and Liberty that the top was built with, and the top's the ECO's
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) handoff RUN=$(RUN) HANDOFF_TOP=$(ECO_BUILD) HANDOFF_ROUTER_VIEWS=$(ECO_RELEASE)/router \
+	  HANDOFF_DIR=build/handoff-eco

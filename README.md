@@ -15,7 +15,7 @@ by ECO on release 1.1's routed top.
 
 ## Targets and measured results
 
-Release 1.2 is router-p12 and eco-p2, released at the commit that run release-1.2 names
+Release 1.2 is router-p12 and eco-p2, released at commit `4321eeb`
 (run release-1.2). The router and every router figure are release 1.1's:
 router-p12 and top-p14, released at `d2130d2`, whose layouts `make signoff`
 rebuilt from a clean checkout of `d151d92` (run signoff-p10). `make eco`
@@ -24,40 +24,41 @@ built eco-p2 from top-p14's database. Runs are described in `runs/`.
 | target | limit | measured | run, commit |
 |---|---|---|---|
 | header latency, router pins to pins | 6 cycles | 6 cycles | release-1.1, `d2130d2` |
-| port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | release-1.2 |
+| port throughput, single-flit packets on both VCs | 100% | 100% at the router and on all 20 router ports of the top | release-1.2, `4321eeb` |
 | one upset in a link error or heartbeat counter | never marks a port dead; a real failure within HB_LIMIT + 2 cycles or THRESH + 1 errors | every flop of all 20 counters at every cycle of a window: no false marking, each bound met exactly; release 1.1 fails | `make counter-upsets`, eco-p2 |
 | the same upsets on the top's netlist | outputs unchanged | 937 upsets over all 408 counter flops, outputs equal; release 1.1 loses all 12 ports | `make eco-upset-top`, eco-p2 |
 | router setup and hold, both modes, all corners | met | setup +0.045 ns (slow), hold +0.036 ns (fast) | release-1.1, `d2130d2` |
-| top setup and hold, both modes, all corners | met | setup +0.005 ns, hold +0.042 ns | release-1.2 |
+| top setup and hold, both modes, all corners | met | setup +0.005 ns, hold +0.042 ns | release-1.2, `4321eeb` |
 | flat setup and hold across both levels | met | setup +0.005 ns, hold +0.042 ns | `make eco-flat-timing`, eco-p2 |
-| slew, load and fanout, both levels | Liberty and SDC | met | release-1.2 |
+| slew, load and fanout, both levels | Liberty and SDC | met | release-1.2, `4321eeb` |
 | whole-die clock insertion and skew | 5.1 ns, 0.8 ns | 3.889 ns and 0.426 ns at the slow corner | `make eco-flat-clock`, eco-p2 |
-| static IR drop at the workload's power | 0.7% router, 0.9% top | router 0.063% (83.5 mW), top 0.728% on its worse rail (376.6 mW) | release-1.2 |
+| static IR drop at the workload's power | 0.7% router, 0.9% top | router 0.063% (83.5 mW), top 0.728% on its worse rail (376.6 mW) | release-1.2, `4321eeb` |
 | drop of both levels at 1.25 times that power | 2% per rail | VDD 0.958%, VSS 0.979% | `make eco-grid-report`, eco-p2 |
 | current density at 1.25 times that power | 70% of the LEF limit | worst wire 31.2%, worst via 10.6% | `make eco-grid-report`, eco-p2 |
 | scan chains flushed on the final netlists | every chain | router 4 chains, top 5 chains with the routers (29,538 flops) | `make scan-router`, signoff-p10; `make eco-scan-top`, eco-p2 |
 | memory BIST on the final netlists | passes | passes at both levels | `make gatesim-bist-router`, signoff-p10; `make eco-gatesim-bist-top`, eco-p2 |
-| DRC, LVS, antennas and routing | clean | clean at both levels | release-1.2 |
-| ECO: ports, pins, pin order, outline and placement of the released top | unchanged but the listed cells | unchanged; 1,356 cells removed and 28 moved, all listed | release-1.2 |
-| ECO: cells added, nets rerouted | 2,600 and 6,500 (goals) | 2,589 and 6,186 | release-1.2 |
+| DRC, LVS, antennas and routing | clean | clean at both levels | release-1.2, `4321eeb` |
+| ECO: ports, pins, pin order, outline and placement of the released top | unchanged but the listed cells | unchanged; 1,356 cells removed and 28 moved, all listed | release-1.2, `4321eeb` |
+| ECO: cells added, nets rerouted | 2,600 and 6,500 (goals) | 2,589 and 6,186 | release-1.2, `4321eeb` |
 | router and band utilization, routed | to 61% and 56% | 59.6% and 57.5%: the band is a miss, see Status | floorplan checks, signoff-p10 and eco-p2 |
 | coverage of lines and branches | 90% | router 99.2% and 99.3%, top 98.8% and 97.9% | release-1.1, release-1.2 |
 | mutants caught, router | 26 of 30, 14 of 20 | 25 of 30 (9 proved equivalent), 19 of 20: a miss, see Status | release-1.1, `d2130d2` |
-| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release-1.2 |
+| mutants caught, top | 26 of 30, 14 of 20 | 29 of 30, 16 of 20 | release-1.2, `4321eeb` |
 | masked survivors beside the unchanged design | outputs equal; bad inputs differ | 10 of 10 equal, 10 of 10 bad inputs differ | `make survivor`, `make survivor-bad`, `d2130d2` |
 | single upsets in voted state and stored route words | as the specification allows | outputs unchanged; a front route copy at most one cycle late | `make upset-router`, `upset-routes`, signoff-p10; `make eco-upset-top`, eco-p2 |
 
 ## Status
 
-Release 1.2 passes every check of the sign-off command on the ECO's top but
-the level check, which follows the router. The router's release run (release
-1.1) ended SIGNOFF FAIL on the mutant check alone (25 of 30 caught by
-simulation, against 26): the check counts a survivor out only when its proof
-ends within a fixed CPU-time limit, which depends on the run and the machine,
-and every survivor left is masked from the pins by a vote or by SEC-DED. The
-`tool:` rows in `signoff/pending` give the cause, and `make survivor` stands in
-with a bad input for each (`runs/mutants.rst`). A retry of the router's mutant
-check on this machine caught 25 of 30 again.
+Release 1.2 is not signed off. Its `--release` run on the ECO's top ended
+SIGNOFF FAIL on the level check alone (31 checks passed), which follows the
+router. The router's release run (release 1.1) ended SIGNOFF FAIL on the
+mutant check alone (25 of 30 caught by simulation, against 26): the check
+counts a survivor out only when its proof ends within a fixed CPU-time limit,
+which depends on the run and the machine, and every survivor left is masked
+from the pins by a vote or by SEC-DED. The `tool:` rows in `signoff/pending`
+give the cause, and `make survivor` stands in with a bad input for each
+(`runs/mutants.rst`). A retry of the router's mutant check on this machine
+caught 25 of 30 again.
 
 The ECO's layout fills 57.5% of the band, over the routed window of 56% that
 the floorplan check holds the band to. The window was set before the change
