@@ -167,6 +167,7 @@ bench.
    release 1.1, ``--release``                          ``d2130d2``    survivor        25
    ``make ci`` from a clean checkout                   ``c852724``    survivor        25
    the check alone, retried with signoff 1.6d          ``ae10953``    survivor        25
+   ``make ci`` from a clean checkout                   ``4321eeb``    survivor        25
    =================================================== ============== =============== ============
 
 Before ``988b775`` the proof ended in time in release 1.0's ``make signoff``

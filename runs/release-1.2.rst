@@ -97,3 +97,12 @@ check                         result
 Not run on the ECO's layout: the stricter antenna reading (``make
 antenna-strict``), which release 1.1's layouts pass, and the TopMetal2
 spacing check, whose layers the ECO does not touch.
+
+Landing checks
+--------------
+
+``.ci/run`` from a clean clone of ``4321eeb`` with an empty ``build/`` and an
+empty home passed all 15 steps in 19.7 min, the ECO's lock, design and bench
+(11 runs, 36 s) and its counter upset runs with their bad inputs (135 s) among
+them. The router's mutant check there caught 25 of 30 and the top's 28 of 30.
+
