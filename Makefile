@@ -6,11 +6,10 @@ JOBS ?= 8
 export THREADS ?= 4
 
 include flow/common/hash.mk
+include flow/common/src.mk
 -include flow/noc_router/flow.mk
 -include flow/noc_top/flow.mk
--include flow/noc_top_eco/eco.mk
 -include tests/upset/upset.mk
--include tests/upset/upset_eco.mk
 -include tests/counters/counters.mk
 -include tests/survivor/survivor.mk
 -include tests/xcheck/xcheck.mk
@@ -21,6 +20,10 @@ include flow/common/hash.mk
 -include tests/antenna/antenna.mk
 -include tests/rebuild/rebuild.mk
 -include flow/handoff.mk
+
+# Release 1.3's ECO of the released top (flow/noc_top_eco/eco.mk and
+# tests/upset/upset_eco.mk) is not part of this build. It runs at the commit
+# that the README names for it.
 
 .PHONY: help ci bench model signoff signoff-router signoff-top early-router early-top
 

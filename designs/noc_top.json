@@ -1,39 +1,39 @@
 {
   "top": "noc_top",
   "files": [
-    "rtl/noc_allocator.v",
-    "rtl/noc_arbiter.v",
-    "rtl/noc_bist_collar.v",
-    "rtl/noc_bist_ctrl.v",
-    "rtl/noc_cfg_port.v",
-    "rtl/noc_clock_gate.v",
-    "rtl/noc_event_counters.v",
-    "rtl/noc_fault_map.v",
-    "rtl/noc_heartbeat.v",
-    "rtl/noc_input_unit.v",
-    "rtl/noc_lockup.v",
-    "rtl/noc_maintenance.v",
-    "rtl/noc_mesh_stage.v",
-    "rtl/noc_output_unit.v",
-    "rtl/noc_reset_sync.v",
-    "rtl/noc_route_compute.v",
-    "rtl/noc_route_lookup.v",
-    "rtl/noc_router.v",
-    "rtl/noc_secded16_dec.v",
-    "rtl/noc_secded16_enc.v",
-    "rtl/noc_secded39_dec.v",
-    "rtl/noc_secded39_enc.v",
-    "rtl/noc_select.v",
-    "rtl/noc_sync2.v",
-    "rtl/noc_table_engine.v",
-    "rtl/noc_table_ram.v",
-    "rtl/noc_tmr_copy.v",
-    "rtl/noc_tmr_reg.v",
-    "rtl/noc_top.v",
-    "rtl/noc_top_registers.v",
-    "rtl/noc_turn_table.v",
-    "rtl/noc_vc_buffer.v",
-    "rtl/noc_vote.v"
+    "build/src/rtl/noc_allocator.v",
+    "build/src/rtl/noc_arbiter.v",
+    "build/src/rtl/noc_bist_collar.v",
+    "build/src/rtl/noc_bist_ctrl.v",
+    "build/src/rtl/noc_cfg_port.v",
+    "build/src/rtl/noc_clock_gate.v",
+    "build/src/rtl/noc_event_counters.v",
+    "build/src/rtl/noc_fault_map.v",
+    "build/src/rtl/noc_heartbeat.v",
+    "build/src/rtl/noc_input_unit.v",
+    "build/src/rtl/noc_lockup.v",
+    "build/src/rtl/noc_maintenance.v",
+    "build/src/rtl/noc_mesh_stage.v",
+    "build/src/rtl/noc_output_unit.v",
+    "build/src/rtl/noc_reset_sync.v",
+    "build/src/rtl/noc_route_compute.v",
+    "build/src/rtl/noc_route_lookup.v",
+    "build/src/rtl/noc_router.v",
+    "build/src/rtl/noc_secded16_dec.v",
+    "build/src/rtl/noc_secded16_enc.v",
+    "build/src/rtl/noc_secded39_dec.v",
+    "build/src/rtl/noc_secded39_enc.v",
+    "build/src/rtl/noc_select.v",
+    "build/src/rtl/noc_sync2.v",
+    "build/src/rtl/noc_table_engine.v",
+    "build/src/rtl/noc_table_ram.v",
+    "build/src/rtl/noc_tmr_copy.v",
+    "build/src/rtl/noc_tmr_reg.v",
+    "build/src/rtl/noc_top.v",
+    "build/src/rtl/noc_top_registers.v",
+    "build/src/rtl/noc_turn_table.v",
+    "build/src/rtl/noc_vc_buffer.v",
+    "build/src/rtl/noc_vote.v"
   ],
   "inc": [],
   "clocks": [
@@ -63,9 +63,9 @@
   "bench": {
     "top": "noc_top_tb",
     "files": [
-      "tb/noc_ref_pkg.sv",
-      "tb/noc_top_bench_pkg.sv",
-      "tb/noc_top_tb.sv"
+      "build/src/tb/noc_ref_pkg.sv",
+      "build/src/tb/noc_top_bench_pkg.sv",
+      "build/src/tb/noc_top_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -80,11 +80,12 @@
       "+test=bist",
       "+test=revive",
       "+test=random +seed=1",
-      "+test=latency"
+      "+test=latency",
+      "+test=counters"
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "tb/noc_ref_pkg.sv",
+  "model": "build/src/tb/noc_ref_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x16_c2_bm_bist",
     "noc_router"

@@ -15,7 +15,10 @@ configuration read data for one more cycle. The early clock of the router's
 fault-map copies (*PEWAUKEE-NOC plan*, section Clock tree) had one review of
 the changed plan and the flow, and its cases are R4-1 to R4-6. The parity
 bits of the link error and heartbeat counts (release 1.2) had one review of
-the changed plan and its RTL patch, and its cases are R5-1 to R5-5. Where a case
+the changed plan and its RTL patch, and its cases are R5-1 to R5-5. The port
+rules for a port that goes down and comes back within a few cycles, and the
+move of the heartbeat pins to their ports' groups (release 1.4), had one review
+of the changed plan before the RTL patch, and its cases are R6-1 to R6-5. Where a case
 did not apply to the RTL as it stood, the row gives the line that shows it.
 
 A run named in the column covered by is a run of the router testbench (router)
@@ -486,6 +489,65 @@ whether or not they pass yet.
        the flat top.
      - none
      - written
+   * - R6-1
+     - A core or link peer lowers its ready in cycle c while a single-flit
+       packet A sits in the grant register. E6 took A because the port was
+       up in cycle c, so A left in cycle c+1, which both ends count as down.
+       The allocator had closed A's packet at the grant, so A was neither
+       delivered nor counted, and a tail sent then arrived behind a poisoned
+       close without a count.
+     - serious
+     - E6 takes a grant only while the port is up and ``up_next`` is high,
+       so no flit leaves in a down cycle, and a cancelled flit's packet is
+       dropped and counted once.
+     - router ``port_cut``
+     - open
+   * - R6-2
+     - Both ends of a mesh link are marked dead in the same cycle. The last
+       granted flit left in the first cycle with ``P_ready`` low, reached the
+       far router one cycle later through the link's register stage, and was
+       dropped there, because that router's own ``P_ready`` had fallen at
+       the same time. Neither router counted it.
+     - moderate
+     - ``P_ready`` falls one cycle after a dead mark stops the grants (three
+       cycles after ``fault_dead`` changes at the pins), so the last flit
+       leaves while both ends still count the link as up.
+     - router ``port_cut``, system ``updown``
+     - open
+   * - R6-3
+     - The bound on the owed discard pulses: packets cut with no flit left
+       and cancelled tails need no entry. Two front closes with ``DEPTH``
+       heads behind each, the output marked dead and a peer sending orphan
+       tails leave 2 x ``DEPTH`` + 2 pulses owed, 12 at ``DEPTH`` = 5, more
+       than the stated bound of the buffered packets.
+     - minor
+     - The count has 4 bits and saturates, and the plan gives the bound of
+       2 x ``DEPTH`` + 2.
+     - router ``port_discards``
+     - open
+   * - R6-4
+     - The protection table did not list the closing marks or the count of
+       entries to announce. One upset that clears the closing mark of a cut
+       packet leaves that packet open at the next router, whose output VC
+       then stays owned until its port goes down.
+     - moderate
+     - The closing marks and the count are triplicated and voted like the
+       other flow-control bits. The owed discard count stays single like
+       the event counters, because an upset there only adds or loses pulses.
+     - ``make upset-router``
+     - open
+   * - R6-5
+     - The heartbeat pins: a core heartbeat must run round its router to the
+       band (about 2 to 2.5 mm, against 1.43 mm from the corner), the plan
+       did not say at which end of the group the pin sits, and the west
+       margin still counted the heartbeats among its wires (116 where 98
+       remain).
+     - minor
+     - The plan gives the run, its cost against the input budget and the
+       end of the group, and counts 98 wires at 39% of the margin's tracks.
+       The repeaters of such runs come from the flow's repair.
+     - top floorplan check (``heartbeat_pins``), sign-off timing of the top
+     - open
 
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the

@@ -137,7 +137,9 @@ and counted only while the port is up.
 * When a port comes up, the receiver announces every free entry of each VC as
   credit pulses, one per cycle per VC, starting in its first cycle up or later.
   The sender starts from zero. A receiver with empty buffers therefore sends
-  ``DEPTH`` pulses on each VC, and then one pulse per entry as entries free.
+  ``DEPTH`` pulses on each VC, and then one pulse per entry as entries free. A
+  flit presented in the last cycle up before a short down period takes its
+  entry, so it is not announced.
 * When a port goes down, the sender sets its counters to zero and drops the rest
   of any packet that was open on that output, up to and including its tail, even
   if the port comes up again before the tail arrives. The receiver closes any
@@ -149,19 +151,36 @@ A head flit waits while its output is down (no credits). It is not discarded.
 Flits presented while the port is down are ignored: they are not stored, not
 credited and not counted. A packet whose rest is dropped because its output went
 down or died is counted once as a discard (``event_discard``) at its input port.
+Each such packet counts, also when two or more are dropped at one input in the
+same cycle, since the router then spreads the pulses over the following cycles.
 
-A dead mark reaches the output two cycles after it changes at the pins (see
-``fault_dead``). A flit granted before then still leaves, at most one cycle after
-``P_ready`` falls, and every later flit of its packet is dropped.
+A flit leaves only in an up cycle that is followed by another up cycle, as far
+as the router can tell from ``P_peer_ready`` in the cycle before. When
+``P_peer_ready`` falls, the last flit therefore leaves in the cycle in which it is
+low, and none leaves from the first down cycle on. A dead mark stops new grants
+to its output two cycles after it changes at the pins (see ``fault_dead``), and
+``P_ready`` falls one cycle later, so the last flit leaves in the last cycle with
+``P_ready`` high, and a mesh peer still stores it behind the link's register
+stage. A packet that a fall cuts after a flit of it was granted but before that
+flit left is dropped with its rest and counted once as a discard at its input, a
+single-flit packet too.
+
+A poisoned tail that closes a cut packet takes no buffer entry, and a new packet
+on the same VC is stored behind it as usual. Each cut packet gets its own
+closing tail, in the order of the cuts, even when a second packet is cut while
+the first one's tail still waits behind that packet's stored flits.
 
 Receiver errors
 ~~~~~~~~~~~~~~~
 
-Every received flit is checked at the input register. A single error is
-corrected. A flit with an uncorrectable error is forwarded with ``poison`` set and
-all 39 bits as received, except a head flit, whose packet is discarded up to and
-including its tail. Discarded packets are counted. A flit that arrives with
-poison already set is forwarded and not counted by any checker.
+Every received flit is checked at the input register. A single error, in a data
+or a check bit, is corrected and counted as corrected. A flit with an
+uncorrectable error is forwarded with ``poison`` set and all 39 bits as received,
+except a head flit, whose packet is discarded up to and including its tail.
+Discarded packets are counted. A flit that arrives with poison already set is
+forwarded and not counted by any checker. A head with an uncorrectable error is
+discarded with its packet and counted as a discard, also when it arrives
+poisoned.
 
 A flit received on a VC with no free entry (a sender that ignored credits)
 is discarded and counted as a discard.
@@ -210,7 +229,8 @@ scan_out            4     out       scan chain outputs
 =================== ===== ========= ================================================
 
 The three copies of ``fault_dead`` and ``fault_far`` are registered and voted
-inside the router. A change at the pins takes effect two cycles later. Bit 0 of
+inside the router. A change at the pins takes effect on the grants two cycles
+later, and on ``P_ready`` three cycles later. Bit 0 of
 ``fault_far`` means that the onward link of the x neighbour (its ``meshy`` link) is
 dead, and bit 1 that the onward link of the y neighbour (its ``meshx`` link) is
 dead.
@@ -368,7 +388,8 @@ Configuration port
 The port uses a four-phase handshake on ``clk_cfg``. The master raises ``cfg_req``
 with ``cfg_we``, ``cfg_addr`` and ``cfg_wdata`` stable, and holds them until it sees
 ``cfg_ack`` high. The top raises ``cfg_ack`` when the access is complete, with
-``cfg_rdata`` valid, and lowers it after ``cfg_req`` falls. The master may raise the
+``cfg_rdata`` valid, and lowers it at the second or third ``clk_cfg`` edge after
+``cfg_req`` falls. The master may raise the
 next request once ``cfg_ack`` is low. A request is taken only after two
 ``clk_cfg`` edges have sampled ``cfg_req`` high, so a request seen on one edge
 starts nothing. Reads have no side effects.
@@ -378,8 +399,10 @@ edge that samples ``cfg_req`` high. The request is raised toward clk_noc two
 ``clk_cfg`` cycles after that edge, the clk_noc side answers 7 to 9 ``clk_noc``
 cycles later, and the acknowledge takes two or three ``clk_cfg`` cycles back.
 Each crossing can take one more cycle of the receiving clock, so the master must
-follow the handshake and not count cycles. A table access takes up to 16
-``clk_noc`` cycles more while the scrubber drains, and waits while BIST runs.
+follow the handshake and not count cycles. A table access takes the same time,
+and up to 16 ``clk_noc`` cycles more while the scrubber drains. It waits while
+BIST runs. ``cfg_irq`` follows IRQ_STAT and IRQ_EN within four ``clk_cfg``
+cycles.
 The read data is registered once per access, in the cycle before the access is
 done, and held until the next access.
 
@@ -445,6 +468,8 @@ Register map
 ~~~~~~~~~~~~
 
 Addresses are word addresses. Unlisted addresses read zero and ignore writes.
+Bits outside the listed fields read zero and ignore writes, and DEAD_SET and
+DEAD_CLR read zero.
 
 =============== ======== ====== ===============================================
 address         name     access fields
@@ -454,7 +479,8 @@ address         name     access fields
                                 enable (reset 0)
 0x0002          BIST     RW     write 1 to bit 0 starts BIST; reads bit 0 busy,
                                 bit 1 done, bit 2 fail (any SRAM)
-0x0003          IRQ_STAT W1C    bit 0 a port was marked dead, bit 1 BIST done,
+0x0003          IRQ_STAT W1C    bit 0 a port that was alive was marked dead,
+                                bit 1 BIST done,
                                 bit 2 the scrubber found an uncorrectable entry
 0x0004          IRQ_EN   RW     enables for IRQ_STAT (reset 0)
 0x0005          THRESH   RW     link error threshold, bits 7:0 (reset 4)
@@ -515,7 +541,7 @@ enabled, count cycles since the last change of ``coreN_heartbeat`` or
 ``linkN_heartbeat`` (a toggle), and mark the port dead when the count reaches
 HB_LIMIT. After a toggle the count reads zero until three cycles after the pin
 changed, and then counts on. A core or link port whose heartbeat stops drops
-``ready`` no earlier than HB_LIMIT and no later than HB_LIMIT + 6 cycles after
+``ready`` no earlier than HB_LIMIT and no later than HB_LIMIT + 7 cycles after
 its last toggle reached the pin.
 
 Each link error count and heartbeat count carries an even parity bit. A count
@@ -585,6 +611,9 @@ waits until it ends. A reset of the clk_noc domain stops BIST.
 
 Resets
 ~~~~~~
+
+``test_mode`` is low in functional operation. While it is high, buffered flits,
+route words and held fields are not kept, because the clock gates are open.
 
 ``rst_noc_n`` and ``rst_cfg_n`` are asserted asynchronously and released through
 triplicated two-flop synchronizers, voted, in their own domains. While

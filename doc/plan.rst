@@ -370,6 +370,37 @@ sequence, and the two ends always agree on credits. A head waits while its
 output is down. The cycle-level rules are in *PEWAUKEE-NOC interface*, section
 Port up and down.
 
+Four points of the port logic keep the two ends in step when a port goes down
+and comes back within a few cycles.
+
+* The E6 register takes a grant only if the port is up in the cycle of the
+  grant register and ``up_next`` says that it stays up. A grant made with the
+  credit flag of the last up cycle is cancelled there, so no flit leaves in a
+  down cycle. The output's ownership and the input's packet state then treat the
+  cancelled flit's packet as cut: a head or body flit leaves the packet open and
+  the existing rule drops its rest, and a cancelled tail (a single-flit packet
+  too) raises a discard at its input. ``P_ready`` falls one cycle after a dead
+  mark stops the grants, so the last granted flit still leaves while both ends
+  of a mesh link, which are marked together, count the link as up.
+* The count of entries to announce is taken from the buffer in every cycle in
+  which the registered port state is still down, and the pulses start in the
+  second cycle up. A flit that E1 still held when the port fell is then in the
+  count.
+* Each input keeps a count of discard pulses owed. Every discard of a cycle
+  (head discards, packets cut at their output, cancelled tails, drops on
+  arrival) adds to it, and ``event_discard`` pays out one pulse per cycle. Up to
+  four discards can meet in one cycle. Packets cut with no flit left need no
+  entry, so the count is bounded by 2 x ``DEPTH`` + 2 (12 at ``DEPTH`` = 5) rather
+  than by the entries, and it has 4 bits and saturates. It is single, like the
+  event counters, because an upset in it only adds or loses pulses.
+* A closing tail is kept as a mark on the entry after which it goes out, or as
+  a mark at the front when the cut packet has no flit left in the buffer. New
+  heads are stored behind a waiting close, and each cut packet gets its own
+  mark, so closes leave in the order of the cuts. A VC needs at most one front
+  mark, because no later packet can leave ahead of a waiting close. The marks
+  and the announcement count are flow-control state, triplicated and voted like
+  the head, tail and poison marks.
+
 Protection against upsets
 =========================
 
@@ -397,7 +428,7 @@ upsets.
      - three copies in preserved modules, voted, each copy reloaded in each
        cycle
      - control at E1, E6 and in the mesh stages, head, tail and poison marks,
-       FIFO pointers, route-ready and unusable flags, grants, credit pulses,
+       closing marks, counts of entries to announce, FIFO pointers, route-ready and unusable flags, grants, credit pulses,
        credit counters, arbiter pointers, output ownership, dead-port and
        onward-link masks
    * - reset synchronizers
@@ -527,8 +558,9 @@ assertion itself clears all flops that have a reset.
 Router ``rst_n``. Registers without reset (the SRAM command, address and data
 registers, the held fields of a table access, flit payloads) and the enable
 latches of the clock gates take the values that the logic in reset gives them at
-the first edge. If BIST was running, the SRAMs' BIST enable falls at the
-assertion. The first functional access after the reset reaches an SRAM one edge
+the first edge. The port-B request register of the maintenance stage does have
+an asynchronous reset, so the SRAM enable of port B falls at the assertion. If
+BIST was running, the SRAMs' BIST enable falls at the assertion. The first functional access after the reset reaches an SRAM one edge
 after the first edge with ``rst_n`` high, which gives the idle cycle that the
 SRAM datasheet asks for after that change. One edge in reset is therefore
 enough. We specify 4 cycles, the same as for ``rst_noc_n``, which leaves three
@@ -707,9 +739,9 @@ power.
 element                    size      reason
 ========================== ========= =====================================
 channel between partitions 40 um     the limit, power trunks only
-west margin                60 um     about 116 configuration, test and
-                                     heartbeat wires from the south-west
-                                     corner to the band
+west margin                60 um     98 configuration and test wires
+                                     from the south-west corner to the
+                                     band
 other margins              20 um     port buffers
 band                       220 um    keeps the die square
 die                        2.46 mm   square
@@ -766,8 +798,8 @@ repair, and 0.5 for hold buffers and repair after placement. A band above
 check on the routed top then reports it.
 
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
-a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires
-use 46%, leaving room for port buffers and trunk vias. A 20 um margin would give
+a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 98 wires
+use 39%, leaving room for port buffers and trunk vias. A 20 um margin would give
 only 83 tracks. For the same reason no signal may use the channels.
 Each of those wires has a buf_4 repeater at the band's edge and every 450 um
 below it, placed by the flow before any repair. A wire whose hop from its
@@ -804,7 +836,14 @@ noc_top         east  190   2,460       links 2 and 3           80 um (3%)
 =============== ===== ===== =========== ======================= ==================
 
 Each core or link port has 94 signal pins at the router and 95 at the top, where
-its heartbeat is added. The tightest group is the 94 ``meshx`` pins at the east
+its heartbeat is added. Each heartbeat pin sits at the end of its port's group
+away from the neighbouring group, which for a link is the end nearer the band,
+so that it is driven from beside its port and has its port's input budget. A
+core port's heartbeat runs round its router through the north or south margin
+and a side margin to the band, about 2 to 2.5 mm. At the flow's repeater figure
+(a buf_4 every 450 um, about 0.89 ns a millimetre at the slow corner) that is
+1.8 to 2.2 ns of the 4.23 ns that a core input leaves after its budget and the
+setup uncertainty. The tightest group is the 94 ``meshx`` pins at the east
 end of the router's north edge, which take 45 um at one pin per track and can
 spread over about 100 um. Pin space is not a constraint at either level.
 
@@ -930,8 +969,8 @@ straps and lanes in the same places.
 The top owns TopMetal2 and the free TopMetal1 lanes. Its TopMetal1 trunks run
 the full height of the die in the lanes, the channels and the side margins. Its
 TopMetal2 straps run east to west across the die and join the trunks and the
-partitions' TopMetal1 pins. The band and the margins get Metal1 rails and Metal5
-straps joined to the trunks. Supply enters at six taps per rail on TopMetal2,
+partitions' TopMetal1 pins. The band and the margins get Metal1 rails, which
+reach the TopMetal1 trunks by via stacks. The top's grid has no Metal5 straps. Supply enters at six taps per rail on TopMetal2,
 three on the north edge and three on the south edge, and reaches the trunks
 through edge buses. The grid analysis of the top therefore sees each conductor
 that carries its current. TopMetal2 lines keep 5 um apart where one is wider

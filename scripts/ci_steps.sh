@@ -1,5 +1,8 @@
 # Steps of the landing checks, sourced by scripts/ci.sh
 
+# The frozen RTL and benches with the patches in eco/
+step src make src
+
 # Lock, design, testbenches, mutants and coverage of both levels, side by side
 FUNCTION_CHECKS=lock,design,bench,mutants,coverage
 step_background router_function signoff run signoff/noc_router.toml --only $FUNCTION_CHECKS \
@@ -8,10 +11,7 @@ step_background top_function signoff run signoff/noc_top.toml --only $FUNCTION_C
     -j "${TOP_FUNCTION_JOBS:-6}" --out build/ci/top_function
 wait_steps
 
-# The release 1.2 ECO's patched sources: lock, design and testbench, then its
-# counter upset runs beside the router's placement
-step eco_src make eco-src
-step eco_function signoff run signoff/noc_top_eco.toml --only lock,design,bench -j 8 --out build/ci/eco_function
+# Counter upset runs beside the router's placement
 step_background counter_upsets make counter-upsets counter-upsets-bad
 
 # Router through global placement, with its floorplan check

@@ -77,28 +77,6 @@ step top_floorplan_bad make top-floorplan-bad
 step top_floorplan_final_bad make top-floorplan-final-bad
 step antenna_bad make antenna-strict-bad
 
-# The ECO on the released top's database (release 1.2's counters, sized in
-# release 1.3), its sign-off run and the project's own checks on its layout
-# and netlists
-step eco_build make eco-backend
-step eco_signoff signoff run signoff/noc_top_eco.toml -j 8
-step eco_handoff make eco-handoff RUN=${RUN:-signoff}
-
-# Antenna ratios of the ECO's GDS with each diode counted from the layer that
-# joins it, side by side with the later steps
-step_background eco_antenna python3 tests/antenna/strict.py --gds build/noc_top_eco/final.gds \
-    --top noc_top --out build/antenna/noc_top_eco --threads 3
-
-# The ECO's worst setup paths beside the same endpoints in the released top
-step eco_paths make eco-paths
-step eco_tm2 make eco-tm2-check
-step eco_flat_timing make eco-flat-timing
-step eco_flat_clock make eco-flat-clock
-step eco_grid_report make eco-grid-report
-step eco_scan_top make eco-scan-top
-step eco_gatesim_bist_top make eco-gatesim-bist-top
-step eco_floorplan make eco-floorplan-final
-step eco_upset_top make eco-upset-top
-step eco_upset_top_bad make eco-upset-top-bad
+# Single upsets in the link error and heartbeat counters
 step counter_upsets make counter-upsets
 step counter_upsets_bad make counter-upsets-bad

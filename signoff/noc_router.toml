@@ -13,8 +13,8 @@ name = "RM_IHPSG13_2P_256x16_c2_bm_bist"
 # start and end), where every port streams and every table entry is read, not
 # over the table loading before it.
 [power]
-from_ns = 11164.0
-to_ns = 33388.0
+from_ns = 11179.0
+to_ns = 33403.0
 
 [[mode]]
 name = "func"

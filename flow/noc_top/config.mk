@@ -8,9 +8,10 @@ PROJECT_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
 export WORK_HOME ?= $(PROJECT_ROOT)/build/noc_top/orfs
 
 # Sources
-# The whole RTL is read and noc_router is kept as a black box, so the top's
+# The file list is the one that sign-off reads. The whole RTL is read and noc_router is kept as a black box, so the top's
 # netlist holds the four router instances and the top's own cells.
-export VERILOG_FILES ?= $(wildcard $(PROJECT_ROOT)/rtl/*.v)
+export VERILOG_FILES ?= $(addprefix $(PROJECT_ROOT)/, \
+  $(shell jq -r '.files[]' $(PROJECT_ROOT)/designs/noc_top.json))
 export SYNTH_BLACKBOXES = noc_router
 export SDC_FILE = $(PROJECT_ROOT)/flow/noc_top/func.sdc
 

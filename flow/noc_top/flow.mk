@@ -29,7 +29,8 @@ top-backend: top-final top-views top-tm2-check
 
 # Synthesis
 # ORFS judges its own results by date, so they are cleared first.
-$(call content_hash,$(TOP_BUILD),synth.v,$(wildcard rtl/*.v) $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc,FLOW_HOME)
+TOP_RTL := $(shell jq -r '.files[]' designs/noc_top.json)
+$(call content_hash,$(TOP_BUILD),synth.v,$(TOP_RTL) designs/noc_top.json $(TOP_FLOW)/config.mk $(TOP_FLOW)/func.sdc,FLOW_HOME)
 $(TOP_BUILD)/synth.v:
 	mkdir -p $(TOP_BUILD)
 	$(MAKE) -f $(TOP_ORFS) clean_synth > $(TOP_BUILD)/1_synth.log 2>&1

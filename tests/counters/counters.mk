@@ -1,7 +1,7 @@
 # Single upsets in the link error and heartbeat counters, run from the project's root
 
 COUNTERS_BUILD := build/counters
-COUNTERS_PATCHED := build/noc_top_eco/src
+COUNTERS_PATCHED := build/src
 COUNTERS_TOOL := python3 tests/counters/flops.py
 COUNTERS_JOBS ?= 4
 COUNTERS_VERILATOR := verilator --binary --timing -j $(COUNTERS_JOBS) --timescale 1ns/1ps \

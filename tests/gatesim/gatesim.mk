@@ -7,8 +7,8 @@ GATESIM_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 GATESIM_LIBERTY := $(GATESIM_KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 GATESIM_SRAM_WRAPPER := $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v
 GATESIM_SRAM_CORE := $(GATESIM_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v
-GATESIM_ROUTER_BENCH := tb/noc_ref_pkg.sv tb/noc_router_tb.sv
-GATESIM_TOP_BENCH := tb/noc_ref_pkg.sv tb/noc_top_bench_pkg.sv tb/noc_top_tb.sv
+GATESIM_ROUTER_BENCH := $(shell jq -r '.bench.files[]' designs/noc_router.json)
+GATESIM_TOP_BENCH := $(shell jq -r '.bench.files[]' designs/noc_top.json)
 
 # Small C++ functions at -O1 build the router in 5 minutes instead of 24.
 # The benches build only in Verilator, which does not simulate the kit's UDP

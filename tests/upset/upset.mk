@@ -3,7 +3,7 @@
 UPSET_BUILD := build/upset
 UPSET_NETLIST ?= build/noc_router/synth.v
 UPSET_RTL := $(shell jq -r '.files[]' designs/noc_router.json)
-UPSET_BENCH := tb/noc_ref_pkg.sv tb/noc_router_tb.sv
+UPSET_BENCH := $(shell jq -r '.bench.files[]' designs/noc_router.json)
 UPSET_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 UPSET_CELLS := $(UPSET_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(UPSET_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
 UPSET_SRAM := $(UPSET_KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x16_c2_bm_bist.v \
@@ -206,7 +206,7 @@ upset-routes-bad: $(UPSET_BUILD)/routes.vvp $(UPSET_BUILD)/random_seed1.clean.tr
 UPSET_TOP := $(UPSET_BUILD)/top
 UPSET_TOP_NETLIST ?= build/noc_top/synth.v
 UPSET_TOP_RTL := $(shell jq -r '.files[]' designs/noc_top.json)
-UPSET_TOP_BENCH := tb/noc_ref_pkg.sv tb/noc_top_bench_pkg.sv tb/noc_top_tb.sv
+UPSET_TOP_BENCH := $(shell jq -r '.bench.files[]' designs/noc_top.json)
 UPSET_TOP_CLOCKS := clk_noc=upset_top_replay.clk_noc,clk_cfg=upset_top_replay.clk_cfg
 UPSET_TOP_TOOL := $(UPSET_TOOL) targets --top noc_top --path upset_top_replay.dut --clocks $(UPSET_TOP_CLOCKS)
 UPSET_TOP_GAP ?= 4

@@ -28,20 +28,20 @@ endef
 
 .PHONY: xcheck xcheck-bad
 
-xcheck:
-	$(call xcheck_run,router,noc_router,rtl/noc_router.v,$(XCHECK_ROUTER_RTL))
+xcheck: src
+	$(call xcheck_run,router,noc_router,build/src/rtl/noc_router.v,$(XCHECK_ROUTER_RTL))
 	grep -q '^XCHECK PASS noc_router' $(XCHECK_BUILD)/router.log
-	$(call xcheck_run,top,noc_top,rtl/noc_top.v,$(XCHECK_TOP_RTL))
+	$(call xcheck_run,top,noc_top,build/src/rtl/noc_top.v,$(XCHECK_TOP_RTL))
 	grep -q '^XCHECK PASS noc_top' $(XCHECK_BUILD)/top.log
 	$(call xcheck_run,netlist,noc_router,$(XCHECK_NETLIST),$(XCHECK_NETLIST))
 	grep -q '^XCHECK PASS noc_router' $(XCHECK_BUILD)/netlist.log
 
 # The BIST collar without its reset of bist_fail must fail
-xcheck-bad:
+xcheck-bad: src
 	mkdir -p $(XCHECK_BUILD)/bad/rtl
-	cp rtl/noc_bist_collar.v $(XCHECK_BUILD)/bad/rtl/
+	cp build/src/rtl/noc_bist_collar.v $(XCHECK_BUILD)/bad/rtl/
 	patch -d $(XCHECK_BUILD)/bad -p0 --no-backup-if-mismatch < tests/cases/xcheck_no_reset/bist_fail.patch
-	$(call xcheck_run,bad,noc_router,rtl/noc_router.v,$(filter-out rtl/noc_bist_collar.v,$(XCHECK_ROUTER_RTL)) $(XCHECK_BUILD)/bad/rtl/noc_bist_collar.v)
+	$(call xcheck_run,bad,noc_router,build/src/rtl/noc_router.v,$(filter-out build/src/rtl/noc_bist_collar.v,$(XCHECK_ROUTER_RTL)) $(XCHECK_BUILD)/bad/rtl/noc_bist_collar.v)
 	grep -q '^XCHECK FAIL noc_router' $(XCHECK_BUILD)/bad.log
 	grep -q 'unknown .* on bist_fail' $(XCHECK_BUILD)/bad.log
 	@echo "XCHECK BAD PASS: the missing reset was found"
