@@ -500,8 +500,8 @@ whether or not they pass yet.
      - E6 takes a grant only while the port is up and ``up_next`` is high,
        so no flit leaves in a down cycle, and a cancelled flit's packet is
        dropped and counted once.
-     - router ``port_cut``
-     - open
+     - router ``ports`` (its ``fall`` part)
+     - written
    * - R6-2
      - Both ends of a mesh link are marked dead in the same cycle. The last
        granted flit left in the first cycle with ``P_ready`` low, reached the
@@ -512,8 +512,9 @@ whether or not they pass yet.
      - ``P_ready`` falls one cycle after a dead mark stops the grants (three
        cycles after ``fault_dead`` changes at the pins), so the last flit
        leaves while both ends still count the link as up.
-     - router ``port_cut``, system ``updown``
-     - open
+     - router ``ports`` (its ``closes`` part, with dead marks), system
+       ``updown``
+     - written
    * - R6-3
      - The bound on the owed discard pulses: packets cut with no flit left
        and cancelled tails need no entry. Two front closes with ``DEPTH``
@@ -523,7 +524,8 @@ whether or not they pass yet.
      - minor
      - The count has 4 bits and saturates, and the plan gives the bound of
        2 x ``DEPTH`` + 2.
-     - router ``port_discards``
+     - router ``ports`` (its ``cuts`` part, two discards at once). No test
+       reaches the bound itself.
      - open
    * - R6-4
      - The protection table did not list the closing marks or the count of
@@ -535,7 +537,7 @@ whether or not they pass yet.
        other flow-control bits. The owed discard count stays single like
        the event counters, because an upset there only adds or loses pulses.
      - ``make upset-router``
-     - open
+     - written
    * - R6-5
      - The heartbeat pins: a core heartbeat must run round its router to the
        band (about 2 to 2.5 mm, against 1.43 mm from the corner), the plan
@@ -547,7 +549,7 @@ whether or not they pass yet.
        end of the group, and counts 98 wires at 39% of the margin's tracks.
        The repeaters of such runs come from the flow's repair.
      - top floorplan check (``heartbeat_pins``), sign-off timing of the top
-     - open
+     - written
 
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the

@@ -32,9 +32,11 @@ takes the first free candidate in port order.
 Any one of the four mesh links can die at any point. It is marked dead at both
 routers and in the onward masks of all routers in the same step. The senders zero
 their credits and drop the rest of an open packet, the receivers close an open
-packet with a poisoned tail, and flits and credits in flight on the link are lost.
-In the runs with revival the link can come back once, and each receiver then
-announces its free entries as credit messages.
+packet with a poisoned tail that takes no buffer entry, and flits and credits in
+flight on the link are lost. In the runs with revival the link can come back
+once, and each receiver then announces its free entries as credit messages. In
+the close run the link that came back can die a second time, so that a packet is
+cut while the close of an earlier packet still waits in the same VC.
 
 The model checks the following, and any message that a state does not expect is
 an error:
@@ -44,16 +46,18 @@ an error:
   index.
 * A packet delivered to a core is complete, or ends with a poisoned tail, and
   reaches the core it was sent to.
-* A packet is lost only if it entered the network before its link died. With no
-  fault, and for packets sent after the fault is marked, nothing is lost.
+* A packet is lost only if a link died after it entered the network. With no
+  fault nothing is lost.
+* Every cut packet gets exactly one closing tail, after the last flit that its
+  receiver had stored.
 * A packet is never overtaken by a later packet of its source and VC that has
   followed the same path.
 * Credits stay between 0 and DEPTH, no buffer overflows, and on every live link
   the credits held, the credits in flight, the flits in flight and the occupied
   entries add up to DEPTH.
 * The network drains. In every reachable state either some flit or credit can
-  still move, or all packets have been delivered or lost, every output VC is
-  free and every live output holds DEPTH credits.
+  still move, or all packets have been delivered or lost, no close is waiting,
+  every output VC is free and every live output holds DEPTH credits.
 
 Pipeline model
 --------------
@@ -89,58 +93,72 @@ Besides the properties of the message model, the pipeline model checks that:
 Runs and results
 ----------------
 
-The table lists the runs of ``make model`` with 15 threads. Every run printed
-"No error found". The whole target took 7 min 50 s of wall time, most of it in
-compiling the generated C.
+The table lists the runs of ``make model`` with 4 threads. Every run printed
+"No error found". The whole target took 17 min 56 s of wall time, of which about
+5 min went into compiling the generated C.
 
-================= ===== ======= ======= ========================= ========== ======
-run               DEPTH packets flits   faults                    states     time
-================= ===== ======= ======= ========================= ========== ======
-messages-traffic  2     2       1 or 2  none                      795,983    11 s
-messages-fault    2     1       1 or 2  one link dies, may revive 1,301,598  19 s
-messages-pair     1     2       1 or 2  one link dies             10,198,406 125 s
-messages-revival  1     2       1       one link dies, may revive 5,961,101  93 s
-pipeline          2     2       1 or 2  one output dies, one      354,880    11 s
+================= ===== ======= ======= ========================== ========= ======
+run               DEPTH packets flits   faults                     states    time
+================= ===== ======= ======= ========================== ========= ======
+messages-traffic  2     2       1 or 2  none                       743,195   26 s
+messages-fault    2     1       1 or 2  one link dies, may revive  994,577   37 s
+messages-pair     1     2       1 or 2  one link dies              6,975,894 260 s
+messages-revival  1     2       1       one link dies, may revive  5,961,101 259 s
+messages-close    1     2       1 or 2  H0 dies, may revive and    4,093,849 168 s
+                                        die again
+pipeline          2     2       1 or 2  one output dies, one       354,880   30 s
                                         port-B write
-================= ===== ======= ======= ========================= ========== ======
+================= ===== ======= ======= ========================== ========= ======
+
+The pair and revival runs are within 15% of the five-minute limit.
 
 DEPTH 1 is used where two packets meet a dead link, because at DEPTH 2 those runs
 did not finish in five minutes. At DEPTH 1 a 2-flit packet still spans two
 buffers and holds its output between them, so requests for one output VC still
 collide, and a receiver close still meets both an empty and a full buffer.
 
+The close run is cut down further. Only the cores at router (0,0) send, and only
+H0 dies, once before and once after its revival. Its second cut can then meet the
+close of the first packet still waiting at the front of the VC at (1,0), with the
+second packet's head stored behind that close. With every core sending, any link
+able to die and a second revival, the run was stopped after 885 s at 25.6 million
+states, with no error up to then. With only the second revival added to the
+limits above, it finished clean at 10.3 million states in 385 s.
+
 What the models leave out
 -------------------------
 
-Three packets in flight did not fit. The message model with three packets and no
-fault was stopped after 400 s at 25.7 million states, and the pipeline model with
-three packets after 300 s at 10.7 million states. A cyclic deadlock in the 2x2
-ring needs four blocked packets, so the runs cannot show one, and freedom from
-cyclic deadlock rests on the acyclic channel graphs of the plan. What the runs do
-show is that no ownership, credit or close leaks a resource.
+Three packets in flight did not fit in five minutes in either model. A cyclic
+deadlock in the 2x2 ring needs four blocked packets, so the runs cannot show one,
+and freedom from cyclic deadlock rests on the acyclic channel graphs of the plan.
+What the runs do show is that no ownership, credit or close leaks a resource.
 
 Both models leave out bit errors, SEC-DED, triplication and voting, reset of one
 clock domain, BIST, the two-cycle delay of ``fault_dead`` and ``fault_far``, and
 fairness (any arbitration order is allowed in the message model). The message
 model merges ``core0``, ``core1`` and ``link`` into one local port, takes cores and
-link controllers as ideal, lets only mesh links go down, and starts each run with
-the credits of the reset announcement already counted. The pipeline model has no
-VC change, turn rule or dead input, ``core1`` sends on VC0 only, each source has
-one open packet at a time, and the port-B write has a fixed value per entry.
+link controllers as ideal, lets only mesh links go down and only one at a time,
+and starts each run with the credits of the reset announcement already counted.
+The pipeline model has no VC change, turn rule or dead input, ``core1`` sends on
+VC0 only, each source has one open packet at a time, and the port-B write has a
+fixed value per entry.
 
 Decisions taken to write the models
 -----------------------------------
 
-The interface specification left these points open, and the RTL must make the
-same choices or the models have to change.
+The models rest on these choices. The RTL must make the same ones, or the models
+have to change.
 
 #. A candidate is free when its output VC is not owned and holds a credit, so a
    head with several candidates at one preference takes the first one with a
    credit.
-#. A receiver closes an open packet with a new poisoned tail entry when there is
-   room. When the buffer is full, it sets tail and poison on the newest entry,
-   which is always a flit of the open packet. No entry is then held back, and the
-   free entries announced on revival are exact.
+#. A receiver closes an open packet with a new poisoned tail that takes no buffer
+   entry. The tail leaves right after the newest stored flit of the packet, or
+   next when none of its flits is left in the buffer. A new head on the same VC
+   is stored behind a waiting close as usual. Each cut packet gets its own close,
+   in the order of the cuts, also when a second packet is cut while the first
+   one's close still waits. The free entries announced on revival are therefore
+   exact.
 #. A sender whose output dies keeps the output VC owned while it drops the rest
    of the packet, and releases it with the dropped tail. Every dropped or
    discarded flit frees its entry and returns a credit like a granted one, using

@@ -406,25 +406,27 @@
  
      genvar k;
      generate
-@@ -201,6 +203,17 @@
+@@ -201,6 +203,19 @@
                  .voted({far_dead, dead}),
                  .q({far_copy[2*k +: 2], dead_copy[5*k +: 5]})
              );
 +
++            // Each copy follows its own fault copy, so that the voted dead
++            // mask, which feeds the allocation path, gets no more loads
 +            noc_tmr_copy #(
 +                .WIDTH(5)
 +            ) u_delay (
 +                .clk(clk_noc),
 +                .rst_n(rst_n),
 +                .enable(1'b1),
-+                .d(dead),
++                .d(dead_copy[5*k +: 5]),
 +                .voted(dead_delayed),
 +                .q(delay_copy[5*k +: 5])
 +            );
          end
      endgenerate
  
-@@ -213,9 +226,10 @@
+@@ -213,9 +228,10 @@
          .y({far_dead, dead})
      );
  
@@ -438,7 +440,7 @@
      noc_vote #(
          .WIDTH(5)
      ) u_dead_pin_vote (
-@@ -225,6 +239,15 @@
+@@ -225,6 +241,15 @@
          .y(dead_pins)
      );
  
@@ -454,7 +456,7 @@
      // BIST collar
      wire        hold;
      wire        bist_recent;
-@@ -324,7 +347,8 @@
+@@ -324,7 +349,8 @@
      wire [9:0]   front_damaged;
      wire [109:0] front_route;
      wire [29:0]  pop;
@@ -464,7 +466,7 @@
      wire [194:0] read_flit;
      wire [4:0]   read_uncorrectable;
  
-@@ -338,7 +362,7 @@
+@@ -338,7 +364,7 @@
                  .rst_n(rst_n),
                  .test_mode(test_mode),
                  .hold(hold),
@@ -473,7 +475,7 @@
                  .rx_valid(rx_valid[p]),
                  .rx_vc(rx_vc[p]),
                  .rx_head(rx_head[p]),
-@@ -367,7 +391,8 @@
+@@ -367,7 +393,8 @@
                  .front_damaged(front_damaged[2*p +: 2]),
                  .front_route(front_route[22*p +: 22]),
                  .pop({pop[20 + 2*p +: 2], pop[10 + 2*p +: 2], pop[2*p +: 2]}),
@@ -483,7 +485,7 @@
                  .read_flit(read_flit[39*p +: 39]),
                  .read_uncorrectable(read_uncorrectable[p]),
                  .event_corrected(event_corrected[p]),
-@@ -554,6 +579,8 @@
+@@ -554,6 +581,8 @@
      );
  
      // Output units
@@ -492,7 +494,7 @@
      generate
          for (p = 0; p < 5; p = p + 1) begin : g_output
              noc_output_unit #(
-@@ -581,9 +608,18 @@
+@@ -581,9 +610,18 @@
                  .tx_head(tx_head[p]),
                  .tx_tail(tx_tail[p]),
                  .tx_poison(tx_poison[p]),

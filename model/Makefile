@@ -2,16 +2,17 @@
 
 HERE := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
 BUILD ?= $(abspath $(HERE)../build/model)
-THREADS ?= 15
+THREADS ?= 4
 LIMIT ?= 300
 
-# Message model sizes: DEPTH PACKETS LENGTH FAULTS REVIVAL
-traffic_SIZES := 2 2 2 false false
-fault_SIZES := 2 1 2 true true
-pair_SIZES := 1 2 2 true false
-revival_SIZES := 1 2 1 true true
+# Message model sizes: DEPTH PACKETS LENGTH DEATHS REVIVALS LINKS SOURCES
+traffic_SIZES := 2 2 2 0 0 4 4
+fault_SIZES := 2 1 2 1 1 4 4
+pair_SIZES := 1 2 2 1 0 4 4
+revival_SIZES := 1 2 1 1 1 4 4
+close_SIZES := 1 2 2 2 1 1 1
 
-RUNS := $(addprefix messages-,traffic fault pair revival) pipeline
+RUNS := $(addprefix messages-,traffic fault pair revival close) pipeline
 
 .PHONY: model clean
 .SECONDARY:
@@ -43,8 +44,10 @@ $(BUILD)/messages-%.m: $(HERE)noc_messages.m | $(BUILD)
 	sed -e "s/^  DEPTH: .*/  DEPTH: $$1;/" \
 	    -e "s/^  PACKETS: .*/  PACKETS: $$2;/" \
 	    -e "s/^  LENGTH: .*/  LENGTH: $$3;/" \
-	    -e "s/^  FAULTS: .*/  FAULTS: $$4;/" \
-	    -e "s/^  REVIVAL: .*/  REVIVAL: $$5;/" $< > $@
+	    -e "s/^  DEATHS: .*/  DEATHS: $$4;/" \
+	    -e "s/^  REVIVALS: .*/  REVIVALS: $$5;/" \
+	    -e "s/^  LINKS: .*/  LINKS: $$6;/" \
+	    -e "s/^  SOURCES: .*/  SOURCES: $$7;/" $< > $@
 
 $(BUILD)/pipeline.m: $(HERE)noc_pipeline.m | $(BUILD)
 	cp $< $@

@@ -4,8 +4,10 @@ const
   DEPTH: 2;
   PACKETS: 2;
   LENGTH: 2;
-  FAULTS: true;
-  REVIVAL: true;
+  DEATHS: 2;
+  REVIVALS: 1;
+  LINKS: 4;
+  SOURCES: 4;
   HOPS: 4;
 
 type
@@ -28,6 +30,8 @@ type
   Hop: 0..HOPS-1;
   HopCount: 0..HOPS;
   Step: 0..5;
+  DeathCount: 0..DEATHS;
+  RevivalCount: 0..REVIVALS;
 
   -- A head is the flit with index 0.
   Flit: record
@@ -41,10 +45,13 @@ type
 
   -- Port 0 stands for a core or link port, 1 for meshx and 2 for meshy. The
   -- output is defined while the VC owns it, and the open packet while the
-  -- receiver has seen its head and not its tail.
+  -- receiver has seen its head and not its tail. A closing tail waits as a mark
+  -- on the entry that it follows, or at the front once that entry has gone.
   InputVC: record
     fill: Fill;
     entry: array [Slot] of Flit;
+    closeafter: array [Slot] of boolean;
+    closing: Flit;
     mode: Mode;
     output: Port;
     outvc: VC;
@@ -77,7 +84,7 @@ type
     destination: Router;
     length: Length;
     sent: Sent;
-    early: boolean;
+    entered: DeathCount;
     hops: HopCount;
     path: array [Hop] of Step;
   end;
@@ -98,8 +105,9 @@ var
   sending: array [Router] of array [VC] of PacketId;
   sink: array [Router] of array [VC] of Sink;
   deadlink: Link;
-  died: boolean;
-  revived: boolean;
+  faulty: Link;
+  deaths: DeathCount;
+  revivals: RevivalCount;
 
 -- Mesh geometry
 
@@ -306,9 +314,14 @@ begin
   return chosen(r, p, v) != 3;
 end;
 
+function holds_flit(r: Router; p: Port; v: VC): boolean;
+begin
+  return input[r][p][v].fill > 0 | !isundefined(input[r][p][v].closing.packet);
+end;
+
 function can_forward(r: Router; p: Port; v: VC): boolean;
 begin
-  if input[r][p][v].fill = 0 | input[r][p][v].mode != Forward then
+  if input[r][p][v].mode != Forward | !holds_flit(r, p, v) then
     return false;
   endif;
   if input[r][p][v].output = 0 then
@@ -319,7 +332,7 @@ end;
 
 function can_drop(r: Router; p: Port; v: VC): boolean;
 begin
-  return input[r][p][v].fill > 0 & input[r][p][v].mode = Drop;
+  return input[r][p][v].mode = Drop & holds_flit(r, p, v);
 end;
 
 function can_continue(r: Router; v: VC): boolean;
@@ -362,7 +375,7 @@ begin
         return false;
       endif;
       for p: Port do
-        if input[r][p][v].fill > 0 | input[r][p][v].mode != Idle
+        if holds_flit(r, p, v) | input[r][p][v].mode != Idle
            | !isundefined(input[r][p][v].openpacket) | !isundefined(owner[r][p][v].port) then
           return false;
         endif;
@@ -383,19 +396,34 @@ begin
   return true;
 end;
 
-function channel_count(r: Router; m: MeshPort; v: VC): ChannelFill;
+-- Credits held, credits and flits on their way, and occupied entries on a live link
+function balanced(r: Router; m: MeshPort): boolean;
 var
-  n: ChannelFill;
+  count: array [VC] of ChannelFill;
+  i: ChannelFill;
+  w: VC;
+  b: Router;
 begin
-  n := 0;
-  for i: ChannelSlot do
-    if i < channel[r][m].fill then
-      if channel[r][m].entry[i].vc = v then
-        n := n + 1;
-      endif;
+  if !link_alive(r, m) then
+    return true;
+  endif;
+
+  count[0] := 0;
+  count[1] := 0;
+  i := 0;
+  while i < channel[r][m].fill do
+    w := channel[r][m].entry[i].vc;
+    count[w] := count[w] + 1;
+    i := i + 1;
+  endwhile;
+
+  b := neighbour(r, m);
+  for v: VC do
+    if credit[r][m][v] + returning[r][m][v] + count[v] + input[b][m][v].fill != DEPTH then
+      return false;
     endif;
   endfor;
-  return n;
+  return true;
 end;
 
 -- True when packet a is still on the route that packet b has taken so far
@@ -420,19 +448,30 @@ procedure push(var b: InputVC; f: Flit);
 begin
   assert b.fill < DEPTH "buffer overflow";
   b.entry[b.fill] := f;
+  b.closeafter[b.fill] := false;
   b.fill := b.fill + 1;
 end;
 
 procedure pop(r: Router; p: Port; v: VC);
 begin
   alias b: input[r][p][v] do
+    if b.closeafter[0] then
+      assert isundefined(b.closing.packet) "two closes at the front";
+      b.closing := b.entry[0];
+      b.closing.index := b.entry[0].index + 1;
+      b.closing.tail := true;
+      b.closing.poison := true;
+    endif;
+
     for i: Slot do
       if i + 1 < b.fill then
         b.entry[i] := b.entry[i + 1];
+        b.closeafter[i] := b.closeafter[i + 1];
       endif;
     endfor;
     b.fill := b.fill - 1;
     undefine b.entry[b.fill];
+    undefine b.closeafter[b.fill];
   endalias;
 
   -- One credit per freed entry, and none while the link is down
@@ -441,6 +480,18 @@ begin
       assert returning[neighbour(r, p)][p][v] < DEPTH "credit above DEPTH";
       returning[neighbour(r, p)][p][v] := returning[neighbour(r, p)][p][v] + 1;
     endif;
+  endif;
+end;
+
+-- The closing tail at the front goes before any stored flit.
+procedure take(r: Router; p: Port; v: VC; var f: Flit);
+begin
+  if isundefined(input[r][p][v].closing.packet) then
+    f := input[r][p][v].entry[0];
+    pop(r, p, v);
+  else
+    f := input[r][p][v].closing;
+    undefine input[r][p][v].closing;
   endif;
 end;
 
@@ -456,16 +507,24 @@ begin
   endalias;
 end;
 
--- Finished packets keep only their status, so that their history does not split states.
-procedure retire(id: PacketId);
+-- A packet whose head has arrived keeps only what its remaining flits need, and a
+-- finished one only its status, so that their history does not split states.
+procedure forget_route(id: PacketId);
 begin
   alias q: packet[id] do
     undefine q.source;
     undefine q.vc;
     undefine q.destination;
-    undefine q.early;
+    undefine q.entered;
     undefine q.hops;
     undefine q.path;
+  endalias;
+end;
+
+procedure retire(id: PacketId);
+begin
+  forget_route(id);
+  alias q: packet[id] do
     if q.sent = q.length then
       undefine q.length;
       undefine q.sent;
@@ -475,7 +534,7 @@ end;
 
 procedure lose(id: PacketId);
 begin
-  assert died & packet[id].early "packet lost without a dead link in its way";
+  assert packet[id].entered < deaths "packet lost without a dead link in its way";
   packet[id].status := Lost;
   retire(id);
 end;
@@ -494,6 +553,7 @@ begin
         endif;
       endfor;
       packet[f.packet].status := Arrived;
+      forget_route(f.packet);
     else
       assert !isundefined(s.packet) "body flit without an open packet at the core";
       assert s.packet = f.packet & s.next = f.index "flit out of order at the core";
@@ -527,24 +587,23 @@ begin
   endif;
 end;
 
--- Receiver close on a dead input. The poisoned tail takes a free entry, or is
--- merged into the newest entry when the buffer is full, so that no entry has
--- to be held back from the credits announced on revival.
+-- Receiver close on a dead input. The poisoned tail takes no entry, so that the
+-- entries announced on revival are exactly the free ones, and it leaves right
+-- after the newest flit of its packet.
 procedure close_input(r: Router; m: MeshPort; v: VC);
-var
-  f: Flit;
 begin
   alias b: input[r][m][v] do
     if !isundefined(b.openpacket) then
-      if b.fill < DEPTH then
-        f.packet := b.openpacket;
-        f.index := b.lastindex + 1;
-        f.tail := true;
-        f.poison := true;
-        push(b, f);
+      if b.fill > 0 then
+        assert b.entry[b.fill - 1].packet = b.openpacket & !b.closeafter[b.fill - 1]
+               "close behind a flit of another packet";
+        b.closeafter[b.fill - 1] := true;
       else
-        b.entry[DEPTH - 1].tail := true;
-        b.entry[DEPTH - 1].poison := true;
+        assert isundefined(b.closing.packet) & b.mode != Idle "close without its packet in progress";
+        b.closing.packet := b.openpacket;
+        b.closing.index := b.lastindex + 1;
+        b.closing.tail := true;
+        b.closing.poison := true;
       endif;
       undefine b.openpacket;
       undefine b.lastindex;
@@ -583,6 +642,8 @@ begin
       for v: VC do
         input[r][p][v].fill := 0;
         undefine input[r][p][v].entry;
+        undefine input[r][p][v].closeafter;
+        undefine input[r][p][v].closing;
         input[r][p][v].mode := Idle;
         undefine input[r][p][v].output;
         undefine input[r][p][v].outvc;
@@ -615,15 +676,16 @@ begin
 
   injected := 0;
   undefine deadlink;
-  died := false;
-  revived := false;
+  undefine faulty;
+  deaths := 0;
+  revivals := 0;
 end;
 
 -- Sources
 
 ruleset r: Router; v: VC; t: Router; n: Length do
   rule "core starts a packet"
-    isundefined(sending[r][v]) & injected < PACKETS & t != r & input[r][0][v].fill < DEPTH
+    r < SOURCES & injected < PACKETS & isundefined(sending[r][v]) & t != r & input[r][0][v].fill < DEPTH
   ==>
   var
     f: Flit;
@@ -636,7 +698,7 @@ ruleset r: Router; v: VC; t: Router; n: Length do
       q.destination := t;
       q.length := n;
       q.sent := 1;
-      q.early := !died;
+      q.entered := deaths;
       q.hops := 0;
     endalias;
 
@@ -665,7 +727,7 @@ ruleset r: Router; v: VC do
       f.tail := q.sent = q.length - 1;
       f.poison := false;
       q.sent := q.sent + 1;
-      if f.tail & q.status = Lost then
+      if f.tail & (q.status = Lost | q.status = Done) then
         undefine q.length;
         undefine q.sent;
       endif;
@@ -686,10 +748,9 @@ ruleset r: Router; p: Port; v: VC do
   var
     f: Flit;
   begin
-    f := input[r][p][v].entry[0];
+    take(r, p, v, f);
     assert f.index = 0 "body flit at an idle input";
     lose(f.packet);
-    pop(r, p, v);
     if !f.tail then
       input[r][p][v].mode := Drop;
     endif;
@@ -703,9 +764,9 @@ ruleset r: Router; p: Port; v: VC do
     o: Port;
     w: VC;
   begin
-    f := input[r][p][v].entry[0];
-    assert f.index = 0 "body flit at an idle input";
     o := chosen(r, p, v);
+    take(r, p, v, f);
+    assert f.index = 0 "body flit at an idle input";
     w := output_vc(r, p, route_vc(r, p, v, packet[f.packet].destination), o);
     assert isundefined(owner[r][o][w].port) "output VC granted twice";
 
@@ -714,7 +775,6 @@ ruleset r: Router; p: Port; v: VC do
       q.hops := q.hops + 1;
     endalias;
 
-    pop(r, p, v);
     send(r, o, w, f);
     if !f.tail then
       owner[r][o][w].port := p;
@@ -731,9 +791,8 @@ ruleset r: Router; p: Port; v: VC do
   var
     f: Flit;
   begin
-    f := input[r][p][v].entry[0];
+    take(r, p, v, f);
     assert f.index != 0 "head inside an open packet";
-    pop(r, p, v);
     send(r, input[r][p][v].output, input[r][p][v].outvc, f);
     if f.tail then
       release(r, p, v);
@@ -746,9 +805,8 @@ ruleset r: Router; p: Port; v: VC do
   var
     f: Flit;
   begin
-    f := input[r][p][v].entry[0];
+    take(r, p, v, f);
     assert f.index != 0 "head inside a dropped packet";
-    pop(r, p, v);
     if f.tail then
       release(r, p, v);
     endif;
@@ -810,16 +868,23 @@ end;
 
 -- Faults
 
+-- Links H0, H1, V0 and V1 in that order, and only the first LINKS of them can
+-- die. A link that has come back is the only one to die again.
 ruleset k: Link do
   rule "mesh link dies"
-    FAULTS & !died
+    k < LINKS & deaths < DEATHS & isundefined(deadlink) & (isundefined(faulty) | faulty = k)
   ==>
   var
     a: Router;
     m: MeshPort;
   begin
-    died := true;
+    deaths := deaths + 1;
     deadlink := k;
+    if deaths < DEATHS then
+      faulty := k;
+    else
+      undefine faulty;
+    endif;
     if k < 2 then
       a := 2 * k;
       m := 1;
@@ -840,13 +905,13 @@ end;
 -- The channels are empty here, because a configuration write takes far longer
 -- than a mesh stage.
 rule "mesh link revived"
-  REVIVAL & died & !revived
+  revivals < REVIVALS & !isundefined(deadlink)
 ==>
 var
   a: Router;
   m: MeshPort;
 begin
-  revived := true;
+  revivals := revivals + 1;
   if deadlink < 2 then
     a := 2 * deadlink;
     m := 1;
@@ -865,10 +930,7 @@ end;
 -- Properties
 
 invariant "credits and free entries agree"
-  forall r: Router do forall m: MeshPort do forall v: VC do
-    link_alive(r, m)
-      -> credit[r][m][v] + returning[r][m][v] + channel_count(r, m, v) + input[neighbour(r, m)][m][v].fill = DEPTH
-  endforall endforall endforall;
+  forall r: Router do forall m: MeshPort do balanced(r, m) endforall endforall;
 
 invariant "network drains"
   progress() | drained();
