@@ -95,13 +95,12 @@
                  end
              end
  
-@@ -303,23 +322,24 @@
+@@ -303,23 +322,28 @@
  
              // Departure state, worked out for both outcomes of the grant so
              // that the late grant only picks one in a kept select
 -            wire synthetic = pending && (remaining == {COUNT_WIDTH{1'b0}});
 +            wire front_closes = |(closing_next & read_pointer);
-+            wire settled      = up && up_next;
              wire [DEPART_WIDTH+FRONT_WIDTH-1:0] depart_idle;
              wire [DEPART_WIDTH+FRONT_WIDTH-1:0] depart_pop;
              wire [15:0] word_idle;
@@ -114,19 +113,24 @@
 +                wire pop_close  = (a == 1) && front_is_synthetic;
  
 +                // A close takes no entry, so only a stored flit frees one
++                // up_next comes late from the peer's ready pin, so it only
++                // picks between results worked out without it
                  wire [1:0] freed = {1'b0, pop_buffer} + {1'b0, returned};
 -                wire       pay   = up_next && ((freed != 2'd0) || (owed != {COUNT_WIDTH{1'b0}}));
-+                wire       pay   = settled && ((freed != 2'd0) || (owed != {COUNT_WIDTH{1'b0}}));
++                wire       due   = up && ((freed != 2'd0) || (owed != {COUNT_WIDTH{1'b0}}));
++                wire       pay   = up_next && due;
  
                  reg [DEPTH-1:0]       read_pointer_next;
                  reg [COUNT_WIDTH-1:0] count_next;
 -                reg                   pending_next;
 -                reg [COUNT_WIDTH-1:0] remaining_next;
 +                reg                   synthetic_next;
++                reg [COUNT_WIDTH-1:0] owed_recount;
++                reg [COUNT_WIDTH-1:0] owed_paid;
                  reg [COUNT_WIDTH-1:0] owed_next;
  
                  always @(*) begin
-@@ -328,18 +348,17 @@
+@@ -328,45 +352,45 @@
                          read_pointer_next = behind;
                      count_next = count + {{(COUNT_WIDTH-1){1'b0}}, write} - {{(COUNT_WIDTH-1){1'b0}}, pop_buffer};
  
@@ -147,15 +151,21 @@
 +                    else
 +                        synthetic_next = front_is_synthetic || mark_front;
  
--                    if (up_next)
 +                    // The flit that E1 held when the port fell is stored one
 +                    // edge later, so the free entries are counted again until
 +                    // the port has been up for a cycle
-+                    if (settled)
-                         owed_next = owed + {{(COUNT_WIDTH-2){1'b0}}, freed} - {{(COUNT_WIDTH-1){1'b0}}, pay};
++                    owed_recount = FULL - count_next;
++                    if (up)
++                        owed_paid = owed + {{(COUNT_WIDTH-2){1'b0}}, freed} - {{(COUNT_WIDTH-1){1'b0}}, due};
++                    else
++                        owed_paid = owed_recount;
+                     if (up_next)
+-                        owed_next = owed + {{(COUNT_WIDTH-2){1'b0}}, freed} - {{(COUNT_WIDTH-1){1'b0}}, pay};
++                        owed_next = owed_paid;
                      else
-                         owed_next = FULL - count_next;
-@@ -347,26 +366,22 @@
+-                        owed_next = FULL - count_next;
++                        owed_next = owed_recount;
+ 
                      if (hold) begin
                          read_pointer_next = FIRST;
                          count_next        = {COUNT_WIDTH{1'b0}};
@@ -185,7 +195,7 @@
                      assign word_idle   = stay_word;
                  end
              end
-@@ -378,8 +393,6 @@
+@@ -378,8 +402,6 @@
              for (k = 0; k < 3; k = k + 1) begin : g_copy
                  wire [DEPTH-1:0]       read_pointer_next;
                  wire [COUNT_WIDTH-1:0] count_next;
@@ -194,7 +204,7 @@
                  wire [COUNT_WIDTH-1:0] owed_next;
                  wire [FRONT_WIDTH-1:0] front_next;
  
-@@ -389,8 +402,7 @@
+@@ -389,8 +411,7 @@
                      .a(depart_idle),
                      .b(depart_pop),
                      .pick_b(pop[2*k + v]),
@@ -204,7 +214,7 @@
                  );
  
                  noc_tmr_copy #(
-@@ -401,9 +413,9 @@
+@@ -401,9 +422,9 @@
                      .rst_n(rst_n),
                      .enable(1'b1),
                      .d({write_pointer_next, read_pointer_next, count_next, open_next,
@@ -216,7 +226,7 @@
                      .q(state_copy[k])
                  );
  
-@@ -427,7 +439,7 @@
+@@ -427,7 +448,7 @@
                  .b(state_copy[1]),
                  .c(state_copy[2]),
                  .y({write_pointer, read_pointer, count, open,
@@ -225,7 +235,7 @@
              );
  
              noc_vote #(
-@@ -507,7 +519,7 @@
+@@ -507,7 +528,7 @@
                  .read_flit(buffer_flits[39*v +: 39])
              );
  
@@ -234,7 +244,7 @@
              assign front_valid[v]       = front_is_valid;
              assign front_head[v]        = !front_is_synthetic && front_marks[2];
              assign front_tail[v]        = front_is_synthetic || front_marks[1];
-@@ -603,6 +615,33 @@
+@@ -603,6 +624,33 @@
          .error_uncorrectable(read_uncorrectable)
      );
  
@@ -268,7 +278,7 @@
      // Events
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -613,7 +652,7 @@
+@@ -613,7 +661,7 @@
          end else begin
              event_corrected     <= !hold && accept && !e1_poison && single_error;
              event_uncorrectable <= !hold && accept && !e1_poison && double_error;
@@ -397,36 +407,50 @@
  endmodule
 --- a/rtl/noc_router.v
 +++ b/rtl/noc_router.v
-@@ -187,6 +187,8 @@
+@@ -187,6 +187,10 @@
      wire [4:0]  dead;
      wire [1:0]  far_dead;
      wire [4:0]  dead_pins;
++    wire [14:0] sampled_copy;
++    wire [4:0]  dead_sampled;
 +    wire [14:0] delay_copy;
 +    wire [4:0]  dead_delayed;
  
      genvar k;
      generate
-@@ -201,6 +203,19 @@
+@@ -201,6 +205,31 @@
                  .voted({far_dead, dead}),
                  .q({far_copy[2*k +: 2], dead_copy[5*k +: 5]})
              );
 +
-+            // Each copy follows its own fault copy, so that the voted dead
-+            // mask, which feeds the allocation path, gets no more loads
++            // P_ready's dead mask is two registers from the pins, kept apart
++            // from the fault copies, whose only load stays the vote that
++            // feeds the allocation path
++            noc_tmr_copy #(
++                .WIDTH(5)
++            ) u_ready_pin (
++                .clk(clk_noc),
++                .rst_n(rst_n),
++                .enable(1'b1),
++                .d(fault_dead[5*k +: 5]),
++                .voted(dead_sampled),
++                .q(sampled_copy[5*k +: 5])
++            );
++
 +            noc_tmr_copy #(
 +                .WIDTH(5)
 +            ) u_delay (
 +                .clk(clk_noc),
 +                .rst_n(rst_n),
 +                .enable(1'b1),
-+                .d(dead_copy[5*k +: 5]),
++                .d(sampled_copy[5*k +: 5]),
 +                .voted(dead_delayed),
 +                .q(delay_copy[5*k +: 5])
 +            );
          end
      endgenerate
  
-@@ -213,9 +228,10 @@
+@@ -213,9 +242,10 @@
          .y({far_dead, dead})
      );
  
@@ -440,10 +464,19 @@
      noc_vote #(
          .WIDTH(5)
      ) u_dead_pin_vote (
-@@ -225,6 +241,15 @@
+@@ -225,6 +255,24 @@
          .y(dead_pins)
      );
  
++    noc_vote #(
++        .WIDTH(5)
++    ) u_sampled_vote (
++        .a(sampled_copy[4:0]),
++        .b(sampled_copy[9:5]),
++        .c(sampled_copy[14:10]),
++        .y(dead_sampled)
++    );
++
 +    noc_vote #(
 +        .WIDTH(5)
 +    ) u_delay_vote (
@@ -456,7 +489,7 @@
      // BIST collar
      wire        hold;
      wire        bist_recent;
-@@ -324,7 +349,8 @@
+@@ -324,7 +372,8 @@
      wire [9:0]   front_damaged;
      wire [109:0] front_route;
      wire [29:0]  pop;
@@ -466,7 +499,7 @@
      wire [194:0] read_flit;
      wire [4:0]   read_uncorrectable;
  
-@@ -338,7 +364,7 @@
+@@ -338,7 +387,7 @@
                  .rst_n(rst_n),
                  .test_mode(test_mode),
                  .hold(hold),
@@ -475,7 +508,7 @@
                  .rx_valid(rx_valid[p]),
                  .rx_vc(rx_vc[p]),
                  .rx_head(rx_head[p]),
-@@ -367,7 +393,8 @@
+@@ -367,7 +416,8 @@
                  .front_damaged(front_damaged[2*p +: 2]),
                  .front_route(front_route[22*p +: 22]),
                  .pop({pop[20 + 2*p +: 2], pop[10 + 2*p +: 2], pop[2*p +: 2]}),
@@ -485,7 +518,7 @@
                  .read_flit(read_flit[39*p +: 39]),
                  .read_uncorrectable(read_uncorrectable[p]),
                  .event_corrected(event_corrected[p]),
-@@ -554,6 +581,8 @@
+@@ -554,6 +604,8 @@
      );
  
      // Output units
@@ -494,7 +527,7 @@
      generate
          for (p = 0; p < 5; p = p + 1) begin : g_output
              noc_output_unit #(
-@@ -581,9 +610,18 @@
+@@ -581,9 +633,18 @@
                  .tx_head(tx_head[p]),
                  .tx_tail(tx_tail[p]),
                  .tx_poison(tx_poison[p]),
