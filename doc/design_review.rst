@@ -16,8 +16,8 @@ fault-map copies (*PEWAUKEE-NOC plan*, section Clock tree) had one review of
 the changed plan and the flow, and its cases are R4-1 to R4-6. The parity
 bits of the link error and heartbeat counts (release 1.2) had one review of
 the changed plan and its RTL patch, and its cases are R5-1 to R5-5. The port
-rules for a port that goes down and comes back within a few cycles, and the
-move of the heartbeat pins to their ports' groups (release 1.4), had one review
+rules for a port that goes down and comes back within a few cycles, and a
+move of the heartbeat pins to their ports' groups, had one review
 of the changed plan before the RTL patch, and its cases are R6-1 to R6-5. Where a case
 did not apply to the RTL as it stood, the row gives the line that shows it.
 
@@ -545,11 +545,12 @@ whether or not they pass yet.
        margin still counted the heartbeats among its wires (116 where 98
        remain).
      - minor
-     - The plan gives the run, its cost against the input budget and the
-       end of the group, and counts 98 wires at 39% of the margin's tracks.
-       The repeaters of such runs come from the flow's repair.
-     - top floorplan check (``heartbeat_pins``), sign-off timing of the top
-     - written
+     - Not yet fixed. The heartbeat pins stay at the corner, because a trial
+       of the top with them at their groups missed hold by 1.0 ns at global
+       routing and its ECO took ``clk_cfg`` round the die (run top-p15).
+       The plan's pin table and the corner pins still disagree.
+     - none yet
+     - open
 
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the

@@ -739,9 +739,9 @@ power.
 element                    size      reason
 ========================== ========= =====================================
 channel between partitions 40 um     the limit, power trunks only
-west margin                60 um     98 configuration and test wires
-                                     from the south-west corner to the
-                                     band
+west margin                60 um     about 116 configuration, test and
+                                     heartbeat wires from the south-west
+                                     corner to the band
 other margins              20 um     port buffers
 band                       220 um    keeps the die square
 die                        2.46 mm   square
@@ -798,8 +798,8 @@ repair, and 0.5 for hold buffers and repair after placement. A band above
 check on the routed top then reports it.
 
 The west margin is set by its wires. The vertical layers Metal2 and Metal4 have
-a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 98 wires
-use 39%, leaving room for port buffers and trunk vias. A 20 um margin would give
+a pitch of 0.48 um, and 60 um give 2 x 125 = 250 tracks, of which the 116 wires
+use 46%, leaving room for port buffers and trunk vias. A 20 um margin would give
 only 83 tracks. For the same reason no signal may use the channels.
 Each of those wires has a buf_4 repeater at the band's edge and every 450 um
 below it, placed by the flow before any repair. A wire whose hop from its
@@ -836,14 +836,7 @@ noc_top         east  190   2,460       links 2 and 3           80 um (3%)
 =============== ===== ===== =========== ======================= ==================
 
 Each core or link port has 94 signal pins at the router and 95 at the top, where
-its heartbeat is added. Each heartbeat pin sits at the end of its port's group
-away from the neighbouring group, which for a link is the end nearer the band,
-so that it is driven from beside its port and has its port's input budget. A
-core port's heartbeat runs round its router through the north or south margin
-and a side margin to the band, about 2 to 2.5 mm. At the flow's repeater figure
-(a buf_4 every 450 um, about 0.89 ns a millimetre at the slow corner) that is
-1.8 to 2.2 ns of the 4.23 ns that a core input leaves after its budget and the
-setup uncertainty. The tightest group is the 94 ``meshx`` pins at the east
+its heartbeat is added. The tightest group is the 94 ``meshx`` pins at the east
 end of the router's north edge, which take 45 um at one pin per track and can
 spread over about 100 um. Pin space is not a constraint at either level.
 

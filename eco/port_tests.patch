@@ -1,24 +1,28 @@
 --- a/tb/noc_router_tb.sv
 +++ b/tb/noc_router_tb.sv
-@@ -56,6 +56,8 @@
+@@ -56,6 +56,10 @@
      bit          discarded;
      bit          truncated;
      bit          lost;
 +    bit          may_cut;
 +    bit          left_while_down;
++    bit          close_while_up;
++    int          close_owed;
      int          out_port;
      bit          out_vc;
      int          received;
-@@ -81,6 +83,8 @@
+@@ -81,6 +85,10 @@
        discarded = 0;
        truncated = 0;
        lost = 0;
 +      may_cut = 0;
 +      left_while_down = 0;
++      close_while_up = 0;
++      close_owed = 0;
        out_port = -1;
        out_vc = 0;
        received = 0;
-@@ -220,6 +224,7 @@
+@@ -220,6 +228,7 @@
  
  
    int          errors;
@@ -26,7 +30,7 @@
    int          cycle;
    bit          judge;
    int unsigned random_state;
-@@ -252,6 +257,16 @@
+@@ -252,6 +261,16 @@
    int          rx_announced[PORTS][2];
    int          rx_credit_edges[PORT_SLOTS][2][$];
    int          credit_with_flit[PORTS];
@@ -43,7 +47,7 @@
    int          watch_port;
    int          watch_log[$];
  
-@@ -285,7 +300,7 @@
+@@ -285,7 +304,7 @@
  
    function automatic void fail(string message);
      errors++;
@@ -52,7 +56,7 @@
        $display("BENCH ERROR cycle %0d: %s", cycle, message);
    endfunction
  
-@@ -434,7 +449,7 @@
+@@ -434,7 +453,7 @@
    function automatic void settle_missing(packet_c packet);
      if (packet.resolved())
        return;
@@ -61,7 +65,7 @@
        packet.discarded = 1;
        return;
      end
-@@ -449,19 +464,31 @@
+@@ -449,19 +468,31 @@
      packet_c packet;
      int      id;
      int      index;
@@ -99,7 +103,7 @@
  
      if (head) begin
        if (open_packet[port][vc] >= 0)
-@@ -500,6 +527,8 @@
+@@ -500,15 +531,23 @@
        end
        packet = packets[open_packet[port][vc]];
      end
@@ -108,7 +112,13 @@
  
      index = packet.received;
      if (packet.closed_early && index == packet.sent) begin
-@@ -509,6 +538,8 @@
+       if (!tail || !poison || head)
+         fail($sformatf("packet %0d closed at its input: expected a poisoned tail on %s", packet.id,
+                        port_name(port)));
++      packet.close_while_up = up[packet.source];
++      if (entry_watch[packet.source])
++        packet.close_owed = DEPTH - period_credits[packet.source][packet.vc] - entry_base[packet.source][packet.vc] +
++                            entry_released[packet.source][packet.vc];
      end else if (index >= packet.sent) begin
        fail($sformatf("packet %0d: flit %0d on %s was never sent", packet.id, index, port_name(port)));
      end else begin
@@ -117,7 +127,7 @@
        if (head != (index == 0) || tail != (index == packet.length - 1))
          fail($sformatf("packet %0d flit %0d on %s: head %0d tail %0d", packet.id, index, port_name(port),
                         head, tail));
-@@ -540,34 +571,66 @@
+@@ -540,34 +579,66 @@
  
    // Port up and down at one edge
  
@@ -193,7 +203,7 @@
    // The sender drops the rest of its open packet when the port goes down.
    function automatic void drop_open_send(int port, int vc);
      packet_c packet;
-@@ -600,6 +663,7 @@
+@@ -600,6 +671,7 @@
          open_packet[port][vc] = -1;
        end
        up[port] = 0;
@@ -201,7 +211,7 @@
      end
      evaluate_queue.delete();
      pending_ids.delete();
-@@ -705,6 +769,7 @@
+@@ -705,6 +777,7 @@
                fail($sformatf("credit on %s vc%0d while the port is down", port_name(port), vc));
              end else begin
                rx_announced[port][vc]++;
@@ -209,7 +219,7 @@
                rx_credit_edges[port][vc].push_back(cycle);
                credit_due[port][vc].push_back(cycle + send_credit_delay[port]);
                if (send_credit[port][vc] + credit_due[port][vc].size() > DEPTH)
-@@ -717,6 +782,28 @@
+@@ -717,6 +790,28 @@
          for (int port = 0; port < PORTS; port++)
            if (sample_events[kind][port])
              event_seen[kind][port]++;
@@ -238,7 +248,7 @@
      end
  
      // Table port, which answers during BIST too
-@@ -745,7 +832,7 @@
+@@ -745,7 +840,7 @@
  
      for (int port = 0; port < PORTS; port++) begin
        next_up = judge && !reset_seen && sample_ready[port] === 1'b1 && peer_ready[port];
@@ -247,7 +257,7 @@
        for (int vc = 0; vc < 2; vc++)
          while (credit_due[port][vc].size() > 0 && credit_due[port][vc][0] <= cycle) begin
            send_credit[port][vc]++;
-@@ -828,6 +915,8 @@
+@@ -828,6 +923,8 @@
        rx_poison[port] <= flit.poison;
        rx_flit[port] <= flit.flit;
        rx_count[port]++;
@@ -256,7 +266,7 @@
        if (flit.has_write) begin
          send_table_write(port, flit, flit.write_offset);
          sent_write = flit.write_offset == 0;
-@@ -1040,7 +1129,7 @@
+@@ -1040,7 +1137,7 @@
      while (pending_ids.size() > 0) begin
        packet_c packet;
        packet = packets[pending_ids[0]];
@@ -265,7 +275,7 @@
          return 0;
        void'(pending_ids.pop_front());
      end
-@@ -1953,6 +2042,340 @@
+@@ -1953,6 +2050,353 @@
      check_phase("meshx revived");
    endtask
  
@@ -531,82 +541,95 @@
 +    step(8);
 +  endtask
 +
++  // Every input port and VC in turn. Each close leaves after its port is up
++  // again and the VC has announced every free entry, where a credit pulse for
++  // the close would show in the entry check.
 +  task automatic test_closes();
-+    int dest;
++    int sources[5] = '{CORE0, CORE1, LINK, MESHX, MESHY};
++    int outputs[5] = '{CORE1, CORE0, CORE0, CORE0, CORE1};
 +    set_position(1);
 +    load_tables();
-+    dest = dest_for(CORE0, CORE1);
-+    entry_watch[CORE0] = 1;
-+    for (int vc = 0; vc < 2; vc++) begin
-+      for (int kind = 0; kind < 5; kind++) begin
-+        bit      dead_mark;
-+        string   cut_name;
-+        int      length;
-+        packet_c first;
-+        packet_c second;
-+        int      waited;
-+        string   name;
-+        dead_mark = kind >= 3;
-+        length = kind == 0 ? 1 : kind == 1 ? 2 : kind == 2 ? 6 : kind == 3 ? 1 : 4;
-+        cut_name = dead_mark ? "dead" : "peer reset";
-+        name = $sformatf("core0 vc%0d %s for %0d cycles", vc, cut_name, length);
++    foreach (sources[s]) begin
++      int source;
++      int output_port;
++      int dest;
++      source = sources[s];
++      output_port = outputs[s];
++      dest = dest_for(source, output_port);
++      if (dest < 0)
++        fail($sformatf("no first-choice destination from %s to %s", port_name(source), port_name(output_port)));
++      entry_watch[source] = 1;
++      for (int vc = 0; vc < 2; vc++) begin
++        for (int kind = 0; kind < 5; kind++) begin
++          bit      dead_mark;
++          string   cut_name;
++          int      length;
++          packet_c first;
++          packet_c second;
++          int      waited;
++          string   name;
++          dead_mark = kind >= 3;
++          length = kind == 0 ? 1 : kind == 1 ? 2 : kind == 2 ? 6 : kind == 3 ? 1 : 4;
++          cut_name = dead_mark ? "dead" : "peer reset";
++          name = $sformatf("%s vc%0d %s for %0d cycles", port_name(source), vc, cut_name, length);
 +
-+        // One cut, packets behind its close
-+        stall_and_cut(CORE0, CORE1, vc, dead_mark, length, name, first);
-+        free_peer(CORE1);
-+        for (int i = 0; i < 6; i++)
-+          void'(send(CORE0, vc[0], dest, 1 + i % 4));
-+        drain();
-+        end_phase(name);
++          // One cut, packets behind its close
++          stall_and_cut(source, output_port, vc, dead_mark, length, name, first);
++          free_peer(output_port);
++          send_behind(source, vc, dest);
++          drain();
++          check_close(first, name);
++          end_phase(name);
 +
-+        // Second cut while the first close still waits
-+        name = {name, ", second cut"};
-+        stall_and_cut(CORE0, CORE1, vc, dead_mark, length, name, first);
-+        release_peer(CORE1, vc, 2);
-+        second = make_packet(CORE0, vc[0], dest, 6);
-+        queue_packet(second);
-+        waited = 0;
-+        while (second.sent < 2 && waited < 40) begin
-+          step();
-+          waited++;
++          // Second cut while the first close still waits
++          name = {name, ", second cut"};
++          stall_and_cut(source, output_port, vc, dead_mark, length, name, first);
++          release_peer(output_port, vc, 2);
++          second = make_packet(source, vc[0], dest, 6);
++          queue_packet(second);
++          waited = 0;
++          while (second.sent < 2 && waited < 40) begin
++            step();
++            waited++;
++          end
++          if (second.sent != 2 || first.received > 2 * DEPTH)
++            fail($sformatf("%s: bench did not open the second packet before the first close left (%0d sent, %0d out)",
++                           name, second.sent, first.received));
++          cut_input(source, dead_mark, length);
++          step(8);
++          free_peer(output_port);
++          send_behind(source, vc, dest);
++          drain();
++          check_close(first, name);
++          check_close(second, name);
++          end_phase(name);
 +        end
-+        if (second.sent != 2 || first.received > 2 * DEPTH)
-+          fail($sformatf("%s: bench did not open the second packet before the first close left (%0d sent, %0d out)",
-+                         name, second.sent, first.received));
-+        cut_input(CORE0, dead_mark, length);
-+        step(8);
-+        free_peer(CORE1);
-+        for (int i = 0; i < 6; i++)
-+          void'(send(CORE0, vc[0], dest, 1 + i % 4));
-+        drain();
-+        if (!second.closed_early || !second.done)
-+          fail($sformatf("%s: second packet %0d on core1 vc%0d was not closed by its own tail", name, second.id, vc));
-+        end_phase(name);
 +      end
++      entry_watch[source] = 0;
 +    end
-+    entry_watch[CORE0] = 0;
++  endtask
 +
-+    // Mesh input held when its link is marked dead and revived at once
-+    dest = dest_for(MESHX, CORE0);
-+    entry_watch[MESHX] = 1;
-+    for (int vc = 0; vc < 2; vc++) begin
-+      packet_c first;
-+      string   name;
-+      name = $sformatf("meshx vc%0d dead for one cycle", vc);
-+      stall_and_cut(MESHX, CORE0, vc, 1, 1, name, first);
-+      free_peer(CORE0);
-+      for (int i = 0; i < 16; i++)
-+        void'(send(MESHX, i % 2, dest, 1 + i % 5));
-+      drain();
-+      end_phase(name);
-+    end
-+    entry_watch[MESHX] = 0;
++  // Short packets on both VCs, most of them on the VC that was cut
++  task automatic send_behind(int source, int vc, int dest);
++    for (int i = 0; i < 8; i++)
++      void'(send(source, i % 4 == 3 ? !vc[0] : vc[0], dest, 1 + i % 4));
++  endtask
++
++  // Own closing tail, sent while up with nothing owed
++  task automatic check_close(packet_c packet, string name);
++    string where;
++    where = $sformatf("%s: packet %0d from %s vc%0d", name, packet.id, port_name(packet.source), packet.vc);
++    if (!packet.closed_early || !packet.done)
++      fail($sformatf("%s was not closed by its own tail", where));
++    else if (!packet.close_while_up || packet.close_owed > 0)
++      fail($sformatf("%s: close left with the port %s and %0d entries not announced", where,
++                     packet.close_while_up ? "up" : "down", packet.close_owed));
 +  endtask
 +
    // reset
  
    task automatic test_reset();
-@@ -2590,8 +3013,19 @@
+@@ -2590,8 +3034,19 @@
        rx_count[port] = 0;
        credit_with_flit[port] = 0;
        uncertain_discards[port] = 0;
@@ -627,7 +650,7 @@
        for (int kind = 0; kind < 4; kind++) begin
          event_seen[kind][port] = 0;
          event_expected[kind][port] = 0;
-@@ -2608,6 +3042,8 @@
+@@ -2608,6 +3063,8 @@
        period_ns = 7.407;
      if (!$value$plusargs("test=%s", test_name))
        test_name = "latency";
@@ -636,7 +659,7 @@
      if (!$value$plusargs("seed=%d", seed))
        seed = 1;
      random_state = 32'h9E37_79B9 ^ (seed * 32'h0101_0101 + 1);
-@@ -2680,6 +3116,11 @@
+@@ -2680,6 +3137,11 @@
        "routes":     test_routes();
        "errors":     test_errors();
        "updown":     test_updown();
