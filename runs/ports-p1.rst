@@ -1,5 +1,5 @@
 ports-p1: port rules for a port that goes down and comes back
-============================================================
+=============================================================
 
 Release 1.3's router lost or over-credited flits when a port went down for a
 few cycles and came back. Four causes were found in the port logic. The fix
@@ -95,3 +95,60 @@ stopped at global routing. Two changes followed:
 
 One router bench run on the second version was stopped by a mistaken kill of
 its compile and ended ERROR; the bench was run again on the same sources.
+
+On the second version the router bench passed its 15 items again (940 s), and
+the top bench its 15 (60 s).
+
+Mutants and the extended closes part
+------------------------------------
+
+The sign-off command's mutant and coverage checks on the second version, at
+3 jobs each beside the layout runs:
+
+.. code-block:: text
+
+   noc_router  PASS coverage  3 of 3 items
+               OPEN mutants   23 of 30 caught (8 others proved equivalent)
+                              survivors 13, 18, 29, 30, 31, 32, 33
+   noc_top     PASS coverage  3 of 3 items
+               OPEN mutants   25 of 30 caught (5 others proved equivalent, 2 set aside)
+                              survivors 1, 9, 10, 12, 30
+
+Survivor 18 of the router was a gap in the bench: the term
+``(freed != 2'd0) || (owed != 0)`` stuck at 1 in core1's VC1 pop outcome sends a
+credit for a close that leaves while no entry is owed, and ``closes`` cut
+packets only on core0's input. ``closes`` now cuts packets on every input port
+and both VCs (core0 to core1, core1 to core0, link, meshx and meshy to a core),
+with the same five cuts each, alone and with a second cut, and checks that each
+close leaves with its own tail while every free entry of its VC is announced.
+On the patched sources with that mutant put in by hand:
+
+.. code-block:: text
+
+   unmutated, old bench   ports PASS, 14,989 cycles
+   mutant, old bench      ports PASS
+   unmutated, new bench   ports PASS, 24,377 cycles
+   mutant, new bench      ports FAIL, 325 errors
+   BENCH ERROR cycle 16080: core1 vc1 has 6 credits out and entries held, above DEPTH
+     (6 credits in this up period, 5 entries held at its start, 5 flits out since)
+
+With the new bench the sign-off command's bench check passed its 15 items
+(931 s). The mutant draw was not run again on it. The other survivors are
+masked from the pins (``signoff/pending``); survivor 29 of the router and 9 of
+the top change the hold's reset of one pop outcome, and their stand-ins in
+``make survivor`` replace the ones written for the old pending close.
+
+``make survivor`` on these sources (the new bench):
+
+.. code-block:: text
+
+   SURVIVOR PASS noc_router 13, 30, 31, 32, 33: outputs equal in every cycle of 12 bench runs (140032 cycles)
+   SURVIVOR FAIL noc_router 29: outputs differ in 1 of 12 bench runs (test=bist)
+
+This is a fault of the stand-in, which is wider than the mutant: the mutant
+drops the hold's reset only in the pop outcome that feeds copy 0 of the VC
+state, where the vote masks it, while the stand-in drops it for all three
+copies, and in the BIST run a grant meets the first cycle of hold. A stand-in
+for one copy is still to be written, so the router's survivor 29 and the top's
+survivor 9 stand unchecked by ``make survivor``, and the run stopped before the
+top's survivors.

@@ -56,6 +56,9 @@ eco-p2       top      GDS, ECO, FAIL [15]   +0.005    0.000      0.042  0       
 release-1.2  top      sign-off, FAIL [16]   +0.005               0.042           0                  :doc:`release-1.2`
 eco-p3       top      GDS, ECO, OPEN [17]   +0.154    0.000      0.042  0        0     448,776      :doc:`eco-p3`
 release-1.3  top      sign-off, FAIL [18]   +0.154               0.042           0                  :doc:`release-1.3`
+ports-p1     router   bench [19]                                                                    :doc:`ports-p1`
+router-p13   router   GDS, ECO [20]         -0.113               0.027  0                           :doc:`router-p13`
+top-p15      top      global routing [21]   0.000                -1.003 0                           :doc:`top-p15`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -110,3 +113,9 @@ the router's release run.
 [18] ``signoff run --release`` at ``8c5dd42`` on eco-p3: FAIL on the level check alone,
 which follows the router's release run (release-1.1); the top's 31 other checks passed,
 mutants 29 of 30.
+[19] The router bench's ports run on release 1.3's RTL (each part fails) and on the port
+patch (passes), with both benches passing on the patched sources.
+[20] The port patch's second version; the routed ECO leaves -0.113 ns on a path from the
+peer's ready pin to the discard count.
+[21] Trial of release 1.1's top with the heartbeat pins at their ports' groups; hold
+missed at global routing and the ECO stopped on its clk_cfg guard.
