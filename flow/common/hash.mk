@@ -19,15 +19,17 @@ hash_list = sha256sum $(patsubst $(CURDIR)/%,%,$(1)) \
 
 # Write a stamp if it differs: stamp, first output, inputs, variable names
 # Under make -n the stamp is only compared, so that a dry run changes nothing.
+# The new stamp is written under the shell's process number first, so that
+# two makes side by side that weigh the same stamp do not share a file.
 hash_dry_run = $(findstring n,$(firstword -$(MAKEFLAGS)))
 hash_verb = $(if $(hash_dry_run),would rerun,reruns)
 
 define hash_update
-mkdir -p $(dir $(1)) && { $(call hash_list,$(3),$(4)); } > $(1).new || exit 1; \
-if cmp -s $(1).new $(1); then rm $(1).new; exit 0; fi; \
-if test -f $(1); then echo "$(2) $(hash_verb), changed:"; diff $(1) $(1).new | sed -n 's/^> /  /p'; \
+mkdir -p $(dir $(1)) && { $(call hash_list,$(3),$(4)); } > $(1).new.$$$$ || exit 1; \
+if cmp -s $(1).new.$$$$ $(1); then rm $(1).new.$$$$; exit 0; fi; \
+if test -f $(1); then echo "$(2) $(hash_verb), changed:"; diff $(1) $(1).new.$$$$ | sed -n 's/^> /  /p'; \
 elif test -e $(2); then echo "$(2) $(hash_verb), it has no stamp"; fi; \
-$(if $(hash_dry_run),rm $(1).new,mv $(1).new $(1))
+$(if $(hash_dry_run),rm $(1).new.$$$$,mv $(1).new.$$$$ $(1))
 endef
 
 # A stage: level folder, outputs in that folder, inputs, names of the

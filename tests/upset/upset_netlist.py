@@ -362,7 +362,7 @@ def command_routes(options):
         return [f"g_port[{port}].u_input.g_vc[{vc}].u_buffer.g_entry[{entry}].{register}.u_copy_{k}" for k in "abc"]
 
     count_width = 2 if depth <= 3 else 3 if depth <= 7 else 4
-    state_width = 2 * depth + 3 * count_width + 3
+    state_width = 3 * depth + 2 * count_width + 2
     needed = []
     for port in range(5):
         for vc in range(2):
