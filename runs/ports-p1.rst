@@ -152,3 +152,22 @@ copies, and in the BIST run a grant meets the first cycle of hold. A stand-in
 for one copy is still to be written, so the router's survivor 29 and the top's
 survivor 9 stand unchecked by ``make survivor``, and the run stopped before the
 top's survivors.
+
+Own checks on the patched netlists
+----------------------------------
+
+On the router's and the top's synthesized netlists of the second version,
+copied out of the layout builds:
+
+.. code-block:: text
+
+   make upset-router   UPSET STRUCTURE PASS (591 copies), every upset run equal to its clean trace
+   make upset-routes   UPSET FAIL the VC state copy is not 22 bits wide, so DEPTH is not 5
+                       (the check's state layout was release 1.3's; with 3 x DEPTH + 2 x count + 2
+                       it passed on the second run, every route upset as in the clean trace)
+   make upset-top      every upset run equal to its clean trace
+   make xcheck         XCHECK PASS noc_router (RTL and netlist) and noc_top
+
+The flat timing, whole-die clock, grid report, scan, BIST on the final netlists,
+antenna and floorplan checks need a routed top on these sources and were not
+run.

@@ -74,3 +74,30 @@ first were deleted, and ``make router-final`` was started again. Its global
 routing database holds the second version's new registers
 (``u_ready_pin``), so the stages from synthesis to global routing are the
 second version's, and routing and the ECO ran once on them.
+
+Sign-off run
+------------
+
+``signoff run signoff/noc_router.toml -j 6`` on this layout, beside a CI
+rehearsal. Five checks ended ERROR because the patched sources were rebuilt in
+``build/src`` while they read them (a content-stamp test of ``make src``, run
+by hand in the middle of the run): power, ir, rtl, gatesim, macros (one item),
+coverage (one item) and the mutant draw saw no ``noc_allocator.v``. Their
+verdicts stand as they ended, and these checks have not run on this layout.
+The rest:
+
+.. code-block:: text
+
+   PASS  lock, design, size, structure, placement, equiv, antenna, crossings,
+         parasitics, corners, lvs, grid, bench (15 of 15), exceptions,
+         constrained, clocks, sdc, routing
+   FAIL  electrical   17 of 19 items passed
+         fail slew/func/slow_1p08V_125C: 4 pins over; worst u_table_core1.u_sram/B_WEN
+              0.6802 ns (at most 0.5952), u_table_meshx.u_sram/B_WEN 0.6695 ns (at most 0.5952)
+   FAIL  slack        41 of 42 items passed
+         fail setup/func/slow_1p08V_125C: -0.11377 ns (at least 0), link_peer_ready to
+              g_port[1].u_input.tail_cut_seen$_DFF_PN0_/D; 3 of 13785 endpoints miss, by 0.1243 ns in all
+
+The slew miss on the SRAMs' port-B write enable is new against router-p12,
+whose sign-off passed this check; its cause was not looked at in this
+session.

@@ -67,12 +67,12 @@ Open (reasons in `signoff/pending` and the integration notes):
 - the ECO's layout fills 57.5% of the band against the routed window of 56%
   (design review R5-1);
 - the sign-off antenna check counts a diode from every layer of its net;
-  `make antenna-strict` reads the kit's rule strictly and passes on release
-  1.1 and eco-p3;
+  `make antenna-strict` reads the rule strictly and passes on release 1.1 and
+  eco-p3;
 - no clean `make signoff` of `8c5dd42` has been run (`make compare-release`
   checks one; GDS files can match only with their dates set aside);
-- the port patch's router layout (router-p13) misses setup by 0.113 ns, and
-  no top has been built on it; `make survivor` fails on router survivor 29,
+- the port patch's router layout (router-p13) misses setup by 0.114 ns and
+  slew on four SRAM pins; no top is built on it; `make survivor` fails on router survivor 29,
   whose stand-in is wider than the mutant (`runs/ports-p1.rst`);
 - the heartbeat pins sit at the corner but are timed with their ports (design
   review R6-5; a trial at their groups failed hold, `runs/top-p15.rst`);
@@ -85,7 +85,7 @@ Open (reasons in `signoff/pending` and the integration notes):
 Tools: the machine's `signoff` command (the project's sign-off),
 OpenROAD-flow-scripts with OpenROAD and Yosys, Verilator, Icarus Verilog,
 KLayout with its Python module (`$PYTHON_EXE`), `jq`, `patch`, and `rumur` for
-`make model`; IHP SG13G2 in `$PDK_ROOT`. Link `build/` to a folder outside the
+`make model`; IHP SG13G2 in `$PDK_ROOT`. Link `build/` outside the
 checkout.
 
 | command | what it does |
