@@ -171,3 +171,13 @@ copied out of the layout builds:
 The flat timing, whole-die clock, grid report, scan, BIST on the final netlists,
 antenna and floorplan checks need a routed top on these sources and were not
 run.
+
+CI
+--
+
+``.ci/run`` from a clean clone of ``79c2b6b`` (empty HOME and build folder,
+beside the layout runs) failed one step of 15, ``counter_upsets``: it and the
+router's placement, side by side, both weighed the patched sources' content
+stamp and raced on its temporary file. With each make writing its own
+temporary stamp, a clean clone of ``5b22c5e`` passed all 15 steps in 42
+minutes beside the router's sign-off run.

@@ -101,3 +101,7 @@ The rest:
 The slew miss on the SRAMs' port-B write enable is new against router-p12,
 whose sign-off passed this check; its cause was not looked at in this
 session.
+
+The DRC check had not ended 45 minutes into the run, when this record was
+written at the end of the session, so the run has no verdict line here and its
+DRC result is unknown.
