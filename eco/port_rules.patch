@@ -244,33 +244,28 @@
              assign front_valid[v]       = front_is_valid;
              assign front_head[v]        = !front_is_synthetic && front_marks[2];
              assign front_tail[v]        = front_is_synthetic || front_marks[1];
-@@ -603,6 +624,33 @@
+@@ -603,6 +624,28 @@
          .error_uncorrectable(read_uncorrectable)
      );
  
 +    // Discards owed
 +    // Up to four discards can meet in one cycle, and event_discard pays out
 +    // one per cycle. The count is single, like the event counters, and
-+    // saturates at 15. A tail cut at an output is registered first, because
-+    // it comes late from the peer's ready pin.
-+    reg        tail_cut_seen;
++    // saturates at 15. A tail cut at an output arrives one edge after the cut.
 +    reg  [3:0] discards_owed;
 +
 +    wire [2:0] discards_new = {1'b0, route_discard} + {2'b00, counted_drop[0]}
-+                            + {2'b00, counted_drop[1]} + {2'b00, tail_cut_seen};
++                            + {2'b00, counted_drop[1]} + {2'b00, tail_cut};
 +    wire [4:0] discards_due = {1'b0, discards_owed} + {2'b00, discards_new};
 +    wire       discard_paid = discards_due != 5'd0;
 +    wire [4:0] discards_left = discards_due - {4'd0, discard_paid};
 +
 +    always @(posedge clk or negedge rst_n) begin
 +        if (!rst_n) begin
-+            tail_cut_seen <= 1'b0;
 +            discards_owed <= 4'd0;
 +        end else if (hold) begin
-+            tail_cut_seen <= 1'b0;
 +            discards_owed <= 4'd0;
 +        end else begin
-+            tail_cut_seen <= tail_cut;
 +            discards_owed <= (discards_left > 5'd15) ? 4'd15 : discards_left[3:0];
 +        end
 +    end
@@ -278,7 +273,7 @@
      // Events
      always @(posedge clk or negedge rst_n) begin
          if (!rst_n) begin
-@@ -613,7 +661,7 @@
+@@ -613,7 +656,7 @@
          end else begin
              event_corrected     <= !hold && accept && !e1_poison && single_error;
              event_uncorrectable <= !hold && accept && !e1_poison && double_error;
@@ -318,23 +313,38 @@
  );
  
      localparam COUNT_WIDTH = (DEPTH <= 3) ? 2 : (DEPTH <= 7) ? 3 : 4;
-@@ -57,6 +60,15 @@
+@@ -57,6 +60,30 @@
          end
      end
  
 +    // A grant made with the credit flag of the last cycle up would leave in a
 +    // down cycle or without a credit, so it is dropped here. Its packet is cut,
 +    // and only a cut tail needs its own discard, because the allocator drops
-+    // and counts the rest of a packet that stays open.
++    // and counts the rest of a packet that stays open. The granted tail and
++    // its source are registered without the port's state, and a tail that E6
++    // did not take is reported one edge later, so that the report starts at
++    // flops and not at the peer's ready pin.
 +    wire send = grant_valid && up && up_next;
-+    wire cut  = !hold && grant_valid && grant_tail && !send;
 +
-+    assign cut_source = cut ? grant_source : 5'd0;
++    reg       tail_granted;
++    reg [4:0] tail_source;
++
++    always @(posedge clk or negedge rst_n) begin
++        if (!rst_n) begin
++            tail_granted <= 1'b0;
++            tail_source  <= 5'd0;
++        end else begin
++            tail_granted <= !hold && grant_valid && grant_tail;
++            tail_source  <= grant_source;
++        end
++    end
++
++    assign cut_source = (tail_granted && !tx_valid) ? tail_source : 5'd0;
 +
      // E6 register, control voted at the pins
      noc_tmr_reg #(
          .WIDTH(5)
-@@ -64,7 +76,7 @@
+@@ -64,7 +91,7 @@
          .clk(clk),
          .rst_n(rst_n),
          .enable(1'b1),
