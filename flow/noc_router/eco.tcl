@@ -20,7 +20,7 @@ set_thread_count $::env(ROUTE_THREADS)
 # repair adds has no parasitics then, and its driver is sized for no wire: a
 # buf_1 that repair_design added drove 0.19 pF once routed, and the worst
 # slack fell from -0.60 ns to -0.95 ns. Setup repair therefore only resizes,
-# and the SRAM pins' slew and load are left to the placement's repair. The
+# and so does the repair of slew at the SRAM pins (below). The
 # resizer crashed (signal 11) in its buffer removal and last gasp on this
 # database, so both are skipped.
 # In router-p9 every net was routed again after the repair, and that routing
@@ -62,6 +62,29 @@ foreach inst [$block getInsts] {
 # the routing after it read -0.063 ns.
 remove_fillers
 global_route -start_incremental
+
+# Slew at the SRAM pins
+# The SRAM's inputs allow 0.5952 ns at the slow corner. In router-p13 the
+# maintenance port's write enable reached three SRAMs from one buf_4 over
+# 0.31 pF of routed wire, 0.68 ns at the far pin, which the placement's
+# estimate had not shown. A buffer that drives an SRAM input above 0.50 ns
+# on the extracted wires takes the strongest size; it keeps its net, so the
+# wire that the slew was read on stays. Any other driver is reported.
+foreach pin [get_pins -of_objects [get_cells *u_sram]] {
+  if {[get_property $pin direction] ne "input"} continue
+  set slew [get_property $pin slew_max]
+  if {$slew <= 0.50} continue
+  foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    if {[string match sg13g2_buf_* $master] && $master ne "sg13g2_buf_16"} {
+      puts "eco: [get_full_name $pin] slew [format %.3f $slew] ns, [get_full_name $inst] $master to sg13g2_buf_16"
+      replace_cell $inst sg13g2_buf_16
+    } else {
+      puts "eco: [get_full_name $pin] slew [format %.3f $slew] ns, driver [get_full_name $inst] $master left"
+    }
+  }
+}
 repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 75 -skip_buffering -skip_buffer_removal \
   -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
