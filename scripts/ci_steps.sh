@@ -19,6 +19,7 @@ step router_place make router-gpl
 wait_steps
 step router_floorplan make router-floorplan-check
 step router_floorplan_bad make router-floorplan-bad
+step router_opens_bad make router-opens-bad
 step top_tm2_bad make top-tm2-check-bad
 step antenna_bad make antenna-strict-bad
 step compare_release_bad make compare-release-bad

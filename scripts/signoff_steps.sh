@@ -38,6 +38,7 @@ step_background top_signoff signoff run signoff/noc_top.toml -j 8
 step scan_router make scan-router
 step gatesim_bist_router make gatesim-bist-router
 step router_floorplan make router-floorplan-final
+step router_opens_bad make router-opens-bad
 wait_steps
 
 # Hand-off views of both levels, with their manifest

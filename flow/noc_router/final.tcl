@@ -1,7 +1,7 @@
 # noc_router final database, netlist and parasitics
 
 set build $::env(BUILD)
-read_db $build/11_eco.odb
+read_db $build/11_opens.odb
 source flow/common/views.tcl
 source flow/common/kit.tcl
 set ::clock_tree_built 1
@@ -19,6 +19,9 @@ write_sdc -no_timestamp $build/final.sdc
 set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 extract_parasitics -ext_model_file $rules
 write_spef $build/final_typ.spef
+if {[catch {exec python3 scripts/spef_opens.py $build/final_typ.spef 2>@ stdout} found]} {
+  error "final extraction has nets not joined: $found"
+}
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/final_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]

@@ -15,19 +15,19 @@ read_sdc flow/noc_router/func.sdc
 remove_buffers
 
 # Outline
-# The core is an even number of sites wide and of rows high, and centred in the
-# die, so that the rails and the supply pattern are symmetric about both axes.
+# The outline is the one fixed at RTL freeze, where 46% of the core held the
+# synthesized cells and SRAMs. Patches of the frozen RTL add cells inside it,
+# and the floorplan reports the utilization that they reach.
+lassign $die_size die_width die_height
+lassign $core_space space_y space_x
 set cell_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / 1e6}]
 }
-set core_total [expr {$cell_area * 100.0 / $core_utilization}]
-set core_width [expr {0.96 * round(sqrt($core_total / $core_aspect) / 0.96)}]
-set core_height [expr {7.56 * round($core_width * $core_aspect / 7.56)}]
-lassign $core_space space_y space_x
-set die_width [expr {$core_width + 2 * $space_x}]
-set die_height [expr {$core_height + 2 * $space_y}]
+set core_area [expr {($die_width - 2 * $space_x) * ($die_height - 2 * $space_y)}]
+puts [format "outline %.2f x %.2f um, synthesized cells and SRAMs %.0f um2, %.1f%% of the core" \
+  $die_width $die_height $cell_area [expr {100.0 * $cell_area / $core_area}]]
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $space_x $space_y [expr {$die_width - $space_x}] [expr {$die_height - $space_y}]]
 

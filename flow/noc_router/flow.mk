@@ -13,7 +13,7 @@ router_stage = $(ROUTER_OPENROAD) $(ROUTER_FLOW)/$(1).tcl > $(ROUTER_BUILD)/$(2)
 # Inputs of a stage: outputs, inputs, variables besides the openroad command
 router_hash = $(call content_hash,$(ROUTER_BUILD),$(1),$(2),ROUTER_OPENROAD $(3))
 
-.PHONY: router-synth router-floorplan router-gpl router-place router-cts router-grt router-route router-final \
+.PHONY: router-opens-bad router-synth router-floorplan router-gpl router-place router-cts router-grt router-route router-final \
   router-ci router-floorplan-check router-floorplan-bad router-floorplan-final
 
 # The SRAM's GDS holds these bit-cell kit cells empty.
@@ -124,11 +124,17 @@ $(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_eco_routed.odb $(ROUTER_FLOW)/a
 $(ROUTER_BUILD)/11_eco.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,antennas,11_antennas)
 
+$(call router_hash,11_opens.odb,$(ROUTER_BUILD)/11_eco.odb $(ROUTER_FLOW)/opens.tcl $(ROUTER_FLOW)/eco_extract.tcl scripts/spef_opens.py \
+  $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
+$(ROUTER_BUILD)/11_opens.odb:
+	ECO_IN=11_eco.odb $(call router_stage,eco_extract,11_opens_extract)
+	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,opens,11_opens)
+
 # The top's views of the router read the parasitics, and the stream reads the
 # DEF. final.v and final.sdc are written too, but left out here, so that the
 # netlist checks never start the flow.
 ROUTER_FINAL := final.odb final.def final_typ.spef final_slow.spef final_fast.spef
-$(call router_hash,$(ROUTER_FINAL),$(ROUTER_BUILD)/11_eco.odb $(ROUTER_FLOW)/final.tcl $(ROUTER_FLOW)/func.sdc \
+$(call router_hash,$(ROUTER_FINAL),$(ROUTER_BUILD)/11_opens.odb $(ROUTER_FLOW)/final.tcl scripts/spef_opens.py $(ROUTER_FLOW)/func.sdc \
   $(ROUTER_SETTINGS))
 $(addprefix $(ROUTER_BUILD)/,$(ROUTER_FINAL)) &:
 	$(call router_stage,final,12_final)
@@ -161,6 +167,12 @@ router-floorplan-bad: $(ROUTER_BUILD)/7_gpl.odb
 	! FLOORPLAN_DB=$< FLOORPLAN_SETTINGS=tests/cases/floorplan_bad_east_pin/settings.tcl \
 	  openroad -no_init -threads 4 -exit scripts/floorplan_check.tcl > $(ROUTER_BUILD)/floorplan_bad.log 2>&1
 	grep -q "^FAIL pin" $(ROUTER_BUILD)/floorplan_bad.log
+
+# The extraction's open-net finder on a net with a pin apart, and on one joined
+router-opens-bad:
+	! python3 scripts/spef_opens.py tests/cases/spef_opens/open.spef > $(ROUTER_BUILD)/opens_bad.log 2>&1
+	grep -qx net_open $(ROUTER_BUILD)/opens_bad.log
+	python3 scripts/spef_opens.py tests/cases/spef_opens/joined.spef
 
 # The same check on the routed layout
 router-floorplan-final: $(ROUTER_BUILD)/final.odb

@@ -1,6 +1,8 @@
 # noc_router floorplan settings, in the router's own frame (R0)
 
 # Outline
+# Fixed at RTL freeze from the synthesized cells and SRAMs at 46% of the core
+set die_size {1480.32 1391.04}
 set core_utilization 46
 set core_aspect [expr {1100.0 / 1170.0}]
 set core_space {3.78 4.80}
