@@ -545,12 +545,13 @@ whether or not they pass yet.
        margin still counted the heartbeats among its wires (116 where 98
        remain).
      - minor
-     - Not yet fixed. The heartbeat pins stay at the corner, because a trial
-       of the top with them at their groups missed hold by 1.0 ns at global
-       routing and its ECO took ``clk_cfg`` round the die (run top-p15).
-       The plan's pin table and the corner pins still disagree.
-     - none yet
-     - open
+     - Each heartbeat pin sits within 12 um past the end of its port's
+       group with more free edge, and the west margin counts 98 wires. A
+       first trial (top-p15) missed hold because the tree builder clustered
+       clock gates at both ends of the band on one leaf. The top's tree now
+       holds the gates' clusters to the registers' 60 um (top-p16).
+     - top floorplan check and its bad case (heartbeat reach), top-p16
+     - written
 
 The review also recomputed the following and found them sound: the six-cycle
 head path and four-cycle body path, the SRAM read stage at the slow corner, the

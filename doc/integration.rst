@@ -217,10 +217,10 @@ group on its edge. It is written from the top's final database (top-p5) by
    link3              east  94   Metal3 2324.28   2441.46
    ================== ===== ==== ====== ========= =======
 
-Each core and link group holds its port's 94 link signals. The heartbeats of all
-twelve cores and link controllers sit with the configuration and test pins at
-the south-west corner, interleaved with them. The configuration group holds the
-``cfg_`` pins with ``clk_cfg`` and ``rst_cfg_n``.
+Each core and link group holds its port's 94 link signals, and its heartbeat
+sits on the same edge within 12 um past one end of the group, with the port's
+input budget. The configuration group holds the ``cfg_`` pins with ``clk_cfg``
+and ``rst_cfg_n``.
 
 Power
 -----

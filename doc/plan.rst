@@ -739,9 +739,9 @@ power.
 element                    size      reason
 ========================== ========= =====================================
 channel between partitions 40 um     the limit, power trunks only
-west margin                60 um     about 116 configuration, test and
-                                     heartbeat wires from the south-west
-                                     corner to the band
+west margin                60 um     about 98 configuration and test
+                                     wires from the south-west corner to
+                                     the band
 other margins              20 um     port buffers
 band                       220 um    keeps the die square
 die                        2.46 mm   square
@@ -811,7 +811,9 @@ ratio of 200 with about 315 um of minimum-width wire on one layer. The 2 x 94
 Configuration and test pins are at the south-west corner. ``clk_noc`` and
 ``rst_noc_n`` enter the west edge at the band. Core ports sit on the north and
 south edges in front of their routers' core pins, and link ports on the east and
-west edges in front of their routers' link pins.
+west edges in front of their routers' link pins. Each heartbeat pin sits within
+12 um past one end of its port's group, at the end with more free edge, so it
+has its port's edge and input budget.
 
 Pins
 ----

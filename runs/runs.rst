@@ -59,6 +59,8 @@ release-1.3  top      sign-off, FAIL [18]   +0.154               0.042          
 ports-p1     router   bench [19]                                                                    :doc:`ports-p1`
 router-p13   router   GDS, ECO [20]         -0.113               0.027  0                           :doc:`router-p13`
 top-p15      top      global routing [21]   0.000                -1.003 0                           :doc:`top-p15`
+router-p14   router   sign-off, FAIL [22]   +0.048               0.025  0        0                   :doc:`router-p14`
+top-p16      top      detailed routing [23] -0.219               -0.119 0                           :doc:`top-p16`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -119,3 +121,8 @@ patch (passes), with both benches passing on the patched sources.
 peer's ready pin to the discard count.
 [21] Trial of release 1.1's top with the heartbeat pins at their ports' groups; hold
 missed at global routing and the ECO stopped on its clk_cfg guard.
+[22] The port patch with the registered tail cut and the ECO's SRAM slew sizing; sign-off
+failed on one net that extraction read open, on the die-area goal (the outline followed
+the patched cells) and on the record check.
+[23] The heartbeat pins at their groups and the gates' clusters held to 60 um, on
+router-p14; the ECO crashed in a pin swap. Hold is at global routing.

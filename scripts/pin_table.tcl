@@ -7,10 +7,9 @@ set die [$block getDieArea]
 set die_box [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
 
 # Groups
-# The first pattern that matches a pin's name gives its group, so the
-# heartbeats come before the ports that they share a prefix with.
+# The first pattern that matches a pin's name gives its group. A heartbeat
+# belongs to its port's group.
 set group_patterns {
-  {^(core|link)[0-9]+_heartbeat$} heartbeats
   {^(core[0-9]+)_} {\1}
   {^(link[0-9]+)_} {\1}
   {^(cfg_|clk_cfg$|rst_cfg_n$)} configuration

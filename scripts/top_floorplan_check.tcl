@@ -187,6 +187,28 @@ report pin_sides [expr {![llength $wrong]}] \
     $core_south_x $link_west_y \
     [expr {[llength $wrong] ? "; [lindex $wrong 0] and [expr {[llength $wrong] - 1}] more" : ""}]]
 
+# Heartbeat pins, each within reach of its port's group on the same edge
+set far {}
+set heartbeat_count 0
+dict for {name place} $sides {
+  if {![listed $name $heartbeat_pins]} continue
+  incr heartbeat_count
+  lassign $place side x y
+  set group [string range $name 0 [string first _ $name]]
+  set nearest {}
+  dict for {other other_place} $sides {
+    if {$other eq $name || [string first $group $other] != 0} continue
+    lassign $other_place other_side other_x other_y
+    if {$other_side ne $side} continue
+    set gap [expr {$side in {west east} ? abs($other_y - $y) : abs($other_x - $x)}]
+    set nearest [expr {$nearest eq {} ? $gap : min($nearest, $gap)}]
+  }
+  if {$nearest eq {} || $nearest > $heartbeat_reach} { lappend far [format "%s on %s at %.0f %.0f um" $name $side $x $y] }
+}
+report heartbeat_pins [expr {$heartbeat_count > 0 && ![llength $far]}] \
+  [format "%d heartbeat pins, %d more than %.1f um from their port's pins%s" $heartbeat_count [llength $far] \
+    $heartbeat_reach [expr {[llength $far] ? ", first [lindex $far 0]" : ""}]]
+
 # Signal layers
 lassign $signal_layers lowest highest
 set metal1 [[$tech findLayer Metal1] getRoutingLevel]

@@ -68,11 +68,14 @@ puts [format "clk_noc enters at 0 %.2f um, router clock pins in columns %s um, H
 # The routers come off clk_noc first, so that the tree builder sees only the
 # top's registers and clock gates, and balances the gated branches against
 # the rest with the clock known at its root.
+# The tree builder takes the clock gates' pins as macro sinks and sizes their
+# clusters from the whole sink region (2,960 um), so one leaf drove gates at
+# both ends of the band in top-p15. Their clusters keep the registers' diameter.
 foreach iterm $router_pins { $iterm disconnect }
 clock_tree_synthesis -root_buf [lindex $tree_buffers end] -buf_list $tree_buffers \
   -sink_clustering_enable -sink_clustering_size $tree_cluster_size \
   -sink_clustering_max_diameter $tree_cluster_diameter -distance_between_buffers $tree_buffer_distance \
-  -apply_ndr none
+  -macro_clustering_max_diameter $tree_cluster_diameter -apply_ndr none
 set register_pins {}
 foreach iterm [$clock_net getITerms] {
   lappend register_pins $iterm

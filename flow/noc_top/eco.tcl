@@ -41,7 +41,10 @@ proc cell_masters {} {
 }
 remove_fillers
 set before [cell_masters]
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp
+# Pin swaps are left out: in top-p16 a swap crashed the resizer (signal 11 in
+# grt::GlobalRouter::addDirtyNet, called from rsz::SwapPinsMove::swapPins).
+repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+  -skip_pin_swap
 # Hold is repaired to zero here, with the routers' extra uncertainty; the
 # margin was spent at global routing.
 router_hold_margin

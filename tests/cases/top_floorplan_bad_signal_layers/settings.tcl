@@ -21,15 +21,18 @@ set partitions {
 }
 
 # Pins
-# Core and link pins take the die edge that their router pin faces. The rest
-# gather at the south-west corner, but for the clock and reset of the band.
+# Core and link pins take the die edge that their router pin faces, and each
+# heartbeat sits at the end of its port's group. The rest gather at the
+# south-west corner, but for the clock and reset of the band.
 set pin_sides {
   south {core0_* core1_* core2_* core3_*}
   north {core4_* core5_* core6_* core7_*}
   west {link0_* link1_*}
   east {link2_* link3_*}
 }
-set corner_pins {cfg_* clk_cfg rst_cfg_n scan_en test_mode scan_in* scan_out* *_heartbeat}
+set corner_pins {cfg_* clk_cfg rst_cfg_n scan_en test_mode scan_in* scan_out*}
+set heartbeat_pins {*_heartbeat}
+set heartbeat_reach 12.0
 set band_pins {clk_noc rst_noc_n}
 
 # Mesh stages
