@@ -24,9 +24,10 @@ top, and release 1.3 sized up 20 of its gates (`runs/eco-p3.rst`). Its scripts
 (`flow/noc_top_eco`, `tests/upset/upset_eco.mk`) run at `8c5dd42`.
 
 The next release mends the router's port logic for ports that go down and come
-back (`eco/port_rules.patch` and `port_tests.patch`, `runs/ports-p1.rst`). Both
-flows now build the frozen RTL with every patch in `eco/` (`make src`), so
-`make signoff` here builds that design, not a release.
+back (`eco/port_rules.patch` and `port_tests.patch`, `runs/ports-p1.rst`,
+`runs/router-p14.rst`) and places each heartbeat pin with its port
+(`runs/top-p16.rst`). Both flows build the frozen RTL with every patch in
+`eco/` (`make src`), so `make signoff` here builds that design, not a release.
 
 ## Targets and measured results
 
@@ -71,11 +72,9 @@ Open (reasons in `signoff/pending` and the integration notes):
   eco-p3;
 - no clean `make signoff` of `8c5dd42` has been run (`make compare-release`
   checks one; GDS files can match only with their dates set aside);
-- the port patch's router layout (router-p13) misses setup by 0.114 ns and
-  slew on four SRAM pins; no top is built on it; `make survivor` fails on router survivor 29,
-  whose stand-in is wider than the mutant (`runs/ports-p1.rst`);
-- the heartbeat pins sit at the corner but are timed with their ports (design
-  review R6-5; a trial at their groups failed hold, `runs/top-p15.rst`);
+- release 1.4 is not made: its router (router-p15) and top are being built
+  again after router-p14's sign-off failed on an outline that followed the
+  patched cells and on one net that extraction read open;
 - `clk_cfg` enters unbuffered (0.232 pF);
 - at a current limit derated to 125 C (our estimate) the worst supply wire
   uses 62.3%.
