@@ -61,6 +61,7 @@ router-p13   router   GDS, ECO [20]         -0.113               0.027  0       
 top-p15      top      global routing [21]   0.000                -1.003 0                           :doc:`top-p15`
 router-p14   router   sign-off, FAIL [22]   +0.048               0.025  0        0                   :doc:`router-p14`
 top-p16      top      detailed routing [23] -0.219               -0.119 0                           :doc:`top-p16`
+router-p15   router   GDS, ECO [24]         -0.042    -0.370     0.000  0        0                   :doc:`router-p15`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -126,3 +127,5 @@ failed on one net that extraction read open, on the die-area goal (the outline f
 the patched cells) and on the record check.
 [23] The heartbeat pins at their groups and the gates' clusters held to 60 um, on
 router-p14; the ECO crashed in a pin swap. Hold is at global routing.
+[24] Router-p14's sources in the outline of RTL freeze, with the open-net stage; a
+partial sign-off run passed parasitics, electrical and die area and failed setup by 0.042 ns.
