@@ -191,36 +191,35 @@ Pins
 All signal pins sit on the die edge. North and south pins are on Metal2 and are
 placed by x, west and east pins on Metal3 and are placed by y, from the die's
 south-west corner. The table gives the first and the last pin centre of each
-group on its edge. It is written from the top's final database (top-p5) by
-``make handoff-pins``.
+group on its edge. It is written by ``make handoff-pins`` from the top's final
+database, here from the pin stage of top-p17, whose pins the later stages keep.
 
-.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p5)
+.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p17)
 
    ================== ===== ==== ====== ========= =======
    group              edge  pins layers from (um) to (um)
    ================== ===== ==== ====== ========= =======
-   core4              north 94   Metal2 709.92    799.20
-   core5              north 94   Metal2 800.16    889.44
-   core7              north 94   Metal2 2231.04   2320.32
-   core6              north 94   Metal2 2321.28   2410.56
-   core0              south 94   Metal2 709.92    799.20
-   core1              south 94   Metal2 800.16    889.44
-   core3              south 94   Metal2 2231.04   2320.32
-   core2              south 94   Metal2 2321.28   2410.56
-   test               west  12   Metal3 513.24    646.80
-   configuration      west  86   Metal3 514.50    650.58
-   heartbeats         west  12   Metal3 529.62    649.32
-   link0              west  94   Metal3 661.92    779.10
+   core4              north 95   Metal2 707.52    799.20
+   core5              north 95   Metal2 800.16    901.44
+   core7              north 95   Metal2 2219.52   2320.32
+   core6              north 95   Metal2 2321.28   2413.44
+   core0              south 95   Metal2 707.52    799.20
+   core1              south 95   Metal2 800.16    900.48
+   core3              south 95   Metal2 2219.52   2320.32
+   core2              south 95   Metal2 2321.28   2413.44
+   test               west  12   Metal3 528.36    648.06
+   configuration      west  86   Metal3 529.62    650.58
+   link0              west  95   Metal3 661.92    790.44
    clk_noc, rst_noc_n west  2    Metal3 1551.48   1669.92
-   link1              west  94   Metal3 2324.28   2441.46
-   link2              east  94   Metal3 661.92    779.10
-   link3              east  94   Metal3 2324.28   2441.46
+   link1              west  95   Metal3 2312.52   2441.46
+   link2              east  95   Metal3 661.92    790.44
+   link3              east  95   Metal3 2312.52   2441.46
    ================== ===== ==== ====== ========= =======
 
-Each core and link group holds its port's 94 link signals, and its heartbeat
-sits on the same edge within 12 um past one end of the group, with the port's
-input budget. The configuration group holds the ``cfg_`` pins with ``clk_cfg``
-and ``rst_cfg_n``.
+Each core and link group holds its port's 94 link signals and its heartbeat,
+which sits on the same edge within 12 um past one end of the group, with the
+port's input budget. The configuration group holds the ``cfg_`` pins with
+``clk_cfg`` and ``rst_cfg_n``.
 
 Power
 -----

@@ -25,8 +25,8 @@ top, and release 1.3 sized up 20 of its gates (`runs/eco-p3.rst`). Its scripts
 
 The next release mends the router's port logic for ports that go down and come
 back (`eco/port_rules.patch` and `port_tests.patch`, `runs/ports-p1.rst`,
-`runs/router-p14.rst`) and places each heartbeat pin with its port
-(`runs/top-p16.rst`). Both flows build the frozen RTL with every patch in
+`runs/router-p15.rst`) and places each heartbeat pin with its port
+(`runs/top-p17.rst`). Both flows build the frozen RTL with every patch in
 `eco/` (`make src`), so `make signoff` here builds that design, not a release.
 
 ## Targets and measured results
@@ -72,9 +72,9 @@ Open (reasons in `signoff/pending` and the integration notes):
   eco-p3;
 - no clean `make signoff` of `8c5dd42` has been run (`make compare-release`
   checks one; GDS files can match only with their dates set aside);
-- release 1.4 is not made: its router (router-p15) and top are being built
-  again after router-p14's sign-off failed on an outline that followed the
-  patched cells and on one net that extraction read open;
+- release 1.4 is not made: its router (router-p15) misses setup by 0.042 ns on
+  13 endpoints behind the dead-mask vote and the allocator, and its top
+  (top-p17) has no sign-off run;
 - `clk_cfg` enters unbuffered (0.232 pF);
 - at a current limit derated to 125 C (our estimate) the worst supply wire
   uses 62.3%.
