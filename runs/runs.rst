@@ -62,7 +62,7 @@ top-p15      top      global routing [21]   0.000                -1.003 0       
 router-p14   router   sign-off, FAIL [22]   +0.048               0.025  0        0                   :doc:`router-p14`
 top-p16      top      detailed routing [23] -0.219               -0.119 0                           :doc:`top-p16`
 router-p15   router   GDS, ECO [24]         -0.042    -0.370     0.000  0        0                   :doc:`router-p15`
-top-p17      top      global routing [25]   +0.265    0.000      0.046  0                           :doc:`top-p17`
+top-p17      top      detailed routing [25] -0.154               0.046  0        0                   :doc:`top-p17`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -130,4 +130,5 @@ the patched cells) and on the record check.
 router-p14; the ECO crashed in a pin swap. Hold is at global routing.
 [24] Router-p14's sources in the outline of RTL freeze, with the open-net stage; a
 partial sign-off run passed parasitics, electrical and die area and failed setup by 0.042 ns.
-[25] The heartbeat pins at their groups on router-p15; hold met at global routing.
+[25] The heartbeat pins at their groups on router-p15; hold met at global routing (hold
+column), setup routed and extracted; the ECO crashed in a resize.

@@ -73,8 +73,8 @@ Open (reasons in `signoff/pending` and the integration notes):
 - no clean `make signoff` of `8c5dd42` has been run (`make compare-release`
   checks one; GDS files can match only with their dates set aside);
 - release 1.4 is not made: its router (router-p15) misses setup by 0.042 ns on
-  13 endpoints behind the dead-mask vote and the allocator, and its top
-  (top-p17) has no sign-off run;
+  13 endpoints behind the dead-mask vote and the allocator, and its top's
+  ECO (top-p17) crashed in the resizer, so the top has no layout or sign-off;
 - `clk_cfg` enters unbuffered (0.232 pF);
 - at a current limit derated to 125 C (our estimate) the worst supply wire
   uses 62.3%.
