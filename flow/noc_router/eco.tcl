@@ -27,9 +27,11 @@ set_thread_count $::env(ROUTE_THREADS)
 # took the repair's gain back: the repair left its worst endpoint at +0.097
 # ns and the routing after it read -0.114 ns. Here only the nets of the cells
 # that the repair changes, and the nets on ports and SRAM pins, are routed
-# again (below). The stage runs twice (ECO_IN and ECO_OUT, flow.mk), each
-# round on the extraction of the routing that the round before left, and
-# aims 0.2 ns beyond zero slack, as at global routing.
+# again (below). The stage runs three times (ECO_IN and ECO_OUT, flow.mk),
+# each round on the extraction of the routing that the round before left. The
+# first two size, aiming 0.2 ns beyond zero slack as at global routing; the
+# third (ECO_PATHS) mends the stages that sizing cannot
+# (flow/noc_router/eco_paths.tcl).
 set reports $build/reports
 set block [ord::get_db_block]
 foreach {layer adjustment} $routing_adjustments {
@@ -85,8 +87,12 @@ foreach pin [get_pins -of_objects [get_cells *u_sram]] {
     }
   }
 }
-repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 75 -skip_buffering -skip_buffer_removal \
-  -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
+if {[info exists ::env(ECO_PATHS)]} {
+  source flow/noc_router/eco_paths.tcl
+} else {
+  repair_timing -setup -setup_margin 0.2 -repair_tns 100 -max_utilization 75 -skip_buffering -skip_buffer_removal \
+    -skip_pin_swap -skip_gate_cloning -skip_last_gasp -verbose
+}
 repair_timing -hold -hold_margin 0.03 -max_utilization 75
 
 # Changed and new cells move; every other cell stays where it is

@@ -109,15 +109,18 @@ $(call router_hash,11_route.odb,$(ROUTER_BUILD)/10_grt.odb $(ROUTER_FLOW)/route.
 $(ROUTER_BUILD)/11_route.odb:
 	ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,route,11_route)
 
-# Two ECO rounds, each reading the extraction of the routing before it, made
-# in a session of its own
+# Three ECO rounds, each reading the extraction of the routing before it, made
+# in a session of its own: two that size, and one on the paths left
 $(call router_hash,11_eco_routed.odb,$(ROUTER_BUILD)/11_route.odb $(ROUTER_FLOW)/eco_extract.tcl \
-  $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
+  $(ROUTER_FLOW)/eco.tcl $(ROUTER_FLOW)/eco_paths.tcl $(ROUTER_FLOW)/func.sdc $(ROUTER_SETTINGS),ROUTER_ROUTE_THREADS)
 $(ROUTER_BUILD)/11_eco_routed.odb:
 	ECO_IN=11_route.odb $(call router_stage,eco_extract,11_eco_1_extract)
 	ECO_IN=11_route.odb ECO_OUT=11_eco_1.odb ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco_1)
 	ECO_IN=11_eco_1.odb $(call router_stage,eco_extract,11_eco_2_extract)
-	ECO_IN=11_eco_1.odb ECO_OUT=11_eco_routed.odb ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco_2)
+	ECO_IN=11_eco_1.odb ECO_OUT=11_eco_2.odb ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) $(call router_stage,eco,11_eco_2)
+	ECO_IN=11_eco_2.odb $(call router_stage,eco_extract,11_eco_3_extract)
+	ECO_IN=11_eco_2.odb ECO_OUT=11_eco_routed.odb ECO_PATHS=1 ROUTE_THREADS=$(ROUTER_ROUTE_THREADS) \
+	  $(call router_stage,eco,11_eco_3)
 
 $(call router_hash,11_eco.odb,$(ROUTER_BUILD)/11_eco_routed.odb $(ROUTER_FLOW)/antennas.tcl $(ROUTER_SETTINGS), \
   ROUTER_ROUTE_THREADS)

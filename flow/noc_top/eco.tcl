@@ -19,13 +19,8 @@ set_thread_count $::env(ROUTE_THREADS)
 # global-route estimates, and a margin at global routing did not reach the
 # worst of them (top-p8, before layer_rc.tcl), so repair reads the extraction itself. As in the
 # router's ECO, it only resizes: a buffer that it added would have no
-# parasitics and be sized for no wire.
-set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/eco_slow.spef
-adjust_rc -res_factor 1.0 -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
-write_spef $build/eco_fast.spef
+# parasitics and be sized for no wire. The extraction is made in a session of
+# its own (flow/noc_top/eco_extract.tcl).
 read_spef -corner slow $build/eco_slow.spef
 read_spef -corner fast $build/eco_fast.spef
 
@@ -41,17 +36,24 @@ proc cell_masters {} {
 }
 remove_fillers
 set before [cell_masters]
-# Pin swaps are left out: in top-p16 a swap crashed the resizer (signal 11 in
-# grt::GlobalRouter::addDirtyNet, called from rsz::SwapPinsMove::swapPins).
-repair_timing -setup -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
+# Global routing is opened for incremental changes before the repair, as in
+# the router's ECO. Without it every change of a cell crashed the resizer
+# (signal 11 in grt::GlobalRouter::addDirtyNet, called from swapMaster): in a
+# pin swap in top-p16, in a resize in top-p17, and in a resize on the
+# router's routed database in a trial. Pin swaps stay left out.
+global_route -start_incremental
+# The repair aims 0.1 ns past zero, since every wire is routed again after it:
+# top-p17 routed at -0.154 ns on a path that global routing had read at
+# +0.265 ns.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffering -skip_buffer_removal -skip_gate_cloning -skip_last_gasp \
   -skip_pin_swap
 # Hold is repaired to zero here, with the routers' extra uncertainty; the
 # margin was spent at global routing.
 router_hold_margin
 repair_timing -hold -hold_margin 0.0
-# A repair that changed no cell leaves the routed database as it was written:
-# this session's extraction has dropped the wires' patches (min-area fills),
-# so it is not written (in top-p9 that left 20,795 Metal2 area violations).
+# A repair that changed no cell leaves the routed database as it was written.
+# (In top-p9, a database written after an extraction in the same session had
+# lost the wires' patches, min-area fills: 20,795 Metal2 area violations.)
 if {[cell_masters] eq $before} {
   puts "eco: repair changed no cell, so the routed database stands"
   file copy -force $build/11_route.odb $build/11_eco.odb
@@ -63,6 +65,7 @@ if {[cell_masters] eq $before} {
 }
 legalize eco
 global_connect
+global_route -end_incremental
 
 # Wires
 # Every signal net is routed again, since the detailed router stops on its own

@@ -113,8 +113,10 @@ $(TOP_BUILD)/11_route.odb:
 TOP_FINAL := final.odb final.def final_typ.spef final_slow.spef final_fast.spef
 # Timing repair on the extracted routed database, and its routing
 TOP_ROUTE_THREADS := 8
-$(call top_hash,11_eco.odb,$(TOP_BUILD)/11_route.odb $(TOP_FLOW)/eco.tcl $(TOP_VIEWS),TOP_ROUTE_THREADS)
+$(call top_hash,11_eco.odb,$(TOP_BUILD)/11_route.odb $(TOP_FLOW)/eco_extract.tcl $(TOP_FLOW)/eco.tcl $(TOP_VIEWS), \
+  TOP_ROUTE_THREADS)
 $(TOP_BUILD)/11_eco.odb:
+	$(call top_stage,eco_extract,11_eco_extract)
 	ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(call top_stage,eco,11_eco)
 
 $(call top_hash,$(TOP_FINAL),$(TOP_BUILD)/11_eco.odb $(TOP_FLOW)/final.tcl $(TOP_VIEWS))
