@@ -6,7 +6,7 @@ noc_router,bench_workload_start_ns,11164
 noc_router,cell_area_um2,927226
 noc_router,core_area_um2,2.03471e+06
 noc_router,die_area_um2,2.05918e+06
-noc_router,excepted_endpoints,5508
+noc_router,excepted_endpoints,5036
 noc_router,exceptions,8
 noc_router,hold_slack_ns,0.035783
 noc_router,max_delays_ns,57.407
