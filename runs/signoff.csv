@@ -1,21 +1,21 @@
 name,figure,value
 noc_router,bench_header_latency_cycles,6
 noc_router,bench_port_throughput_pct,100
-noc_router,bench_workload_end_ns,33388
-noc_router,bench_workload_start_ns,11164
-noc_router,cell_area_um2,927226
+noc_router,bench_workload_end_ns,33403
+noc_router,bench_workload_start_ns,11179
+noc_router,cell_area_um2,952393
 noc_router,core_area_um2,2.03471e+06
 noc_router,die_area_um2,2.05918e+06
 noc_router,excepted_endpoints,5036
 noc_router,exceptions,8
-noc_router,hold_slack_ns,0.035783
+noc_router,hold_slack_ns,0.023564
 noc_router,max_delays_ns,57.407
 noc_router,period_ns,7.407
-noc_router,power_mw,83.5305
-noc_router,setup_slack_ns,0.045111
-noc_router,synth_cells,43942
-noc_router,timed_endpoints,40718
-noc_router,wire_length_um,2.7611e+06
+noc_router,power_mw,86.6295
+noc_router,setup_slack_ns,0.013968
+noc_router,synth_cells,44065
+noc_router,timed_endpoints,41408
+noc_router,wire_length_um,2.8216e+06
 noc_top,bench_port_throughput_pct,100
 noc_top,bench_workload_end_ns,42450
 noc_top,bench_workload_start_ns,20203
