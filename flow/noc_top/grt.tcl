@@ -78,11 +78,15 @@ legalize grt_1
 check_placement -verbose
 
 # Capacity
-# Metal2 carries the pin access, so it is held back the most.
+# Metal2 carries the pin access, so it is held back the most. Metal4 and
+# Metal5 carry none and are held back by 0.1: at 0.15, top-p18's routing was
+# full where the west margin's runs enter the band (x 0 to 150 um, y 1300 to
+# 1450 um), and the incremental routings took clk_cfg round by the south edge
+# and the channel (206 fF to 1.21 pF of wire).
 set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment Metal4 0.1
+set_global_routing_layer_adjustment Metal5 0.1
 
 # Global routing
 # global_route stops with an error on any overflow that its congestion
@@ -123,21 +127,34 @@ global_route -end_incremental -congestion_report_file $reports/10_congestion_tim
 # Antennas
 # Diodes only: in top-p6 antenna repair inserted 12 jumpers and the
 # incremental routing after them stopped on congestion (GRT-0232).
+set corner_runs {}
+foreach net [$block getNets] {
+  if {[$net isDoNotTouch]} { lappend corner_runs $net }
+}
 release_corner_runs
 repair_antennas -iterations 5 -ratio_margin 10 -diode_only
 global_connect
 
 # Fanout after the diodes
 # A diode is a load, and in top-p9 four diodes on the event counters' clock
-# gate enable took its buffer to a fanout of 11 against 8.
+# gate enable took its buffer to a fanout of 11 against 8. The corner runs
+# are kept from this repair as from the earlier ones: in top-p18 it put two
+# buf_8 on a run of scan_in[2] with diodes, the legalizer carried one of
+# them 679 um, and setup fell from -0.081 ns to -0.952 ns on that input.
+foreach net $corner_runs { $net setDoNotTouch 1 }
 estimate_parasitics -global_routing
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 legalize grt_4
 global_route -end_incremental -congestion_report_file $reports/10_congestion_fanout.rpt
+release_corner_runs
+
 global_connect
 check_placement -verbose
 check_antennas -report_file $reports/10_antennas.rpt
+estimate_parasitics -global_routing
+set cfg_clock_load [expr {1e15 * [[get_nets clk_cfg] wire_capacitance [sta::find_scene slow] max]}]
+puts [format "clk_cfg port net after the last global routing: %.0f fF of wire at the slow corner" $cfg_clock_load]
 
 # Reports
 estimate_parasitics -global_routing
