@@ -2,7 +2,7 @@
 
 source flow/noc_top/load.tcl
 source flow/noc_top/settings.tcl
-read_db $build/11_eco.odb
+read_db $build/11_eco_paths.odb
 source flow/common/kit.tcl
 source flow/noc_top/layer_rc.tcl
 set ::clock_tree_built 1

@@ -119,7 +119,16 @@ $(TOP_BUILD)/11_eco.odb:
 	$(call top_stage,eco_extract,11_eco_extract)
 	ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(call top_stage,eco,11_eco)
 
-$(call top_hash,$(TOP_FINAL),$(TOP_BUILD)/11_eco.odb $(TOP_FLOW)/final.tcl $(TOP_VIEWS))
+# A round on the paths that the sizing left, with only its own nets routed
+# again, on an extraction made in a session of its own
+$(call top_hash,11_eco_paths.odb,$(TOP_BUILD)/11_eco.odb flow/noc_router/eco_extract.tcl $(TOP_FLOW)/eco_paths.tcl \
+  flow/noc_router/eco_paths.tcl $(TOP_VIEWS),TOP_ROUTE_THREADS)
+$(TOP_BUILD)/11_eco_paths.odb:
+	ECO_IN=11_eco.odb $(TOP_OPENROAD) flow/noc_router/eco_extract.tcl > $(TOP_BUILD)/11_eco_paths_extract.log 2>&1 \
+	  || { tail -n 20 $(TOP_BUILD)/11_eco_paths_extract.log; exit 1; }
+	ROUTE_THREADS=$(TOP_ROUTE_THREADS) $(call top_stage,eco_paths,11_eco_paths)
+
+$(call top_hash,$(TOP_FINAL),$(TOP_BUILD)/11_eco_paths.odb $(TOP_FLOW)/final.tcl $(TOP_VIEWS))
 $(addprefix $(TOP_BUILD)/,$(TOP_FINAL)) &:
 	$(call top_stage,final,12_final)
 
