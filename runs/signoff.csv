@@ -16,22 +16,24 @@ noc_router,setup_slack_ns,0.013968
 noc_router,synth_cells,44065
 noc_router,timed_endpoints,41408
 noc_router,wire_length_um,2.8216e+06
+noc_top,bench_counters_window_end_ns,50731
+noc_top,bench_counters_window_start_ns,21103
 noc_top,bench_port_throughput_pct,100
 noc_top,bench_workload_end_ns,42450
 noc_top,bench_workload_start_ns,20203
-noc_top,cell_area_um2,431795
+noc_top,cell_area_um2,461364
 noc_top,core_area_um2,9.63041e+06
 noc_top,die_area_um2,9.63041e+06
-noc_top,excepted_endpoints,5524
+noc_top,excepted_endpoints,5588
 noc_top,exceptions,16
-noc_top,hold_slack_ns,0.041912
+noc_top,hold_slack_ns,0.029364
 noc_top,max_delays_ns,27
 noc_top,period_ns,7.407
-noc_top,power_mw,375.686
-noc_top,setup_slack_ns,0.08861
-noc_top,synth_cells,17664
-noc_top,timed_endpoints,22688
-noc_top,wire_length_um,1.73025e+06
+noc_top,power_mw,390.086
+noc_top,setup_slack_ns,0.149745
+noc_top,synth_cells,18615
+noc_top,timed_endpoints,22880
+noc_top,wire_length_um,2.02002e+06
 noc_top_eco,bench_counters_window_end_ns,50731
 noc_top_eco,bench_counters_window_start_ns,21103
 noc_top_eco,bench_port_throughput_pct,100
