@@ -47,6 +47,13 @@ at the top; in the router's views of release-1.1 the clock-to-output arcs run
 with its size, sha256, the file that it came from, the run name given as ``RUN``,
 and the commit of the checkout with whether it was clean.
 
+Release 1.4's views come from ``make handoff RUN=release-1.4`` at the release
+commit, from the final databases of router-p16 and top-p19. Both levels are
+new layouts: the router's port logic changed (its outline is release 1.1's),
+and the top's twelve heartbeat pins moved from the
+south-west corner to their ports' groups (table below), so a chip built around
+an earlier release must move those twelve connections.
+
 Release 1.3's views come from ``make handoff RUN=release-1.3
 HANDOFF_TOP=build/noc_top_eco HANDOFF_ROUTER_VIEWS=build/noc_top/router
 HANDOFF_DIR=build/handoff-1.3`` at the release commit, the same as ``make
@@ -192,9 +199,9 @@ All signal pins sit on the die edge. North and south pins are on Metal2 and are
 placed by x, west and east pins on Metal3 and are placed by y, from the die's
 south-west corner. The table gives the first and the last pin centre of each
 group on its edge. It is written by ``make handoff-pins`` from the top's final
-database, here from the pin stage of top-p17, whose pins the later stages keep.
+database, here from top-p19's, whose pins are those of its pin stage.
 
-.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p17)
+.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p19)
 
    ================== ===== ==== ====== ========= =======
    group              edge  pins layers from (um) to (um)
@@ -326,6 +333,12 @@ reset release.
 
 Known limits and open items
 ---------------------------
+
+Release 1.4 (router-p16 and top-p19, run release-1.4) signed off at both
+levels: setup +0.014 ns in the router and +0.150 ns at the top, hold +0.024 ns
+and +0.029 ns. Its band reads 58.5% in cells, over the routed window of 56%.
+Its own layout checks are listed in ``runs/release-1.4.rst``; the items of
+earlier releases below describe those releases.
 
 Release 1.3 (router-p12 and eco-p3, run release-1.3) is release 1.2 with the
 ECO's setup margin restored: the patch's wires had added coupling capacitance

@@ -63,6 +63,10 @@ router-p14   router   sign-off, FAIL [22]   +0.048               0.025  0       
 top-p16      top      detailed routing [23] -0.219               -0.119 0                           :doc:`top-p16`
 router-p15   router   GDS, ECO [24]         -0.042    -0.370     0.000  0        0                   :doc:`router-p15`
 top-p17      top      detailed routing [25] -0.154               0.046  0        0                   :doc:`top-p17`
+router-p16   router   sign-off, PASS [26]   +0.014    0.000      0.082  0        0                   :doc:`router-p16`
+top-p18      top      global routing [27]   -0.952    -19.77     -1.755 0                            :doc:`top-p18`
+top-p19      top      GDS, ECO [28]         +0.150    0.000      0.035  0        0                   :doc:`top-p19`
+release-1.4  both     sign-off, PASS [29]   +0.014               0.024           0                   :doc:`release-1.4`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -132,3 +136,13 @@ router-p14; the ECO crashed in a pin swap. Hold is at global routing.
 partial sign-off run passed parasitics, electrical and die area and failed setup by 0.042 ns.
 [25] The heartbeat pins at their groups on router-p15; hold met at global routing (hold
 column), setup routed and extracted; the ECO crashed in a resize.
+[26] Router-p15's routing with a third ECO round on the failing paths (one buffer
+removed, one added); sign-off with ``--record`` PASS, after a release run that failed on
+the record check alone.
+[27] The top on router-p16's views; the repair after the antenna diodes and the
+incremental routings took clk_cfg round the die. Stopped in detailed routing.
+[28] Metal4 and Metal5 held back by 0.1, the corner runs kept from the last repair,
+and an ECO round on the paths that the sizing ECO left; global routing read -0.383 ns
+and +0.049 ns, the sizing ECO's routing -0.400 ns.
+[29] ``signoff run --release`` on router-p16 (``d10f14c``) and top-p19 (``cd7ceb9``):
+SIGNOFF PASS at both levels; the top's setup is +0.150 ns and hold +0.029 ns.
