@@ -3,16 +3,26 @@
 # The frozen RTL and benches with the patches in eco/
 step src make src
 
-# Lock, design, testbenches, mutants and coverage of both levels, side by side
-FUNCTION_CHECKS=lock,design,bench,mutants,coverage
+# Lock, design, testbenches and coverage of both levels, side by side with
+# their mutant checks
+# The mutant checks run under the names noc_router-landing and noc_top-landing,
+# whose pending rows cover their "all" draws: a proof that masks a survivor
+# behind a vote ends inside the check's CPU-time limit in full runs and not
+# always here (signoff/pending). make survivor stands in for those survivors.
+FUNCTION_CHECKS=lock,design,bench,coverage
 step_background router_function signoff run signoff/noc_router.toml --only $FUNCTION_CHECKS \
-    -j "${ROUTER_FUNCTION_JOBS:-8}" --out build/ci/router_function
+    -j "${ROUTER_FUNCTION_JOBS:-3}" --out build/ci/router_function
+step_background router_mutants signoff run signoff/noc_router.toml -D run=-landing --only mutants \
+    -j "${ROUTER_MUTANT_JOBS:-6}" --out build/ci/router_mutants
 step_background top_function signoff run signoff/noc_top.toml --only $FUNCTION_CHECKS \
-    -j "${TOP_FUNCTION_JOBS:-6}" --out build/ci/top_function
+    -j "${TOP_FUNCTION_JOBS:-2}" --out build/ci/top_function
+step_background top_mutants signoff run signoff/noc_top.toml -D run=-landing --only mutants \
+    -j "${TOP_MUTANT_JOBS:-4}" --out build/ci/top_mutants
 wait_steps
 
-# Counter upset runs beside the router's placement
+# Counter upset runs and the masked survivors beside the router's placement
 step_background counter_upsets make counter-upsets counter-upsets-bad
+step_background survivor make survivor
 
 # Router through global placement, with its floorplan check
 step router_place make router-gpl

@@ -1,5 +1,11 @@
 include = "signoff/noc_router.limits.toml"
+# The landing checks run the mutant check as noc_router-landing (-D run=-landing),
+# which has a pending row of its own.
+name = "noc_router$run"
 design = "designs/noc_router.json"
+
+[vars]
+run = ""
 
 [files]
 synth = "build/noc_router/synth.v"

@@ -1,7 +1,11 @@
 include = "signoff/noc_top.limits.toml"
+# The landing checks run the mutant check as noc_top-landing (-D run=-landing),
+# which has a pending row of its own.
+name = "noc_top$run"
 design = "designs/noc_top.json"
 
 [vars]
+run = ""
 router = "build/noc_top/router"
 
 [files]
