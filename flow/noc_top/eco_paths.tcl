@@ -52,6 +52,49 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source flow/noc_router/eco_paths.tcl
+
+# Slow gates on paths into the routers
+# The router's timing view reads a path into its pins better than flat timing
+# does, because its setup arcs carry no OCV derate and were measured at the
+# router's own input slew. In top-p19 the BIST enable vote into u_router_01
+# read +0.415 ns here and -0.028 ns flat (an a21oi_2 driving 0.177 pF at a
+# 1.15 ns slew), so paths that end at a router pin get a wider margin.
+set router_path_margin 0.5
+set router_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} { lappend router_pins {*}[get_pins [$inst getName]/*] }
+}
+set slow_into_routers {}
+foreach path_end [find_timing_paths -path_delay max -to $router_pins -group_path_count 2000 -endpoint_path_count 1 \
+    -slack_max $router_path_margin] {
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    if {[get_property $pin direction] ne "output"} continue
+    if {[get_property $pin slew_max] <= $eco_path_slew} continue
+    set inst [get_cells -of_objects $pin]
+    if {[eco_is_buffer $inst]} continue
+    if {[dict exists $slow [get_full_name $pin]]} continue
+    dict set slow_into_routers [get_full_name $pin] \
+      [format "%s, slew %.3f ns, slack %.3f ns at %s" [get_property $inst ref_name] [get_property $pin slew_max] \
+        [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
+  }
+}
+set index 0
+dict for {name text} $slow_into_routers {
+  set pin [get_pins $name]
+  set net [get_nets -of_objects $pin]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  puts "eco: $eco_path_buffer after $name ($text)"
+  insert_buffer -buffer_cell $eco_path_buffer -net [get_full_name $net] \
+    -load_pins [get_pins -of_objects $net -filter "direction==input"] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name eco_router_buf$index -net_name eco_router_net$index
+  incr index
+}
+puts "eco: [dict size $slow_into_routers] buffers added on paths into the routers"
+report_worst_slack -max -digits 3
+
 router_hold_margin
 repair_timing -hold -hold_margin 0.0
 
@@ -73,12 +116,24 @@ check_placement -verbose
 global_connect
 
 # Wires of the changed cells' nets are routed again
+# A router does not move, so only its pins whose net changed count.
 set touched [dict create]
 foreach inst $changed {
+  set is_block [[$inst getMaster] isBlock]
+  set old_nets {}
+  if {$is_block} { set old_nets [lrange [dict get $before [$inst getName]] 1 end] }
+  set index 0
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
+    set old_net [lindex $old_nets $index]
+    incr index
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    if {$is_block && [$net getName] eq $old_net} continue
     dict set touched [$net getName] $net
+    if {$is_block && $old_net ne ""} {
+      set old [$block findNet $old_net]
+      if {$old ne "NULL"} { dict set touched $old_net $old }
+    }
   }
 }
 dict for {name net} $touched {
