@@ -67,6 +67,8 @@ router-p16   router   sign-off, PASS [26]   +0.014    0.000      0.082  0       
 top-p18      top      global routing [27]   -0.952    -19.77     -1.755 0                            :doc:`top-p18`
 top-p19      top      GDS, ECO [28]         +0.150    0.000      0.035  0        0                   :doc:`top-p19`
 release-1.4  both     sign-off, PASS [29]   +0.014               0.024           0                   :doc:`release-1.4`
+top-p20      top      sign-off, PASS [30]   +0.150    0.000      0.034  0        0                   :doc:`top-p20`
+landing-p1   both     landing, FAIL [31]                                                           :doc:`landing-p1`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -146,3 +148,7 @@ and an ECO round on the paths that the sizing ECO left; global routing read -0.3
 and +0.049 ns, the sizing ECO's routing -0.400 ns.
 [29] ``signoff run --release`` on router-p16 (``d10f14c``) and top-p19 (``cd7ceb9``):
 SIGNOFF PASS at both levels; the top's setup is +0.150 ns and hold +0.029 ns.
+[30] Top-p19's routing with a buffer on the BIST enable vote, whose path into the routers
+flat timing read at -0.028 ns; flat setup +0.014 ns, sign-off PASS in a full run.
+[31] The landing checks at ``14c7105`` and their rehearsal: the router's mutant check scored
+25 of 30, with the proof of a vote-masked survivor stopped by its CPU-time limit.

@@ -1,0 +1,49 @@
+landing-p1: the router's mutant check in the landing checks
+===========================================================
+
+The landing checks of ``14c7105`` failed after 1,858 s on one step,
+``router_function`` (``signoff run signoff/noc_router.toml --only
+lock,design,bench,mutants,coverage -j 8``); the other 15 steps passed. The
+same command, run again at ``14c7105`` on this machine in a folder of its own
+with the top's sign-off run beside it, took 23 min 40 s and ended::
+
+   PASS  bench        15 of 15 items passed, 806 s
+   PASS  coverage     3 of 3 items passed, 810 s
+   FAIL  mutants      1 of 2 items passed, 1420 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught (9 others proved equivalent)
+           note: survivor 33 (all): noc_arbiter.v:36: u_allocator.g_copy[0].u_arbiter.input_last[4]
+                 stuck at 1 in '!input_last[i]', in the logic of u_allocator.g_copy[1].g_picked[4].high
+
+Cause
+-----
+
+Mutant 33 sits in one of the three arbiter copies, behind the vote, so no
+input can show it at the pins. The check replaces such a mutant only when its
+proof ends inside a CPU-time limit (``prlimit --cpu=19`` on ABC's ``pdr``).
+In router-p16's release run the proof ended in 15.15 s (an invariant at frame
+4), and the router scored 26 of 30. Here it had reached frame 3 at 12.1 s when
+the limit ended it. The earlier rehearsals of the landing checks, kept from
+release 1.3 and 1.4, show the same: mutant 33 survived in all three, and
+mutant 32 in two of them. The other four survivors (13, 29, 30, 31) are
+masked behind votes or behind SEC-DED on stored route words in every run.
+
+A run with ``patience = 2`` in the router's configuration was started and
+stopped once its first proofs had started: their command lines still carried
+``prlimit --cpu=20``, so the setting does not reach the proofs' limit.
+
+Fix
+---
+
+The landing checks now run each level's mutant check in a run of its own,
+named ``noc_router-landing`` and ``noc_top-landing`` (``-D run=-landing``),
+and the pending file holds a ``tool:`` row for the ``all`` draw of each. The
+rows name only those runs, so every full run under the plain names keeps the
+bar. The landing runs of the mutant check leave out the design check, so they
+do not report a landing row under which nothing fails; when a landing run
+scores 26 or more, its report shows it. ``make survivor``, which simulates each masked survivor
+beside the unchanged design over every bench run, now runs in the landing
+checks as the stand-in. The lock, design, bench and coverage checks run as
+before, with fewer jobs each.
+
+The landing checks' own rehearsal at ``643c0ee`` is listed in
+``runs/runs.rst``.
