@@ -22,12 +22,12 @@ workload's own power. Sign-off holds each level to its share at the workload's
 power, and ``make grid-report`` scales both levels to 1.25 times, adds them per
 rail and measures the current density from sign-off's own current files.
 
-Every figure here comes from the sign-off runs of release 1.3's layouts: the
-router's release run of release 1.1 (router-p12) and the ECO top's run eco-p3.
-``make eco-grid-report`` writes all of them to
-``build/noc_top_eco/grid/grid_figures.txt`` as the tables below (``make
-grid-report`` does the same for release 1.1's top), and
-``tests/grid/doc_tables.py`` copies them into this report. On release 1.1's top
+Every figure here comes from the sign-off runs of release 1.4's layouts: the
+router's release run (router-p16) and the top's full run on top-p20.
+``make grid-report`` writes all of them to ``build/grid/grid_figures.txt`` as
+the tables below, and ``tests/grid/doc_tables.py`` copies them into this
+report. On release 1.3's ECO top (eco-p3) the drops at 1.25 times the power
+were 0.958% (VDD) and 0.979% (VSS). On release 1.1's top
 (top-p14, run signoff-p10) the drops at 1.25 times the power were 0.958% (VDD)
 and 0.957% (VSS), and the worst wire used 35.2% of its limit.
 
@@ -37,7 +37,7 @@ Grids
 The table lists the supply straps as routed. A line is one strap centre, and the
 pitch is the usual distance between straps of one rail.
 
-.. table:: Supply straps of both levels (run eco-p3, the router's from release-1.1)
+.. table:: Supply straps of both levels (run top-p20, the router's from release-1.4)
 
    ========== ========= ==== ========== ===== ========== ========== ===========
    level      layer     rail direction  lines width (um) pitch (um) length (um)
@@ -75,7 +75,7 @@ and an 8 um bus per rail along the north and south edges, VSS outside. The
 straps stay narrower than the 5 um at which the kit's wide-metal spacing rule
 TM2.bR starts, so the rule concerns only the buses.
 
-.. table:: Supply taps, from the top's sign-off configuration (run eco-p3, the router's from release-1.1)
+.. table:: Supply taps, from the top's sign-off configuration (run top-p20, the router's from release-1.4)
 
    ======= ==== ========= ======= ======= =====
    level   rail layer     x (um)  y (um)  edge
@@ -107,13 +107,13 @@ activity is that of the bench's workload run on the same netlist, in Verilator
 without cell delays, so glitch power is left out. Every pin that the power check
 counts took its activity from the run.
 
-.. table:: Workload power and its activity (run eco-p3, the router's from release-1.1)
+.. table:: Workload power and its activity (run top-p20, the router's from release-1.4)
 
    ========== ========== ============== =================== ================= ======== ===================== ======================
    level      power (mW) in macros (mW) outside macros (mW) pins annotated    run (ns) peak pattern (cycles) window factor, at most
    ========== ========== ============== =================== ================= ======== ===================== ======================
-   noc_router 83.5       4.0            79.5                100.0% of 174,393 22,224   3,000, 22,224 ns      1.00
-   noc_top    376.6      334.1          42.5                100.0% of 80,669  22,247   3,000, 22,221 ns      1.00
+   noc_router 86.6       4.0            82.6                100.0% of 176,990 22,224   3,000, 22,224 ns      1.00
+   noc_top    390.1      346.5          43.6                100.0% of 81,594  22,247   3,000, 22,221 ns      1.00
    ========== ========== ============== =================== ================= ======== ===================== ======================
 
 The router's macros are its five SRAMs. The top's macros are the four routers,
@@ -123,28 +123,28 @@ whole block's and its analysis carries the routers' current too.
 Static drop
 ===========
 
-.. table:: Static drop of each level at the workload's power and at 1.25 times (run eco-p3, the router's from release-1.1)
+.. table:: Static drop of each level at the workload's power and at 1.25 times (run top-p20, the router's from release-1.4)
 
-   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
+   ========== ==== ========= ======== ================= ========= ======================= ======================================================
    level      rail drop (mV) drop (%) at 1.25 times (%) share (%) share at 1.25 times (%) worst place
-   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
-   noc_router VDD  0.759     0.0633   0.0791            0.7       0.875                   g_output[2].u_output.tx_flit[4]$_DFF_PN0_ (14.452, 642.108)
-   noc_router VSS  0.672     0.0560   0.0700            0.7       0.875                   output20118 (732.445, 26.672)
-   noc_top    VDD  8.44      0.7035   0.8794            0.9       1.125                   clkbuf_6_38_0_clk_noc_regs (1828.08, 1659.93)
-   noc_top    VSS  8.73      0.7274   0.9093            0.9       1.125                   clkbuf_3_4__f_u_mesh_v0.clk_flit_ab (986.64, 1488.93)
-   ========== ==== ========= ======== ================= ========= ======================= ===========================================================
+   ========== ==== ========= ======== ================= ========= ======================= ======================================================
+   noc_router VDD  0.934     0.0778   0.0973            0.7       0.875                   delaybuf_27_clk_noc (233.52, 1201.53)
+   noc_router VSS  0.68      0.0567   0.0708            0.7       0.875                   ANTENNA_63 (666.48, 26.46)
+   noc_top    VDD  8.61      0.7172   0.8965            0.9       1.125                   clkbuf_3_4__f_u_mesh_h1.clk_flit_ab (1609.68, 1569.21)
+   noc_top    VSS  8.87      0.7388   0.9234            0.9       1.125                   clkbuf_3_1__f_u_mesh_h1.clk_flit_ab (1609.68, 1565.31)
+   ========== ==== ========= ======== ================= ========= ======================= ======================================================
 
 The share is the level's limit at the workload's power. The router's drop is
 measured from its pins and the top's from its taps. At the top the worst places
 lie near the centre of the die, the furthest point from the taps on both edges.
 
-.. table:: Drop of both levels per rail at 1.25 times the workload's power (run eco-p3, the router's from release-1.1)
+.. table:: Drop of both levels per rail at 1.25 times the workload's power (run top-p20, the router's from release-1.4)
 
    ==== ============== =========== ======= ========= ==============================
    rail noc_router (%) noc_top (%) sum (%) limit (%) sum at the window, at most (%)
    ==== ============== =========== ======= ========= ==============================
-   VDD  0.0791         0.8794      0.958   2         0.959
-   VSS  0.0700         0.9093      0.979   2         0.980
+   VDD  0.0973         0.8965      0.994   2         0.995
+   VSS  0.0708         0.9234      0.994   2         0.995
    ==== ============== =========== ======= ========= ==============================
 
 Both rails use about half of the 2%. The last column is the bound that the
@@ -159,67 +159,68 @@ of its net at the segment's middle. A via array's current is split evenly among 
 cuts. Segments that lie on a cell's own pin carry current inside the cell and are
 left out, because the library answers for them.
 
-.. table:: The ten worst wires of each level at 1.25 times the workload's power (run eco-p3, the router's from release-1.1)
+.. table:: The ten worst wires of each level at 1.25 times the workload's power (run top-p20, the router's from release-1.4)
 
    ==== ========== ==== ========= ========== ============== ============ ========== ============
    rank level      rail layer     width (um) place (um)     current (mA) limit (mA) of limit (%)
    ==== ========== ==== ========= ========== ============== ============ ========== ============
-   1    noc_router VDD  Metal1    0.44       205.2, 1202.0  0.07947      0.44       18.1
-   2    noc_router VSS  Metal1    0.44       788.4, 888.3   0.07685      0.44       17.5
-   3    noc_router VSS  Metal1    0.44       790.5, 888.3   0.07685      0.44       17.5
-   4    noc_router VSS  Metal1    0.44       792.5, 888.3   0.07643      0.44       17.4
-   5    noc_router VSS  Metal1    0.44       794.4, 888.3   0.07625      0.44       17.3
-   6    noc_router VSS  Metal1    0.44       796.3, 888.3   0.07625      0.44       17.3
-   7    noc_router VSS  Metal1    0.44       236.5, 283.5   0.07543      0.44       17.1
-   8    noc_router VSS  Metal1    0.44       240.4, 283.5   0.07543      0.44       17.1
-   9    noc_router VSS  Metal1    0.44       235.0, 283.5   0.07534      0.44       17.1
-   10   noc_router VSS  Metal1    0.44       928.6, 230.6   0.07491      0.44       17.0
-   1    noc_top    VSS  Metal1    0.44       962.3, 1489.3  0.137        0.44       31.1
-   2    noc_top    VSS  Metal1    0.44       965.9, 1489.3  0.137        0.44       31.1
-   3    noc_top    VSS  TopMetal2 8          1558.3, 9.0    39.54        128        30.9
-   4    noc_top    VDD  TopMetal2 8          500.0, 22.0    38.35        128        30.0
-   5    noc_top    VDD  TopMetal2 8          510.0, 22.0    38.35        128        30.0
-   6    noc_top    VSS  Metal1    0.44       1488.8, 1595.2 0.1283       0.44       29.1
-   7    noc_top    VDD  TopMetal2 8          2590.0, 22.0   36.36        128        28.4
-   8    noc_top    VDD  TopMetal2 8          2600.0, 22.0   36.36        128        28.4
-   9    noc_top    VSS  TopMetal2 8          2560.0, 9.0    35.59        128        27.8
-   10   noc_top    VSS  TopMetal2 8          2570.0, 9.0    35.59        128        27.8
+   1    noc_router VDD  Metal1    0.44       188.0, 1202.0  0.1056       0.44       24.0
+   2    noc_router VDD  Metal1    0.44       190.6, 1202.0  0.1056       0.44       24.0
+   3    noc_router VDD  Metal1    0.44       193.4, 1202.0  0.1056       0.44       24.0
+   4    noc_router VDD  Metal1    0.44       196.3, 1202.0  0.1056       0.44       24.0
+   5    noc_router VDD  Metal1    0.44       199.2, 1202.0  0.1056       0.44       24.0
+   6    noc_router VDD  Metal1    0.44       202.2, 1202.0  0.1056       0.44       24.0
+   7    noc_router VSS  Metal1    0.44       1003.2, 1372.1 0.1027       0.44       23.3
+   8    noc_router VSS  Metal1    0.44       612.8, 1062.2  0.08564      0.44       19.5
+   9    noc_router VSS  Metal1    0.44       614.2, 1062.2  0.08564      0.44       19.5
+   10   noc_router VSS  Metal1    0.44       615.6, 1062.2  0.08564      0.44       19.5
+   1    noc_top    VSS  TopMetal2 8          1558.3, 9.0    40.97        128        32.0
+   2    noc_top    VDD  TopMetal2 8          500.0, 22.0    39.61        128        30.9
+   3    noc_top    VDD  TopMetal2 8          510.0, 22.0    39.61        128        30.9
+   4    noc_top    VDD  TopMetal2 8          2590.0, 22.0   37.78        128        29.5
+   5    noc_top    VDD  TopMetal2 8          2600.0, 22.0   37.78        128        29.5
+   6    noc_top    VSS  TopMetal2 8          2560.0, 9.0    36.96        128        28.9
+   7    noc_top    VSS  TopMetal2 8          2570.0, 9.0    36.96        128        28.9
+   8    noc_top    VSS  TopMetal2 8          2580.0, 9.0    36.96        128        28.9
+   9    noc_top    VSS  TopMetal2 8          510.0, 9.0     36.2         128        28.3
+   10   noc_top    VDD  TopMetal2 8          500.0, 3081.4  36.05        128        28.2
    ==== ========== ==== ========= ========== ============== ============ ========== ============
 
-.. table:: The ten worst vias of each level at 1.25 times the workload's power (run eco-p3, the router's from release-1.1)
+.. table:: The ten worst vias of each level at 1.25 times the workload's power (run top-p20, the router's from release-1.4)
 
    ==== ========== ==== ========= =============== ============== ================== ================ ============
    rank level      rail cut layer cuts, size (um) place (um)     current a cut (mA) limit a cut (mA) of limit (%)
    ==== ========== ==== ========= =============== ============== ================== ================ ============
-   1    noc_router VSS  Via3      14, 5.62 x 0.29 694.7, 26.5    0.009067           0.4              2.3
-   2    noc_router VSS  Via2      14, 5.62 x 0.29 694.7, 26.5    0.009067           0.4              2.3
-   3    noc_router VSS  Via4      14, 5.62 x 0.29 694.7, 26.5    0.009067           0.4              2.3
-   4    noc_router VSS  Via1      14, 5.62 x 0.44 694.7, 26.5    0.009066           0.4              2.3
-   5    noc_router VSS  Via1      14, 5.62 x 0.44 785.7, 26.5    0.008532           0.4              2.1
-   6    noc_router VSS  Via3      14, 5.62 x 0.29 785.7, 26.5    0.008531           0.4              2.1
-   7    noc_router VSS  Via2      14, 5.62 x 0.29 785.7, 26.5    0.008531           0.4              2.1
-   8    noc_router VSS  Via4      14, 5.62 x 0.29 785.7, 26.5    0.008531           0.4              2.1
-   9    noc_router VDD  Via4      14, 5.62 x 0.29 710.7, 22.7    0.008044           0.4              2.0
-   10   noc_router VDD  Via3      14, 5.62 x 0.29 710.7, 22.7    0.008044           0.4              2.0
-   1    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 9.0     1.063              10               10.6
-   2    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 22.0   1.055              10               10.5
-   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.9293             10               9.3
-   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.9168             10               9.2
-   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.8598             10               8.6
-   6    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.8114             10               8.1
-   7    noc_top    VSS  TopVia2   20, 10 x 8      2553.3, 9.0    0.8106             10               8.1
-   8    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 3094.4  0.7943             10               7.9
-   9    noc_top    VSS  TopVia2   10, 10 x 4      508.2, 93.0    0.7392             10               7.4
-   10   noc_top    VSS  TopVia2   20, 10 x 8      2628.3, 9.0    0.7298             10               7.3
+   1    noc_router VDD  Via3      14, 5.62 x 0.29 994.7, 703.1   0.01035            0.4              2.6
+   2    noc_router VDD  Via4      14, 5.62 x 0.29 994.7, 703.1   0.01035            0.4              2.6
+   3    noc_router VDD  Via1      14, 5.62 x 0.44 994.7, 703.1   0.01035            0.4              2.6
+   4    noc_router VDD  Via2      14, 5.62 x 0.29 994.7, 703.1   0.01035            0.4              2.6
+   5    noc_router VSS  Via2      14, 5.62 x 0.29 694.7, 26.5    0.008709           0.4              2.2
+   6    noc_router VSS  Via4      14, 5.62 x 0.29 694.7, 26.5    0.008709           0.4              2.2
+   7    noc_router VSS  Via1      14, 5.62 x 0.44 694.7, 26.5    0.008708           0.4              2.2
+   8    noc_router VSS  Via3      14, 5.62 x 0.29 694.7, 26.5    0.008708           0.4              2.2
+   9    noc_router VSS  Via4      14, 5.62 x 0.29 785.7, 26.5    0.008602           0.4              2.2
+   10   noc_router VSS  Via3      14, 5.62 x 0.29 785.7, 26.5    0.008602           0.4              2.2
+   1    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 9.0     1.099              10               11.0
+   2    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 22.0   1.093              10               10.9
+   3    noc_top    VSS  TopVia2   20, 10 x 8      1568.2, 9.0    0.9626             10               9.6
+   4    noc_top    VDD  TopVia2   20, 10 x 8      492.2, 22.0    0.9468             10               9.5
+   5    noc_top    VDD  TopVia2   20, 10 x 8      2612.3, 22.0   0.893              10               8.9
+   6    noc_top    VSS  TopVia2   20, 10 x 8      2553.3, 9.0    0.8418             10               8.4
+   7    noc_top    VDD  TopVia2   20, 10 x 8      1552.2, 3081.4 0.8404             10               8.4
+   8    noc_top    VSS  TopVia2   20, 10 x 8      508.2, 3094.4  0.8209             10               8.2
+   9    noc_top    VSS  TopVia2   10, 10 x 4      508.2, 93.0    0.7639             10               7.6
+   10   noc_top    VSS  TopVia2   20, 10 x 8      2628.3, 9.0    0.7578             10               7.6
    ==== ========== ==== ========= =============== ============== ================== ================ ============
 
-At the top the worst wires are Metal1 rails in the band beside the mesh
-stages, together with the edge buses within 30 um of a tap, where the tap's
-whole current enters its bus. The worst vias are the TopVia2 arrays where the
+At the top the worst wires are the TopMetal2 edge buses within 30 um of a
+tap, where the tap's whole current enters its bus, followed by Metal1 rails in
+the band beside the mesh stages. The worst vias are the TopVia2 arrays where the
 trunks next to the taps meet the buses. In the router the worst wires are
 Metal1 rails and the worst vias are the stacks from the rails up to the
 TopMetal1 straps, at about 2% of their limit. The worst figure of the block,
-31.1% on a VSS rail of the band, is under half the target at the LEF's limits.
+32.0% on the VSS bus beside the middle south tap, is under half the target at
+the LEF's limits.
 
 Temperature of the limits
 -------------------------
@@ -234,23 +235,23 @@ for the SG13RH process, whose limits the kit does not contain.
 To see what is left at 125 C, we assume Black's law with a current exponent of 2
 and an activation energy of 0.9 eV, usual values for aluminium lines that the kit
 does not give. The limit for the same life at 125 C is then half the stated one,
-and the worst wire of the block uses 62.3% of it, under 70%: the Metal1 rail
-at (962.3, 1489.3) um in the band, which carries 0.137 mA at 1.25 times the
-workload's power (eco-p3). That figure is our own estimate and not a
+and the worst wire of the block uses 64.1% of it, under 70%: the TopMetal2
+VSS bus at (1558.3, 9.0) um, which carries 40.97 mA at 1.25 times the
+workload's power (top-p20). That figure is our own estimate and not a
 requirement, since the requirement is 70% of the LEF's limit, which the block
-meets at 31.1%. On release 1.1's top the same rail carried 0.155 mA and read
+meets at 32.0%. On release 1.1's top the same rail carried 0.155 mA and read
 70.5%, over 70% (signoff-p10; 69.7% on top-p8, 71.9% on top-p9 and 70.5% on
 release 1.0's top-p10), which stays listed as an open item of release 1.1.
 
-.. table:: Worst current density of the block against the limit (run eco-p3, the router's from release-1.1)
+.. table:: Worst current density of the block against the limit (run top-p20, the router's from release-1.4)
 
    =========================================================== ============== ============= ===========
    condition                                                   worst wire (%) worst via (%) at most (%)
    =========================================================== ============== ============= ===========
-   limit at 105 C, the process specification's                 31.1           10.6          70
-   limit derated to 125 C (estimate)                           62.3           21.3          70
-   limit at 105 C, power of the peak window (estimate)         31.2           10.6          70
-   limit derated to 125 C, power of the peak window (estimate) 62.4           21.3          70
+   limit at 105 C, the process specification's                 32.0           11.0          70
+   limit derated to 125 C (estimate)                           64.1           22.0          70
+   limit at 105 C, power of the peak window (estimate)         32.0           11.0          70
+   limit derated to 125 C, power of the peak window (estimate) 64.1           22.0          70
    =========================================================== ============== ============= ===========
 
 Peak window
@@ -266,8 +267,8 @@ of up to 2.29 times on the top's power.
 
 The grid therefore meets both targets at the peak pattern's power at the LEF's
 limits. At limits derated to 125 C, an estimate that the kit gives no rule
-for and that no requirement sets, the worst wire of release 1.3 stays under 70%
-(62.4% at the peak window's power), where release 1.1's exceeded it by 0.5
+for and that no requirement sets, the worst wire of release 1.4 stays under 70%
+(64.1% at the peak window's power), where release 1.1's exceeded it by 0.5
 points.
 
 What was not checked

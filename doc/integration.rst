@@ -48,7 +48,7 @@ with its size, sha256, the file that it came from, the run name given as ``RUN``
 and the commit of the checkout with whether it was clean.
 
 Release 1.4's views come from ``make handoff RUN=release-1.4`` at the release
-commit, from the final databases of router-p16 and top-p19. Both levels are
+commit, from the final databases of router-p16 and top-p20. Both levels are
 new layouts: the router's port logic changed (its outline is release 1.1's),
 and the top's twelve heartbeat pins moved from the
 south-west corner to their ports' groups (table below), so a chip built around
@@ -112,28 +112,27 @@ asynchronous. The block's tree reaches every register and SRAM clock pin of both
 levels within 5.1 ns of the ``clk_noc`` pin, with at most 0.8 ns of skew.
 
 The core and link ports are timed from the mean clock arrival at the top's own
-registers, and the cores and link controllers balance their own port registers
+port registers. The cores and link controllers balance their own port registers
 to that arrival. The table gives it at each corner, from the top's sign-off in
-run release-1.1 (top-p14), with the latest sink and the skew of the whole die
-from the flat clock check (``make flat-clock``) on the same layouts in run
-signoff-p10.
+run top-p20, with the latest sink and the skew of the whole die from the flat
+clock check (``make flat-clock``) on the layouts of release 1.4.
 
-.. table:: Clock arrival after the ``clk_noc`` pin (runs release-1.1 and signoff-p10)
+.. table:: Clock arrival after the ``clk_noc`` pin (runs top-p20 and release-1.4)
 
    ======= ================= =========================== ====================
    corner  mean arrival (ns) latest sink of the die (ns) skew of the die (ns)
    ======= ================= =========================== ====================
-   slow    3.447             3.892                       0.498
-   typical 2.218             2.503                       0.278
-   fast    1.536             1.754                       0.202
+   slow    3.667             4.269                       0.590
+   typical 2.379             2.771                       0.402
+   fast    1.663             1.943                       0.295
    ======= ================= =========================== ====================
 
-The latest sink is a mesh-stage register in the band at the slow corner and a
-route table's clock pin in router (0,0) at the typical and fast corners.
+The latest sink is the port-B clock pin of the meshx route table, in router
+(1,1) at the slow corner and in router (0,0) at the typical and fast corners.
 
-For ``clk_cfg`` the mean arrival is 1.297 ns at the slow corner, 0.826 ns at the
-typical and 0.559 ns at the fast one (release-1.1); its 91 sinks spread by
-0.100 ns at the slow corner. The registers behind the core and link
+For ``clk_cfg`` the mean arrival is 1.149 ns at the slow corner, 0.721 ns at the
+typical and 0.476 ns at the fast one (top-p20); its 91 sinks spread by
+0.132 ns at the slow corner. The registers behind the core and link
 pins are the routers' own, reached through a buffer in the margin, and the top's
 registers hang on a branch balanced to the routers' sinks, so the mean arrival
 stands for both. Both modes give the same arrivals, because the clock gates pass
@@ -141,8 +140,8 @@ the clock in both.
 
 The ``clk_cfg`` pin has no buffer of its own: it drives the root buffer of its
 tree and the first buffer of its balancing delay (both ``sg13g2_buf_16``, 15.9
-fF of input each at the slow corner) over 0.232 pF of extracted wire at the slow
-corner (signoff-p9), which the outside driver carries. Sign-off times that pin
+fF of input each at the slow corner) over 0.167 pF of extracted wire at the slow
+corner (top-p20), which the outside driver carries. Sign-off times that pin
 with an ``sg13g2_buf_4`` driver.
 
 Port budgets
@@ -199,9 +198,9 @@ All signal pins sit on the die edge. North and south pins are on Metal2 and are
 placed by x, west and east pins on Metal3 and are placed by y, from the die's
 south-west corner. The table gives the first and the last pin centre of each
 group on its edge. It is written by ``make handoff-pins`` from the top's final
-database, here from top-p19's, whose pins are those of its pin stage.
+database, here from top-p20's, whose pins are those of its pin stage.
 
-.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p19)
+.. table:: Signal pins of ``noc_top`` by group and edge, die 3103.20 x 3103.38 um (top-p20)
 
    ================== ===== ==== ====== ========= =======
    group              edge  pins layers from (um) to (um)
@@ -334,11 +333,18 @@ reset release.
 Known limits and open items
 ---------------------------
 
-Release 1.4 (router-p16 and top-p19, run release-1.4) signed off at both
+Release 1.4 (router-p16 and top-p20, run release-1.4) signed off at both
 levels: setup +0.014 ns in the router and +0.150 ns at the top, hold +0.024 ns
-and +0.029 ns. Its band reads 58.5% in cells, over the routed window of 56%.
-Its own layout checks are listed in ``runs/release-1.4.rst``; the items of
-earlier releases below describe those releases.
+and +0.027 ns. Flat timing of both levels meets setup by 0.014 ns and hold by
+0.001 ns (at the fast corner, on ``core6_rx_flit[38]``), so the chip's own
+flat analysis has little margin on that pin. The router's timing view reads a
+path into its pins better than flat timing does, because its setup arcs carry
+no OCV derate and were taken at the router's own input slew: on the BIST
+enable into router (0,1) the gap was 0.44 ns. A chip that times the block
+through its views should keep that margin on paths into the router pins. The
+band reads 58.5% in cells, over the routed window of 56%. The own layout checks
+are listed in ``runs/release-1.4.rst``; the items of earlier releases below
+describe those releases.
 
 Release 1.3 (router-p12 and eco-p3, run release-1.3) is release 1.2 with the
 ECO's setup margin restored: the patch's wires had added coupling capacitance
