@@ -11,13 +11,13 @@ step src make src
 # always here (signoff/pending). make survivor stands in for those survivors.
 FUNCTION_CHECKS=lock,design,bench,coverage
 step_background router_function signoff run signoff/noc_router.toml --only $FUNCTION_CHECKS \
-    -j "${ROUTER_FUNCTION_JOBS:-3}" --out build/ci/router_function
+    -j "${ROUTER_FUNCTION_JOBS:-6}" --out build/ci/router_function
 step_background router_mutants signoff run signoff/noc_router.toml -D run=-landing --only mutants \
-    -j "${ROUTER_MUTANT_JOBS:-6}" --out build/ci/router_mutants
+    -j "${ROUTER_MUTANT_JOBS:-4}" --out build/ci/router_mutants
 step_background top_function signoff run signoff/noc_top.toml --only $FUNCTION_CHECKS \
     -j "${TOP_FUNCTION_JOBS:-2}" --out build/ci/top_function
 step_background top_mutants signoff run signoff/noc_top.toml -D run=-landing --only mutants \
-    -j "${TOP_MUTANT_JOBS:-4}" --out build/ci/top_mutants
+    -j "${TOP_MUTANT_JOBS:-3}" --out build/ci/top_mutants
 wait_steps
 
 # Counter upset runs and the masked survivors beside the router's placement

@@ -1,7 +1,7 @@
 # A rebuild's final files compared with the digests that a release recorded
 # (scripts/compare_builds.py), and the comparison's bad inputs
 
-REBUILD_DIGESTS ?= runs/release-1.3.digests
+REBUILD_DIGESTS ?= runs/release-1.4.digests
 REBUILD_BUILD ?= build
 REBUILD_CASES := build/rebuild/cases
 REBUILD_TOOL := python3 scripts/compare_builds.py
