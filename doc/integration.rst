@@ -333,9 +333,12 @@ reset release.
 Known limits and open items
 ---------------------------
 
-Release 1.4 (router-p16 and top-p20, run release-1.4) signed off at both
-levels: setup +0.014 ns in the router and +0.150 ns at the top, hold +0.024 ns
-and +0.027 ns. Flat timing of both levels meets setup by 0.014 ns and hold by
+Release 1.4 (router-p16 and top-p20, run release-1.4) is not signed off. The
+router's release run passed, and the top's failed on the mutant check alone,
+25 of 30 where its full run on the same layout caught 26: a survivor behind a
+vote was not proved equivalent inside the check's CPU-time limit. Setup is
++0.014 ns in the router and +0.150 ns at the top, hold +0.024 ns and +0.027
+ns. Flat timing of both levels meets setup by 0.014 ns and hold by
 0.001 ns (at the fast corner, on ``core6_rx_flit[38]``), so the chip's own
 flat analysis has little margin on that pin. The router's timing view reads a
 path into its pins better than flat timing does, because its setup arcs carry

@@ -36,9 +36,11 @@ Fix
 
 The landing checks now run each level's mutant check in a run of its own,
 named ``noc_router-landing`` and ``noc_top-landing`` (``-D run=-landing``),
-and the pending file holds a ``tool:`` row for the ``all`` draw of each. The
-rows name only those runs, so every full run under the plain names keeps the
-bar. The landing runs of the mutant check leave out the design check, so they
+and the pending file holds a ``tool:`` row for the router's landing run's
+``all`` draw. That row names only the landing run, so the router's full runs
+keep the bar. The top's own row for its ``all`` draw, added after its release
+run missed by the same cause (``runs/release-1.4.rst``), covers its landing
+run too. The landing runs of the mutant check leave out the design check, so they
 do not report a landing row under which nothing fails; when a landing run
 scores 26 or more, its report shows it. ``make survivor``, which simulates each masked survivor
 beside the unchanged design over every bench run, now runs in the landing

@@ -69,6 +69,7 @@ top-p19      top      GDS, ECO [28]         +0.150    0.000      0.035  0       
 release-1.4  both     sign-off, PASS [29]   +0.014               0.024           0                   :doc:`release-1.4`
 top-p20      top      sign-off, PASS [30]   +0.150    0.000      0.034  0        0                   :doc:`top-p20`
 landing-p1   both     landing, FAIL [31]                                                           :doc:`landing-p1`
+release-1.4  top      sign-off, FAIL [32]   +0.150               0.027           0                   :doc:`release-1.4`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
 [1] Cells and SRAMs after synthesis. [2] The top's own cells, placed. [3] Trials on
@@ -152,3 +153,5 @@ SIGNOFF PASS at both levels; the top's setup is +0.150 ns and hold +0.029 ns.
 flat timing read at -0.028 ns; flat setup +0.014 ns, sign-off PASS in a full run.
 [31] The landing checks at ``14c7105`` and their rehearsal: the router's mutant check scored
 25 of 30, with the proof of a vote-masked survivor stopped by its CPU-time limit.
+[32] ``signoff run --release`` on top-p20 at ``fcc6028``: SIGNOFF FAIL on the mutant check
+alone, 25 of 30 where the full run on the same layout caught 26; every other check passed.

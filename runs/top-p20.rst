@@ -57,7 +57,9 @@ flat timing, hold (func fast)  +0.002 ns              +0.001 ns
 The full sign-off run (``signoff run signoff/noc_top.toml -j 6``, not
 ``--release``) ended SIGNOFF PASS with 31 checks, its level check reading
 router-p16's release run. IR 0.739%, 390.1 mW, mutants 26 of 30 and 16 of 20,
-and the record check within its bands on every figure. Its worst setup path
+and the record check within its bands on every figure. The release run on
+the same layout failed on the mutant check alone, 25 of 30, and its own checks
+are listed with it (``runs/release-1.4.rst``). Its worst setup path
 is now the fault map's threshold compare, and its worst hold the pin
 ``core6_rx_flit[38]`` into router (1,1) at the fast corner.
 

@@ -5,10 +5,10 @@ step src make src
 
 # Lock, design, testbenches and coverage of both levels, side by side with
 # their mutant checks
-# The mutant checks run under the names noc_router-landing and noc_top-landing,
-# whose pending rows cover their "all" draws: a proof that masks a survivor
-# behind a vote ends inside the check's CPU-time limit in full runs and not
-# always here (signoff/pending). make survivor stands in for those survivors.
+# The mutant checks run under the names noc_router-landing and noc_top-landing.
+# Pending rows cover their "all" draws, because the proof of a survivor masked
+# behind a vote does not always end inside the check's CPU-time limit
+# (signoff/pending). make survivor stands in for those survivors.
 FUNCTION_CHECKS=lock,design,bench,coverage
 step_background router_function signoff run signoff/noc_router.toml --only $FUNCTION_CHECKS \
     -j "${ROUTER_FUNCTION_JOBS:-6}" --out build/ci/router_function

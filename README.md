@@ -8,13 +8,13 @@ fault map, heartbeat monitors, the route-table write and scrub engine, memory
 BIST and the configuration port. Flits are 32 bits with 7-bit SEC-DED on two
 virtual channels with credit flow control.
 
-<img src="runs/pictures/top-p19_final.png" alt="noc_top as routed in top-p19, release 1.4" width="360">
+<img src="runs/pictures/top-p20_final.png" alt="noc_top as routed in top-p20, release 1.4" width="360">
 
 ## Releases
 
 | release | layouts | commit | rebuild from a clean checkout of the commit |
 |---|---|---|---|
-| 1.4 | router-p16, top-p19 | `cd7ceb9` | `make signoff` at `cd7ceb9` (not run clean) |
+| 1.4 | router-p16, top-p20 | `fcc6028` | `make signoff` at `fcc6028` (not run clean) |
 | 1.3 | router-p12, eco-p3 | `8c5dd42` | `make signoff` at `8c5dd42` (not run clean) |
 | 1.2 | router-p12, eco-p2 | `4321eeb` | `make signoff` at `4321eeb` (not run clean) |
 | 1.1 | router-p12, top-p14 | `d2130d2` | `make signoff` at `d151d92` (run signoff-p10: databases and netlists byte for byte) |
@@ -33,7 +33,7 @@ release 1.4's top is a new layout and does not use them.
 
 ## Targets and measured results
 
-Figures are release 1.4's sign-off runs (router-p16 and top-p19, run
+Figures are release 1.4's sign-off runs (router-p16 and top-p20, run
 release-1.4) and own checks on those layouts, unless named.
 
 | target | limit | measured | run |
@@ -41,8 +41,8 @@ release-1.4) and own checks on those layouts, unless named.
 | header latency, router pins to pins | 6 cycles | 6 cycles | release-1.4 |
 | port throughput, single-flit packets, both VCs | 100% | 100% at the router and on all 20 ports of the top | release-1.4 |
 | one upset in a link error or heartbeat counter | no false dead port; a real failure within HB_LIMIT + 2 cycles or THRESH + 1 errors | met at every flop and cycle of a window | `make counter-upsets` |
-| setup and hold, both modes, all corners | met | router +0.014 / +0.024 ns; top +0.150 / +0.029 ns | release-1.4 |
-| flat setup and hold across both levels | met | setup -0.028 ns on 3 endpoints (a miss), hold +0.002 ns | `make flat-timing` |
+| setup and hold, both modes, all corners | met | router +0.014 / +0.024 ns; top +0.150 / +0.027 ns | release-1.4 |
+| flat setup and hold across both levels | met | setup +0.014 ns, hold +0.001 ns | `make flat-timing` |
 | whole-die clock insertion and skew | 5.1 ns, 0.8 ns | 4.269 ns and 0.590 ns at the slow corner | `make flat-clock` |
 | static IR drop at the workload's power | 0.7% router, 0.9% top | 0.078% (86.6 mW), 0.739% (390.1 mW) | release-1.4 |
 | drop of both levels at 1.25 times that power | 2% per rail | VDD 0.994%, VSS 0.994% | `make grid-report` |
@@ -51,26 +51,32 @@ release-1.4) and own checks on those layouts, unless named.
 | DRC, LVS, antennas, routing | clean | clean at both levels; the strict antenna reading finds no gate over 200 | release-1.4 |
 | band utilization, routed | 56% | 58.5%: a miss | `make top-floorplan-final` |
 | coverage of lines and branches | 90% | router 99.3% / 98.7%, top 98.8% / 97.5% | release-1.4 |
-| mutants caught | 26 of 30, 14 of 20 | router 26 of 30 and 19 of 20; top 26 of 30 and 16 of 20 | release-1.4 |
+| mutants caught | 26 of 30, 14 of 20 | router 26 of 30 and 19 of 20; top 25 of 30 (a miss; 26 in its full run) and 16 of 20 | release-1.4 |
 | size, estimates | about 16,000 instances a router, 12,000 of the top's own | router 41,418 cells at RTL freeze, 44,065 synthesized with the patches; top's own 14,144 at RTL freeze; outlines 1480.32 x 1391.04 um (plan 1.17 x 1.10 mm), die 3103.20 x 3103.38 um (plan 2.46 mm): triplication, check bits on stored words, `DEPTH` = 5 | RTL freeze, release-1.4 |
 
 ## Status
 
-Release 1.4 is signed off: SIGNOFF PASS at both levels in its release runs
-(router at `d10f14c`, top at `cd7ceb9`; `runs/release-1.4.rst`).
+Release 1.4 is not signed off. The router's release run ended SIGNOFF PASS
+(`d10f14c`). The top's release run (`fcc6028`) ended SIGNOFF FAIL on the
+mutant check alone: 25 of 30 caught, where its full run on the same layout
+caught 26 (SIGNOFF PASS, `ce1bff4`). The fifth survivor sits behind a vote,
+and its proof stopped at the check's CPU-time limit; it stands in
+`signoff/pending` as a `tool:` row, and `make survivor` stands in for it
+(`runs/release-1.4.rst`).
 
 Open (reasons in `signoff/pending`, the records and the integration notes):
-- flat timing of both levels misses setup by 0.028 ns on three paths from the
-  top's BIST state vote (an a21oi_2 driving 0.177 pF) into router (0,1)'s
-  output registers, which each level's own timing meets;
-- the band fills 58.5% against the routed window of 56%;
-- `make handoff` has not been run for release 1.4, and no clean
-  `make signoff` of `cd7ceb9` has been run (`make compare-release` checks one);
+- the band fills 58.5% against the routed window of 56%, since the top's clock
+  tree is built of `sg13g2_buf_16` almost throughout;
+- the top's mutant check, as above; in the landing checks both mutant checks
+  run under names of their own with `tool:` rows, for the same cause
+  (`runs/landing-p1.rst`);
+- no clean `make signoff` of `fcc6028` has been run (`make
+  compare-release` checks one);
 - design review R6-3: the owed-discard bound has no test;
 - release 1.3's ECO top (`noc_top_eco`) keeps its `tool:` level row;
 - `clk_cfg` enters unbuffered;
 - at a current limit derated to 125 C (our estimate) the worst supply wire
-  uses 62.3%.
+  uses 64.1%.
 
 ## Using the repository
 
