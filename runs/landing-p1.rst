@@ -47,5 +47,17 @@ beside the unchanged design over every bench run, now runs in the landing
 checks as the stand-in. The lock, design, bench and coverage checks run as
 before, with fewer jobs each.
 
-The landing checks' own rehearsal at ``643c0ee`` is listed in
-``runs/runs.rst``.
+Two rehearsals of the new landing checks ran on this machine, each in a
+clean clone with an empty home folder:
+
+=========== ============ ======================= ===================== =========
+commit      steps passed router's mutant run     top's mutant run      time
+=========== ============ ======================= ===================== =========
+``643c0ee`` 19 of 19     25 of 30, OPEN on its   26 of 30, PASS        46 min
+                         row (survivor 33)
+``3af563c`` 19 of 19     26 of 30, PASS          26 of 30, PASS        40 min
+=========== ============ ======================= ===================== =========
+
+The same sources thus gave both verdicts on the router's draw within one day,
+which is what the row stands for. The second rehearsal ran the router's bench
+and coverage with 6 jobs instead of 3 (889 s instead of 1,677 s).
