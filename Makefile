@@ -13,6 +13,7 @@ include flow/common/src.mk
 -include tests/counters/counters.mk
 -include tests/survivor/survivor.mk
 -include tests/xcheck/xcheck.mk
+-include tests/owed/owed.mk
 -include tests/flat/flat.mk
 -include tests/grid/grid.mk
 -include tests/scan/scan.mk

@@ -524,9 +524,11 @@ whether or not they pass yet.
      - minor
      - The count has 4 bits and saturates, and the plan gives the bound of
        2 x ``DEPTH`` + 2.
-     - router ``ports`` (its ``cuts`` part, two discards at once). No test
-       reaches the bound itself.
-     - open
+     - router ``ports`` (its ``cuts`` part, two discards at once) and
+       ``make owed-bound``: 34 discards at one input leave 12 owed after the
+       last one, and 34 pulses come out. Its bad input, the count narrowed
+       to 3 bits, loses 5 pulses.
+     - written
    * - R6-4
      - The protection table did not list the closing marks or the count of
        entries to announce. One upset that clears the closing mark of a cut

@@ -38,6 +38,10 @@ step compare_release_bad make compare-release-bad
 step xcheck make xcheck
 step xcheck_bad make xcheck-bad
 
+# The owed-discard count at its bound, and its bad input
+step owed_bound make owed-bound
+step owed_bound_bad make owed-bound-bad
+
 # Constraints of both levels
 step router_early signoff run signoff/noc_router.toml --early build/noc_router/7_gpl.odb -j 12 --out build/ci/router_early
 step top_synth make top-synth

@@ -20,8 +20,10 @@ netlist_checks() {
     chain_step xcheck make $NETLISTS xcheck
     chain_step survivor make $NETLISTS survivor
     chain_step survivor_bad make $NETLISTS survivor-bad
+    chain_step owed_bound make owed-bound
+    chain_step owed_bound_bad make owed-bound-bad
 }
-step_chain netlist_checks upset_router upset_routes upset_top xcheck survivor survivor_bad
+step_chain netlist_checks upset_router upset_routes upset_top xcheck survivor survivor_bad owed_bound owed_bound_bad
 
 # The router from its netlist to GDS
 step router_build make router-final

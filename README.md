@@ -72,7 +72,6 @@ Open (reasons in `signoff/pending`, the records and the integration notes):
   (`runs/landing-p1.rst`);
 - no clean `make signoff` of `fcc6028` has been run (`make
   compare-release` checks one);
-- design review R6-3: the owed-discard bound has no test;
 - release 1.3's ECO top (`noc_top_eco`) keeps its `tool:` level row;
 - `clk_cfg` enters unbuffered;
 - at a current limit derated to 125 C (our estimate) the worst supply wire
@@ -93,7 +92,7 @@ checkout.
 | `make src`, `router-final`, `top-backend` | the patched sources; each layout to GDS; a stage reruns when an input's content changes |
 | `make handoff RUN=name`, `compare-release` | hand-off views with a manifest; a rebuild against a release's digests |
 | `make flat-timing`, `flat-clock`, `grid-report`, `scan-top`, `gatesim-bist-top`, `antenna-strict` | own checks |
-| `make counter-upsets`, `upset-router`, `xcheck`, `survivor`, `bench`, `model` | upsets, the reset check, masked mutant survivors, both benches, the Murphi models |
+| `make counter-upsets`, `upset-router`, `xcheck`, `survivor`, `owed-bound`, `bench`, `model` | upsets, the reset check, masked mutant survivors, the owed-discard bound, both benches, the Murphi models |
 
 Each own check has a `-bad` target or a case in `tests/cases/`.
 
