@@ -115,14 +115,18 @@ strict antenna reading          no gate over 200 at either level                
 ``upset-routes``, ``upset-top``
 ``make counter-upsets``         every flop and cycle of the window               pass
 ``make xcheck``, ``survivor``   no unknown control output; survivors masked      pass
-``make handoff RUN=release-1.4`` 30 views and the manifest at ``fcc6028``,       pass
-                                tree clean
+``make owed-bound``             34 discards at one input, 12 owed after the      pass
+                                last, 34 pulses (at ``1d0b6aa``, on the
+                                release's sources)
+``make handoff``                30 views and the manifest, ``RUN=release-1.4``   pass
+                                at ``fcc6028``, tree clean
 =============================== ================================================ =======
 
 The bad inputs of the checks that read the top's final layout ran again on
 top-p20 at ``fcc6028``, and each failed as it should: ``flat-timing-bad``,
 ``flat-clock-bad``, ``grid-report-bad``, ``scan-bad``, ``gatesim-bad``,
 ``top-tm2-check-bad``, ``top-floorplan-bad``, ``top-floorplan-final-bad`` and
-``antenna-strict-bad``. The router's bad inputs ran with router-p16
+``antenna-strict-bad``. ``owed-bound-bad`` (the owed count narrowed to 3
+bits) lost 5 pulses and failed. The router's bad inputs ran with router-p16
 (``router-opens-bad``, ``survivor-bad``), and ``counter-upsets-bad`` with
 top-p19.

@@ -68,7 +68,7 @@ top-p18      top      global routing [27]   -0.952    -19.77     -1.755 0       
 top-p19      top      GDS, ECO [28]         +0.150    0.000      0.035  0        0                   :doc:`top-p19`
 release-1.4  both     sign-off, PASS [29]   +0.014               0.024           0                   :doc:`release-1.4`
 top-p20      top      sign-off, PASS [30]   +0.150    0.000      0.034  0        0                   :doc:`top-p20`
-landing-p1   both     landing, FAIL [31]                                                           :doc:`landing-p1`
+landing-p1   both     landing, FAIL [31]                                                            :doc:`landing-p1`
 release-1.4  top      sign-off, FAIL [32]   +0.150               0.027           0                   :doc:`release-1.4`
 ============ ======== ===================== ========= ========== ====== ======== ===== ============ ===========================
 
