@@ -12,13 +12,13 @@ Every clock sink (6,550 of them) arrived between 2.2 and 2.7 ns, so the delay wa
 in the tree's depth and wire, not in one late branch. Three trees were built on
 the same placement and read at the slow corner with placement parasitics:
 
-============================================ ========= ========= ========
-tree                                         min (ns)  max (ns)  median
-============================================ ========= ========= ========
-Metal2 to Metal5, buffers every 100 um        2.218     2.696     2.466
-Metal4 and Metal5, buffers every 100 um       2.150     2.408     2.299
-Metal4 and Metal5, buf_8 and buf_16 at 200 um 1.716     1.944     1.851
-============================================ ========= ========= ========
+============================================= ======== ======== ======
+tree                                          min (ns) max (ns) median
+============================================= ======== ======== ======
+Metal2 to Metal5, buffers every 100 um        2.218    2.696    2.466
+Metal4 and Metal5, buffers every 100 um       2.150    2.408    2.299
+Metal4 and Metal5, buf_8 and buf_16 at 200 um 1.716    1.944    1.851
+============================================= ======== ======== ======
 
 Metal4 and Metal5 have a quarter of the lower layers' resistance, and fewer,
 stronger buffers cut the depth. The last setting went into ``cts.tcl``, with the

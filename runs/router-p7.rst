@@ -9,13 +9,13 @@ antennas that the new wires break.
 
 Three attempts were needed:
 
-========================================== ============= ========================
-repair on the extracted wires              before reroute after reroute, extracted
-========================================== ============= ========================
-repair_design, setup with buffering, hold  0.000 ns      -0.953 ns, TNS -551 ns
-setup resizing only                        crash (signal 11) in the resizer
-setup resizing only, no buffer removal     -0.041 ns     -0.460 ns, TNS -7.97 ns
-========================================== ============= ========================
+========================================= ================= =========================
+repair on the extracted wires             before reroute    after reroute, extracted
+========================================= ================= =========================
+repair_design, setup with buffering, hold 0.000 ns          -0.953 ns, TNS -551 ns
+setup resizing only                       crash (signal 11) none, the resizer crashed
+setup resizing only, no buffer removal    -0.041 ns         -0.460 ns, TNS -7.97 ns
+========================================= ================= =========================
 
 In the first attempt, repair_design added buffers whose nets had no
 parasitics, and sized them for no wire::
