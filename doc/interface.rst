@@ -183,7 +183,10 @@ discarded with its packet and counted as a discard, also when it arrives
 poisoned.
 
 A flit received on a VC with no free entry (a sender that ignored credits)
-is discarded and counted as a discard.
+is discarded and counted as a discard. A flit that was sent with a credit and
+is dropped on arrival for another reason, such as a tail with no open packet on
+its VC, takes no entry, and its credit is returned, so the two ends still agree
+on the free entries.
 
 Router (noc_router)
 -------------------
