@@ -47,7 +47,7 @@ beside the unchanged design over every bench run, now runs in the landing
 checks as the stand-in. The lock, design, bench and coverage checks run as
 before, with fewer jobs each.
 
-Two rehearsals of the new landing checks ran on this machine, each in a
+Three rehearsals of the new landing checks ran on this machine, each in a
 clean clone with an empty home folder:
 
 =========== ============ ======================= ===================== =========
@@ -56,8 +56,11 @@ commit      steps passed router's mutant run     top's mutant run      time
 ``643c0ee`` 19 of 19     25 of 30, OPEN on its   26 of 30, PASS        46 min
                          row (survivor 33)
 ``3af563c`` 19 of 19     26 of 30, PASS          26 of 30, PASS        40 min
+``1d0b6aa`` 21 of 21     25 of 30, OPEN on its   26 of 30, PASS        43 min
+                         row (survivor 33)
 =========== ============ ======================= ===================== =========
 
 The same sources thus gave both verdicts on the router's draw within one day,
-which is what the row stands for. The second rehearsal ran the router's bench
-and coverage with 6 jobs instead of 3 (889 s instead of 1,677 s).
+which is what the row stands for. The second and third rehearsals ran the router's
+bench and coverage with 6 jobs instead of 3 (889 s and 1,004 s instead of
+1,677 s), and the third added the owed-discard test's two steps.

@@ -153,6 +153,6 @@ SIGNOFF PASS at both levels; the top's setup is +0.150 ns and hold +0.029 ns.
 flat timing read at -0.028 ns; flat setup +0.014 ns, sign-off PASS in a full run.
 [31] The landing checks at ``14c7105`` and their rehearsal: the router's mutant check scored
 25 of 30, with the proof of a vote-masked survivor stopped by its CPU-time limit. The split
-landing checks passed 19 of 19 steps at ``643c0ee`` and at ``3af563c``.
+landing checks passed every step at ``643c0ee``, ``3af563c`` and ``1d0b6aa``.
 [32] ``signoff run --release`` on top-p20 at ``fcc6028``: SIGNOFF FAIL on the mutant check
 alone, 25 of 30 where the full run on the same layout caught 26; every other check passed.
